@@ -1,0 +1,578 @@
+#!/usr/bin/env python3
+# ----------------------------------------------------------------------------
+# gen_cases.py  Testbench case files from the reference model
+# ----------------------------------------------------------------------------
+
+import argparse
+import random
+import sys
+from pathlib import Path
+
+import numpy as np
+
+sys.path.insert(0, str(Path(__file__).resolve().parent))
+
+import hmt_model as hmt  # noqa: E402
+
+ROOT = Path(__file__).resolve().parent.parent
+FULL_MASK = (1 << hmt.WINDOW_BITS) - 1
+CENTRE = 1 << hmt.CENTRE_BIT
+BEAT_LIMIT = 1200
+
+
+# ----------------------------------------------------------------------------
+# Configuration helpers
+# ----------------------------------------------------------------------------
+
+def bits(*positions):
+    word = 0
+    for dy, dx in positions:
+        word |= 1 << hmt.window_bit(dy, dx)
+    return word
+
+
+def template_writes(template, hit, miss, classes):
+    return [(hmt.template_address(template, hmt.HIT_LO), hit & hmt.MASK_LOW),
+            (hmt.template_address(template, hmt.HIT_HI), hit >> 32),
+            (hmt.template_address(template, hmt.MISS_LO), miss & hmt.MASK_LOW),
+            (hmt.template_address(template, hmt.MISS_HI), miss >> 32),
+            (hmt.template_address(template, hmt.CLASS), classes)]
+
+
+def settings(lines, run_min):
+    writes = [(hmt.FRAME_LINES, lines)]
+    writes += [(hmt.run_min_address(cls), value) for cls, value in enumerate(run_min)]
+    return writes
+
+
+def blank(lines):
+    return np.zeros((lines, hmt.COLUMNS), dtype=bool)
+
+
+def frames_to_beats(images):
+    beats = []
+    for image in images:
+        beats += hmt.frame_beats(image)
+    return beats
+
+
+# ----------------------------------------------------------------------------
+# workload: peak activity, every run dropped by RUN_MIN
+# ----------------------------------------------------------------------------
+
+def case_workload():
+    rng = random.Random(7001)
+    lines = 24
+    config = settings(lines, [257] * hmt.CLASSES)
+    config += template_writes(0, CENTRE, 0, 0xF)
+    for template in range(1, hmt.TEMPLATES):
+        hit = rng.getrandbits(hmt.WINDOW_BITS)
+        config += template_writes(template, hit, ~hit & FULL_MASK, rng.randrange(1, 16))
+
+    images = []
+    for _ in range(3):
+        image = blank(lines)
+        for row in range(lines):
+            word = rng.getrandbits(hmt.COLUMNS)
+            image[row] = [(word >> column) & 1 for column in range(hmt.COLUMNS)]
+        images.append(image)
+    return config, frames_to_beats(images)
+
+
+# ----------------------------------------------------------------------------
+# run_limit_bunched: 8 single-pixel runs a tile a line in one beat
+# ----------------------------------------------------------------------------
+
+def case_run_limit_bunched():
+    lines = 32
+    config = settings(lines, [1] * hmt.CLASSES)
+    config += template_writes(0, CENTRE, 0, 0x1)
+
+    # beat 15 or beat 0 of every tile, by blocks of rows
+    layouts = [[(0, 12, 15), (12, 24, 0), (24, 32, 15)],
+               [(0, 16, 0), (16, 29, 15), (29, 32, 0)]]
+    images = []
+    for layout in layouts:
+        image = blank(lines)
+        for first, last, beat in layout:
+            for tile in range(hmt.TILES):
+                offset = tile % 2
+                for run in range(8):
+                    column = tile * hmt.TILE_COLUMNS + beat * hmt.BEAT_COLUMNS + offset + 2 * run
+                    image[first:last, column] = True
+        images.append(image)
+    return config, frames_to_beats(images)
+
+
+# ----------------------------------------------------------------------------
+# run_limit_spread: 8 runs a tile a line ending in beats 0, 2, .., 14
+# ----------------------------------------------------------------------------
+
+def spread_run(rng, slot, previous, joined):
+    """A run of one slot that does or does not touch the previous row's run."""
+    low_end = 32 * slot
+    low_start = 0 if slot == 0 else 32 * slot - 15
+    for _ in range(1000):
+        end = rng.randrange(low_end, low_end + 16)
+        start = rng.randrange(max(low_start, end - 20), end + 1)
+        if previous is None:
+            return start, end
+        touches = start <= previous[1] + 1 and end >= previous[0] - 1
+        if touches == joined:
+            return start, end
+    return previous
+
+
+def case_run_limit_spread():
+    rng = random.Random(7003)
+    lines = 32
+    config = settings(lines, [1] * hmt.CLASSES)
+    config += template_writes(0, CENTRE, 0, 0x1)
+
+    images = []
+    for _ in range(2):
+        image = blank(lines)
+        for tile in range(hmt.TILES):
+            runs = [None] * 8
+            for row in range(lines):
+                for slot in range(8):
+                    joined = rng.random() >= 0.08
+                    runs[slot] = spread_run(rng, slot, runs[slot], joined)
+                    start, end = runs[slot]
+                    first = tile * hmt.TILE_COLUMNS
+                    image[row, first + start:first + end + 1] = True
+        images.append(image)
+    return config, frames_to_beats(images)
+
+
+# ----------------------------------------------------------------------------
+# records_dense: isolated single hits, 8 a tile a line
+# ----------------------------------------------------------------------------
+
+def dense_rows(rng, image, rows):
+    previous = []
+    for row in rows:
+        current = []
+        for tile in range(hmt.TILES):
+            for slot in range(8):
+                for _ in range(1000):
+                    column = tile * hmt.TILE_COLUMNS + 32 * slot + rng.randrange(0, 31)
+                    if all(abs(column - other) >= 2 for other in previous):
+                        break
+                else:
+                    raise RuntimeError("no isolated column found")
+                current.append(column)
+        image[row, current] = True
+        previous = current
+
+
+def case_records_dense():
+    rng = random.Random(7004)
+    lines = 16
+    config = settings(lines, [1] * hmt.CLASSES)
+    config += template_writes(0, CENTRE, 0, 0x1)
+
+    first = blank(lines)
+    dense_rows(rng, first, range(2, 12))
+    second = blank(lines)
+    dense_rows(rng, second, range(0, 6))
+    dense_rows(rng, second, range(10, 16))
+    return config, frames_to_beats([first, second])
+
+
+# ----------------------------------------------------------------------------
+# shapes: directed components, capacity limits and tile edges
+# ----------------------------------------------------------------------------
+
+def shapes_image(lines):
+    image = blank(lines)
+
+    # ring with a dot inside (tile 0)
+    image[0, 40:51] = True
+    image[9, 40:51] = True
+    image[1:9, 40:42] = True
+    image[1:9, 49:51] = True
+    image[4:6, 45] = True
+
+    # inverted U with a run under its arch
+    image[12, 40:53] = True
+    image[13:21, 40] = True
+    image[13:21, 52] = True
+    image[15, 44:49] = True
+
+    # U whose arms join at the bottom
+    image[22:30, 60:62] = True
+    image[22:30, 70:72] = True
+    image[30, 60:72] = True
+
+    # run joining three components, then diagonal chains
+    image[2:7, 100] = True
+    image[2:7, 104] = True
+    image[2:7, 108] = True
+    image[7, 100:109] = True
+    for step in range(3):
+        image[12 + step, 100 + step] = True
+    image[12, 110] = True
+    image[13, 112] = True
+
+    # block column 0 and the frame's last row
+    image[20:32, 0:3] = True
+
+    # 33 kept runs in one row of tile 1, all joining one bar
+    image[10, 256:341] = True
+    image[11, 258:323:2] = True
+
+    # 16 open bars and a 17th component in tile 2
+    for bar in range(16):
+        image[16:25, 520 + 6 * bar] = True
+    image[20, 640] = True
+
+    # 17 isolated dots in one row of tile 3
+    for dot in range(17):
+        image[5, 780 + 4 * dot] = True
+
+    # 16 dots in one row and one in the next row of tile 4
+    for dot in range(16):
+        image[25, 1030 + 4 * dot] = True
+    image[26, 1110] = True
+
+    # 16 open bars, a merge that frees a slot, then a new component (tile 6)
+    for column in [1540, 1542] + list(range(1548, 1627, 6)):
+        image[14:23, column] = True
+    image[19, 1541] = True
+    image[19, 1700] = True
+
+    # block across the tile 4 and tile 5 boundary
+    image[2:6, 1275:1286] = True
+
+    # run across the tile 5 and tile 6 boundary
+    image[28, 1530:1546] = True
+
+    # diagonal across the tile 6 and tile 7 boundary
+    image[10, 1791] = True
+    image[11, 1792] = True
+
+    # block column 2,047 and frame row 0
+    image[0:4, 2040:2048] = True
+    return image
+
+
+def case_shapes():
+    lines = 32
+    config = settings(lines, [1, 2, 3, 4])
+    config += template_writes(0, CENTRE, 0, 0x1)
+    config += template_writes(1, CENTRE, bits((2, 3)), 0x2)
+    config += template_writes(2, CENTRE, bits((4, 3)), 0xC)
+    config += template_writes(3, bits((3, 2), (3, 3), (3, 4)), 0, 0x8)
+
+    image = shapes_image(lines)
+    return config, frames_to_beats([image, np.fliplr(image)])
+
+
+# ----------------------------------------------------------------------------
+# frames: short frames, empty frames, discarded beats, marker errors
+# ----------------------------------------------------------------------------
+
+def case_frames():
+    rng = random.Random(7006)
+    lines = 8
+    config = settings(lines, [1, 0, 1, 300])
+    config += template_writes(0, CENTRE, 0, 0x1)
+    config += template_writes(1, CENTRE, bits((2, 3)), 0x2)
+    config += template_writes(2, bits((3, 3), (4, 3)), 0, 0x4)
+    config += template_writes(3, 0, 0, 0x8)
+
+    images = [blank(lines) for _ in range(6)]
+    for column in rng.sample(range(hmt.COLUMNS), 60):
+        row = rng.randrange(lines)
+        images[0][row, column:column + rng.randrange(1, 5)] = True
+    images[2][7, 100:120] = True
+    images[2][6, 300:305] = True
+    images[3][0, 100:120] = True
+    images[3][1, 300:305] = True
+    images[3][0:8, 1020:1030] = True
+    images[5][3:5, 255:257] = True
+    images[5][7, 2040:2048] = True
+
+    # leading beats carry pixels and line markers but no frame marker
+    beats = []
+    for index in range(21):
+        beats.append((rng.getrandbits(128), index % 16 == 0, False))
+
+    frames = [hmt.frame_beats(image) for image in images]
+    beat = hmt.BEATS_PER_LINE
+
+    def change(frame, position, sol=None, sof=None):
+        data, old_sol, old_sof = frames[frame][position]
+        frames[frame][position] = (data, old_sol if sol is None else sol, old_sof if sof is None else sof)
+
+    change(0, 3 * beat, sol=False)
+    change(0, 5 * beat + 7, sol=True)
+    change(2, 0, sof=False)
+    change(3, 4 * beat, sof=True)
+    change(5, 6 * beat + 9, sol=True, sof=True)
+    for frame in frames:
+        beats += frame
+    return config, beats
+
+
+# ----------------------------------------------------------------------------
+# random: sparse images and random templates
+# ----------------------------------------------------------------------------
+
+def random_mask(rng, count):
+    word = 0
+    for _ in range(count):
+        dy = min(6, max(0, int(rng.gauss(3, 1.2))))
+        dx = min(6, max(0, int(rng.gauss(3, 1.2))))
+        word |= 1 << hmt.window_bit(dy, dx)
+    return word
+
+
+def case_random():
+    rng = random.Random(7009)
+    lines = 20
+    config = settings(lines, [rng.choice([0, 1, 2, 3]) for _ in range(3)] + [256])
+    for template in range(hmt.TEMPLATES):
+        hit = random_mask(rng, rng.randrange(1, 4))
+        miss = random_mask(rng, rng.randrange(0, 7)) & ~hit
+        classes = rng.choice([0x1, 0x2, 0x4, 0x3, 0x5])
+
+        # overlapping masks, disabled templates and one that matches everywhere
+        if template % 8 == 5:
+            miss |= hit & -hit
+        if template % 8 == 6:
+            classes = 0
+        if template == 7:
+            hit, miss, classes = 0, 0, 0x8
+        config += template_writes(template, hit, miss, classes)
+
+    images = []
+    for density in (0.006, 0.015, 0.003):
+        image = blank(lines)
+        for row in range(lines):
+            for column in range(hmt.COLUMNS):
+                if rng.random() < density:
+                    image[row, column:column + rng.choice([1, 1, 1, 2, 3, 6])] = True
+        images.append(image)
+    return config, frames_to_beats(images)
+
+
+# ----------------------------------------------------------------------------
+# full_frame: a full image, saturated hit counts and block edges
+# ----------------------------------------------------------------------------
+
+def case_full_frame():
+    lines = 64
+    config = settings(lines, [1, 1, 1, 256])
+    config += template_writes(0, CENTRE, 0, 0x1)
+    config += template_writes(1, CENTRE, bits((3, 4)), 0x2)
+    config += template_writes(2, CENTRE, bits((4, 3)), 0x4)
+    config += template_writes(3, 0, 0, 0x8)
+    return config, frames_to_beats([np.ones((lines, hmt.COLUMNS), dtype=bool)])
+
+
+CASES = {
+    "workload":          case_workload,
+    "run_limit_bunched": case_run_limit_bunched,
+    "run_limit_spread":  case_run_limit_spread,
+    "records_dense":     case_records_dense,
+    "shapes":            case_shapes,
+    "frames":            case_frames,
+    "random":            case_random,
+    "full_frame":        case_full_frame,
+}
+
+
+# ----------------------------------------------------------------------------
+# Checks on the generated cases
+# ----------------------------------------------------------------------------
+
+def kept_runs_per_line(model):
+    """Largest number of kept runs in one line of one tile."""
+    return max(max(result.kept_runs) for tile in range(hmt.TILES) for result in model.frames[tile])
+
+
+def closes_per_16_lines(model, lines):
+    """Largest number of components closed before the frame end in 16 lines of one tile."""
+    worst = 0
+    for tile in range(hmt.TILES):
+        for result in model.frames[tile]:
+            per_row = [0] * lines
+            for component in result.components:
+                if component.ymax + 1 < lines:
+                    per_row[component.ymax + 1] += 1
+            for first in range(max(1, lines - 15)):
+                worst = max(worst, sum(per_row[first:first + 16]))
+    return worst
+
+
+# ----------------------------------------------------------------------------
+# Files
+# ----------------------------------------------------------------------------
+
+def hex_lines(words, digits, counted=True):
+    text = ["%0*x" % (digits, len(words))] if counted else []
+    text += ["%0*x" % (digits, word) for word in words]
+    return "\n".join(text) + "\n"
+
+
+def case_files(config, beats, model):
+    return {
+        "config.hex":   hex_lines([address << 32 | data for address, data in config], 11),
+        "image.hex":    hex_lines([int(sof) << 129 | int(sol) << 128 | data for data, sol, sof in beats], 33),
+        "expected.hex": hex_lines(model.records(), 16),
+        "status.hex":   hex_lines(model.status_words(), 8, counted=False),
+    }
+
+
+README = """\
+..
+   ----------------------------------------------------------------------------
+   README.rst  Generated testbench cases
+   ----------------------------------------------------------------------------
+
+=================
+Testbench cases
+=================
+
+Every file in the case folders here is generated by ``model/gen_cases.py`` from
+the reference model ``model/hmt_model.py``, and must not be edited by hand. The
+hex files cannot hold a comment, so this note stands for them. Regenerate them
+from the repository root with the command below, and check that the committed
+files are current with ``--check``.
+
+.. code-block:: sh
+
+   python3 model/gen_cases.py
+   python3 model/gen_cases.py --check
+
+1 Files
+=======
+
+Each case folder holds the four files listed below, read with ``$readmemh``. The
+first word of every file except ``status.hex`` is the number of words that follow,
+written in hex at the width of the file's words.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 10 72
+
+   * - File
+     - Digits
+     - Words
+   * - ``config.hex``
+     - 11
+     - APB writes ``{addr[11:0], data[31:0]}``, applied in order while the block
+       is idle, before ``CTRL.ENABLE`` is set
+   * - ``image.hex``
+     - 33
+     - beats ``{2'b00, sof, sol, data[127:0]}``, offered on ``pix_*`` in order
+   * - ``expected.hex``
+     - 16
+     - records for tile 0 to 7, each tile's frames in order, a frame's component
+       records sorted by value and then its frame-end record
+   * - ``status.hex``
+     - 8
+     - exactly 11 words, no count: ``LINE_ERRORS``, ``FRAME_ERRORS``,
+       ``FRAME_COUNT``, ``DROPPED[0]`` to ``DROPPED[7]``
+
+A case starts from a core reset. The testbench clears ``CTRL.ENABLE`` once every
+beat is accepted and compares after ``STATUS.IDLE`` rises. The results do not
+depend on gaps in the input or stalls of the output.
+
+2 Cases
+=======
+
+The cases and their sizes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 10 10 12 10 38
+
+   * - Case
+     - Lines
+     - Beats
+     - Records
+     - Dropped
+     - Contents
+{rows}
+"""
+
+CONTENTS = {
+    "workload":          "peak workload, 50% random image, every template enabled, every run dropped by RUN_MIN",
+    "run_limit_bunched": "8 kept runs a tile a line, all in beat 15 or all in beat 0",
+    "run_limit_spread":  "8 kept runs a tile a line, ending in beats 0, 2 to 14",
+    "records_dense":     "isolated hits, 8 records a tile a line, above the record rate",
+    "shapes":            "ring and dot, arches, merges, 33 runs in a row, 17 components, a merge freeing a slot, tile edges",
+    "frames":            "six frames of 8 lines, empty frames, discarded leading beats, marker errors",
+    "random":            "sparse random images and templates, overlapping masks, disabled templates",
+    "full_frame":        "full image of 64 lines, saturated hit counts, block and frame edges",
+}
+
+
+def readme(summary):
+    rows = []
+    for name, lines, beats, records, dropped in summary:
+        rows.append("   * - ``%s``\n     - %d\n     - %d\n     - %d\n     - %d\n     - %s"
+                    % (name, lines, beats, records, dropped, CONTENTS[name]))
+    return README.replace("{rows}", "\n".join(rows))
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+
+def main():
+    parser = argparse.ArgumentParser(description="Write the testbench case files.")
+    parser.add_argument("--output", type=Path, default=ROOT / "tests" / "cases")
+    parser.add_argument("--check", action="store_true", help="compare with the files on disk, write nothing")
+    parser.add_argument("--verbose", action="store_true")
+    arguments = parser.parse_args()
+
+    summary = []
+    outputs = {}
+    failures = []
+    for name, build in CASES.items():
+        config, beats = build()
+        model = hmt.run_case(config, beats)
+        records = model.records()
+        lines = model.frame_lines
+        components = sum(1 for word in records if not hmt.is_frame_end(word))
+        dropped = sum(model.dropped)
+        print("%-18s lines %2d  beats %4d  records %4d (components %4d)  dropped %2d  "
+              "kept runs a line <= %2d  closes in 16 lines <= %3d  status %s"
+              % (name, lines, len(beats), len(records), components, dropped,
+                 kept_runs_per_line(model), closes_per_16_lines(model, lines),
+                 " ".join("%d" % word for word in model.status_words())))
+        if arguments.verbose:
+            for word in records:
+                print("    " + hmt.describe_record(word))
+        if len(beats) > BEAT_LIMIT:
+            failures.append("%s: %d beats, over the limit of %d" % (name, len(beats), BEAT_LIMIT))
+        summary.append((name, lines, len(beats), len(records), dropped))
+        for file_name, text in case_files(config, beats, model).items():
+            outputs[arguments.output / name / file_name] = text
+    outputs[arguments.output / "README.rst"] = readme(summary)
+
+    if failures:
+        for failure in failures[:20]:
+            print("error: " + failure)
+        if len(failures) > 20:
+            print("error: %d more" % (len(failures) - 20))
+        return 1
+
+    if arguments.check:
+        stale = [path for path, text in outputs.items() if not path.exists() or path.read_text() != text]
+        for path in stale:
+            print("stale: %s" % path)
+        return 1 if stale else 0
+
+    for path, text in outputs.items():
+        path.parent.mkdir(parents=True, exist_ok=True)
+        path.write_text(text)
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())

@@ -1,0 +1,68 @@
+# ----------------------------------------------------------------------------
+# tools.mk  Tool commands and the recipes that run them
+# ----------------------------------------------------------------------------
+
+GATESYN       ?= gatesyn
+LAYPNR        ?= laypnr
+POPPY         ?= poppy
+EQCHECK       ?= eqcheck
+
+SYNTH_SCRIPT  := tools/synth.tcl
+LAYOUT_HOOKS  := tools/layout_hooks.tcl
+TOOL_THREADS  ?= 4
+
+# ============================================================================
+# Synthesis: $(call synth_run,LEVEL)
+# ============================================================================
+
+define synth_run
+	mkdir -p $(BUILD_DIR)/$(1)/synth
+	$(GATESYN) --run-record $(BUILD_DIR)/$(1)/synth/record.json \
+	    $(SYNTH_SCRIPT) top $(1) design $($(1)_DESIGN) sdc $($(1)_SDC) \
+	    out $(BUILD_DIR)/$(1)/synth threads $(TOOL_THREADS) \
+	    resets "$($(1)_RESETS)" blackbox "$($(1)_BLACKBOX)" macro_libs "$($(1)_MACRO_LIBS)" \
+	    > $(BUILD_DIR)/$(1)/synth/synth.log 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/$(1)/synth/synth.log; exit 1; }
+endef
+
+# ============================================================================
+# Layout stage: $(call layout_run,LEVEL,STAGE,SCRIPT,INPUT[,VARIABLES,LOG_SUFFIX])
+# ============================================================================
+
+define layout_run
+	mkdir -p $(BUILD_DIR)/$(1)/$(2)
+	FLOW_LEVEL=$(1) FLOW_INPUT=$(4) FLOW_OUT=$(BUILD_DIR)/$(1)/$(2) \
+	FLOW_SDC=$($(1)_SDC) FLOW_MACRO_LEFS="$($(1)_MACRO_LEFS)" FLOW_MACRO_LIBS="$($(1)_MACRO_LIBS)" \
+	FLOW_THREADS=$(TOOL_THREADS) FLOW_HOOKS=$(LAYOUT_HOOKS) $(5) \
+	$(LAYPNR) -exit -no_splash -threads $(TOOL_THREADS) \
+	    -log $(BUILD_DIR)/$(1)/$(2)/$(2)$(6).log $(3) > /dev/null 2>&1 \
+	    || { tail -20 $(BUILD_DIR)/$(1)/$(2)/$(2)$(6).log; exit 1; }
+endef
+
+# ============================================================================
+# Equivalence of a synthesized level with its RTL: $(call equiv_run,LEVEL,CLOCKS[,MACRO_LIBS])
+# ============================================================================
+
+# eqcheck refuses paths through links and inputs in its working folder, so
+# it runs in the real build folder with its inputs one folder below.
+define equiv_run
+	rm -rf $(BUILD_DIR)/$(1)/equiv
+	mkdir -p $(BUILD_DIR)/$(1)/equiv/in
+	cp -r $(BUILD_DIR)/$(1)/synth/reference.v $(BUILD_DIR)/$(1)/synth/reference.v.boxes \
+	      $(BUILD_DIR)/$(1)/synth/$(1).v $(BUILD_DIR)/$(1)/synth/stages $(BUILD_DIR)/$(1)/equiv/in/
+	tclsh tools/eqcheck_job.tcl $(1) "$(2)" $(BUILD_DIR)/$(1)/equiv "$(3)"
+	cd $$(realpath $(BUILD_DIR)/$(1)/equiv) && $(EQCHECK) --config job.yaml > equiv.log 2>&1 \
+	    || { tail -5 equiv.log; exit 1; }
+	tail -1 $(BUILD_DIR)/$(1)/equiv/equiv.log
+endef
+
+# ============================================================================
+# Versions
+# ============================================================================
+
+.PHONY: tool-versions
+tool-versions:
+	@$(GATESYN) --version
+	@$(LAYPNR) --version
+	@$(POPPY) --version
+	@$(EQCHECK) --version

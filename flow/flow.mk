@@ -1,0 +1,130 @@
+# ----------------------------------------------------------------------------
+# flow.mk  Synthesis and layout targets by level and stage
+# ----------------------------------------------------------------------------
+# Include tools/tools.mk first, for the recipes and the synthesis script.
+# Each stage starts from the database that the stage before it saved, so make
+# redoes only what a change reaches.
+
+BUILD_DIR        ?= build
+LEVELS           := hmt_tile hmt_top
+LAYOUT_STAGES    := floorplan pdn scan place
+
+# ============================================================================
+# Levels
+# ============================================================================
+
+# RTL file list: the "files" array of a design JSON, or a file of one path a line
+hmt_tile_DESIGN  ?= designs/hmt_tile.json
+hmt_top_DESIGN   ?= design.json
+
+hmt_tile_SDC     ?= constraints/hmt_tile_func.sdc
+hmt_top_SDC      ?= constraints/hmt_top_func.sdc
+hmt_tile_RESETS  := reset
+hmt_top_RESETS   := rst_n presetn
+hmt_tile_CLOCKS  := clk
+hmt_top_CLOCKS   := clk pclk
+
+# The top sees the tile as a hardened block, by its abstract and slow view.
+hmt_tile_VIEWS   := $(BUILD_DIR)/hmt_tile/views
+hmt_top_BLACKBOX := hmt_tile
+hmt_top_MACRO_LEFS = $(hmt_tile_VIEWS)/hmt_tile.lef
+hmt_top_MACRO_LIBS = $(wildcard $(hmt_tile_VIEWS)/hmt_tile_SS.lib)
+
+hmt_tile_floorplan_SCRIPT := flow/tile_floorplan.tcl
+hmt_top_floorplan_SCRIPT  := flow/top_floorplan.tcl
+hmt_tile_pdn_SCRIPT       := flow/tile_pdn.tcl
+hmt_top_pdn_SCRIPT        := flow/top_pdn.tcl
+scan_SCRIPT               := flow/scan_swap.tcl
+place_SCRIPT              := flow/place.tcl flow/scan_stitch.tcl
+
+FLOW_COMMON := flow/common.tcl flow/kit.tcl
+
+design_files = $(if $(filter %.json,$(1)),$(shell python3 -c \
+    'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null),$(shell \
+    grep -v '^\s*\#' $(1) 2>/dev/null))
+
+# ============================================================================
+# Rules of one level
+# ============================================================================
+
+define level_rules
+$(1)_NETLIST := $(BUILD_DIR)/$(1)/synth/$(1).v
+
+$$($(1)_NETLIST): $$(call design_files,$$($(1)_DESIGN)) $$($(1)_DESIGN) $$($(1)_SDC) \
+                  $$(SYNTH_SCRIPT) flow/kit.tcl $$($(1)_MACRO_LIBS)
+	$$(call synth_run,$(1))
+
+$(BUILD_DIR)/$(1)/floorplan/$(1).odb: $$($(1)_NETLIST) $$($(1)_floorplan_SCRIPT) flow/$(1).cfg.tcl \
+                                      $$(FLOW_COMMON) $$($(1)_MACRO_LEFS)
+	$$(call layout_run,$(1),floorplan,$$($(1)_floorplan_SCRIPT),$$<)
+
+$(BUILD_DIR)/$(1)/pdn/$(1).odb: $(BUILD_DIR)/$(1)/floorplan/$(1).odb $$($(1)_pdn_SCRIPT) flow/$(1).cfg.tcl \
+                                $$(FLOW_COMMON)
+	$$(call layout_run,$(1),pdn,$$($(1)_pdn_SCRIPT),$$<)
+
+$(BUILD_DIR)/$(1)/scan/$(1).odb: $(BUILD_DIR)/$(1)/pdn/$(1).odb $$(scan_SCRIPT) flow/$(1).cfg.tcl \
+                                 $$(FLOW_COMMON)
+	$$(call layout_run,$(1),scan,$$(scan_SCRIPT),$$<)
+
+$(BUILD_DIR)/$(1)/place/$(1).odb: $(BUILD_DIR)/$(1)/scan/$(1).odb $$(place_SCRIPT) flow/$(1).cfg.tcl \
+                                  $$(FLOW_COMMON)
+	$$(call layout_run,$(1),place,$$(firstword $$(place_SCRIPT)),$$<)
+
+.PHONY: $(1)-synth $(1)-equiv $(foreach stage,$(LAYOUT_STAGES),$(1)-$(stage)) $(1)-check-floorplan
+$(1)-synth: $$($(1)_NETLIST)
+
+$(1)-equiv: $$($(1)_NETLIST)
+	$$(call equiv_run,$(1),$$($(1)_CLOCKS),$$($(1)_MACRO_LIBS))
+
+$(foreach stage,$(LAYOUT_STAGES),$(1)-$(stage): $(BUILD_DIR)/$(1)/$(stage)/$(1).odb
+)
+
+$(1)-check-floorplan: $(BUILD_DIR)/$(1)/place/$(1).odb
+	CHECK_LEVEL=$(1) CHECK_DEF=$(BUILD_DIR)/$(1)/place/$(1).def \
+	CHECK_MACRO_LEFS="$$($(1)_MACRO_LEFS)" CHECK_BANDS=$(BUILD_DIR)/$(1)/place/bands.txt \
+	openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ============================================================================
+# Tile views for the top
+# ============================================================================
+
+# The abstract and the timing views come from the tile's latest layout
+# stage, one session a corner.
+hmt_tile_VIEW_SOURCE ?= place
+hmt_tile_VIEW_ODB    := $(BUILD_DIR)/hmt_tile/$(hmt_tile_VIEW_SOURCE)/hmt_tile.odb
+
+$(hmt_tile_VIEWS)/hmt_tile_%.lib: $(hmt_tile_VIEW_ODB) flow/views.tcl $(FLOW_COMMON) $(hmt_tile_SDC)
+	$(call layout_run,hmt_tile,views,flow/views.tcl,$<,FLOW_CORNER=$*,_$*)
+
+$(hmt_tile_VIEWS)/hmt_tile.lef: $(hmt_tile_VIEWS)/hmt_tile_SS.lib
+
+.PHONY: hmt_tile-views
+hmt_tile-views: $(hmt_tile_VIEWS)/hmt_tile.lef $(foreach corner,SS TT FF,$(hmt_tile_VIEWS)/hmt_tile_$(corner).lib)
+
+# ============================================================================
+# Floorplan check on its bad case
+# ============================================================================
+
+# The check must fail on a tile pin moved to the north edge.
+.PHONY: check-floorplan-case
+check-floorplan-case:
+	mkdir -p $(BUILD_DIR)/check
+	! CHECK_LEVEL=hmt_tile CHECK_DEF=tests/cases/hmt_tile_pin_north.def CHECK_ONLY=pins \
+	  openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl > $(BUILD_DIR)/check/pin_north.log 2>&1
+	grep '^FAIL pins: 1 misplaced, such as rec_data\[0\]' $(BUILD_DIR)/check/pin_north.log
+
+# ============================================================================
+# Stages over both levels
+# ============================================================================
+
+.PHONY: synth equiv floorplan pdn scan place check-floorplan
+synth:           $(foreach level,$(LEVELS),$(level)-synth)
+equiv:           $(foreach level,$(LEVELS),$(level)-equiv)
+floorplan:       $(foreach level,$(LEVELS),$(level)-floorplan)
+pdn:             $(foreach level,$(LEVELS),$(level)-pdn)
+scan:            $(foreach level,$(LEVELS),$(level)-scan)
+place:           $(foreach level,$(LEVELS),$(level)-place)
+check-floorplan: $(foreach level,$(LEVELS),$(level)-check-floorplan)

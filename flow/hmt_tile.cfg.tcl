@@ -1,0 +1,77 @@
+# ----------------------------------------------------------------------------
+# hmt_tile.cfg.tcl  Layout settings of the tile, by stage
+# ----------------------------------------------------------------------------
+# Lengths in um. The tile is laid out in its own frame, with the spine to the
+# south; the top mirrors the south row.
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# The first estimate stands until placed_area holds the cell area of the first
+# placement; the outline then follows from the target utilization with the
+# same core aspect ratio. The area below is that of the first placement of the
+# RTL (TEMPLATES 16), made in an outline sized from the netlist's area. The
+# floorplan check holds the utilization to its target from RTL freeze on, and
+# reports it before.
+set floorplan(outline)       {88.0 101.0}
+set floorplan(placed_area)   7973.8
+set floorplan(utilization)   0.62
+set floorplan(hold_util)     0
+set floorplan(core_margin)   0.54
+
+# South-edge pin groups, west to east, as shares of the edge
+set floorplan(pin_layer)     M5
+set floorplan(pin_groups) {
+    scan_west {scan_in[*] scan_en test_mode}  0.00 0.05
+    beats     {in_*}                          0.06 0.30
+    config    {reset cfg_*}                   0.31 0.69
+    records   {rec_*}                         0.70 0.94
+    scan_east {scan_out[*]}                   0.95 1.00
+}
+set floorplan(clock_pin)     clk
+
+# Bands north to south, each held to its units by a placement region. The
+# template array band keeps at least this height for the mask nets that cross
+# it along x, while the units of the other bands fill theirs to band_most at
+# most.
+set floorplan(bands) {
+    north  {u_line_buffer}
+    middle {u_template_array}
+    south  {u_class_reducer u_run_scan u_class_fifo u_run_drain u_run_queue u_merger}
+}
+set floorplan(middle_band)   middle
+set floorplan(middle_least)  60.0
+set floorplan(band_most)     0.70
+
+set floorplan(tap_distance)  25
+set floorplan(signal_layers) M2-M6
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+# M1 rails and M5 and M6 straps, the supply pins on M6. M2 rails only if the
+# drop inside the tile needs them.
+set pdn(m2_rails)   0
+set pdn(pin_layer)  M6
+set pdn(straps) {
+    M5 0.120 0.072 5.400 0.300
+    M6 0.288 0.096 5.400 0.513
+}
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# Chain numbers are the bits of scan_in and scan_out, each with its clock.
+set scan(chains)      {0 clk 1 clk 2 clk 3 clk}
+set scan(first_stage) {*.stage1*}
+set scan(column)      8.0
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place(density)    0.70
+set place(max_fanout) 24

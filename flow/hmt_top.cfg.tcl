@@ -1,0 +1,96 @@
+# ----------------------------------------------------------------------------
+# hmt_top.cfg.tcl  Layout settings of the top, by stage
+# ----------------------------------------------------------------------------
+# Lengths in um. Columns count from the west, rows are north and south of
+# the spine.
+
+# ============================================================================
+# Floorplan
+# ============================================================================
+
+# Tile sites: column and row. The north row is placed R0 and the south row
+# mirrored about x (MX), so both rows face the spine with their pins in the
+# same west-to-east order.
+set floorplan(tiles) {
+    u_tile0 0 north    u_tile1 1 north    u_tile2 2 north    u_tile3 3 north
+    u_tile4 0 south    u_tile5 1 south    u_tile6 2 south    u_tile7 3 south
+}
+set floorplan(orient)        {north R0 south MX}
+
+set floorplan(channel)       10.0
+set floorplan(channel_most)  12.0
+set floorplan(west_margin)   12.0
+set floorplan(east_least)    6.0
+set floorplan(edge_least)    5.4
+set floorplan(aspect)        1.7
+set floorplan(core_margin)   0.54
+set floorplan(tile_halo)     1.08
+
+# The spine's height follows the top's cell area at this utilization, over
+# the width between the west margin and the east edge: the netlist's area
+# until placed_area holds the cell area of the first placement. The area below
+# is that of the first placement of the RTL, in a spine sized from the
+# netlist's area.
+set floorplan(placed_area)   8616.4
+set floorplan(spine_util)    0.62
+set floorplan(spine_least)   10.8
+
+# Pins: edge, then where along it. spine spans the spine's height, corner the
+# given stretch from the south-west corner, channel the channel east of the
+# given tile column, widened to fit its pins.
+set floorplan(pin_groups) {
+    clock_reset {clk rst_n}                                    bottom corner  {2.0 10.0}
+    pixels      {pix_*}                                        left   spine   {}
+    records     {rec_*}                                        right  spine   {}
+    scan_in     {scan_in[*] scan_en test_mode}                 bottom channel 0
+    apb         {apb_* pclk presetn}                           bottom channel 1
+    scan_out    {scan_out[*]}                                  bottom channel 2
+}
+set floorplan(pin_layers)    {bottom M5 top M5 left M4 right M4}
+set floorplan(pin_spacing)   1
+
+set floorplan(tap_distance)  25
+set floorplan(signal_layers) M2-M7
+
+# ============================================================================
+# Power grid
+# ============================================================================
+
+# Spine cells: M1 rails, M5 and M6 straps as in the tile. M7 straps join the
+# tiles' M6 pins and the spine's grid to M8.
+set pdn(spine_straps) {
+    M5 0.120 0.072 5.400 0.300
+    M6 0.288 0.096 5.400 0.513
+}
+set pdn(m7)           {0.544 0.256 5.400 1.000}
+
+# Bumps: a 50 um checkerboard centred on the die, VDD where i + j is even,
+# each on a 16 um M9 pad. M8 is an interleaved horizontal mesh, so that each
+# pad lands only on its own net's straps: strap width and pairs a bump pitch.
+# M9 straps run in the gaps between pad columns: width, spacing and pairs a
+# gap.
+set pdn(bump_pitch)   50.0
+set pdn(pad)          16.0
+set pdn(m8)           {1.600 8}
+set pdn(m9)           {1.600 0.800 5}
+
+# Via cut pitches that the rule deck needs above M6
+set pdn(cut_pitch)    {M6 0.078 M8 0.114}
+
+# ============================================================================
+# Scan
+# ============================================================================
+
+# The top's own chains, with their clocks. The tiles' chains pass through the
+# top to their ports and are gated by test_mode there too.
+set scan(chains)      {32 clk 33 clk 34 clk 35 pclk}
+set scan(passed)      {0 31}
+set scan(first_stage) {*.stage1*}
+set scan(column)      8.0
+
+# ============================================================================
+# Placement
+# ============================================================================
+
+set place(density)    0.70
+set place(max_fanout) 24

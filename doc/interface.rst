@@ -22,8 +22,8 @@ Everything that the block does is seen at the ports of `hmt_top`. Section 9 give
 the interface of `hmt_tile` for its own tests and for integration of the hardened
 tile.
 
-The number of templates in each tile is the design parameter ``TEMPLATES`` (16).
-All tiles hold the same templates.
+The number of templates in each tile is the design parameter ``TEMPLATES``, which
+is 11 in this design. All tiles hold the same templates.
 
 2 Ports of hmt_top
 ==================
@@ -450,7 +450,7 @@ ignore writes. Reset values hold after a core reset.
    * - 0x018
      - INFO
      - ro
-     - 0x0810
+     - 0x080B
      - [7:0] ``TEMPLATES``, [15:8] tiles (8)
    * - 0x020 + 4 s
      - DROPPED[s]

@@ -2,7 +2,9 @@
 # hmt_model.py  Reference model of Calambac-HMT at its ports
 # ----------------------------------------------------------------------------
 
+import re
 from dataclasses import dataclass, field
+from pathlib import Path
 
 import numpy as np
 
@@ -16,7 +18,9 @@ COLUMNS        = TILES * TILE_COLUMNS
 BEATS_PER_LINE = 16
 BEAT_COLUMNS   = 16
 CLASSES        = 4
-TEMPLATES      = 16
+# The template count is the RTL package's, so that model and design agree.
+PACKAGE        = Path(__file__).resolve().parent.parent / "rtl" / "common" / "hmt_pkg.sv"
+TEMPLATES      = int(re.search(r"TEMPLATES\s*=\s*(\d+)", PACKAGE.read_text()).group(1))
 WINDOW_BITS    = 49
 SLOTS          = 16
 ROW_RUNS       = 32

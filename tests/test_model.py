@@ -240,7 +240,7 @@ def test_marker_errors():
 
 def test_apb_access_rules():
     model = hmt.HmtModel()
-    assert model.read(hmt.INFO) == (0x0810, True)
+    assert model.read(hmt.INFO) == (0x0800 | hmt.TEMPLATES, True)
     assert model.read(hmt.dropped_address(7)) == (0, True)
     assert not model.write(hmt.FRAME_LINES, 7)
     assert not model.write(hmt.FRAME_LINES, 2049)

@@ -5,7 +5,7 @@
 package hmt_pkg;
 
   // Sizing
-  localparam int TEMPLATES   = 16;
+  localparam int TEMPLATES   = 11;
   localparam int TILES       = 8;
   localparam int CLASSES     = 4;
 

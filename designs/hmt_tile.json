@@ -1,0 +1,73 @@
+{
+  "top": "hmt_tile",
+  "files": [
+    "rtl/common/hmt_pkg.sv",
+    "rtl/common/hmt_clock_gate.sv",
+    "rtl/common/hmt_sync.sv",
+    "rtl/tile/hmt_line_buffer.sv",
+    "rtl/tile/hmt_template_array.sv",
+    "rtl/tile/hmt_class_reducer.sv",
+    "rtl/tile/hmt_run_scan.sv",
+    "rtl/tile/hmt_class_fifo.sv",
+    "rtl/tile/hmt_run_drain.sv",
+    "rtl/tile/hmt_run_queue.sv",
+    "rtl/tile/hmt_merger_tables.sv",
+    "rtl/tile/hmt_merger_boxes.sv",
+    "rtl/tile/hmt_record_emitter.sv",
+    "rtl/tile/hmt_merger.sv",
+    "rtl/tile/hmt_tile.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 0.667,
+      "target_ns": 0.667
+    }
+  ],
+  "reset": {
+    "port": "reset",
+    "active": "high",
+    "sync": true
+  },
+  "bench": {
+    "top": "hmt_tb",
+    "files": [
+      "rtl/top/hmt_reset.sv",
+      "rtl/top/hmt_pixel_input.sv",
+      "rtl/top/hmt_distribution.sv",
+      "rtl/top/hmt_record_fifo.sv",
+      "rtl/top/hmt_record_merge.sv",
+      "rtl/top/hmt_apb_bridge.sv",
+      "rtl/top/hmt_registers.sv",
+      "rtl/top/hmt_config_bus.sv",
+      "rtl/top/hmt_top.sv",
+      "tb/hmt_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "plusargs": [
+      "+test=workload"
+    ],
+    "instance": "dut.u_tile0"
+  },
+  "spec": "doc/interface.rst",
+  "model": "model/hmt_model.py",
+  "macros": [],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/hmt_tile.cfg.tcl",
+    "sdc": [
+      "constraints/hmt_tile_func.sdc",
+      "constraints/hmt_tile_shift.sdc"
+    ]
+  },
+  "goal": null,
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

@@ -1,0 +1,246 @@
+..
+   ----------------------------------------------------------------------------
+   specification.rst  Design specification with floorplan and clocking
+   ----------------------------------------------------------------------------
+
+================================
+Calambac-HMT design specification
+================================
+
+1 Design
+========
+
+Calambac-HMT is the hit-or-miss defect classifier of a reticle inspection
+processor. It takes the thresholded difference image of the die-to-database
+comparator, 128 binary pixels a cycle at 1.5 GHz, matches programmable 7 x 7
+hit-or-miss templates at every pixel, joins the hits of each of four defect
+classes into 8-connected components, and sends a 64-bit record for each component
+when it closes. The processor carries two of these blocks, one for each imaging
+channel.
+
+The block is built in ASAP7 as two hardened levels and has no macros. Eight copies
+of ``hmt_tile`` each own a stripe of 256 of the 2,048 columns of a scan line.
+``hmt_top`` holds the tiles and the logic of the spine between their two rows:
+pixel input and distribution, the record FIFOs and their merge onto a 64-bit
+AXI4-Stream output, and an APB register block on its own clock.
+
+What is seen at the ports is specified in the interface specification (Calambac-HMT
+interface). This document gives the structure, the sizes and margins and their
+derivation, the floorplan, the clocking and the power grid.
+
+2 Data flow
+===========
+
+A scan line of 2,048 pixels arrives as 16 beats of 128 pixels. The top registers
+each accepted beat at the west edge, counts beats, lines and frames, and passes
+the beat along the spine through one register stage for each tile column, so that
+every tile receives it in the same cycle. Each tile receives 22 pixels a beat: its
+own 16 and the three nearest columns on each side.
+
+Inside a tile the line buffer, the template array and the class reducer advance on
+every beat and never hold. The run scan finds the runs of each class and writes
+into the class FIFO only the beats in which a kept run ends. The run drain sends
+the kept runs one a cycle into the run queue, and the merger joins each run to the
+components of the previous row in two cycles and sends a record when a component
+closes. The top collects each tile's records in a FIFO of 32 entries beside the
+tile and merges the eight FIFOs round-robin, one register stage a tile column
+eastward, onto the output at the east edge.
+
+3 Tile
+======
+
+3.1 Units
+---------
+
+The tile's units are listed below in data-flow order, with their instance names,
+which the floorplan scripts use to find them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 22 58
+
+   * - Instance
+     - Module
+     - Function
+   * - ``u_line_buffer``
+     - ``hmt_line_buffer``
+     - stored rows of the stripe and its aprons, line tags, 7 x 22 window register
+   * - ``u_template_array``
+     - ``hmt_template_array``
+     - hit and miss masks, match of every template at 16 positions in two stages
+   * - ``u_class_reducer``
+     - ``hmt_class_reducer``
+     - class masks, OR of the matches into four classes
+   * - ``u_run_scan``
+     - ``hmt_run_scan``
+     - ``RUN_MIN``, runs of each class across beats, kept-run ends, FIFO writes
+   * - ``u_class_fifo``
+     - ``hmt_class_fifo``
+     - the tile's only hold point, ``in_ready``
+   * - ``u_run_drain``
+     - ``hmt_run_drain``
+     - one kept run a cycle, in order of end column and class
+   * - ``u_run_queue``
+     - ``hmt_run_queue``
+     - 16 runs between the drain and the merger
+   * - ``u_merger``
+     - ``hmt_merger``
+     - previous-row and current-row run tables, 16 component slots, emitter
+
+3.2 Line buffer
+---------------
+
+A tile's left apron (columns 253 to 255 of the western stripe) arrives in beat 15
+of a line, after the windows of beats 0 that need it. The windows of centre row
+r - 3 are therefore formed while row r + 1 arrives, so the centre row lags the
+input by four lines. The four lines after a frame's last line are the next frame's
+first lines or padding lines (interface specification, section 3.3). Each stored
+line carries a tag (padding, frame parity, row number, last row), and window rows
+whose tag differs from the centre row's frame read as zeros.
+
+3.3 Template array
+------------------
+
+A template matches at a position when no window bit mismatches, where a bit
+mismatches when it is selected by the hit mask and is 0, or by the miss mask and is
+1. Each match is a 49-input AND of these terms, split over two register stages.
+Every window bit drives up to 7 T match terms and every mask bit 16, so the array
+is placed as one region with the window register along its edge.
+
+3.4 Runs and the class FIFO
+---------------------------
+
+The run scan follows each class's open run across the beats of a row and computes,
+for every run that ends in a beat, whether it is kept. It writes a FIFO entry only
+for a beat in which some kept run ends, and for the last beat of a frame. Beats
+without kept run ends, and dropped runs, cost the drain nothing. This is what keeps
+full rate at eight kept runs a line, however they fall in the line (second review,
+case S1).
+
+3.5 Merger
+----------
+
+The merger's loop is two cycles a run: the run is compared with the 32 entries of
+the previous row's table in the first, and the matched slots are merged, the
+tables rewritten and a slot allocated in the second, because the next run may
+extend the component just updated. The bounding-box and hit-count arithmetic of a
+merge trails the loop by one stage, and a slot is marked closed for the emitter only
+after its arithmetic is written. A row change is taken from the row number carried
+by every run, so no row token costs a cycle (review R2).
+
+4 Top
+=====
+
+The top's units are listed below in data-flow order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Instance
+     - Function
+   * - ``u_pixel_input``
+     - skid register at the west edge, beat, line and frame counts, marker checks,
+       enable state, padding lines, ``pix_ready``
+   * - ``u_distribution``
+     - one register stage for each tile column, equal latency to every tile
+   * - ``u_record_fifo0`` to ``u_record_fifo7``
+     - 32 x 64 record FIFO in flops beside each tile's record pins
+   * - ``u_record_merge``
+     - round-robin merge, one stage a tile column eastward, output skid
+   * - ``u_apb_bridge``
+     - APB slave on ``pclk``, four-phase handshake into the core domain
+   * - ``u_registers``
+     - register map, access rules, ``IDLE``
+   * - ``u_config_bus``
+     - broadcast of configuration writes to all tiles with equal latency
+   * - ``u_reset``
+     - reset synchronizers, the port-first reset sequence, tile reset pipeline
+   * - ``u_tile0`` to ``u_tile7``
+     - the eight tiles, explicit instances
+
+5 Flow control
+==============
+
+5.1 Ready loop
+--------------
+
+The top sends at most 12 beats to a tile after the edge at which that tile's
+``in_ready`` falls. The count is the sum of the registers between the tile's
+``in_ready`` flop and the tile's input register.
+
+5.2 Class FIFO
+--------------
+
+5.3 Record FIFOs
+----------------
+
+A tile's frame-end burst is at most 16 component records and one frame-end record.
+A FIFO of 32 holds it with room for the records in flight, so no tile waits at a
+frame end while the output is free, and the output drains all eight FIFOs in
+8 x 17 = 136 cycles.
+
+6 Clocks, modes and test
+========================
+
+6.1 Clocks and modes
+--------------------
+
+The modes are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 22 22 44
+
+   * - Mode
+     - ``clk``
+     - ``pclk``
+     - Case analysis
+   * - func
+     - 1.5 GHz (667 ps)
+     - 200 MHz, asynchronous
+     - ``scan_en`` = 0, ``test_mode`` = 0
+   * - shift
+     - 100 MHz
+     - 100 MHz
+     - ``scan_en`` = 1, ``test_mode`` = 1
+
+6.2 Clock tree budget
+---------------------
+
+Insertion delay is at most 650 ps and skew at most 120 ps over every flop of both
+levels at the slow corner. The top's tree is given 400 ps to each tile's clock pin
+and the tile's own tree 200 ps, which leaves 50 ps. The top's tree runs from the
+clock pin at the south-west corner north along the west margin to the spine, along
+the spine to its middle, and from there as a balanced H-tree to the eight tile
+clock pins. The top's own registers are clocked from that tree with delay matched
+to the tiles' registers.
+
+6.3 Scan and clock gating
+-------------------------
+
+Every functional flop has a synchronous reset or none, so every one maps to a scan
+flop. Clock gates stand behind ``hmt_clock_gate`` with the test enable on
+``scan_en``. Each tile has four scan chains and the top four, one of them on
+``pclk``. No chain mixes clocks or ends on a synchronizer's first stage, and chains
+are stitched by placement.
+
+7 Floorplan
+===========
+
+8 Power grid and IR drop
+========================
+
+8.1 Budget
+----------
+
+The requirement is at most 3% drop on each rail at 1.25 times the power of the peak
+workload. Static drop is linear in current, so this is 2.4% at the workload's
+power, which sign-off measures. It is shared as 0.6% inside a tile, fed at its M6
+pins, and 1.8% from the bumps to the tile pins and the spine's cells.
+
+9 Timing budgets
+================
+
+10 Size
+=======

@@ -7,7 +7,7 @@
 
 BUILD_DIR        ?= build
 LEVELS           := hmt_tile hmt_top
-LAYOUT_STAGES    := floorplan pdn scan place
+LAYOUT_STAGES    := floorplan pdn scan place repair cts groute route final
 
 # ============================================================================
 # Levels
@@ -24,11 +24,14 @@ hmt_top_RESETS   := rst_n presetn
 hmt_tile_CLOCKS  := clk
 hmt_top_CLOCKS   := clk pclk
 
-# The top sees the tile as a hardened block, by its abstract and slow view.
+# The top sees the tile as a hardened block: synthesis by its slow view, the
+# layout by its abstract and its slow and fast views, the GDS by its layout.
 hmt_tile_VIEWS   := $(BUILD_DIR)/hmt_tile/views
 hmt_top_BLACKBOX := hmt_tile
-hmt_top_MACRO_LEFS = $(hmt_tile_VIEWS)/hmt_tile.lef
-hmt_top_MACRO_LIBS = $(wildcard $(hmt_tile_VIEWS)/hmt_tile_SS.lib)
+hmt_top_MACRO_LEFS  = $(hmt_tile_VIEWS)/hmt_tile.lef
+hmt_top_MACRO_LIBS  = $(wildcard $(hmt_tile_VIEWS)/hmt_tile_SS.lib)
+hmt_top_MACRO_VIEWS = $(hmt_tile_VIEWS)/hmt_tile_SS.lib $(hmt_tile_VIEWS)/hmt_tile_FF.lib
+hmt_top_MACRO_GDS   = $(BUILD_DIR)/hmt_tile/final/hmt_tile.gds
 
 hmt_tile_floorplan_SCRIPT := flow/tile_floorplan.tcl
 hmt_top_floorplan_SCRIPT  := flow/top_floorplan.tcl
@@ -36,8 +39,21 @@ hmt_tile_pdn_SCRIPT       := flow/tile_pdn.tcl
 hmt_top_pdn_SCRIPT        := flow/top_pdn.tcl
 scan_SCRIPT               := flow/scan_swap.tcl
 place_SCRIPT              := flow/place.tcl flow/scan_stitch.tcl
+repair_SCRIPT             := flow/repair.tcl
+hmt_tile_cts_SCRIPT       := flow/cts.tcl
+hmt_top_cts_SCRIPT        := flow/top_cts.tcl
+groute_SCRIPT             := flow/groute.tcl
+route_SCRIPT              := flow/route.tcl
+final_SCRIPT              := flow/finish.tcl
+eco_SCRIPT                := flow/eco.tcl
 
 FLOW_COMMON := flow/common.tcl flow/kit.tcl
+
+# Kit files as kit.tcl names them
+kit_value     = $(shell echo 'source flow/kit.tcl; puts [set $(1)]' | tclsh)
+KIT_TECH_LEF  := $(call kit_value,kit_tech_lef)
+KIT_CELL_LEFS := $(call kit_value,kit_cell_lefs)
+KIT_GDS       := $(call kit_value,kit_gds)
 
 design_files = $(if $(filter %.json,$(1)),$(shell python3 -c \
     'import json,sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1) 2>/dev/null),$(shell \
@@ -70,6 +86,36 @@ $(BUILD_DIR)/$(1)/place/$(1).odb: $(BUILD_DIR)/$(1)/scan/$(1).odb $$(place_SCRIP
                                   $$(FLOW_COMMON)
 	$$(call layout_run,$(1),place,$$(firstword $$(place_SCRIPT)),$$<)
 
+$(BUILD_DIR)/$(1)/repair/$(1).odb: $(BUILD_DIR)/$(1)/place/$(1).odb $$(repair_SCRIPT) flow/$(1).cfg.tcl \
+                                   $$(FLOW_COMMON) $$($(1)_SDC)
+	$$(call layout_run,$(1),repair,$$(repair_SCRIPT),$$<)
+
+$(BUILD_DIR)/$(1)/cts/$(1).odb: $(BUILD_DIR)/$(1)/repair/$(1).odb $$($(1)_cts_SCRIPT) flow/$(1).cfg.tcl \
+                                $$(FLOW_COMMON) $$($(1)_SDC)
+	$$(call layout_run,$(1),cts,$$($(1)_cts_SCRIPT),$$<)
+
+$(BUILD_DIR)/$(1)/groute/$(1).odb: $(BUILD_DIR)/$(1)/cts/$(1).odb $$(groute_SCRIPT) flow/$(1).cfg.tcl \
+                                   $$(FLOW_COMMON) $$($(1)_SDC)
+	$$(call layout_run,$(1),groute,$$(groute_SCRIPT),$$<)
+
+$(BUILD_DIR)/$(1)/route/$(1).odb: $(BUILD_DIR)/$(1)/groute/$(1).odb $$(route_SCRIPT) flow/$(1).cfg.tcl \
+                                  $$(FLOW_COMMON) $$($(1)_SDC)
+	$$(call layout_run,$(1),route,$$(route_SCRIPT),$$<)
+
+# The ECO stage is run on demand over the routed database; the final stage
+# takes its result where it exists.
+$(1)_ROUTED = $$(firstword $$(wildcard $(BUILD_DIR)/$(1)/eco/$(1).odb) $(BUILD_DIR)/$(1)/route/$(1).odb)
+
+$(BUILD_DIR)/$(1)/eco/$(1).odb: $(BUILD_DIR)/$(1)/route/$(1).odb $$(eco_SCRIPT) flow/$(1).cfg.tcl \
+                                $$(FLOW_COMMON) $$($(1)_SDC)
+	$$(call layout_run,$(1),eco,$$(eco_SCRIPT),$$<)
+
+$(BUILD_DIR)/$(1)/final/$(1).odb: $$($(1)_ROUTED) $$(final_SCRIPT) flow/$(1).cfg.tcl $$(FLOW_COMMON) $$($(1)_SDC)
+	$$(call layout_run,$(1),final,$$(final_SCRIPT),$$<)
+
+$(BUILD_DIR)/$(1)/final/$(1).gds: $(BUILD_DIR)/$(1)/final/$(1).odb scripts/def_to_gds.py $$($(1)_MACRO_GDS)
+	$$(call gds_run,$(1),$$($(1)_MACRO_LEFS),$$($(1)_MACRO_GDS))
+
 .PHONY: $(1)-synth $(1)-equiv $(foreach stage,$(LAYOUT_STAGES),$(1)-$(stage)) $(1)-check-floorplan
 $(1)-synth: $$($(1)_NETLIST)
 
@@ -78,6 +124,9 @@ $(1)-equiv: $$($(1)_NETLIST)
 
 $(foreach stage,$(LAYOUT_STAGES),$(1)-$(stage): $(BUILD_DIR)/$(1)/$(stage)/$(1).odb
 )
+.PHONY: $(1)-eco $(1)-gds
+$(1)-eco: $(BUILD_DIR)/$(1)/eco/$(1).odb
+$(1)-gds: $(BUILD_DIR)/$(1)/final/$(1).gds
 
 $(1)-check-floorplan: $(BUILD_DIR)/$(1)/place/$(1).odb
 	CHECK_LEVEL=$(1) CHECK_DEF=$(BUILD_DIR)/$(1)/place/$(1).def \
@@ -91,9 +140,9 @@ $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
 # Tile views for the top
 # ============================================================================
 
-# The abstract and the timing views come from the tile's latest layout
-# stage, one session a corner.
-hmt_tile_VIEW_SOURCE ?= place
+# The abstract and the timing views come from the routed tile, one session a
+# corner. An earlier stage may stand in while the tile is not yet routed.
+hmt_tile_VIEW_SOURCE ?= final
 hmt_tile_VIEW_ODB    := $(BUILD_DIR)/hmt_tile/$(hmt_tile_VIEW_SOURCE)/hmt_tile.odb
 
 $(hmt_tile_VIEWS)/hmt_tile_%.lib: $(hmt_tile_VIEW_ODB) flow/views.tcl $(FLOW_COMMON) $(hmt_tile_SDC)
@@ -120,11 +169,32 @@ check-floorplan-case:
 # Stages over both levels
 # ============================================================================
 
-.PHONY: synth equiv floorplan pdn scan place check-floorplan
+.PHONY: synth equiv floorplan pdn scan place repair cts groute route final gds check-floorplan
 synth:           $(foreach level,$(LEVELS),$(level)-synth)
 equiv:           $(foreach level,$(LEVELS),$(level)-equiv)
 floorplan:       $(foreach level,$(LEVELS),$(level)-floorplan)
 pdn:             $(foreach level,$(LEVELS),$(level)-pdn)
 scan:            $(foreach level,$(LEVELS),$(level)-scan)
 place:           $(foreach level,$(LEVELS),$(level)-place)
+repair:          $(foreach level,$(LEVELS),$(level)-repair)
+cts:             $(foreach level,$(LEVELS),$(level)-cts)
+groute:          $(foreach level,$(LEVELS),$(level)-groute)
+route:           $(foreach level,$(LEVELS),$(level)-route)
+final:           $(foreach level,$(LEVELS),$(level)-final)
+gds:             $(foreach level,$(LEVELS),$(level)-gds)
 check-floorplan: $(foreach level,$(LEVELS),$(level)-check-floorplan)
+
+# ============================================================================
+# GDS: $(call gds_run,LEVEL,MACRO_LEFS,MACRO_GDS)
+# ============================================================================
+
+# KLayout draws the routed DEF with the kit's layer map and puts the cells'
+# own layouts (standard cells, hardened blocks) in place of their abstracts.
+define gds_run
+	klayout -zz -r scripts/def_to_gds.py -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
+	    -rd design=$(BUILD_DIR)/$(1)/final/$(1).def \
+	    -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(2)" -rd gds="$(KIT_GDS) $(3)" \
+	    -rd out=$(BUILD_DIR)/$(1)/final/$(1).gds > $(BUILD_DIR)/$(1)/final/gds.log 2>&1 \
+	    || { tail -5 $(BUILD_DIR)/$(1)/final/gds.log; exit 1; }
+	tail -1 $(BUILD_DIR)/$(1)/final/gds.log
+endef

@@ -11,11 +11,11 @@
 # The first estimate stands until placed_area holds the cell area of the first
 # placement; the outline then follows from the target utilization with the
 # same core aspect ratio. The area below is that of the first placement of the
-# RTL (TEMPLATES 16), made in an outline sized from the netlist's area. The
+# RTL at TEMPLATES 11, made in the outline of the TEMPLATES 16 placement. The
 # floorplan check holds the utilization to its target from RTL freeze on, and
 # reports it before.
 set floorplan(outline)       {88.0 101.0}
-set floorplan(placed_area)   7973.8
+set floorplan(placed_area)   7042.6
 set floorplan(utilization)   0.62
 set floorplan(hold_util)     0
 set floorplan(core_margin)   0.54
@@ -75,3 +75,39 @@ set scan(column)      8.0
 
 set place(density)    0.70
 set place(max_fanout) 24
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The tile's tree has 200 ps of the 650 ps insertion budget. Its own skew is
+# held well under the 120 ps of both levels, since the top's registers are
+# matched to the tiles' mean arrival.
+set cts(wire_layer)        M5
+set cts(root_buffer)       BUFx24_ASAP7_75t_L
+set cts(buffers)           {BUFx12f_ASAP7_75t_L}
+set cts(max_skew)          40
+set cts(cluster_size)      24
+set cts(cluster_diameter)  40
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Hold is padded past its 8 ps uncertainty because flat timing over both
+# levels reads hold inside a block a few ps worse than the block alone.
+set repair(setup_margin)  0
+set repair(setup_passes)  10000
+set repair(hold_margin)   8
+set repair(hold_buffers)  20
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+# Signals on M2 to M6 over the M1 pins, clocks on the upper half of that range.
+# Global route keeps a share of each layer's tracks for the detailed router's
+# pin access on M2 and M3.
+set route(clock_layers)   M4-M6
+set route(adjustments)    {M2 0.50 M3 0.30 M4-M6 0.15}
+set route(iterations)     64

@@ -94,3 +94,52 @@ set scan(column)      8.0
 
 set place(density)    0.70
 set place(max_fanout) 24
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The trunk runs from the clock pin north along the west margin to the
+# spine's middle line and east to its middle, a buffer every trunk_step. An
+# H-tree takes it from there to the four tile columns, whose pin buffers drive
+# the north and south tiles' clock pins. Each column's registers and clock
+# gates hang on taps of their own with trees built below them, and delay
+# buffers ahead of each tap match them to the tiles' registers. The tiles'
+# latency is read from their slow view at the slew of the tile pins.
+set cts(clock)             clk
+set cts(tile_clock)        clk
+set cts(other_clocks)      {pclk}
+set cts(wire_layer)        M5
+set cts(trunk_buffer)      BUFx16f_ASAP7_75t_L
+set cts(trunk_step)        50.0
+set cts(tree_buffer)       BUFx16f_ASAP7_75t_L
+set cts(pin_buffer)        BUFx12f_ASAP7_75t_L
+set cts(tap_buffer)        BUFx12f_ASAP7_75t_L
+set cts(root_buffer)       BUFx12f_ASAP7_75t_L
+set cts(buffers)           {BUFx12f_ASAP7_75t_L}
+set cts(max_skew)          30
+set cts(cluster_size)      24
+set cts(cluster_diameter)  40
+set cts(delay_buffer)      BUFx4_ASAP7_75t_L
+set cts(delay_step)        18.0
+set cts(match_rounds)      4
+set cts(tile_pin_slew)     20.0
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# Hold is padded past its 8 ps uncertainty because flat timing over both
+# levels reads hold inside a block a few ps worse than the block alone.
+set repair(setup_margin)  0
+set repair(setup_passes)  10000
+set repair(hold_margin)   8
+set repair(hold_buffers)  20
+
+# ============================================================================
+# Routing
+# ============================================================================
+
+set route(clock_layers)   M4-M7
+set route(adjustments)    {M2 0.50 M3 0.30 M4-M7 0.15}
+set route(iterations)     64

@@ -43,9 +43,14 @@ set kit_tap        TAPCELL_ASAP7_75t_L
 set kit_tie_low    {TIELOx1_ASAP7_75t_L L}
 set kit_and2       AND2x2_ASAP7_75t_L
 set kit_buffer     BUFx4_ASAP7_75t_L
-set kit_fillers    {FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_L
-                    DECAPx1_ASAP7_75t_L DECAPx2_ASAP7_75t_L DECAPx4_ASAP7_75t_L
-                    DECAPx6_ASAP7_75t_L DECAPx10_ASAP7_75t_L}
+
+# Fillers of each flavor, since a gap next to an SLVT cell takes its implant
+set kit_fillers {}
+foreach flavor $kit_flavors {
+    foreach filler {FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10} {
+        lappend kit_fillers ${filler}_ASAP7_75t_$flavor
+    }
+}
 
 # Plain flop to scan flop, by drive
 set kit_scan_swap {

@@ -6,12 +6,27 @@ source [file join [file dirname [info script]] common.tcl]
 
 # The driver of the clock port would be counted into every arc of the model.
 set ::timing_views 1
+set ::clock_tree_built 1
 flow_load
 
 # The top times both of its modes against one model, so the model keeps the
 # scan arcs as well as the functional ones.
 unset_case_analysis [get_ports test_mode]
 unset_case_analysis [get_ports scan_in[*]]
+
+# Extracted wires where the tile is routed, else the placement's estimate
+set routed 0
+foreach net [[ord::get_db_block] getNets] {
+    if {[$net getWire] ne "NULL"} {
+        set routed 1
+        break
+    }
+}
+if {$routed} {
+    flow_read_extraction views_$corner
+} else {
+    estimate_parasitics -placement
+}
 
 # One corner a session, since a model written with several loaded takes the
 # slow corner's clock-to-output at the fast one too.

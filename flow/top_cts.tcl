@@ -1,0 +1,342 @@
+# ----------------------------------------------------------------------------
+# top_cts.tcl  Clock trunk, H-tree and register taps of the top
+# ----------------------------------------------------------------------------
+
+source [file join [file dirname [info script]] common.tcl]
+
+flow_load
+flow_hook cts
+
+set block [ord::get_db_block]
+set db    [ord::get_db]
+set dbu   [$block getDbUnitsPerMicron]
+
+proc um {value} {
+    expr {$value / double($::dbu)}
+}
+
+proc box_centre {box} {
+    list [um [expr {([$box xMin] + [$box xMax]) / 2}]] [um [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# A clock buffer at x, y (um) driven by a net; returns its output net.
+proc clock_buffer {name master x y input} {
+    global block db
+    set inst [odb::dbInst_create $block [$db findMaster $master] $name]
+    [$inst findITerm A] connect $input
+    set output [odb::dbNet_create $block ${name}_net]
+    $output setSigType CLOCK
+    [$inst findITerm Y] connect $output
+    $inst setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+    $inst setPlacementStatus PLACED
+    return $output
+}
+
+# ============================================================================
+# Tiles, spine and root
+# ============================================================================
+
+set tiles {}
+foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+        lappend tiles $inst
+    }
+}
+
+# The tiles' clock pins lie on the spine's edges, one north and one south pin
+# in each tile column.
+set spine_y0 1e9
+set spine_y1 -1e9
+set columns [dict create]
+foreach tile $tiles {
+    lassign [box_centre [[$tile findITerm $cts(tile_clock)] getBBox]] x y
+    set box [$tile getBBox]
+    if {[um [$box yMax]] <= $y + 0.5} {
+        set spine_y0 [expr {min($spine_y0, $y)}]
+    } else {
+        set spine_y1 [expr {max($spine_y1, $y)}]
+    }
+    dict lappend columns [format %.3f $x] $tile
+}
+set spine_mid [expr {($spine_y0 + $spine_y1) / 2}]
+set column_x [lsort -real [dict keys $columns]]
+if {[llength $column_x] != 4} {
+    error "top_cts: [llength $column_x] tile columns, four expected"
+}
+
+set clock_port [$block findBTerm $cts(clock)]
+set root_net   [$clock_port getNet]
+lassign [box_centre [$clock_port getBBox]] root_x root_y
+set core     [$block getCoreArea]
+set trunk_x  [expr {[um [$core xMin]] + $floorplan(west_margin) / 2}]
+set middle_x [expr {([lindex $column_x 1] + [lindex $column_x 2]) / 2}]
+
+# ============================================================================
+# Sinks
+# ============================================================================
+
+# Every sink leaves the root net. Tile pins go to the H-tree, registers and
+# clock gates to the tap of their column.
+proc nearest_column {x} {
+    global column_x
+    set best 0
+    for {set column 1} {$column < 4} {incr column} {
+        if {abs($x - [lindex $column_x $column]) < abs($x - [lindex $column_x $best])} {
+            set best $column
+        }
+    }
+    return $best
+}
+
+array set sinks {}
+foreach iterm [$root_net getITerms] {
+    if {[$iterm isOutputSignal]} {
+        continue
+    }
+    set inst [$iterm getInst]
+    $iterm disconnect
+    if {[[$inst getMaster] isBlock]} {
+        continue
+    }
+    lassign [box_centre [$inst getBBox]] x y
+    set column [nearest_column $x]
+    set kind [expr {[string match ICG* [[$inst getMaster] getName]] ? "gates" : "registers"}]
+    lappend sinks($kind,$column) $iterm
+}
+
+# ============================================================================
+# Trunk
+# ============================================================================
+
+# North along the west margin to the spine's middle line, then east along it
+# to the middle between the second and third tile columns, a buffer at each
+# step and one at the end, which is the root of the H-tree.
+set path [list $root_x $root_y $trunk_x $root_y $trunk_x $spine_mid $middle_x $spine_mid]
+set legs {}
+for {set index 0} {$index + 3 < [llength $path]} {incr index 2} {
+    lassign [lrange $path $index [expr {$index + 3}]] x0 y0 x1 y1
+    lappend legs [list $x0 $y0 $x1 $y1 [expr {abs($x1 - $x0) + abs($y1 - $y0)}]]
+}
+set total [tcl::mathop::+ {*}[lmap leg $legs { lindex $leg 4 }]]
+set steps [expr {max(1, int(ceil($total / $cts(trunk_step))))}]
+set step  [expr {$total / $steps}]
+
+set net $root_net
+for {set index 1} {$index <= $steps} {incr index} {
+    set along [expr {$index * $step}]
+    foreach leg $legs {
+        lassign $leg x0 y0 x1 y1 span
+        if {$along <= $span + 1e-6} {
+            set share [expr {$span > 0 ? $along / $span : 0}]
+            set x [expr {$x0 + ($x1 - $x0) * $share}]
+            set y [expr {$y0 + ($y1 - $y0) * $share}]
+            break
+        }
+        set along [expr {$along - $span}]
+    }
+    set net [clock_buffer clock_trunk_$index $cts(trunk_buffer) $x $y $net]
+}
+puts [format "top_cts: trunk of %.1f um in %d steps of %.1f um" $total $steps $step]
+
+# ============================================================================
+# H-tree
+# ============================================================================
+
+# Middle to the two column pairs, each pair to its two columns, and each
+# column to its north and south tile pins. Every branch of a level has the
+# same buffer and length.
+set pin_nets {}
+foreach pair {0 1} {
+    set pair_x [expr {([lindex $column_x [expr {2 * $pair}]] + [lindex $column_x [expr {2 * $pair + 1}]]) / 2}]
+    set pair_net [clock_buffer clock_pair_$pair $cts(tree_buffer) $pair_x $spine_mid $net]
+    foreach column [list [expr {2 * $pair}] [expr {2 * $pair + 1}]] {
+        set x [lindex $column_x $column]
+        set column_net($column) [clock_buffer clock_column_$column $cts(tree_buffer) $x $spine_mid $pair_net]
+        set pin_net [clock_buffer clock_tiles_$column $cts(pin_buffer) $x $spine_mid $column_net($column)]
+        foreach tile [dict get $columns [format %.3f $x]] {
+            [$tile findITerm $cts(tile_clock)] connect $pin_net
+        }
+        lappend pin_nets $pin_net
+    }
+}
+
+# ============================================================================
+# Register taps
+# ============================================================================
+
+# Each column's registers and clock gates hang on taps of their own, so that
+# a delay can be put ahead of each to meet the tiles' registers.
+set tap_nets {}
+set gated_nets {}
+set group_of [dict create]
+for {set column 0} {$column < 4} {incr column} {
+    set x [lindex $column_x $column]
+    foreach kind {registers gates} {
+        if {![info exists sinks($kind,$column)]} {
+            continue
+        }
+        set tap [clock_buffer clock_tap_${kind}_$column $cts(tap_buffer) $x $spine_mid $column_net($column)]
+        dict set tap_of $kind,$column [$tap getName]
+        lappend tap_nets [$tap getName]
+        foreach iterm $sinks($kind,$column) {
+            $iterm connect $tap
+            set inst [$iterm getInst]
+            if {$kind eq "registers"} {
+                dict set group_of [$inst getName] $kind,$column
+                continue
+            }
+            set gated [[$inst findITerm GCLK] getNet]
+            lappend gated_nets [$gated getName]
+            foreach load [$gated getITerms] {
+                if {![$load isOutputSignal]} {
+                    dict set group_of [[$load getInst] getName] $kind,$column
+                }
+            }
+        }
+    }
+}
+
+# Other clocks (pclk) get a tree of their own from their port.
+set other_nets {}
+foreach port $cts(other_clocks) {
+    set other [[$block findBTerm $port] getNet]
+    lappend other_nets [$other getName]
+    foreach iterm [$other getITerms] {
+        set inst [$iterm getInst]
+        if {![$iterm isOutputSignal] && [string match ICG* [[$inst getMaster] getName]]} {
+            lappend other_nets [[[$inst findITerm GCLK] getNet] getName]
+        }
+    }
+}
+
+detailed_placement
+foreach inst [$block getInsts] {
+    if {[string match clock_* [$inst getName]]} {
+        $inst setPlacementStatus FIRM
+    }
+}
+
+# ============================================================================
+# Trees below the taps
+# ============================================================================
+
+set_wire_rc -clock -layer $cts(wire_layer)
+estimate_parasitics -placement
+clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets $other_nets] \
+    -root_buf $cts(root_buffer) -buf_list $cts(buffers) -max_skew $cts(max_skew) \
+    -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter)
+
+set ::clock_tree_built 1
+flow_read_constraints
+set_wire_rc -clock -layer $cts(wire_layer)
+set_propagated_clock [all_clocks]
+detailed_placement
+estimate_parasitics -placement
+
+# ============================================================================
+# Delay matched to the tiles' registers
+# ============================================================================
+
+# A tile's registers see the clock at its pin plus the tile's own latency,
+# midway between the least and most clock tree path of its slow view. Each
+# tap gets buffers ahead of its tree until its registers' mean arrival meets
+# the mean of the tiles' registers.
+proc view_latency {file pin slew} {
+    set text [read [set channel [open $file]]]
+    close $channel
+    set at [string first "pin ($pin)" $text]
+    set times {}
+    foreach kind {min_clock_tree_path max_clock_tree_path} {
+        set found [string first "timing_type : $kind" $text $at]
+        if {$found < 0} {
+            error "top_cts: no $kind at pin $pin in $file"
+        }
+        regexp -start $found {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values
+        regexp "lu_table_template\\($template\\)\\s*\\{\[^\}\]*index_1\\(\"(\[^\"\]+)\"\\)" $text -> index
+        set index  [split $index ,]
+        set values [split $values ,]
+        set time [lindex $values end]
+        for {set point 1} {$point < [llength $index]} {incr point} {
+            if {$slew <= [lindex $index $point]} {
+                set x0 [lindex $index [expr {$point - 1}]]
+                set x1 [lindex $index $point]
+                set y0 [lindex $values [expr {$point - 1}]]
+                set y1 [lindex $values $point]
+                set time [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+                break
+            }
+        }
+        lappend times $time
+    }
+    expr {([lindex $times 0] + [lindex $times 1]) / 2}
+}
+
+set slow_view [lsearch -inline [split [string trim $::env(FLOW_MACRO_LIBS)]] *_SS.lib]
+set tile_latency [view_latency $slow_view $cts(tile_clock) $cts(tile_pin_slew)]
+
+proc tile_pin_arrival {} {
+    global tiles cts
+    set times {}
+    foreach tile $tiles {
+        lappend times [flow_pin_arrival [get_pins [$tile getName]/$cts(tile_clock)] $cts(clock) SS]
+    }
+    return $times
+}
+
+proc group_means {} {
+    global group_of cts
+    set sums [dict create]
+    dict for {inst time} [flow_register_latency $cts(clock) SS] {
+        if {[dict exists $group_of $inst]} {
+            set group [dict get $group_of $inst]
+            dict incr counts $group
+            dict set sums $group [expr {[dict exists $sums $group] ? [dict get $sums $group] + $time : $time}]
+        }
+    }
+    dict map {group sum} $sums { expr {$sum / [dict get $counts $group]} }
+}
+
+set report [open $out_dir/cts_match.txt w]
+for {set round 1} {$round <= $cts(match_rounds)} {incr round} {
+    set pins   [tile_pin_arrival]
+    set target [expr {[tcl::mathop::+ {*}$pins] / [llength $pins] + $tile_latency}]
+    set means  [group_means]
+    puts $report [format "round %d: tile pins %.1f to %.1f ps, tile latency %.1f ps, target %.1f ps" $round \
+        [tcl::mathfunc::min {*}$pins] [tcl::mathfunc::max {*}$pins] $tile_latency $target]
+    set added 0
+    dict for {group mean} $means {
+        set count [expr {int(round(($target - $mean) / $cts(delay_step)))}]
+        puts $report [format "  %-12s mean %6.1f ps, %+6.1f ps from target, %d buffers added" $group $mean \
+            [expr {$mean - $target}] [expr {max($count, 0)}]]
+        for {set index 0} {$index < $count} {incr index} {
+            insert_buffer -buffer_cell $cts(delay_buffer) -net [dict get $tap_of $group] \
+                -buffer_name clock_delay_[string map {, _} $group] -net_name clock_delay_[string map {, _} $group]
+            incr added
+        }
+    }
+    if {!$added} {
+        break
+    }
+    detailed_placement
+    estimate_parasitics -placement
+}
+close $report
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+flow_report_clock cts_tree
+
+repair_design
+repair_timing -setup -setup_margin $repair(setup_margin) -max_passes $repair(setup_passes)
+repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffers)
+
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+flow_report cts
+flow_report_clock cts
+
+flow_save

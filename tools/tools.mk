@@ -32,7 +32,7 @@ endef
 define layout_run
 	mkdir -p $(BUILD_DIR)/$(1)/$(2)
 	FLOW_LEVEL=$(1) FLOW_INPUT=$(4) FLOW_OUT=$(BUILD_DIR)/$(1)/$(2) \
-	FLOW_SDC=$($(1)_SDC) FLOW_MACRO_LEFS="$($(1)_MACRO_LEFS)" FLOW_MACRO_LIBS="$($(1)_MACRO_LIBS)" \
+	FLOW_SDC=$($(1)_SDC) FLOW_MACRO_LEFS="$($(1)_MACRO_LEFS)" FLOW_MACRO_LIBS="$(or $($(1)_MACRO_VIEWS),$($(1)_MACRO_LIBS))" \
 	FLOW_THREADS=$(TOOL_THREADS) FLOW_HOOKS=$(LAYOUT_HOOKS) $(5) \
 	$(LAYPNR) -exit -no_splash -threads $(TOOL_THREADS) \
 	    -log $(BUILD_DIR)/$(1)/$(2)/$(2)$(6).log $(3) > /dev/null 2>&1 \

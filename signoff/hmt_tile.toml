@@ -1,0 +1,25 @@
+# ----------------------------------------------------------------------------
+# hmt_tile.toml  Sign-off configuration of the hardened tile
+# ----------------------------------------------------------------------------
+
+include = "signoff/hmt_tile.limits.toml"
+design  = "designs/hmt_tile.json"
+
+[files]
+synth = "build/hmt_tile/synth/hmt_tile.v"
+def   = "build/hmt_tile/final/hmt_tile.def"
+gds   = "build/hmt_tile/final/hmt_tile.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/hmt_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/hmt_tile_shift.sdc"]
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are put in by the layout flow"

@@ -166,11 +166,79 @@ The top's units are listed below in data-flow order.
 --------------
 
 The top sends at most 12 beats to a tile after the edge at which that tile's
-``in_ready`` falls. The count is the sum of the registers between the tile's
-``in_ready`` flop and the tile's input register.
+``in_ready`` falls, and the tile's class FIFO is sized for that count. The top's
+own count is smaller, so the bound holds with three beats to spare.
+
+The count for an east tile is set out below. ``in_ready`` falls at edge E. The top
+registers the eight ready bits at its side of the boundary (E + 1), ANDs the four
+east tiles' bits in a second stage near them (E + 2), and registers ``pix_ready``
+at the west edge (E + 3). A beat accepted at edge A, or a padding beat sent in its
+place, passes the input register, four distribution stages and the tile's port
+register, so it is on the tile's input from A + 5. The beats accepted from E - 5
+to E + 3 are therefore still on their way at E.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20 20
+
+   * - Term
+     - East tiles
+     - West tiles
+   * - Beats on the way when ``in_ready`` falls (input, distribution, tile port)
+     - 5
+     - 5
+   * - Edges until ``pix_ready`` falls (boundary register, east AND, ``pix_ready``)
+     - 3
+     - 2
+   * - Beat accepted at the edge at which ``pix_ready`` falls
+     - 1
+     - 1
+   * - Total
+     - 9
+     - 8
+
+The distribution stages are placed one per tile column, so the count does not
+depend on the tile's position along the spine.
 
 5.2 Class FIFO
 --------------
+
+The class FIFO holds one entry for each beat in which a kept run ends, with the
+class bits of the beat and the run ends found by the run scan (116 bits). It is
+the only point in the tile at which a beat can wait. ``in_ready`` is judged on the
+level after the current edge, and falls once the free entries no longer cover the
+beats that can still be written. Those are the beat in the tile's port register,
+the four stages of the front end (line buffer window, two template stages, class
+reducer), the run scan's register, and the 12 beats that the top may still send.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 20
+
+   * - Term
+     - Entries
+   * - High-water mark: eight one-run entries behind a beat that ends eight runs
+     - 8
+   * - Entry being drained
+     - 1
+   * - Tile port register
+     - 1
+   * - Front end (``FRONT_LATENCY``)
+     - 4
+   * - Run scan register
+     - 1
+   * - Beats sent by the top after ``in_ready`` falls (section 5.1)
+     - 12
+   * - Depth
+     - 27
+
+A line whose kept runs all end in one beat costs one entry and as many drain
+cycles as it has kept runs, and a beat with no kept run end costs nothing. At the
+full-rate limit of one kept run a tile every two cycles (eight a line of 16
+cycles), the drain keeps pace however the runs fall in the line, and the
+high-water mark absorbs the bunching at a line boundary. This is checked by the
+bench's run at the run-rate limit, with both bunched and evenly spaced runs, at
+128 pixels a cycle.
 
 5.3 Record FIFOs
 ----------------
@@ -242,5 +310,86 @@ pins, and 1.8% from the bumps to the tile pins and the spine's cells.
 9 Timing budgets
 ================
 
+Every path is timed at SS (0.63 V, 100 C) with 5% on-chip variation, early and
+late, on cells and nets, 20 ps setup and 8 ps hold uncertainty, and hold also at
+FF. Port budgets count from the mean clock arrival at the port registers, so they
+hold with the clock tree built as well as before it. The external budgets of the
+top are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 15 15 30
+
+   * - Interface
+     - Mode
+     - Input delay
+     - Output delay
+     - Driver, load
+   * - ``pix_`` (comparator adjacent)
+     - func
+     - 270 ps
+     - 270 ps
+     - BUFx4 LVT, 5 fF
+   * - ``rec_`` (DMA farther away)
+     - func
+     - 330 ps
+     - 330 ps
+     - BUFx4 LVT, 10 fF
+   * - ``apb_``
+     - func
+     - 2.2 ns
+     - 2.2 ns
+     - BUFx4 LVT, 10 fF
+   * - every port
+     - shift
+     - 3.0 ns
+     - 3.0 ns
+     - BUFx4 LVT, 10 fF
+
+Every tile port is registered on both sides of the boundary, and the top's
+registers for a tile sit in the spine beside that tile's pins, within about 30 um.
+A boundary path is therefore a flop, a short wire across the tile's edge and the
+flop on the other side. The tile's budgets are 250 ps on its inputs and 200 ps on
+its outputs in functional mode, and 3.0 ns in shift mode. An input budget of
+250 ps leaves about 360 ps inside the tile for the pin's wire and buffer to its
+port register after uncertainty and setup, and an output budget of 200 ps leaves
+about 440 ps from the tile's clock edge to the pin. Together they exceed what a
+boundary path uses on either side, so flat timing over both levels, which is the
+check of the hierarchy, has margin at the boundary.
+
+Crossings between ``clk`` and ``pclk`` pass through two-stage synchronizers and a
+four-phase handshake whose data are held stable, and the asynchronous reset
+inputs reach only their synchronizers. Each such path is bounded by one core
+period (667 ps) with its hold check removed, so that the wire stays short without
+a false path.
+
 10 Size
 =======
+
+The size parameter is ``TEMPLATES``, the number of templates in each tile. It was
+set to 11 from the first full-size synthesis (run 001), which brings the tile
+nearest its estimate of 35,000 cells. Each template costs about 980 cells. The
+sizes below are the planned sizes after that synthesis. The top came out 14% over
+its first estimate of 28,000 cells, mostly in the record FIFOs (16,384 flops) and
+the merge, so its planned size is corrected to the synthesized count.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 40
+
+   * - Level
+     - First estimate
+     - Planned size
+     - Source
+   * - ``hmt_tile``
+     - 35,000
+     - 35,000
+     - run 001: 34,929 cells, 11,016 registers, 6,050 um2
+   * - ``hmt_top``
+     - 28,000
+     - 32,000
+     - run 001: 31,838 cells, 18,402 registers, 6,957 um2
+   * - block
+     - 308,000
+     - 312,000
+     - eight tiles and the top

@@ -79,6 +79,7 @@ module hmt_merger
   logic             close_all;
   logic [SLOTS-1:0] close_slots;
   logic [SLOTS-1:0] match_slots;
+  logic             match_any;
   logic [SLOTS-1:0] matched_slots;
   logic [SLOTS-1:0] free_slots;
   logic             current_full;
@@ -91,12 +92,14 @@ module hmt_merger
   logic             decide_join;
   logic             decide_open;
   logic             decide_drop;
+  logic             join_next;
   logic [SLOTS-1:0] joined_slots;
-  logic [SLOTS-1:0] spare_slots;
+  logic [SLOTS-1:0] joined_box_slots;
+  logic [SLOTS-1:0] joined_hit_slots;
+  logic [SLOTS-1:0] joined_entry_slots;
+  logic [SLOTS-1:0] target_slots;
 
   logic             apply;
-  logic [SLOTS-1:0] keep_slots;
-  logic [SLOTS-1:0] target_slots;
   logic [SLOTS-1:0] opened_slots;
   logic [SLOTS-1:0] absorbed_slots;
   logic             drop_now;
@@ -210,25 +213,32 @@ module hmt_merger
   assign matched_slots = held_new_row ? '0 : match_slots;
   assign free_slots    = ~slot_open & ~slot_closed;
   assign table_full    = ~held_next_row & ~held_new_row & current_full;
-  assign any_match     = |matched_slots;
+  assign any_match     = ~held_new_row & match_any;
   assign any_free      = |free_slots;
   assign any_closed    = |(slot_closed | close_slots);
   assign must_wait     = ~table_full & ~any_match & ~any_free & any_closed;
 
+  assign join_next     = ~table_full & any_match;
+
   // Decisions are read only in the update cycle, which always follows a
-  // match or wait cycle, so they carry no reset.
+  // match or wait cycle, so they carry no reset. The joined set is held in
+  // copies, one for each group of its loads, because it fans out to every
+  // masked field of the boxes and to the slot number of every table entry.
   always_ff @(posedge clk) begin
     if (matching) begin
-      decide_join  <= ~table_full & any_match;
-      decide_open  <= ~table_full & ~any_match & any_free;
-      decide_drop  <= table_full | (~any_match & ~any_free & ~any_closed);
-      joined_slots <= matched_slots;
+      decide_join        <= join_next;
+      decide_open        <= ~table_full & ~any_match & any_free;
+      decide_drop        <= table_full | (~any_match & ~any_free & ~any_closed);
+      joined_slots       <= matched_slots;
+      joined_box_slots   <= matched_slots;
+      joined_hit_slots   <= matched_slots;
+      joined_entry_slots <= matched_slots;
     end else if (waiting) begin
       decide_open <= any_free;
     end
 
     if (matching || waiting) begin
-      spare_slots <= first_slot(free_slots);
+      target_slots <= (matching && join_next) ? first_slot(matched_slots) : first_slot(free_slots);
     end
   end
 
@@ -236,11 +246,10 @@ module hmt_merger
   // Update cycle
   // ==========================================================================
 
+  // A join keeps the first joined slot, and an open finds no joined slot
   assign apply          = updating & (decide_join | decide_open);
-  assign keep_slots     = first_slot(joined_slots);
-  assign target_slots   = decide_join ? keep_slots : spare_slots;
   assign opened_slots   = apply ? target_slots : '0;
-  assign absorbed_slots = apply ? joined_slots & ~keep_slots : '0;
+  assign absorbed_slots = apply ? joined_slots & ~target_slots : '0;
   assign drop_now       = updating & decide_drop;
 
   // ==========================================================================
@@ -315,20 +324,25 @@ module hmt_merger
   // ==========================================================================
 
   hmt_merger_tables u_tables (
-    .clk           (clk),
-    .reset         (reset),
-    .scan_en       (scan_en),
-    .run_class     (held_class),
-    .run_start     (held_start),
-    .run_end       (held_end),
-    .match_current (held_next_row),
-    .match_slots   (match_slots),
-    .row_advance   (row_advance),
-    .row_clear     (row_jump),
-    .update        (apply),
-    .joined_slots  (joined_slots),
-    .target_slot   (slot_number(target_slots)),
-    .current_full  (current_full)
+    .clk            (clk),
+    .reset          (reset),
+    .scan_en        (scan_en),
+    .take           (take),
+    .incoming_class (run_class),
+    .incoming_start (run_start),
+    .incoming_end   (run_end),
+    .run_class      (held_class),
+    .run_start      (held_start),
+    .run_end        (held_end),
+    .match_current  (held_next_row),
+    .match_slots    (match_slots),
+    .match_any      (match_any),
+    .row_advance    (row_advance),
+    .row_clear      (row_jump),
+    .update         (apply),
+    .joined_slots   (joined_entry_slots),
+    .target_slot    (slot_number(target_slots)),
+    .current_full   (current_full)
   );
 
   hmt_merger_boxes u_boxes (
@@ -336,7 +350,8 @@ module hmt_merger
     .reset         (reset),
     .scan_en       (scan_en),
     .issue         (apply),
-    .joined_slots  (joined_slots),
+    .joined_slots  (joined_box_slots),
+    .counted_slots (joined_hit_slots),
     .target_slots  (target_slots),
     .run_class     (held_class),
     .run_start     (held_start),
@@ -383,5 +398,13 @@ module hmt_merger
   endproperty
 
   assert property (leave_after_write);
+
+  // The tables compare a run with their entries on the edge that takes it,
+  // which holds only if no entry is taken in a match or wait cycle.
+  property take_outside_match;
+    @(posedge clk) disable iff (reset) take |-> !(matching || waiting);
+  endproperty
+
+  assert property (take_outside_match);
 
 endmodule

@@ -12,6 +12,7 @@ module hmt_merger_boxes
   // Update cycle
   input  logic                           issue,
   input  logic [SLOTS-1:0]               joined_slots,
+  input  logic [SLOTS-1:0]               counted_slots,
   input  logic [SLOTS-1:0]               target_slots,
   input  logic [1:0]                     run_class,
   input  logic [COL_BITS-1:0]            run_start,
@@ -85,12 +86,13 @@ module hmt_merger_boxes
   // First stage, in the update cycle
   // ==========================================================================
 
-  // Slots outside the joined set take the neutral value of each reduction
+  // Slots outside the joined set take the neutral value of each reduction.
+  // The hit counts are masked by their own copy of that set.
   for (genvar s = 0; s < SLOTS; s++) begin : gen_mask
     assign masked_xmin[s] = joined_slots[s] ? slot_xmin[s] : '1;
     assign masked_xmax[s] = joined_slots[s] ? slot_xmax[s] : '0;
     assign masked_ymin[s] = joined_slots[s] ? slot_ymin[s] : '1;
-    assign masked_hits[s] = joined_slots[s] ? slot_hits[s] : '0;
+    assign masked_hits[s] = counted_slots[s] ? slot_hits[s] : '0;
   end
 
   for (genvar g = 0; g < GROUPS; g++) begin : gen_group

@@ -9,6 +9,12 @@ module hmt_merger_tables
   input  logic                     reset,
   input  logic                     scan_en,
 
+  // Run being taken
+  input  logic                     take,
+  input  logic [1:0]               incoming_class,
+  input  logic [COL_BITS-1:0]      incoming_start,
+  input  logic [COL_BITS-1:0]      incoming_end,
+
   // Held run
   input  logic [1:0]               run_class,
   input  logic [COL_BITS-1:0]      run_start,
@@ -17,6 +23,7 @@ module hmt_merger_tables
   // Match cycle
   input  logic                     match_current,
   output logic [SLOTS-1:0]         match_slots,
+  output logic                     match_any,
   input  logic                     row_advance,
   input  logic                     row_clear,
 
@@ -45,6 +52,12 @@ module hmt_merger_tables
   logic [COL_BITS-1:0] wide_left;
   logic [COL_BITS-1:0] wide_right;
 
+  logic [ROW_RUNS-1:0]                previous_overlap;
+  logic [ROW_RUNS-1:0]                current_overlap;
+  logic [ROW_RUNS-1:0]                previous_hit;
+  logic [ROW_RUNS-1:0]                current_hit;
+  logic                               hit_clk;
+
   logic [ROW_RUNS-1:0]                append_select;
   logic [ROW_RUNS-1:0]                previous_joined;
   logic [ROW_RUNS-1:0]                current_joined;
@@ -55,33 +68,64 @@ module hmt_merger_tables
   // Run widened by one column
   // ==========================================================================
 
-  // Entries hold the widened run, so the match compares stored values
-  // against the held run with no arithmetic on the match path.
+  // Entries hold the widened run, so the comparison with a new run needs no
+  // arithmetic on that run.
   assign wide_left  = (run_start == '0) ? '0 : run_start - 1'b1;
   assign wide_right = (run_end == '1) ? '1 : run_end + 1'b1;
+
+  // ==========================================================================
+  // Comparison with the run being taken
+  // ==========================================================================
+
+  // A run is taken only in an update or idle cycle, and its match cycle
+  // follows at once. The compared fields can change on that edge only by the
+  // append of the update, so the run is compared here with the entries as the
+  // match cycle will see them, and only the result is held.
+  for (genvar e = 0; e < ROW_RUNS; e++) begin : gen_compare
+    logic                append;
+    logic                next_valid;
+    logic [COL_BITS-1:0] next_left;
+    logic [COL_BITS-1:0] next_right;
+    logic [1:0]          next_class;
+
+    assign append     = update & append_select[e];
+    assign next_valid = current_valid[e] | append;
+    assign next_left  = append ? wide_left  : current_left[e];
+    assign next_right = append ? wide_right : current_right[e];
+    assign next_class = append ? run_class  : current_class[e];
+
+    assign current_overlap[e] = next_valid
+                              & (next_class == incoming_class)
+                              & (next_left <= incoming_end)
+                              & (next_right >= incoming_start);
+
+    assign previous_overlap[e] = previous_valid[e]
+                               & (previous_class[e] == incoming_class)
+                               & (previous_left[e] <= incoming_end)
+                               & (previous_right[e] >= incoming_start);
+  end
+
+  hmt_clock_gate u_hit_gate (
+    .clk         (clk),
+    .enable      (take),
+    .test_enable (scan_en),
+    .gated_clk   (hit_clk)
+  );
+
+  always_ff @(posedge hit_clk) begin
+    current_hit  <= current_overlap;
+    previous_hit <= previous_overlap;
+  end
 
   // ==========================================================================
   // Match
   // ==========================================================================
 
-  // The first run of the next row compares against the current-row table,
-  // which becomes the previous-row table at the end of the match cycle.
+  // The first run of the next row takes the current-row table, which becomes
+  // the previous-row table at the end of the match cycle.
   for (genvar e = 0; e < ROW_RUNS; e++) begin : gen_match
-    logic                 compare_valid;
-    logic [COL_BITS-1:0]  compare_left;
-    logic [COL_BITS-1:0]  compare_right;
-    logic [1:0]           compare_class;
-
-    assign compare_valid   = match_current ? current_valid[e] : previous_valid[e];
-    assign compare_left    = match_current ? current_left[e]  : previous_left[e];
-    assign compare_right   = match_current ? current_right[e] : previous_right[e];
-    assign compare_class   = match_current ? current_class[e] : previous_class[e];
-    assign compare_slot[e] = match_current ? current_slot[e]  : previous_slot[e];
-
-    assign entry_hit[e] = compare_valid
-                        & (compare_class == run_class)
-                        & (compare_left <= run_end)
-                        & (compare_right >= run_start);
+    assign entry_hit[e]    = match_current ? current_hit[e]  : previous_hit[e];
+    assign compare_slot[e] = match_current ? current_slot[e] : previous_slot[e];
   end
 
   // Slots that own a matching entry
@@ -94,6 +138,10 @@ module hmt_merger_tables
 
     assign match_slots[s] = |(entry_hit & owned);
   end
+
+  // Every entry names one of the slots, so any hit is a match. The plain OR
+  // skips the slot decode on the way to the wait decision.
+  assign match_any = |entry_hit;
 
   // ==========================================================================
   // Valid bits

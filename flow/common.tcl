@@ -129,7 +129,30 @@ proc flow_report {name} {
         close $channel
     }
     flow_report_units $name
+    flow_report_flavors $name
     flow_hook report
+}
+
+# Cells by threshold flavor, taps, fillers and decaps aside
+proc flow_report_flavors {name} {
+    global out_dir
+    set count [dict create L 0 SL 0 other 0]
+    foreach inst [[ord::get_db_block] getInsts] {
+        set master [[$inst getMaster] getName]
+        if {[regexp {^(TAPCELL|FILLER|DECAP)} $master]} {
+            continue
+        }
+        if {![regexp {_ASAP7_75t_(L|SL)$} $master -> flavor]} {
+            set flavor other
+        }
+        dict incr count $flavor
+    }
+    set total [tcl::mathop::+ {*}[dict values $count]]
+    set channel [open $out_dir/$name.flavors.txt w]
+    puts $channel [format "cells %d  LVT %d  SLVT %d  other %d  SLVT share %.1f%%" $total \
+        [dict get $count L] [dict get $count SL] [dict get $count other] \
+        [expr {$total ? 100.0 * [dict get $count SL] / $total : 0.0}]]
+    close $channel
 }
 
 # Failing setup ends by unit, with each unit's worst path. A unit is the chain

@@ -11,14 +11,18 @@ flow_hook cts
 # Tree
 # ============================================================================
 
-# The tree is routed on the upper layers, so its wires are estimated as M5
-# rather than by the kit's average clock wire.
+# The tree's trunks are priced by the layers that they will be routed on, so
+# these are set ahead of the tree. Leaf nets are estimated as M5 rather than
+# by the kit's average clock wire, which has over twice its resistance.
+set_routing_layers -signal $floorplan(signal_layers) -clock $route(clock_layers)
 set_wire_rc -clock -layer $cts(wire_layer)
 estimate_parasitics -placement
 
 clock_tree_synthesis -root_buf $cts(root_buffer) -buf_list $cts(buffers) \
     -max_skew $cts(max_skew) -sink_clustering_size $cts(cluster_size) \
     -sink_clustering_max_diameter $cts(cluster_diameter)
+
+source $flow_dir/scan_reorder.tcl
 
 # Port budgets count from the mean clock arrival, which exists only now, so
 # the constraints are read again with the tree built.

@@ -40,7 +40,7 @@ hmt_top_pdn_SCRIPT        := flow/top_pdn.tcl
 scan_SCRIPT               := flow/scan_swap.tcl
 place_SCRIPT              := flow/place.tcl flow/scan_stitch.tcl
 repair_SCRIPT             := flow/repair.tcl
-hmt_tile_cts_SCRIPT       := flow/cts.tcl
+hmt_tile_cts_SCRIPT       := flow/cts.tcl flow/scan_reorder.tcl
 hmt_top_cts_SCRIPT        := flow/top_cts.tcl
 groute_SCRIPT             := flow/groute.tcl
 route_SCRIPT              := flow/route.tcl
@@ -92,7 +92,7 @@ $(BUILD_DIR)/$(1)/repair/$(1).odb: $(BUILD_DIR)/$(1)/place/$(1).odb $$(repair_SC
 
 $(BUILD_DIR)/$(1)/cts/$(1).odb: $(BUILD_DIR)/$(1)/repair/$(1).odb $$($(1)_cts_SCRIPT) flow/$(1).cfg.tcl \
                                 $$(FLOW_COMMON) $$($(1)_SDC)
-	$$(call layout_run,$(1),cts,$$($(1)_cts_SCRIPT),$$<)
+	$$(call layout_run,$(1),cts,$$(firstword $$($(1)_cts_SCRIPT)),$$<)
 
 $(BUILD_DIR)/$(1)/groute/$(1).odb: $(BUILD_DIR)/$(1)/cts/$(1).odb $$(groute_SCRIPT) flow/$(1).cfg.tcl \
                                    $$(FLOW_COMMON) $$($(1)_SDC)

@@ -20,6 +20,10 @@ foreach {layers adjustment} $route(adjustments) {
 }
 global_route -congestion_report_file $out_dir/congestion.rpt -verbose
 
+# The kit's LEF states no antenna rules, so this finds nothing today. It stays
+# ahead of repair, where a diode or bridge would still be cheap.
+repair_antennas
+
 # ============================================================================
 # Repair on the routes
 # ============================================================================

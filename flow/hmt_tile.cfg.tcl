@@ -95,19 +95,22 @@ set cts(cluster_diameter)  40
 # ============================================================================
 
 # Hold is padded past its 8 ps uncertainty because flat timing over both
-# levels reads hold inside a block a few ps worse than the block alone.
-set repair(setup_margin)  0
-set repair(setup_passes)  10000
-set repair(hold_margin)   8
-set repair(hold_buffers)  20
+# levels reads hold inside a block 4 to 6 ps worse than the block alone.
+# Buffers against crosstalk are left out, since no limit asks for them and
+# they crowd the rows.
+set repair(setup_margin)       0
+set repair(setup_passes)       10000
+set repair(hold_margin)        6
+set repair(hold_buffers)       20
+set repair(crosstalk_buffers)  0
 
 # ============================================================================
 # Routing
 # ============================================================================
 
-# Signals on M2 to M6 over the M1 pins, clocks on the upper half of that range.
-# Global route keeps a share of each layer's tracks for the detailed router's
-# pin access on M2 and M3.
-set route(clock_layers)   M4-M6
+# Signals on M2 to M6 over the M1 pins. Clock trunks go on M5 and M6, whose
+# resistance the tree was built for. Global route keeps a share of each
+# layer's tracks for the detailed router's pin access on M2 and M3.
+set route(clock_layers)   M5-M6
 set route(adjustments)    {M2 0.50 M3 0.30 M4-M6 0.15}
 set route(iterations)     64

@@ -8,15 +8,14 @@ flow_load
 flow_hook repair
 
 # ============================================================================
-# Limits, setup and hold
+# Limits and setup
 # ============================================================================
 
-# Setup binds at the slow corner and hold at the fast one; both corners are
-# loaded, so each repair sees the corner where its check is worst.
+# Hold waits for the clock tree, since under ideal clocks its buffers would
+# pad paths whose skew is not yet known.
 estimate_parasitics -placement
 repair_design
 repair_timing -setup -setup_margin $repair(setup_margin) -max_passes $repair(setup_passes)
-repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffers)
 
 # ============================================================================
 # Legal placement

@@ -27,6 +27,7 @@ global_connect
 check_placement -verbose
 
 detailed_route -output_drc $out_dir/route.drc.rpt -droute_end_iter $route(iterations) -verbose 1
+check_antennas
 
 # ============================================================================
 # Timing on extracted wires

@@ -23,14 +23,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Functional mode holds test_mode at 0.
 set_case_analysis 0 [get_ports test_mode]
 
-# Functional mode ignores scan_in, which is held at 0 so that the scan
-# inputs of the first flops carry no path.
-set_case_analysis 0 [get_ports scan_in[*]]
-
-# Functional mode holds scan_en at 0. The layout flow reads this file with
-# flow_scan_free set, so that the scan paths are timed and get hold repair there.
+# Functional mode holds scan_en at 0 and ignores scan_in, which is held at 0
+# so that the scan inputs of the first flops carry no path. The layout flow
+# reads this file with flow_scan_free set and leaves both free, so that the
+# shift paths from scan_in on are timed and get hold repair there.
 if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
     set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_in[*]]
 }
 
 # ============================================================================
@@ -94,3 +93,10 @@ set_input_delay  {*}$core -max 250 [get_ports rec_ready]
 set_input_delay  {*}$core -min   0 [get_ports rec_ready]
 set_output_delay {*}$core -max 200 $record_out
 set_output_delay {*}$core -min   0 $record_out
+
+# Scan inputs in the layout flow. Hold is the same check as in shift mode,
+# and setup takes the budget of the other inputs.
+if {[info exists ::flow_scan_free] && $::flow_scan_free} {
+    set_input_delay {*}$core -max 250 [get_ports scan_in[*]]
+    set_input_delay {*}$core -min   0 [get_ports scan_in[*]]
+}

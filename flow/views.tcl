@@ -10,9 +10,9 @@ set ::clock_tree_built 1
 flow_load
 
 # The top times both of its modes against one model, so the model keeps the
-# scan arcs as well as the functional ones.
+# scan arcs as well as the functional ones. The flow's reading of the SDC
+# leaves scan_in and scan_en free already.
 unset_case_analysis [get_ports test_mode]
-unset_case_analysis [get_ports scan_in[*]]
 
 # Extracted wires where the tile is routed, else the placement's estimate
 set routed 0

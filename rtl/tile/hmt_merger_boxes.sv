@@ -29,50 +29,119 @@ module hmt_merger_boxes
   output logic [SLOTS-1:0][HIT_BITS-1:0] slot_hits
 );
 
-  localparam int GROUPS         = 4;
-  localparam int GROUP_SLOTS    = SLOTS / GROUPS;
-  localparam int GROUP_HIT_BITS = HIT_BITS + $clog2(GROUP_SLOTS);
-  localparam int SUM_BITS       = GROUP_HIT_BITS + $clog2(GROUPS) + 1;
-  localparam int LENGTH_BITS    = COL_BITS + 1;
+  localparam int GROUPS      = 4;
+  localparam int GROUP_SLOTS = SLOTS / GROUPS;
+  localparam int CHOICES     = GROUPS + 1;
+  localparam int SUM_BITS    = HIT_BITS + $clog2(SLOTS) + 1;
+  localparam int LENGTH_BITS = COL_BITS + 1;
 
-  function automatic logic [COL_BITS-1:0] column_min(input logic [COL_BITS-1:0] a,
-                                                     input logic [COL_BITS-1:0] b);
-    return (a < b) ? a : b;
+  // Least or greatest of five values (four slots or groups and one more), one
+  // comparator deep. Every pair is
+  // compared at once and the first value that wins against all others is
+  // taken. Values whose present bit is low are ignored, and with none present
+  // the result is the neutral value of the reduction.
+  function automatic logic [COL_BITS-1:0] column_least(input logic [CHOICES-1:0][COL_BITS-1:0] values,
+                                                       input logic [CHOICES-1:0]               present);
+    logic [CHOICES-1:0]  chosen;
+    logic                lower;
+    logic [COL_BITS-1:0] least;
+    chosen = present;
+    for (int i = 1; i < CHOICES; i++) begin
+      for (int j = 0; j < i; j++) begin
+        lower     = values[i] < values[j];
+        chosen[i] = chosen[i] & (lower | ~present[j]);
+        chosen[j] = chosen[j] & (~lower | ~present[i]);
+      end
+    end
+    least = {COL_BITS{~|present}};
+    for (int i = 0; i < CHOICES; i++) begin
+      least = least | ({COL_BITS{chosen[i]}} & values[i]);
+    end
+    return least;
   endfunction
 
-  function automatic logic [COL_BITS-1:0] column_max(input logic [COL_BITS-1:0] a,
-                                                     input logic [COL_BITS-1:0] b);
-    return (a > b) ? a : b;
+  function automatic logic [COL_BITS-1:0] column_most(input logic [CHOICES-1:0][COL_BITS-1:0] values,
+                                                      input logic [CHOICES-1:0]               present);
+    logic [CHOICES-1:0]  chosen;
+    logic                higher;
+    logic [COL_BITS-1:0] most;
+    chosen = present;
+    for (int i = 1; i < CHOICES; i++) begin
+      for (int j = 0; j < i; j++) begin
+        higher    = values[i] > values[j];
+        chosen[i] = chosen[i] & (higher | ~present[j]);
+        chosen[j] = chosen[j] & (~higher | ~present[i]);
+      end
+    end
+    most = '0;
+    for (int i = 0; i < CHOICES; i++) begin
+      most = most | ({COL_BITS{chosen[i]}} & values[i]);
+    end
+    return most;
   endfunction
 
-  function automatic logic [ROW_BITS-1:0] row_min(input logic [ROW_BITS-1:0] a,
-                                                  input logic [ROW_BITS-1:0] b);
-    return (a < b) ? a : b;
+  function automatic logic [ROW_BITS-1:0] row_least(input logic [CHOICES-1:0][ROW_BITS-1:0] values,
+                                                    input logic [CHOICES-1:0]               present);
+    logic [CHOICES-1:0]  chosen;
+    logic                lower;
+    logic [ROW_BITS-1:0] least;
+    chosen = present;
+    for (int i = 1; i < CHOICES; i++) begin
+      for (int j = 0; j < i; j++) begin
+        lower     = values[i] < values[j];
+        chosen[i] = chosen[i] & (lower | ~present[j]);
+        chosen[j] = chosen[j] & (~lower | ~present[i]);
+      end
+    end
+    least = {ROW_BITS{~|present}};
+    for (int i = 0; i < CHOICES; i++) begin
+      least = least | ({ROW_BITS{chosen[i]}} & values[i]);
+    end
+    return least;
   endfunction
 
-  logic [SLOTS-1:0][COL_BITS-1:0] masked_xmin;
-  logic [SLOTS-1:0][COL_BITS-1:0] masked_xmax;
-  logic [SLOTS-1:0][ROW_BITS-1:0] masked_ymin;
-  logic [SLOTS-1:0][HIT_BITS-1:0] masked_hits;
+  // Carry-save adder: three addends in, their sum and carry vectors out
+  function automatic logic [2*SUM_BITS-1:0] compress(input logic [SUM_BITS-1:0] a,
+                                                     input logic [SUM_BITS-1:0] b,
+                                                     input logic [SUM_BITS-1:0] c);
+    logic [SUM_BITS-1:0] sum;
+    logic [SUM_BITS-1:0] carry;
+    sum   = a ^ b ^ c;
+    carry = ((a & b) | (a & c) | (b & c)) << 1;
+    return {carry, sum};
+  endfunction
 
-  logic [GROUPS-1:0][COL_BITS-1:0]       group_xmin;
-  logic [GROUPS-1:0][COL_BITS-1:0]       group_xmax;
-  logic [GROUPS-1:0][ROW_BITS-1:0]       group_ymin;
-  logic [GROUPS-1:0][GROUP_HIT_BITS-1:0] group_hits;
-  logic [LENGTH_BITS-1:0]                run_length;
+  logic [GROUPS-1:0][COL_BITS-1:0] group_xmin;
+  logic [GROUPS-1:0][COL_BITS-1:0] group_xmax;
+  logic [GROUPS-1:0][ROW_BITS-1:0] group_ymin;
+  logic [LENGTH_BITS-1:0]          run_length;
 
-  logic                                  merge_valid;
-  logic [SLOTS-1:0]                      merge_target;
-  logic                                  merge_joined;
-  logic [GROUPS-1:0][COL_BITS-1:0]       merge_group_xmin;
-  logic [GROUPS-1:0][COL_BITS-1:0]       merge_group_xmax;
-  logic [GROUPS-1:0][ROW_BITS-1:0]       merge_group_ymin;
-  logic [GROUPS-1:0][GROUP_HIT_BITS-1:0] merge_group_hits;
-  logic [1:0]                            merge_class;
-  logic [COL_BITS-1:0]                   merge_start;
-  logic [COL_BITS-1:0]                   merge_end;
-  logic [ROW_BITS-1:0]                   merge_row;
-  logic [LENGTH_BITS-1:0]                merge_length;
+  logic [SLOTS-1:0][SUM_BITS-1:0]  addend;
+  logic [GROUPS-1:0][SUM_BITS-1:0] pair_sum;
+  logic [GROUPS-1:0][SUM_BITS-1:0] pair_carry;
+  logic [GROUPS-1:0][SUM_BITS-1:0] group_sum;
+  logic [GROUPS-1:0][SUM_BITS-1:0] group_carry;
+  logic [2:0][SUM_BITS-1:0]        third_sum;
+  logic [2:0][SUM_BITS-1:0]        third_carry;
+  logic [1:0][SUM_BITS-1:0]        fourth_sum;
+  logic [1:0][SUM_BITS-1:0]        fourth_carry;
+  logic [SUM_BITS-1:0]             fifth_sum;
+  logic [SUM_BITS-1:0]             fifth_carry;
+  logic [SUM_BITS-1:0]             hit_sum;
+  logic [SUM_BITS-1:0]             hit_carry;
+
+  logic                            merge_valid;
+  logic [SLOTS-1:0]                merge_target;
+  logic                            merge_joined;
+  logic [GROUPS-1:0][COL_BITS-1:0] merge_group_xmin;
+  logic [GROUPS-1:0][COL_BITS-1:0] merge_group_xmax;
+  logic [GROUPS-1:0][ROW_BITS-1:0] merge_group_ymin;
+  logic [SUM_BITS-1:0]             merge_sum;
+  logic [SUM_BITS-1:0]             merge_carry;
+  logic [1:0]                      merge_class;
+  logic [COL_BITS-1:0]             merge_start;
+  logic [COL_BITS-1:0]             merge_end;
+  logic [ROW_BITS-1:0]             merge_row;
 
   logic [COL_BITS-1:0] result_xmin;
   logic [COL_BITS-1:0] result_xmax;
@@ -86,31 +155,41 @@ module hmt_merger_boxes
   // First stage, in the update cycle
   // ==========================================================================
 
-  // Slots outside the joined set take the neutral value of each reduction.
-  // The hit counts are masked by their own copy of that set.
-  for (genvar s = 0; s < SLOTS; s++) begin : gen_mask
-    assign masked_xmin[s] = joined_slots[s] ? slot_xmin[s] : '1;
-    assign masked_xmax[s] = joined_slots[s] ? slot_xmax[s] : '0;
-    assign masked_ymin[s] = joined_slots[s] ? slot_ymin[s] : '1;
-    assign masked_hits[s] = counted_slots[s] ? slot_hits[s] : '0;
-  end
-
+  // The slot values are compared among themselves, so the joined set, which
+  // arrives later, only selects among the results.
   for (genvar g = 0; g < GROUPS; g++) begin : gen_group
     localparam int S = g * GROUP_SLOTS;
 
-    assign group_xmin[g] = column_min(column_min(masked_xmin[S], masked_xmin[S+1]),
-                                      column_min(masked_xmin[S+2], masked_xmin[S+3]));
-    assign group_xmax[g] = column_max(column_max(masked_xmax[S], masked_xmax[S+1]),
-                                      column_max(masked_xmax[S+2], masked_xmax[S+3]));
-    assign group_ymin[g] = row_min(row_min(masked_ymin[S], masked_ymin[S+1]),
-                                   row_min(masked_ymin[S+2], masked_ymin[S+3]));
-    assign group_hits[g] = GROUP_HIT_BITS'(masked_hits[S])
-                         + GROUP_HIT_BITS'(masked_hits[S+1])
-                         + GROUP_HIT_BITS'(masked_hits[S+2])
-                         + GROUP_HIT_BITS'(masked_hits[S+3]);
+    assign group_xmin[g] = column_least({COL_BITS'(0), slot_xmin[S +: GROUP_SLOTS]},
+                                        {1'b0, joined_slots[S +: GROUP_SLOTS]});
+    assign group_xmax[g] = column_most({COL_BITS'(0), slot_xmax[S +: GROUP_SLOTS]},
+                                       {1'b0, joined_slots[S +: GROUP_SLOTS]});
+    assign group_ymin[g] = row_least({ROW_BITS'(0), slot_ymin[S +: GROUP_SLOTS]},
+                                     {1'b0, joined_slots[S +: GROUP_SLOTS]});
   end
 
   assign run_length = LENGTH_BITS'(run_end) - LENGTH_BITS'(run_start) + 1'b1;
+
+  // Hit counts of the joined slots and the run length, reduced to a sum and a
+  // carry vector. The carry-propagate addition is left to the second stage.
+  for (genvar s = 0; s < SLOTS; s++) begin : gen_addend
+    assign addend[s] = counted_slots[s] ? SUM_BITS'(slot_hits[s]) : '0;
+  end
+
+  for (genvar g = 0; g < GROUPS; g++) begin : gen_group_sum
+    localparam int S = g * GROUP_SLOTS;
+
+    assign {pair_carry[g], pair_sum[g]}   = compress(addend[S], addend[S+1], addend[S+2]);
+    assign {group_carry[g], group_sum[g]} = compress(pair_sum[g], pair_carry[g], addend[S+3]);
+  end
+
+  assign {third_carry[0], third_sum[0]}   = compress(group_sum[0], group_carry[0], group_sum[1]);
+  assign {third_carry[1], third_sum[1]}   = compress(group_carry[1], group_sum[2], group_carry[2]);
+  assign {third_carry[2], third_sum[2]}   = compress(group_sum[3], group_carry[3], SUM_BITS'(run_length));
+  assign {fourth_carry[0], fourth_sum[0]} = compress(third_sum[0], third_carry[0], third_sum[1]);
+  assign {fourth_carry[1], fourth_sum[1]} = compress(third_carry[1], third_sum[2], third_carry[2]);
+  assign {fifth_carry, fifth_sum}         = compress(fourth_sum[0], fourth_carry[0], fourth_sum[1]);
+  assign {hit_carry, hit_sum}             = compress(fifth_sum, fifth_carry, fourth_carry[1]);
 
   // ==========================================================================
   // Stage register
@@ -137,12 +216,12 @@ module hmt_merger_boxes
     merge_group_xmin <= group_xmin;
     merge_group_xmax <= group_xmax;
     merge_group_ymin <= group_ymin;
-    merge_group_hits <= group_hits;
+    merge_sum        <= hit_sum;
+    merge_carry      <= hit_carry;
     merge_class      <= run_class;
     merge_start      <= run_start;
     merge_end        <= run_end;
     merge_row        <= run_row;
-    merge_length     <= run_length;
   end
 
   assign pending_slots = merge_valid ? merge_target : '0;
@@ -151,23 +230,15 @@ module hmt_merger_boxes
   // Second stage
   // ==========================================================================
 
-  assign result_xmin = column_min(column_min(column_min(merge_group_xmin[0], merge_group_xmin[1]),
-                                             column_min(merge_group_xmin[2], merge_group_xmin[3])),
-                                  merge_start);
-  assign result_xmax = column_max(column_max(column_max(merge_group_xmax[0], merge_group_xmax[1]),
-                                             column_max(merge_group_xmax[2], merge_group_xmax[3])),
-                                  merge_end);
+  assign result_xmin = column_least({merge_start, merge_group_xmin}, '1);
+  assign result_xmax = column_most({merge_end, merge_group_xmax}, '1);
 
-  // A joined component always starts above the run's row
-  assign result_ymin = merge_joined ? row_min(row_min(merge_group_ymin[0], merge_group_ymin[1]),
-                                              row_min(merge_group_ymin[2], merge_group_ymin[3]))
-                                    : merge_row;
+  // A new component starts at the run's row
+  assign result_ymin = row_least({merge_row, merge_group_ymin}, {~merge_joined, {GROUPS{merge_joined}}});
 
-  assign result_sum = SUM_BITS'(merge_group_hits[0])
-                    + SUM_BITS'(merge_group_hits[1])
-                    + SUM_BITS'(merge_group_hits[2])
-                    + SUM_BITS'(merge_group_hits[3])
-                    + SUM_BITS'(merge_length);
+  // SUM_BITS holds the sum of 16 full counts and a run length, so the carries
+  // that the vectors drop above it leave the sum exact.
+  assign result_sum  = merge_sum + merge_carry;
   assign result_hits = (result_sum > SUM_BITS'({HIT_BITS{1'b1}})) ? '1 : result_sum[HIT_BITS-1:0];
 
   // ==========================================================================

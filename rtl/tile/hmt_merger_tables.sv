@@ -56,6 +56,7 @@ module hmt_merger_tables
   logic [ROW_RUNS-1:0]                current_overlap;
   logic [ROW_RUNS-1:0]                previous_hit;
   logic [ROW_RUNS-1:0]                current_hit;
+  logic                               held_overlap;
   logic                               hit_clk;
 
   logic [ROW_RUNS-1:0]                append_select;
@@ -80,24 +81,21 @@ module hmt_merger_tables
   // A run is taken only in an update or idle cycle, and its match cycle
   // follows at once. The compared fields can change on that edge only by the
   // append of the update, so the run is compared here with the entries as the
-  // match cycle will see them, and only the result is held.
+  // match cycle will see them, and only the result is held. The entry being
+  // appended takes the comparison with the held run instead of its own.
+  assign held_overlap = (run_class == incoming_class)
+                      & (wide_left <= incoming_end)
+                      & (wide_right >= incoming_start);
+
   for (genvar e = 0; e < ROW_RUNS; e++) begin : gen_compare
-    logic                append;
-    logic                next_valid;
-    logic [COL_BITS-1:0] next_left;
-    logic [COL_BITS-1:0] next_right;
-    logic [1:0]          next_class;
+    logic stored_overlap;
 
-    assign append     = update & append_select[e];
-    assign next_valid = current_valid[e] | append;
-    assign next_left  = append ? wide_left  : current_left[e];
-    assign next_right = append ? wide_right : current_right[e];
-    assign next_class = append ? run_class  : current_class[e];
+    assign stored_overlap = current_valid[e]
+                          & (current_class[e] == incoming_class)
+                          & (current_left[e] <= incoming_end)
+                          & (current_right[e] >= incoming_start);
 
-    assign current_overlap[e] = next_valid
-                              & (next_class == incoming_class)
-                              & (next_left <= incoming_end)
-                              & (next_right >= incoming_start);
+    assign current_overlap[e] = (update & append_select[e]) ? held_overlap : stored_overlap;
 
     assign previous_overlap[e] = previous_valid[e]
                                & (previous_class[e] == incoming_class)

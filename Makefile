@@ -9,7 +9,9 @@ PYTHON       ?= python3
 
 # tools.mk comes first: flow.mk names the synthesis script in dependencies
 include tools/tools.mk
+include tools/checks.mk
 include flow/flow.mk
+include scripts/checks.mk
 
 .DEFAULT_GOAL := ci
 

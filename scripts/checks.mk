@@ -1,0 +1,145 @@
+# ----------------------------------------------------------------------------
+# checks.mk  Own sign-off scripts and their bad cases
+# ----------------------------------------------------------------------------
+# Include after tools/checks.mk and flow/flow.mk. Each script prints PASS or
+# FAIL with its figure and fails on a missing input. The layouts are read
+# from build/, never written; all results go to OWN_DIR.
+
+OWN_DIR      ?= $(BUILD_DIR)/ownchecks
+SIGNOFF_RUNS ?= $(BUILD_DIR)/signoff
+
+OWN_CHECKS := signoff-scan-tile signoff-scan-top signoff-reset-x signoff-flat-timing \
+              signoff-clock-tree signoff-vt-share signoff-floorplan signoff-power \
+              signoff-tile-ir signoff-clock-slew
+
+.PHONY: signoff signoff-cases $(OWN_CHECKS)
+
+# Every script runs, and the target fails if any did.
+signoff:
+	$(MAKE) -k --no-print-directory $(OWN_CHECKS)
+
+# ============================================================================
+# Scan shift through every chain
+# ============================================================================
+
+# The final netlist once the flow has written it, else one written from the
+# placed DEF
+scan_netlist = $(firstword $(wildcard $(BUILD_DIR)/$(1)/final/$(1).v) $(OWN_DIR)/$(1)/place.v)
+
+$(OWN_DIR)/%/place.v: $(BUILD_DIR)/%/place/%.def scripts/write_netlist.tcl
+	mkdir -p $(dir $@)
+	NETLIST_DEF=$< NETLIST_OUT=$@ NETLIST_MACRO_LEFS="$($*_MACRO_LEFS)" \
+	    openroad -exit -no_splash -threads $(TOOL_THREADS) scripts/write_netlist.tcl > $(OWN_DIR)/$*/place.v.log 2>&1 \
+	    || { tail -5 $(OWN_DIR)/$*/place.v.log; exit 1; }
+
+# Chain lists of the last stage that wrote them: the tree stage reorders
+# the chains that placement stitched.
+scan_chains = $(patsubst %/chains.txt,%,$(firstword $(wildcard $(BUILD_DIR)/$(1)/cts/chains.txt) \
+                  $(BUILD_DIR)/$(1)/place/chains.txt))
+
+SCAN_STUCK ?=
+
+signoff-scan-tile: $(call scan_netlist,hmt_tile)
+	$(PYTHON) scripts/scan_flush.py --top hmt_tile --netlist $< --chains $(call scan_chains,hmt_tile) \
+	    --hold reset=0 --work $(OWN_DIR)/scan/hmt_tile --simulate "$(SCAN_SIMULATE)" \
+	    $(if $(SCAN_STUCK),--stuck $(SCAN_STUCK))
+
+signoff-scan-top: $(call scan_netlist,hmt_top) $(call scan_netlist,hmt_tile)
+	$(PYTHON) scripts/scan_flush.py --top hmt_top --netlist $< --netlist $(word 2,$^) \
+	    --chains $(call scan_chains,hmt_top) --block-chains $(call scan_chains,hmt_tile) --passed 0-31 \
+	    --clocks clk pclk --hold rst_n=1 presetn=1 --work $(OWN_DIR)/scan/hmt_top --simulate "$(SCAN_SIMULATE)" \
+	    $(if $(SCAN_STUCK),--stuck $(SCAN_STUCK))
+
+# ============================================================================
+# Known outputs of the RTL top after reset
+# ============================================================================
+
+RESET_X_ARGS ?=
+
+signoff-reset-x:
+	$(call reset_x_run,$(OWN_DIR)/reset_x,$(RESET_X_ARGS))
+
+# ============================================================================
+# Flat timing of both levels
+# ============================================================================
+
+FLAT_TOP_NETLIST  ?= $(SIGNOFF_RUNS)/hmt_top/layout/final.v
+FLAT_TILE_NETLIST ?= $(SIGNOFF_RUNS)/hmt_tile/layout/final.v
+FLAT_SDC          ?=
+
+flat_inputs = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
+              FLAT_TOP_SPEF=$(SIGNOFF_RUNS)/hmt_top/parasitics/$(1).spef \
+              FLAT_TILE_SPEF=$(SIGNOFF_RUNS)/hmt_tile/parasitics/$(1).spef \
+              $(if $(FLAT_SDC),FLAT_SDC=$(FLAT_SDC))
+
+# Each mode and corner in a session of its own, as sign-off times them
+flat_each = status=0; for mode in $(1); do for corner in $(2); do \
+	$(MAKE) --no-print-directory flat-session FLAT_SCRIPT=$(3) FLAT_SESSION_MODE=$$mode FLAT_SESSION_CORNER=$$corner \
+	    || status=1; done; done; exit $$status
+
+.PHONY: flat-session
+flat-session:
+	$(call timer_run,$(FLAT_SCRIPT),$(FLAT_SESSION_MODE),$(FLAT_SESSION_CORNER),$(OWN_DIR)/flat/$(notdir $(basename $(FLAT_SCRIPT))).$(FLAT_SESSION_MODE).$(FLAT_SESSION_CORNER).log,$(call flat_inputs,$(FLAT_SESSION_CORNER)) FLAT_REPORT=$(OWN_DIR)/flat/paths.$(FLAT_SESSION_MODE).$(FLAT_SESSION_CORNER).txt)
+
+signoff-flat-timing:
+	@$(call flat_each,$(or $(FLAT_MODES),func shift),$(or $(FLAT_CORNERS),SS FF),scripts/flat_timing.tcl)
+
+# Insertion delay and skew are budgeted at the slow corner. In shift mode the
+# clock gates are held enabled, which the timer passes no edge through.
+signoff-clock-tree:
+	@$(call flat_each,$(or $(FLAT_MODES),func),SS,scripts/clock_tree.tcl)
+
+signoff-clock-slew:
+	@$(call flat_each,$(or $(FLAT_MODES),func shift),$(or $(FLAT_CORNERS),SS FF),scripts/clock_slew.tcl)
+
+# ============================================================================
+# Cells, floorplan, power and drop of the final layouts
+# ============================================================================
+
+VT_TILE ?= $(BUILD_DIR)/hmt_tile/final/hmt_tile.v
+VT_TOP  ?= $(BUILD_DIR)/hmt_top/final/hmt_top.v
+
+signoff-vt-share:
+	$(PYTHON) scripts/vt_share.py --tile $(VT_TILE) --top $(VT_TOP)
+
+# Tile utilization and the channels between tiles
+FLOORPLAN_TOP_DEF ?= $(BUILD_DIR)/hmt_top/final/hmt_top.def
+
+signoff-floorplan:
+	$(PYTHON) scripts/floorplan_final.py --tile-def $(BUILD_DIR)/hmt_tile/final/hmt_tile.def \
+	    --top-def $(FLOORPLAN_TOP_DEF) --tile-lef $(hmt_top_MACRO_LEFS)
+
+signoff-power:
+	$(PYTHON) scripts/power_report.py --tile $(SIGNOFF_RUNS)/hmt_tile --top $(SIGNOFF_RUNS)/hmt_top
+
+IR_TOP_RUN  ?= $(SIGNOFF_RUNS)/hmt_top
+IR_TILE_RUN ?= $(SIGNOFF_RUNS)/hmt_tile
+IR_TOP_DEF  ?= $(BUILD_DIR)/hmt_top/final/hmt_top.def
+IR_TILE_DEF ?= $(BUILD_DIR)/hmt_tile/final/hmt_tile.def
+
+signoff-tile-ir:
+	$(PYTHON) scripts/tile_ir.py --top-ir $(IR_TOP_RUN)/ir --tile-ir $(IR_TILE_RUN)/ir \
+	    --top-def $(IR_TOP_DEF) --tile-def $(IR_TILE_DEF)
+
+# ============================================================================
+# Bad cases: each script must fail on its own
+# ============================================================================
+
+# $(call own_case,NAME,TARGET AND VARIABLES,EXPECTED LINE)
+define own_case
+	mkdir -p $(OWN_DIR)/cases
+	! $(MAKE) --no-print-directory $(2) > $(OWN_DIR)/cases/$(1).log 2>&1
+	grep -m1 '$(3)' $(OWN_DIR)/cases/$(1).log
+endef
+
+signoff-cases:
+	$(call own_case,scan_stuck,signoff-scan-tile SCAN_STUCK=2:1000 OWN_DIR=$(OWN_DIR)/cases/run,^FAIL chain 2: 2754 flops)
+	$(call own_case,reset_skipped,signoff-reset-x RESET_X_ARGS=+skip_reset OWN_DIR=$(OWN_DIR)/cases/run,^FAIL reset_x: .* with pix_ready)
+	$(call own_case,flat_setup,flat-session FLAT_SCRIPT=scripts/flat_timing.tcl FLAT_SESSION_MODE=func FLAT_SESSION_CORNER=SS FLAT_SDC=tests/cases/flat_setup_uncertainty.sdc OWN_DIR=$(OWN_DIR)/cases/run,^FAIL flat_timing: func SS: setup -)
+	$(call own_case,late_clock,flat-session FLAT_SCRIPT=scripts/clock_tree.tcl FLAT_SESSION_MODE=func FLAT_SESSION_CORNER=SS FLAT_SDC=tests/cases/flat_late_clock.sdc OWN_DIR=$(OWN_DIR)/cases/run,^FAIL clock_tree: func SS clk: .* insertion [7-9][0-9][0-9])
+	$(call own_case,clock_slew,flat-session FLAT_SCRIPT=scripts/clock_slew.tcl FLAT_SESSION_MODE=func FLAT_SESSION_CORNER=SS FLAT_SDC=tests/cases/flat_clock_slew_limit.sdc OWN_DIR=$(OWN_DIR)/cases/run,^FAIL clock_slew: func SS: .* limit 5 ps)
+	$(call own_case,slvt_heavy,signoff-vt-share VT_TILE=tests/cases/vt_share_tile.v VT_TOP=tests/cases/vt_share_top.v,^FAIL vt_share hmt_tile: 3 SLVT of 4 cells)
+	$(call own_case,wide_channel,signoff-floorplan FLOORPLAN_TOP_DEF=tests/cases/hmt_top_channel_wide.def,^FAIL floorplan: .*[0-9] um in the row at y 152.55)
+	$(call own_case,power_missing,signoff-power SIGNOFF_RUNS=tests/cases/no_signoff_runs,^FAIL power: )
+	$(call own_case,ir_high,signoff-tile-ir IR_TOP_RUN=tests/cases/tile_ir/hmt_top IR_TILE_RUN=tests/cases/tile_ir/hmt_tile IR_TOP_DEF=tests/cases/tile_ir/hmt_top.def IR_TILE_DEF=tests/cases/tile_ir/hmt_tile.def,^FAIL tile_ir u_tile5 VDD)
+	@echo "signoff-cases: every script failed on its bad case"

@@ -1,0 +1,122 @@
+# ----------------------------------------------------------------------------
+# flat_load.tcl  Both levels linked flat with their parasitics
+# ----------------------------------------------------------------------------
+# Sourced by the flat checks, with check set to the check's name. The
+# environment gives FLAT_MODE, FLAT_CORNER, FLAT_TOP_NETLIST,
+# FLAT_TILE_NETLIST, FLAT_TOP_SPEF and FLAT_TILE_SPEF, and may give FLAT_SDC
+# in place of the mode's committed SDC. FLAT_NO_SPEF=1 times without
+# parasitics, which never passes.
+
+set root [file dirname [file dirname [file normalize [info script]]]]
+source $root/flow/kit.tcl
+
+proc flat_fail {text} {
+    puts "FAIL $::check: $text"
+    exit 1
+}
+
+proc flat_env {name} {
+    if {![info exists ::env($name)] || $::env($name) eq ""} {
+        flat_fail "$name is not set"
+    }
+    return $::env($name)
+}
+
+set mode   [flat_env FLAT_MODE]
+set corner [flat_env FLAT_CORNER]
+set sdc    [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "$root/constraints/hmt_top_$mode.sdc"}]
+set no_spef [expr {[info exists ::env(FLAT_NO_SPEF)] && $::env(FLAT_NO_SPEF)}]
+set inputs [list [flat_env FLAT_TOP_NETLIST] [flat_env FLAT_TILE_NETLIST] $sdc]
+if {!$no_spef} {
+    lappend inputs [flat_env FLAT_TOP_SPEF] [flat_env FLAT_TILE_SPEF]
+}
+foreach path $inputs {
+    if {![file isfile $path]} {
+        flat_fail "$mode $corner: no $path"
+    }
+}
+if {![info exists kit_libs($corner)]} {
+    flat_fail "no corner $corner in flow/kit.tcl"
+}
+
+# ============================================================================
+# Views and netlists
+# ============================================================================
+
+read_lef $kit_tech_lef
+foreach lef $kit_cell_lefs {
+    read_lef $lef
+}
+foreach lib $kit_libs($corner) {
+    read_liberty $lib
+}
+read_verilog $::env(FLAT_TILE_NETLIST)
+read_verilog $::env(FLAT_TOP_NETLIST)
+link_design -hier hmt_top
+
+# The tile instances as the top's floorplan lists them
+source $root/flow/hmt_top.cfg.tcl
+set tiles [lmap {name column row} $floorplan(tiles) { set name }]
+foreach tile $tiles {
+    set cell [get_cells -quiet $tile]
+    if {[llength $cell] != 1 || ![string match hmt_tile* [get_property $cell ref_name]]} {
+        flat_fail "$mode $corner: no instance $tile of hmt_tile in the top netlist"
+    }
+}
+
+# ============================================================================
+# Parasitics
+# ============================================================================
+
+# A SPEF states its own hierarchy divider, which a flat layout may have
+# changed from the slash.
+proc read_parasitics {path args} {
+    set channel [open $path]
+    set divider /
+    while {[gets $channel line] >= 0} {
+        if {[regexp {^\*DIVIDER\s+(\S)} $line -> divider]} {
+            break
+        }
+    }
+    close $channel
+    if {$divider eq "/"} {
+        read_spef {*}$args $path
+    } elseif {[llength [info commands sta::set_path_divider]]} {
+        sta::set_path_divider $divider
+        read_spef {*}$args $path
+        sta::set_path_divider /
+    } else {
+        flat_fail "$::mode $::corner: [file tail $path] divides names by $divider, which this timer cannot take"
+    }
+}
+
+if {!$no_spef} {
+    read_parasitics $::env(FLAT_TOP_SPEF)
+    foreach tile $tiles {
+        read_parasitics $::env(FLAT_TILE_SPEF) -path $tile
+    }
+}
+
+# ============================================================================
+# Constraints
+# ============================================================================
+
+set ::clock_tree_built 1
+read_sdc $sdc
+
+if {!$no_spef} {
+    with_output_to_variable annotation { report_parasitic_annotation }
+    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
+        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
+        flat_fail "$mode $corner: unparsed parasitic annotation report: $annotation"
+    }
+    if {$unannotated} {
+        flat_fail "$mode $corner: $unannotated drivers without parasitics after reading both SPEFs"
+    }
+    # The extracted SPEF of a level can leave a few loads unjoined, which
+    # its own sign-off judges.
+    if {$partial} {
+        puts "note: $mode $corner: $partial drivers with some loads not joined by the extraction"
+    }
+}
+set flat_note [expr {$no_spef ? " (no parasitics: development run only)" : ""}]

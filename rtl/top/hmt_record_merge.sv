@@ -7,7 +7,7 @@ module hmt_record_merge
 (
   input  logic                              clk,
   input  logic                              port_reset,
-  input  logic                              core_reset,
+  input  logic [TILES/2-1:0]                core_reset,
 
   // Record FIFOs
   input  logic [TILES-1:0]                  head_valid_next,
@@ -41,8 +41,8 @@ module hmt_record_merge
   // register control. Between columns only registers meet: a stage sends on
   // a credit for a 3-entry link buffer in the next stage, which returns the
   // credit through a register when it takes the record, and three credits
-  // cover that loop at one record a cycle. The last stage feeds the output
-  // port register and its skid register.
+  // cover that loop at one record a cycle. The last stage feeds the two
+  // output slots. Each column has its own copy of the core reset.
   logic [COLUMNS-2:0]                  link_valid;
   logic [COLUMNS-2:0][RECORD_BITS-1:0] link_data;
   logic [COLUMNS-1:1]                  credit_return;
@@ -109,7 +109,7 @@ module hmt_record_merge
         end
 
         always_ff @(posedge clk) begin
-          if (core_reset) begin
+          if (core_reset[c]) begin
             slot_valid[i] <= 1'b0;
           end else begin
             slot_valid[i] <= kept_valid[i] | write_slot[i];
@@ -126,7 +126,7 @@ module hmt_record_merge
       end
 
       always_ff @(posedge clk) begin
-        if (core_reset) begin
+        if (core_reset[c]) begin
           returned <= 1'b0;
         end else begin
           returned <= upstream_take;
@@ -180,7 +180,7 @@ module hmt_record_merge
     assign pick_south    = head_valid_next[SOUTH] & !pick_upstream & !pick_north;
 
     always_ff @(posedge clk) begin
-      if (core_reset) begin
+      if (core_reset[c]) begin
         pointer        <= 3'd0;
         grant_upstream <= 1'b0;
         grant_north    <= 1'b0;
@@ -205,7 +205,7 @@ module hmt_record_merge
       assign room = (credits != 2'd0) | credit_return[c+1];
 
       always_ff @(posedge clk) begin
-        if (core_reset) begin
+        if (core_reset[c]) begin
           credits <= 2'(LINK_SLOTS);
           send_q  <= 1'b0;
         end else begin
@@ -225,42 +225,51 @@ module hmt_record_merge
       assign link_valid[c] = send_q;
       assign link_data[c]  = send_data;
     end else begin : g_port
-      logic                   main_valid;
-      logic [RECORD_BITS-1:0] main_data;
-      logic                   skid_valid;
-      logic [RECORD_BITS-1:0] skid_data;
-      logic                   load_main;
+      // Two output slots in a ring, as deep as a port register and its skid
+      // register. rec_tready moves only the read side, so that it reaches a
+      // few registers rather than every data bit. A slot is written only
+      // while it is free at the start of the cycle, and room counts only
+      // slots that are free then.
+      logic                   write_slot;
+      logic                   read_slot;
+      logic                   take;
+      logic                   two_full;
+      logic                   port_valid;
+      logic [RECORD_BITS-1:0] slot_data [2];
 
-      assign room      = !skid_valid;
-      assign load_main = !main_valid | rec_tready;
+      assign take = port_valid & rec_tready;
+      assign room = !two_full;
 
       always_ff @(posedge clk) begin
         if (port_reset) begin
-          main_valid <= 1'b0;
-        end else if (load_main) begin
-          main_valid <= skid_valid | send;
-        end
-      end
-
-      always_ff @(posedge clk) begin
-        if (core_reset) begin
-          skid_valid <= 1'b0;
+          port_valid <= 1'b0;
         end else begin
-          skid_valid <= !load_main & (skid_valid | send);
+          port_valid <= two_full | send | (port_valid & !take);
         end
       end
 
       always_ff @(posedge clk) begin
-        if (load_main) begin
-          main_data <= skid_valid ? skid_data : incoming_data;
-        end
-        if (room) begin
-          skid_data <= incoming_data;
+        if (core_reset[c]) begin
+          two_full   <= 1'b0;
+          write_slot <= 1'b0;
+          read_slot  <= 1'b0;
+        end else begin
+          two_full   <= !take & (two_full | (port_valid & send));
+          write_slot <= write_slot ^ send;
+          read_slot  <= read_slot ^ take;
         end
       end
 
-      assign output_valid = main_valid;
-      assign output_data  = main_data;
+      for (genvar i = 0; i < 2; i++) begin : g_slot
+        always_ff @(posedge clk) begin
+          if (send & (write_slot == 1'(i))) begin
+            slot_data[i] <= incoming_data;
+          end
+        end
+      end
+
+      assign output_valid = port_valid;
+      assign output_data  = read_slot ? slot_data[1] : slot_data[0];
     end
   end
 
@@ -272,7 +281,7 @@ module hmt_record_merge
   assign rec_tdata  = output_data;
 
   always_ff @(posedge clk) begin
-    if (core_reset) begin
+    if (core_reset[COLUMNS-1]) begin
       frame_end_record <= 1'b0;
     end else begin
       frame_end_record <= rec_tvalid & rec_tready & rec_tdata[TYPE_BIT];

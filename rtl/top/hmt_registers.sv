@@ -260,7 +260,6 @@ module hmt_registers
       frame_flag   <= 1'b0;
       line_errors  <= '0;
       frame_errors <= '0;
-      frame_count  <= '0;
     end else begin
       line_flag  <= line_error | (line_flag & !clear_line_flag);
       frame_flag <= frame_error | (frame_flag & !clear_frame_flag);
@@ -274,8 +273,28 @@ module hmt_registers
       end else if (frame_error & (frame_errors != '1)) begin
         frame_errors <= frame_errors + 1'b1;
       end
-      if (frame_start) begin
-        frame_count <= frame_count + 1'b1;
+    end
+  end
+
+  // FRAMES counts by bytes, each with a register that is set while the byte
+  // is all ones, so that a carry crosses the count through one gate.
+  logic [3:0] frame_byte_full;
+  logic [3:0] frame_carry;
+
+  for (genvar k = 0; k < 4; k++) begin : g_frame_byte
+    if (k == 0) begin : g_low
+      assign frame_carry[k] = frame_start;
+    end else begin : g_high
+      assign frame_carry[k] = frame_start & (&frame_byte_full[k-1:0]);
+    end
+
+    always_ff @(posedge clk) begin
+      if (core_reset) begin
+        frame_count[8*k+:8] <= '0;
+        frame_byte_full[k]  <= 1'b0;
+      end else if (frame_carry[k]) begin
+        frame_count[8*k+:8] <= frame_count[8*k+:8] + 1'b1;
+        frame_byte_full[k]  <= (frame_count[8*k+:8] == 8'hfe);
       end
     end
   end
@@ -319,14 +338,21 @@ module hmt_registers
   // Every tile sends one frame-end record a frame after its component
   // records, so the frame-end records still to leave the output tell
   // exactly when every record of the frames sent to the tiles has left.
+  // frame_end_record comes from the east end of the spine, so it only
+  // selects between the two sums.
   logic [11:0] frame_ends_due;
+  logic [11:0] frame_ends_added;
+  logic [11:0] frame_ends_left;
+
+  assign frame_ends_added = frame_ends_due + (frame_end ? 12'(TILES) : 12'd0);
+  assign frame_ends_left  = frame_ends_due + (frame_end ? 12'(TILES - 1) : 12'hfff);
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
       frame_ends_due <= '0;
       idle           <= 1'b1;
     end else begin
-      frame_ends_due <= frame_ends_due + (frame_end ? 12'(TILES) : 12'd0) - 12'(frame_end_record);
+      frame_ends_due <= frame_end_record ? frame_ends_left : frame_ends_added;
       idle           <= !ctrl_enable_next & input_quiet & (frame_ends_due == '0) & (&tile_idle_q);
     end
   end

@@ -4,23 +4,25 @@
 
 module hmt_reset
   import hmt_pkg::*;
-(
-  input  logic             clk,
-  input  logic             pclk,
-  input  logic             rst_n,
-  input  logic             presetn,
-  input  logic             test_mode,
-  output logic             port_reset,
-  output logic             core_reset,
-  output logic [TILES-1:0] tile_reset,
-  output logic             apb_reset
+#(
+  parameter int CORE_COPIES = 1
+) (
+  input  logic                   clk,
+  input  logic                   pclk,
+  input  logic                   rst_n,
+  input  logic                   presetn,
+  input  logic                   test_mode,
+  output logic                   port_reset,
+  output logic [CORE_COPIES-1:0] core_reset,
+  output logic [TILES-1:0]       tile_reset,
+  output logic                   apb_reset
 );
 
-  logic core_sync_n;
-  logic apb_sync_n;
-  logic core_reset_q;
-  logic spine_reset_q;
-  logic [TILES-1:0] tile_reset_q;
+  logic                   core_sync_n;
+  logic                   apb_sync_n;
+  logic [CORE_COPIES-1:0] core_reset_q;
+  logic                   spine_reset_q;
+  logic [TILES-1:0]       tile_reset_q;
 
   // Synchronizers
   hmt_sync u_core_sync (
@@ -40,18 +42,20 @@ module hmt_reset
   // Core sequence
   // The port registers (pix_ready, rec_tvalid) clear at the first edge of the
   // reset and the rest of the core one edge later, so no transfer completes
-  // into logic that is already in reset.
+  // into logic that is already in reset. The core reset register has one
+  // copy for each group of units, so that no copy drives logic across the
+  // whole spine.
   assign port_reset = test_mode ? !rst_n : !core_sync_n;
 
   always_ff @(posedge clk) begin
-    core_reset_q <= port_reset;
+    core_reset_q <= {CORE_COPIES{port_reset}};
   end
 
   assign core_reset = core_reset_q;
 
   // Tile resets
   always_ff @(posedge clk) begin
-    spine_reset_q <= core_reset_q;
+    spine_reset_q <= core_reset_q[0];
     tile_reset_q  <= {TILES{spine_reset_q}};
   end
 

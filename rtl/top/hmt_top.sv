@@ -33,13 +33,21 @@ module hmt_top
 
   localparam int SPAN = BEAT_PIXELS + 2 * APRON;
 
+  // Copies of the core reset: the pixel input, the register block, each
+  // record FIFO and each merge column
+  localparam int RESET_PIXEL     = 0;
+  localparam int RESET_REGISTERS = 1;
+  localparam int RESET_FIFO      = 2;
+  localparam int RESET_MERGE     = RESET_FIFO + TILES;
+  localparam int RESET_COPIES    = RESET_MERGE + TILES / 2;
+
   // --------------------------------------------------------------------------
   // Signals
   // --------------------------------------------------------------------------
 
   // Resets
   logic                              port_reset;
-  logic                              core_reset;
+  logic [RESET_COPIES-1:0]           core_reset;
   logic [TILES-1:0]                  tile_reset;
   logic                              apb_reset;
 
@@ -100,7 +108,9 @@ module hmt_top
   // Resets
   // --------------------------------------------------------------------------
 
-  hmt_reset u_reset (
+  hmt_reset #(
+    .CORE_COPIES (RESET_COPIES)
+  ) u_reset (
     .clk        (clk),
     .pclk       (pclk),
     .rst_n      (rst_n),
@@ -119,7 +129,7 @@ module hmt_top
   hmt_pixel_input u_pixel_input (
     .clk              (clk),
     .port_reset       (port_reset),
-    .core_reset       (core_reset),
+    .core_reset       (core_reset[RESET_PIXEL]),
     .pix_data         (pix_data),
     .pix_valid        (pix_valid),
     .pix_sol          (pix_sol),
@@ -365,7 +375,7 @@ module hmt_top
     .TILE (0)
   ) u_record_fifo0 (
     .clk             (clk),
-    .core_reset      (core_reset),
+    .core_reset      (core_reset[RESET_FIFO+0]),
     .scan_en         (scan_en),
     .rec_valid       (tile_rec_valid[0]),
     .rec_data        (tile_rec_data[0]),
@@ -379,7 +389,7 @@ module hmt_top
     .TILE (1)
   ) u_record_fifo1 (
     .clk             (clk),
-    .core_reset      (core_reset),
+    .core_reset      (core_reset[RESET_FIFO+1]),
     .scan_en         (scan_en),
     .rec_valid       (tile_rec_valid[1]),
     .rec_data        (tile_rec_data[1]),
@@ -393,7 +403,7 @@ module hmt_top
     .TILE (2)
   ) u_record_fifo2 (
     .clk             (clk),
-    .core_reset      (core_reset),
+    .core_reset      (core_reset[RESET_FIFO+2]),
     .scan_en         (scan_en),
     .rec_valid       (tile_rec_valid[2]),
     .rec_data        (tile_rec_data[2]),
@@ -407,7 +417,7 @@ module hmt_top
     .TILE (3)
   ) u_record_fifo3 (
     .clk             (clk),
-    .core_reset      (core_reset),
+    .core_reset      (core_reset[RESET_FIFO+3]),
     .scan_en         (scan_en),
     .rec_valid       (tile_rec_valid[3]),
     .rec_data        (tile_rec_data[3]),
@@ -421,7 +431,7 @@ module hmt_top
     .TILE (4)
   ) u_record_fifo4 (
     .clk             (clk),
-    .core_reset      (core_reset),
+    .core_reset      (core_reset[RESET_FIFO+4]),
     .scan_en         (scan_en),
     .rec_valid       (tile_rec_valid[4]),
     .rec_data        (tile_rec_data[4]),
@@ -435,7 +445,7 @@ module hmt_top
     .TILE (5)
   ) u_record_fifo5 (
     .clk             (clk),
-    .core_reset      (core_reset),
+    .core_reset      (core_reset[RESET_FIFO+5]),
     .scan_en         (scan_en),
     .rec_valid       (tile_rec_valid[5]),
     .rec_data        (tile_rec_data[5]),
@@ -449,7 +459,7 @@ module hmt_top
     .TILE (6)
   ) u_record_fifo6 (
     .clk             (clk),
-    .core_reset      (core_reset),
+    .core_reset      (core_reset[RESET_FIFO+6]),
     .scan_en         (scan_en),
     .rec_valid       (tile_rec_valid[6]),
     .rec_data        (tile_rec_data[6]),
@@ -463,7 +473,7 @@ module hmt_top
     .TILE (7)
   ) u_record_fifo7 (
     .clk             (clk),
-    .core_reset      (core_reset),
+    .core_reset      (core_reset[RESET_FIFO+7]),
     .scan_en         (scan_en),
     .rec_valid       (tile_rec_valid[7]),
     .rec_data        (tile_rec_data[7]),
@@ -476,7 +486,7 @@ module hmt_top
   hmt_record_merge u_record_merge (
     .clk              (clk),
     .port_reset       (port_reset),
-    .core_reset       (core_reset),
+    .core_reset       (core_reset[RESET_MERGE+:TILES/2]),
     .head_valid_next  (head_valid_next),
     .head_data        (head_data),
     .pop              (head_pop),
@@ -501,7 +511,7 @@ module hmt_top
     .apb_prdata  (apb_prdata),
     .apb_pready  (apb_pready),
     .apb_pslverr (apb_pslverr),
-    .core_reset  (core_reset),
+    .core_reset  (core_reset[RESET_REGISTERS]),
     .request     (apb_request),
     .addr        (apb_addr),
     .write       (apb_write),
@@ -513,7 +523,7 @@ module hmt_top
 
   hmt_registers u_registers (
     .clk              (clk),
-    .core_reset       (core_reset),
+    .core_reset       (core_reset[RESET_REGISTERS]),
     .apb_request      (apb_request),
     .apb_addr         (apb_addr),
     .apb_write        (apb_write),

@@ -57,6 +57,29 @@ define equiv_run
 endef
 
 # ============================================================================
+# Testbench in the simulator: $(call sim_run,DESIGN,PLUSARGS,SEED,FOLDER,LOG)
+# ============================================================================
+
+# The kit has Verilog models only for its R cells. The L clock gate that the
+# RTL instantiates has the same function, so a renamed copy stands in for it.
+SIM_CELL_MODELS ?= $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
+
+# Four-state from power-on, with the design's and the bench's files, bench
+# top and first clock period taken from the design JSON
+define sim_run
+	mkdir -p $(4)
+	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(SIM_CELL_MODELS) > $(4)/cells.v
+	$(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); b = d["bench"]; \
+	    print("\n".join(d["files"] + b["files"] + ["--top", b["top"], "+period_ns=%g" % d["clocks"][0]["period_ns"]]))' \
+	    $(1) > $(4)/args.f
+	$(POPPY) sim --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) -nospecify \
+	    -v $(4)/cells.v -f $(4)/args.f --seed $(3) $(2) > $(5) 2>&1 \
+	    || { grep -m 20 -E 'ERROR|BENCH FAIL' $(5); tail -3 $(5); exit 1; }
+	tail -1 $(5) | grep -qx 'BENCH PASS' || { tail -5 $(5); exit 1; }
+	echo "$(2) seed $(3): BENCH PASS"
+endef
+
+# ============================================================================
 # Versions
 # ============================================================================
 

@@ -46,6 +46,14 @@ function-top:
 function-tile:
 	$(call signoff_only,hmt_tile,lock$(comma)design$(comma)bench)
 
+# Coverage and mutants of the top's bench, which also reaches every tile
+.PHONY: coverage mutants
+coverage:
+	$(call signoff_only,hmt_top,coverage)
+
+mutants:
+	$(call signoff_only,hmt_top,mutants)
+
 early-tile: $(BUILD_DIR)/hmt_tile/place/hmt_tile.odb
 	$(SIGNOFF) run signoff/hmt_tile.toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/hmt_tile/place/hmt_tile.def
 
@@ -53,14 +61,29 @@ early-top: $(BUILD_DIR)/hmt_top/place/hmt_top.odb
 	$(SIGNOFF) run signoff/hmt_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/hmt_top/place/hmt_top.def
 
 # ============================================================================
+# Testbench in the simulator
+# ============================================================================
+
+# Four-state runs of the top's bench: make bench-sim SIM_TESTS="workload stall" SIM_SEED=2
+SIM_TESTS ?= workload
+SIM_SEED  ?= 1
+
+.PHONY: bench-sim
+bench-sim: $(addprefix bench-sim-,$(SIM_TESTS))
+
+bench-sim-%:
+	$(call sim_run,design.json,+test=$*,$(SIM_SEED),$(BUILD_DIR)/sim/$*,$(BUILD_DIR)/sim/$*/run.log)
+
+# ============================================================================
 # Continuous integration
 # ============================================================================
 
-# The landing check: model, lock, function at both levels, the flow at full size
-# as far as it goes, the early constraint check on each placed level, equivalence
-# of each synthesized netlist, and the floorplan check with its failing case.
+# The landing check: model, lock, function at both levels, coverage and mutants
+# of the bench, the flow at full size as far as it goes, the early constraint
+# check on each placed level, equivalence of each synthesized netlist, and the
+# floorplan check with its failing case.
 .PHONY: ci
-ci: model-test lock function-top function-tile
+ci: model-test lock function-top function-tile coverage mutants
 	$(MAKE) synth
 	$(MAKE) equiv
 	$(MAKE) hmt_tile-place hmt_tile-views

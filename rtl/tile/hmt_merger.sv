@@ -64,6 +64,7 @@ module hmt_merger
   logic [1:0]          held_class;
   logic [COL_BITS-1:0] held_start;
   logic [COL_BITS-1:0] held_end;
+  logic [COL_BITS:0]   held_length;
   logic [ROW_BITS-1:0] held_row;
 
   logic                row_active;
@@ -132,8 +133,9 @@ module hmt_merger
     .gated_clk   (held_clk)
   );
 
-  // The row relation is settled when the entry is taken, so the match
-  // cycle starts from registered table selects.
+  // The row relation and the run length are settled when the entry is
+  // taken, so the match cycle starts from registered table selects and the
+  // hit sum from a registered addend.
   always_ff @(posedge held_clk) begin
     held_frame_end <= run_frame_end;
     held_next_row  <= row_active & (run_row == following_row);
@@ -141,6 +143,7 @@ module hmt_merger
     held_class     <= run_class;
     held_start     <= run_start;
     held_end       <= run_end;
+    held_length    <= (COL_BITS + 1)'(run_end) - (COL_BITS + 1)'(run_start) + 1'b1;
     held_row       <= run_row;
   end
 
@@ -356,6 +359,7 @@ module hmt_merger
     .run_class     (held_class),
     .run_start     (held_start),
     .run_end       (held_end),
+    .run_length    (held_length),
     .run_row       (held_row),
     .pending_slots (pending_slots),
     .slot_class    (slot_class),

@@ -17,6 +17,7 @@ module hmt_merger_boxes
   input  logic [1:0]                     run_class,
   input  logic [COL_BITS-1:0]            run_start,
   input  logic [COL_BITS-1:0]            run_end,
+  input  logic [COL_BITS:0]              run_length,
   input  logic [ROW_BITS-1:0]            run_row,
 
   // Stored components
@@ -33,7 +34,6 @@ module hmt_merger_boxes
   localparam int GROUP_SLOTS = SLOTS / GROUPS;
   localparam int CHOICES     = GROUPS + 1;
   localparam int SUM_BITS    = HIT_BITS + $clog2(SLOTS) + 1;
-  localparam int LENGTH_BITS = COL_BITS + 1;
 
   // Least or greatest of five values (four slots or groups and one more), one
   // comparator deep. Every pair is
@@ -114,7 +114,6 @@ module hmt_merger_boxes
   logic [GROUPS-1:0][COL_BITS-1:0] group_xmin;
   logic [GROUPS-1:0][COL_BITS-1:0] group_xmax;
   logic [GROUPS-1:0][ROW_BITS-1:0] group_ymin;
-  logic [LENGTH_BITS-1:0]          run_length;
 
   logic [SLOTS-1:0][SUM_BITS-1:0]  addend;
   logic [GROUPS-1:0][SUM_BITS-1:0] pair_sum;
@@ -146,7 +145,8 @@ module hmt_merger_boxes
   logic [COL_BITS-1:0] result_xmin;
   logic [COL_BITS-1:0] result_xmax;
   logic [ROW_BITS-1:0] result_ymin;
-  logic [SUM_BITS-1:0] result_sum;
+  logic [HIT_BITS:0]   result_low;
+  logic                result_over;
   logic [HIT_BITS-1:0] result_hits;
 
   logic merge_clk;
@@ -167,8 +167,6 @@ module hmt_merger_boxes
     assign group_ymin[g] = row_least({ROW_BITS'(0), slot_ymin[S +: GROUP_SLOTS]},
                                      {1'b0, joined_slots[S +: GROUP_SLOTS]});
   end
-
-  assign run_length = LENGTH_BITS'(run_end) - LENGTH_BITS'(run_start) + 1'b1;
 
   // Hit counts of the joined slots and the run length, reduced to a sum and a
   // carry vector. The carry-propagate addition is left to the second stage.
@@ -236,10 +234,13 @@ module hmt_merger_boxes
   // A new component starts at the run's row
   assign result_ymin = row_least({merge_row, merge_group_ymin}, {~merge_joined, {GROUPS{merge_joined}}});
 
-  // SUM_BITS holds the sum of 16 full counts and a run length, so the carries
-  // that the vectors drop above it leave the sum exact.
-  assign result_sum  = merge_sum + merge_carry;
-  assign result_hits = (result_sum > SUM_BITS'({HIT_BITS{1'b1}})) ? '1 : result_sum[HIT_BITS-1:0];
+  // SUM_BITS holds the sum of 16 full counts and a run length, so the two
+  // vectors never drop a carry and add up to the exact sum. The count then
+  // saturates if either vector has a bit above the count or their low parts
+  // carry out, and only the low parts need a carry chain.
+  assign result_low  = {1'b0, merge_sum[HIT_BITS-1:0]} + {1'b0, merge_carry[HIT_BITS-1:0]};
+  assign result_over = result_low[HIT_BITS] | (|merge_sum[SUM_BITS-1:HIT_BITS]) | (|merge_carry[SUM_BITS-1:HIT_BITS]);
+  assign result_hits = result_over ? '1 : result_low[HIT_BITS-1:0];
 
   // ==========================================================================
   // Slot store

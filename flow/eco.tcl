@@ -29,12 +29,18 @@ flow_report eco_before
 
 set shapes [dict create]
 foreach net [$block getNets] {
-    if {[$net getSigType] eq "SIGNAL"} {
+    if {[$net getSigType] in {SIGNAL CLOCK}} {
         dict set shapes [$net getName] [net_shape $net]
     }
 }
 
 remove_fillers
+set standing [dict create]
+foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] eq "PLACED"} {
+        dict set standing [$inst getName] [[$inst getMaster] getName]
+    }
+}
 set_routing_layers -signal $floorplan(signal_layers) -clock $route(clock_layers)
 foreach {layers adjustment} $route(adjustments) {
     set_global_routing_layer_adjustment $layers $adjustment
@@ -44,12 +50,27 @@ global_route -start_incremental
 repair_design
 repair_timing -setup -setup_margin $repair(setup_margin) -max_passes $repair(setup_passes)
 repair_timing -hold -hold_margin $repair(hold_margin) -max_buffer_percent $repair(hold_buffers)
+
+# The cells that the repair left as they were are locked while the new and
+# resized ones are legalized, so that only these move and few wires are
+# routed again.
+set locked {}
+dict for {name master} $standing {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $master} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+    }
+}
 detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
 
 # The wires of every net whose pins changed or moved are routed anew.
 set touched 0
 foreach net [$block getNets] {
-    if {[$net getSigType] ne "SIGNAL"} {
+    if {[$net getSigType] ni {SIGNAL CLOCK}} {
         continue
     }
     set name [$net getName]
@@ -71,6 +92,7 @@ filler_placement $kit_fillers
 global_connect
 check_placement -verbose
 detailed_route -output_drc $out_dir/eco.drc.rpt -droute_end_iter $route(iterations) -verbose 1
+check_antennas
 
 flow_save
 

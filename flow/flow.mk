@@ -20,6 +20,7 @@ hmt_top_DESIGN   ?= design.json
 hmt_tile_SDC     ?= constraints/hmt_tile_func.sdc
 hmt_top_SDC      ?= constraints/hmt_top_func.sdc
 hmt_tile_RESETS  := reset
+hmt_tile_ECO     := 1
 hmt_top_RESETS   := rst_n presetn
 hmt_tile_CLOCKS  := clk
 hmt_top_CLOCKS   := clk pclk
@@ -102,9 +103,11 @@ $(BUILD_DIR)/$(1)/route/$(1).odb: $(BUILD_DIR)/$(1)/groute/$(1).odb $$(route_SCR
                                   $$(FLOW_COMMON) $$($(1)_SDC)
 	$$(call layout_run,$(1),route,$$(route_SCRIPT),$$<)
 
-# The ECO stage is run on demand over the routed database; the final stage
-# takes its result where it exists.
-$(1)_ROUTED = $$(firstword $$(wildcard $(BUILD_DIR)/$(1)/eco/$(1).odb) $(BUILD_DIR)/$(1)/route/$(1).odb)
+# The ECO stage runs over the routed database of a level that sets LEVEL_ECO,
+# and on demand for the others; the final stage takes its result where it
+# exists.
+$(1)_ROUTED = $$(if $$($(1)_ECO),$(BUILD_DIR)/$(1)/eco/$(1).odb,$$(firstword \
+                  $$(wildcard $(BUILD_DIR)/$(1)/eco/$(1).odb) $(BUILD_DIR)/$(1)/route/$(1).odb))
 
 $(BUILD_DIR)/$(1)/eco/$(1).odb: $(BUILD_DIR)/$(1)/route/$(1).odb $$(eco_SCRIPT) flow/$(1).cfg.tcl \
                                 $$(FLOW_COMMON) $$($(1)_SDC)

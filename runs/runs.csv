@@ -2,3 +2,4 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,n
 001,2026-12-25,hmt_tile,synthesis,,,,,,6865,39915,TEMPLATES 16
 001,2026-12-25,hmt_tile,synthesis,,,,,,6050,34929,TEMPLATES 11 (chosen)
 001,2026-12-25,hmt_top,synthesis,,,,,,6957,31838,tiles as black boxes
+002,2026-12-25,hmt_tile,placement,-16.5,-59.7,-10.0,,,7033,33977,merger restructured (from -67.3 and -2140.1); before repair

@@ -64,25 +64,32 @@ module hmt_record_fifo
   // --------------------------------------------------------------------------
 
   // The read side keeps a one-hot pointer so that the head multiplexer
-  // needs no decoder in front of the merge stage.
+  // needs no decoder in front of the merge stage. It is kept twice, each copy
+  // selecting half of the head's bits, so that no pointer bit drives more
+  // than 29 multiplexer inputs on the way to the merge.
+  localparam int LOW_BITS = STORED_BITS / 2;
+
   logic [POINTER_BITS-1:0] write_pointer;
   logic [DEPTH-1:0]        read_select;
+  logic [DEPTH-1:0]        read_select_high;
   logic [COUNT_BITS-1:0]   count;
   logic                    filled;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      write_pointer <= '0;
-      read_select   <= DEPTH'(1);
-      count         <= '0;
-      filled        <= 1'b0;
-      rec_ready     <= 1'b0;
+      write_pointer    <= '0;
+      read_select      <= DEPTH'(1);
+      read_select_high <= DEPTH'(1);
+      count            <= '0;
+      filled           <= 1'b0;
+      rec_ready        <= 1'b0;
     end else begin
       if (write_q) begin
         write_pointer <= write_pointer + 1'b1;
       end
       if (pop) begin
-        read_select <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+        read_select      <= {read_select[DEPTH-2:0], read_select[DEPTH-1]};
+        read_select_high <= {read_select_high[DEPTH-2:0], read_select_high[DEPTH-1]};
       end
       if (write_q & !pop) begin
         count <= count + 1'b1;
@@ -131,7 +138,8 @@ module hmt_record_fifo
   always_comb begin
     head_stored = '0;
     for (int i = 0; i < DEPTH; i++) begin
-      head_stored = head_stored | (entry_data[i] & {STORED_BITS{read_select[i]}});
+      head_stored = head_stored | (entry_data[i] & {{(STORED_BITS - LOW_BITS){read_select_high[i]}},
+                                                    {LOW_BITS{read_select[i]}}});
     end
   end
 

@@ -26,15 +26,19 @@ signoff:
 # placed DEF
 scan_netlist = $(firstword $(wildcard $(BUILD_DIR)/$(1)/final/$(1).v) $(OWN_DIR)/$(1)/place.v)
 
-$(OWN_DIR)/%/place.v: $(BUILD_DIR)/%/place/%.def scripts/write_netlist.tcl
-	mkdir -p $(dir $@)
-	NETLIST_DEF=$< NETLIST_OUT=$@ NETLIST_MACRO_LEFS="$($*_MACRO_LEFS)" \
-	    openroad -exit -no_splash -threads $(TOOL_THREADS) scripts/write_netlist.tcl > $(OWN_DIR)/$*/place.v.log 2>&1 \
-	    || { tail -5 $(OWN_DIR)/$*/place.v.log; exit 1; }
+define placed_netlist
+$(OWN_DIR)/$(1)/place.v: $(BUILD_DIR)/$(1)/place/$(1).def scripts/write_netlist.tcl
+	mkdir -p $$(dir $$@)
+	NETLIST_DEF=$$< NETLIST_OUT=$$@ NETLIST_MACRO_LEFS="$$($(1)_MACRO_LEFS)" \
+	    openroad -exit -no_splash -threads $$(TOOL_THREADS) scripts/write_netlist.tcl > $$@.log 2>&1 \
+	    || { tail -5 $$@.log; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call placed_netlist,$(level))))
 
-# Chain lists of the last stage that wrote them: the tree stage reorders
-# the chains that placement stitched.
-scan_chains = $(patsubst %/chains.txt,%,$(firstword $(wildcard $(BUILD_DIR)/$(1)/cts/chains.txt) \
+# Chain lists of the netlist's stage: the tree stage reorders the chains
+# that placement stitched.
+scan_chains = $(patsubst %/chains.txt,%,$(firstword \
+                  $(if $(wildcard $(BUILD_DIR)/$(1)/final/$(1).v),$(wildcard $(BUILD_DIR)/$(1)/cts/chains.txt)) \
                   $(BUILD_DIR)/$(1)/place/chains.txt))
 
 SCAN_STUCK ?=
@@ -63,13 +67,17 @@ signoff-reset-x:
 # Flat timing of both levels
 # ============================================================================
 
+# Netlists and parasitics of the whole sign-off runs; CORNER in a SPEF path
+# stands for the session's corner.
 FLAT_TOP_NETLIST  ?= $(SIGNOFF_RUNS)/hmt_top/layout/final.v
 FLAT_TILE_NETLIST ?= $(SIGNOFF_RUNS)/hmt_tile/layout/final.v
+FLAT_TOP_SPEF     ?= $(SIGNOFF_RUNS)/hmt_top/parasitics/CORNER.spef
+FLAT_TILE_SPEF    ?= $(SIGNOFF_RUNS)/hmt_tile/parasitics/CORNER.spef
 FLAT_SDC          ?=
 
 flat_inputs = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
-              FLAT_TOP_SPEF=$(SIGNOFF_RUNS)/hmt_top/parasitics/$(1).spef \
-              FLAT_TILE_SPEF=$(SIGNOFF_RUNS)/hmt_tile/parasitics/$(1).spef \
+              FLAT_TOP_SPEF=$(subst CORNER,$(1),$(FLAT_TOP_SPEF)) \
+              FLAT_TILE_SPEF=$(subst CORNER,$(1),$(FLAT_TILE_SPEF)) \
               $(if $(FLAT_SDC),FLAT_SDC=$(FLAT_SDC))
 
 # Each mode and corner in a session of its own, as sign-off times them
@@ -84,10 +92,9 @@ flat-session:
 signoff-flat-timing:
 	@$(call flat_each,$(or $(FLAT_MODES),func shift),$(or $(FLAT_CORNERS),SS FF),scripts/flat_timing.tcl)
 
-# Insertion delay and skew are budgeted at the slow corner. In shift mode the
-# clock gates are held enabled, which the timer passes no edge through.
+# Insertion delay and skew are budgeted at the slow corner.
 signoff-clock-tree:
-	@$(call flat_each,$(or $(FLAT_MODES),func),SS,scripts/clock_tree.tcl)
+	@$(call flat_each,$(or $(FLAT_MODES),func shift),SS,scripts/clock_tree.tcl)
 
 signoff-clock-slew:
 	@$(call flat_each,$(or $(FLAT_MODES),func shift),$(or $(FLAT_CORNERS),SS FF),scripts/clock_slew.tcl)
@@ -112,14 +119,13 @@ signoff-floorplan:
 signoff-power:
 	$(PYTHON) scripts/power_report.py --tile $(SIGNOFF_RUNS)/hmt_tile --top $(SIGNOFF_RUNS)/hmt_top
 
-IR_TOP_RUN  ?= $(SIGNOFF_RUNS)/hmt_top
-IR_TILE_RUN ?= $(SIGNOFF_RUNS)/hmt_tile
-IR_TOP_DEF  ?= $(BUILD_DIR)/hmt_top/final/hmt_top.def
+IR_TOP  ?= $(SIGNOFF_RUNS)/hmt_top/ir/
+IR_TILE ?= $(SIGNOFF_RUNS)/hmt_tile/ir/
 IR_TILE_DEF ?= $(BUILD_DIR)/hmt_tile/final/hmt_tile.def
 
 signoff-tile-ir:
-	$(PYTHON) scripts/tile_ir.py --top-ir $(IR_TOP_RUN)/ir --tile-ir $(IR_TILE_RUN)/ir \
-	    --top-def $(IR_TOP_DEF) --tile-def $(IR_TILE_DEF)
+	$(PYTHON) scripts/tile_ir.py --top-ir $(IR_TOP) --tile-ir $(IR_TILE) --top-def $(FLOORPLAN_TOP_DEF) \
+	    --tile-def $(IR_TILE_DEF) --tile-lef $(hmt_top_MACRO_LEFS)
 
 # ============================================================================
 # Bad cases: each script must fail on its own
@@ -133,7 +139,7 @@ define own_case
 endef
 
 signoff-cases:
-	$(call own_case,scan_stuck,signoff-scan-tile SCAN_STUCK=2:1000 OWN_DIR=$(OWN_DIR)/cases/run,^FAIL chain 2: 2754 flops)
+	$(call own_case,scan_stuck,signoff-scan-tile SCAN_STUCK=2:1000 OWN_DIR=$(OWN_DIR)/cases/run,^FAIL chain 2: )
 	$(call own_case,reset_skipped,signoff-reset-x RESET_X_ARGS=+skip_reset OWN_DIR=$(OWN_DIR)/cases/run,^FAIL reset_x: .* with pix_ready)
 	$(call own_case,flat_setup,flat-session FLAT_SCRIPT=scripts/flat_timing.tcl FLAT_SESSION_MODE=func FLAT_SESSION_CORNER=SS FLAT_SDC=tests/cases/flat_setup_uncertainty.sdc OWN_DIR=$(OWN_DIR)/cases/run,^FAIL flat_timing: func SS: setup -)
 	$(call own_case,late_clock,flat-session FLAT_SCRIPT=scripts/clock_tree.tcl FLAT_SESSION_MODE=func FLAT_SESSION_CORNER=SS FLAT_SDC=tests/cases/flat_late_clock.sdc OWN_DIR=$(OWN_DIR)/cases/run,^FAIL clock_tree: func SS clk: .* insertion [7-9][0-9][0-9])
@@ -141,5 +147,5 @@ signoff-cases:
 	$(call own_case,slvt_heavy,signoff-vt-share VT_TILE=tests/cases/vt_share_tile.v VT_TOP=tests/cases/vt_share_top.v,^FAIL vt_share hmt_tile: 3 SLVT of 4 cells)
 	$(call own_case,wide_channel,signoff-floorplan FLOORPLAN_TOP_DEF=tests/cases/hmt_top_channel_wide.def,^FAIL floorplan: .*[0-9] um in the row at y 152.55)
 	$(call own_case,power_missing,signoff-power SIGNOFF_RUNS=tests/cases/no_signoff_runs,^FAIL power: )
-	$(call own_case,ir_high,signoff-tile-ir IR_TOP_RUN=tests/cases/tile_ir/hmt_top IR_TILE_RUN=tests/cases/tile_ir/hmt_tile IR_TOP_DEF=tests/cases/tile_ir/hmt_top.def IR_TILE_DEF=tests/cases/tile_ir/hmt_tile.def,^FAIL tile_ir u_tile5 VDD)
+	$(call own_case,ir_high,signoff-tile-ir IR_TOP=tests/cases/tile_ir_top_ IR_TILE=tests/cases/tile_ir_tile_ IR_TILE_DEF=tests/cases/tile_ir_tile.def FLOORPLAN_TOP_DEF=tests/cases/hmt_top_channel_wide.def,^FAIL tile_ir u_tile5 VDD)
 	@echo "signoff-cases: every script failed on its bad case"

@@ -37,5 +37,6 @@ endef
 define timer_run
 	mkdir -p $(dir $(4))
 	FLAT_MODE=$(2) FLAT_CORNER=$(3) $(5) $(TIMER) -exit -no_splash -threads $(TOOL_THREADS) $(1) > $(4) 2>&1; \
-	status=$$?; grep -E '^(PASS|FAIL|N/A|note)' $(4) || tail -5 $(4); exit $$status
+	status=$$?; grep -E '^(PASS|FAIL|N/A|note)' $(4) || tail -5 $(4); \
+	test $$status -eq 0 && grep -qE '^(PASS|N/A) ' $(4)
 endef

@@ -82,12 +82,13 @@ set place(max_fanout) 24
 
 # The tile's tree has 200 ps of the 650 ps insertion budget. Its own skew is
 # held well under the 120 ps of both levels, since the top's registers are
-# matched to the tiles' mean arrival.
+# matched to the tiles' mean arrival. Leaf clusters of 32 registers keep the
+# tree to five or six levels; at 24 it grew a seventh and passed 200 ps.
 set cts(wire_layer)        M5
 set cts(root_buffer)       BUFx24_ASAP7_75t_L
 set cts(buffers)           {BUFx12f_ASAP7_75t_L}
 set cts(max_skew)          40
-set cts(cluster_size)      24
+set cts(cluster_size)      32
 set cts(cluster_diameter)  40
 
 # ============================================================================

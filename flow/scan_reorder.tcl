@@ -34,18 +34,27 @@ proc scan_loads {net {inverted 0}} {
     return $found
 }
 
-# Whether a net reaches the chain's output gate, through buffers
-proc reaches_gate {net name} {
+# Whether a net reaches the chain's output gate, through buffers and pairs of
+# inverters, which repair can leave there once the last flop's output also
+# feeds logic
+proc reaches_gate {net name {inverted 0}} {
     foreach iterm [$net getITerms] {
         if {[$iterm isOutputSignal]} {
             continue
         }
         set inst [$iterm getInst]
+        set master [[$inst getMaster] getName]
         if {[$inst getName] eq $name} {
-            return 1
+            if {!$inverted} {
+                return 1
+            }
+            continue
         }
-        if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]] && [reaches_gate [[$inst findITerm Y] getNet] $name]} {
-            return 1
+        if {[regexp {^(BUF|HB|INV)} $master]} {
+            set output [[$inst findITerm Y] getNet]
+            if {$output ne "NULL" && [reaches_gate $output $name [expr {$inverted ^ [string match INV* $master]}]]} {
+                return 1
+            }
         }
     }
     return 0

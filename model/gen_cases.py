@@ -372,6 +372,78 @@ def case_full_frame():
     return config, frames_to_beats([np.ones((lines, hmt.COLUMNS), dtype=bool)])
 
 
+# ----------------------------------------------------------------------------
+# crowded: full run tables, slots shared by many entries, stale entries
+# ----------------------------------------------------------------------------
+
+def crowded_image(lines):
+    image = blank(lines)
+    for tile in range(hmt.TILES):
+        first = tile * hmt.TILE_COLUMNS
+
+        # 16 bars split into 32 runs for one row, then whole again
+        for bar in range(16):
+            left = first + 16 * bar + 1
+            image[0:6, left:left + 3] = True
+            image[3, left + 1] = False
+
+        # 32 entries again, an empty row, then a run far from them and one
+        # under entry 27 of the full row
+        for bar in range(16):
+            left = first + 16 * bar + 1
+            image[8:11, left:left + 3] = True
+            image[10, left + 1] = False
+        image[12, first + 100] = True
+        image[13, first + 211] = True
+
+        # wide runs of every class ending at the last column of a beat, and
+        # the next row's runs crossing that beat edge
+        for beat in (1, 5, 9, 13):
+            left = first + 16 * beat
+            image[15, left + 6:left + 16] = True
+            image[16, left + 10:left + 18] = True
+            image[17, left + 3:left + 16] = True
+    return image
+
+
+def case_crowded():
+    lines = 20
+    config = settings(lines, [1, 4, 6, 8])
+    config += template_writes(0, CENTRE, 0, 0xF)
+
+    image = crowded_image(lines)
+    return config, frames_to_beats([image, np.fliplr(image)])
+
+
+# ----------------------------------------------------------------------------
+# classes: every template word in use, dense hits of every class
+# ----------------------------------------------------------------------------
+
+def case_classes():
+    rng = random.Random(7011)
+    lines = 16
+    config = settings(lines, [1, 1, 1, 1])
+
+    # Each template needs one pixel of each of the four mask words: a hit in
+    # rows 0 to 4 and one in rows 4 to 6, a miss in each part likewise.
+    low_bits = [bit for bit in range(32) if bit != hmt.CENTRE_BIT]
+    high_bits = list(range(32, hmt.WINDOW_BITS))
+    for template in range(hmt.TEMPLATES):
+        hit_low, miss_low = rng.sample(low_bits, 2)
+        hit_high, miss_high = rng.sample(high_bits, 2)
+        hit = 1 << hmt.CENTRE_BIT | 1 << hit_low | 1 << hit_high
+        miss = 1 << miss_low | 1 << miss_high
+        config += template_writes(template, hit, miss, 1 << (template % hmt.CLASSES))
+
+    images = []
+    for density in (0.22, 0.15):
+        image = blank(lines)
+        for row in range(lines):
+            image[row] = [rng.random() < density for _ in range(hmt.COLUMNS)]
+        images.append(image)
+    return config, frames_to_beats(images)
+
+
 CASES = {
     "workload":          case_workload,
     "run_limit_bunched": case_run_limit_bunched,
@@ -381,6 +453,8 @@ CASES = {
     "frames":            case_frames,
     "random":            case_random,
     "full_frame":        case_full_frame,
+    "crowded":           case_crowded,
+    "classes":           case_classes,
 }
 
 
@@ -508,6 +582,8 @@ CONTENTS = {
     "frames":            "six frames of 8 lines, empty frames, discarded leading beats, marker errors",
     "random":            "sparse random images and templates, overlapping masks, disabled templates",
     "full_frame":        "full image of 64 lines, saturated hit counts, block and frame edges",
+    "crowded":           "full run tables, 16 slots shared by 32 entries, a full row before an empty one, runs across beat edges",
+    "classes":           "every word of every template in use, dense hits of all four classes",
 }
 
 

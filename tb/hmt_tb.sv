@@ -146,6 +146,7 @@ module hmt_tb;
   bit          pause_planned;
   int          corrupt_sol_index;
   int          corrupt_sof_index;
+  int          noise_end;
 
   // Stream statistics
   int          accepted;
@@ -443,6 +444,12 @@ module hmt_tb;
     if (index == corrupt_sol_index)
       sol = !sol;
     if (index == corrupt_sof_index)
+      sof = !sof;
+
+    // Marker noise: every marker wrong but the frame start's own
+    if (index < noise_end && beat != 0)
+      sol = !sol;
+    if (index < noise_end && (beat != 0 || line != 0))
       sof = !sof;
     return {sof, sol, data};
   endfunction
@@ -1259,6 +1266,9 @@ module hmt_tb;
     sink(READY_HIGH, 100);
     case_begin("full_frame", 1'b0);
     case_end();
+    sink(READY_RANDOM, 90);
+    case_begin("crowded", 1'b0);
+    case_end();
   endtask
 
   task automatic run_random();
@@ -1269,6 +1279,8 @@ module hmt_tb;
     sink(READY_BURSTY, 100);
     source_valid_percent = 70;
     case_begin("random", 1'b0);
+    case_end();
+    case_begin("classes", 1'b0);
     case_end();
     source_valid_percent = 100;
   endtask
@@ -1544,6 +1556,22 @@ module hmt_tb;
     apb_write(ADDR_CTRL, 32'd0, APB_OK);
     wait_idle(20000);
     check_status(1'b0);
+
+    // Error counts past 8 bits: 480 wrong pix_sol and 510 wrong pix_sof
+    step = "error counts";
+    apb_write(ADDR_LINE_ERRORS, 32'h0, APB_OK);
+    apb_write(ADDR_FRAME_ERRORS, 32'h0, APB_OK);
+    apb_write(ADDR_STATUS, 32'h6, APB_OK);
+    apb_write(ADDR_CTRL, 32'd1, APB_OK);
+    noise_end = 2 * 16 * LINE_BEATS;
+    start_synthetic_source(16, 2);
+    wait_source_done();
+    apb_write(ADDR_CTRL, 32'd0, APB_OK);
+    wait_idle(20000);
+    if (model_line_errors != 480 || model_frame_errors != 510)
+      fail($sformatf("bench: marker noise gave %0d and %0d errors", model_line_errors, model_frame_errors));
+    check_status(1'b0);
+    noise_end = 0;
     source_on = 1'b0;
   endtask
 
@@ -1809,6 +1837,7 @@ module hmt_tb;
     pause_planned        = 1'b0;
     corrupt_sol_index    = -1;
     corrupt_sof_index    = -1;
+    noise_end            = 0;
     ready_mode           = READY_HIGH;
     ready_percent        = 100;
     ready_force_low      = 1'b0;

@@ -142,7 +142,7 @@ signoff-cases:
 	$(call own_case,scan_stuck,signoff-scan-tile SCAN_STUCK=2:1000 OWN_DIR=$(OWN_DIR)/cases/run,^FAIL chain 2: )
 	$(call own_case,reset_skipped,signoff-reset-x RESET_X_ARGS=+skip_reset OWN_DIR=$(OWN_DIR)/cases/run,^FAIL reset_x: .* with pix_ready)
 	$(call own_case,flat_setup,flat-session FLAT_SCRIPT=scripts/flat_timing.tcl FLAT_SESSION_MODE=func FLAT_SESSION_CORNER=SS FLAT_SDC=tests/cases/flat_setup_uncertainty.sdc OWN_DIR=$(OWN_DIR)/cases/run,^FAIL flat_timing: func SS: setup -)
-	$(call own_case,late_clock,flat-session FLAT_SCRIPT=scripts/clock_tree.tcl FLAT_SESSION_MODE=func FLAT_SESSION_CORNER=SS FLAT_SDC=tests/cases/flat_late_clock.sdc OWN_DIR=$(OWN_DIR)/cases/run,^FAIL clock_tree: func SS clk: .* insertion [7-9][0-9][0-9])
+	$(call own_case,late_clock,flat-session FLAT_SCRIPT=scripts/clock_tree.tcl FLAT_SESSION_MODE=func FLAT_SESSION_CORNER=SS FLAT_SDC=tests/cases/flat_late_clock.sdc OWN_DIR=$(OWN_DIR)/cases/run,^FAIL clock_tree: func SS clk: .* insertion [1-9][0-9][0-9][0-9]\.)
 	$(call own_case,clock_slew,flat-session FLAT_SCRIPT=scripts/clock_slew.tcl FLAT_SESSION_MODE=func FLAT_SESSION_CORNER=SS FLAT_SDC=tests/cases/flat_clock_slew_limit.sdc OWN_DIR=$(OWN_DIR)/cases/run,^FAIL clock_slew: func SS: .* limit 5 ps)
 	$(call own_case,slvt_heavy,signoff-vt-share VT_TILE=tests/cases/vt_share_tile.v VT_TOP=tests/cases/vt_share_top.v,^FAIL vt_share hmt_tile: 3 SLVT of 4 cells)
 	$(call own_case,wide_channel,signoff-floorplan FLOORPLAN_TOP_DEF=tests/cases/hmt_top_channel_wide.def,^FAIL floorplan: .*[0-9] um in the row at y 152.55)

@@ -105,14 +105,34 @@ set ::clock_tree_built 1
 read_sdc $sdc
 
 if {!$no_spef} {
-    with_output_to_variable annotation { report_parasitic_annotation }
-    if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]
-        || ![regexp {Found (\d+) partially unannotated drivers} $annotation -> partial]} {
-        flat_fail "$mode $corner: unparsed parasitic annotation report: $annotation"
+    with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }
+    if {![regexp {Found (\d+) unannotated drivers\.\n(.*)Found (\d+) partially unannotated drivers} $annotation \
+              -> unannotated listed partial]} {
+        flat_fail "$mode $corner: unparsed parasitic annotation report"
     }
-    if {$unannotated} {
-        flat_fail "$mode $corner: $unannotated drivers without parasitics after reading both SPEFs"
+
+    # A driver whose net reaches no other pin has no wire to extract.
+    set loaded {}
+    set unloaded 0
+    foreach name [split [string trim $listed] \n] {
+        set pin [get_pins -quiet [string trim $name]]
+        if {[llength $pin] != 1} {
+            flat_fail "$mode $corner: unparsed line in the annotation report: $name"
+        }
+        set net [get_nets -quiet -of_objects $pin]
+        if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] > 1} {
+            lappend loaded [string trim $name]
+        } else {
+            incr unloaded
+        }
     }
+    if {[llength $loaded] || [llength $loaded] + $unloaded != $unannotated} {
+        flat_fail "$mode $corner: [llength $loaded] loaded drivers without parasitics, such as [lindex $loaded 0]"
+    }
+    if {$unloaded} {
+        puts "note: $mode $corner: $unloaded drivers without parasitics drive no other pin"
+    }
+
     # The extracted SPEF of a level can leave a few loads unjoined, which
     # its own sign-off judges.
     if {$partial} {

@@ -1,0 +1,194 @@
+..
+   ----------------------------------------------------------------------------
+   006_own_checks.rst  First runs of the project's own sign-off scripts
+   ----------------------------------------------------------------------------
+
+===========================================
+Run 006: own sign-off scripts, first runs
+===========================================
+
+1 What was run
+==============
+
+``make signoff`` runs the project's own checks, which cover what the sign-off
+command does not judge: scan shift through every chain, known outputs of the RTL
+top after reset, timing, insertion delay, skew and clock slew flat across both
+levels, the SLVT share, the tile's utilization and the channels between tiles, the
+power of each level and the drop under each tile placement. ``make signoff-cases``
+runs each script on its bad input and requires the failure. The scripts and their
+targets are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 30 40
+
+   * - Script
+     - Target
+     - Inputs
+   * - ``scan_flush.py``
+     - ``signoff-scan-tile``, ``signoff-scan-top``
+     - final netlist of each level (until then one written from the placed DEF),
+       chain lists of the same stage
+   * - ``reset_x_tb.sv``
+     - ``signoff-reset-x``
+     - RTL of ``design.json``
+   * - ``flat_timing.tcl``
+     - ``signoff-flat-timing``
+     - final netlists and SPEF of both whole sign-off runs, committed SDC
+   * - ``clock_tree.tcl``
+     - ``signoff-clock-tree``
+     - as flat timing, SS only
+   * - ``vt_share.py``
+     - ``signoff-vt-share``
+     - final netlists of the flow
+   * - ``floorplan_final.py``
+     - ``signoff-floorplan``
+     - final DEFs and the tile LEF
+   * - ``power_report.py``
+     - ``signoff-power``
+     - ``report.json`` and ``power/instances.tsv`` of both whole runs
+   * - ``tile_ir.py``
+     - ``signoff-tile-ir``
+     - ``ir/VDD.voltage.csv`` and ``ir/VSS.voltage.csv`` of both whole runs,
+       final DEFs, tile LEF
+   * - ``clock_slew.tcl``
+     - ``signoff-clock-slew``
+     - as flat timing
+
+No whole sign-off run of either level existed during this run, so the scripts
+that read one were developed on the flow's own results. The tile was the flow's
+final database of 12:07. The top had not reached its final stage, so its routed
+database of 12:02 was finished in ``build/ownchecks/dev`` by the flow's own final
+stage, which writes the netlist and the extraction (``final.spef``) with the same
+rules for both corners, as sign-off does on ASAP7. The tile's drop comes from a
+partial sign-off run (``--only grid,ir``) on its final DEF of 11:28.
+
+2 Results
+=========
+
+The figures of each script are listed below, with what it ran on.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 40 12
+
+   * - Script
+     - Ran on
+     - Figure
+     - Verdict
+   * - scan, tile
+     - final tile
+     - 4 chains of 2,775 to 2,776 flops, 11,102 flops, 3,032 shift cycles,
+       257 bits compared at each output
+     - PASS
+   * - scan, top
+     - finished top and final tile, flat
+     - 36 chains of 85 to 6,197 flops, 107,492 flops, 6,453 shift cycles
+     - PASS
+   * - reset
+     - RTL
+     - controls known in all 440 samples; ``rec_tdata`` unknown in all of
+       them, with ``rec_tvalid`` low
+     - PASS
+   * - flat timing
+     - finished top and final tile, flow extraction
+     - func SS: setup 24.8 ps, hold 5.3 ps; func FF: 149.6, -0.6; shift SS:
+       457.2, -6.7; shift FF: 563.8, -6.4
+     - FAIL
+   * - clock tree
+     - as flat timing, SS
+     - ``clk``: 107,407 flops, insertion 592.6 ps, skew 60.5 ps; ``pclk``: 85
+       flops, 104.7 ps, 2.1 ps (func and shift alike)
+     - PASS
+   * - SLVT share
+     - final tile, finished top
+     - tile 2.0% (756 of 38,447), top 1.5% (598 of 41,092), block 1.9%
+       (6,646 of 348,668)
+     - PASS
+   * - floorplan
+     - final tile DEF, finished top DEF
+     - tile 64.5% (7,315 um2 of cells over 11,348 um2 of rows), channels
+       10.01 to 10.06 um
+     - PASS
+   * - power
+     - no whole run
+     - none
+     - FAIL
+   * - tile drop
+     - tile's partial run only
+     - tile alone 5.28 mV on VDD and 6.51 mV on VSS; no top run
+     - FAIL
+   * - clock slew
+     - as flat timing
+     - no limit in ``constraints/*.sdc``; worst 86.9 ps at SS
+       (``clkbuf_0_pclk/A``) and 63.2 ps at FF
+     - N/A
+
+The worst hold paths of the flat run are these, from
+``build/ownchecks/dev/own/flat/paths.*.txt``::
+
+    func FF   u_tile5/rec_data[51]$_DFF_P_ -> u_record_fifo5.write_data_q[51]   -0.6 ps
+    shift SS  rst_n -> u_reset.core_reset_q[0]$_DFF_P_                         -6.7 ps
+    shift SS  scan_in[33] -> u_pixel_input.pixels_q[60]$_DFF_P_                -2.4 ps
+
+The first crosses from a tile into the top, which the top's own sign-off times
+only through the tile's view. They come from an intermediate top, so they show
+where to look rather than what signs off.
+
+3 Bad cases
+===========
+
+Each script was run on its bad input with the result below. The flat cases ran
+on the inputs of section 2, since no whole sign-off run existed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 32 40
+
+   * - Script
+     - Bad input
+     - Result
+   * - scan
+     - stuck scan input planted on flop 1000 of tile chain 2 (``SCAN_STUCK=2:1000``)
+     - ``FAIL chain 2: 2775 flops, 127 of 258 bits``
+   * - reset
+     - both resets never asserted (``+skip_reset``)
+     - ``FAIL reset_x: 440 of 440 samples with pix_ready, rec_tvalid,
+       apb_pready or apb_pslverr unknown``
+   * - flat timing
+     - ``tests/cases/flat_setup_uncertainty.sdc``
+     - ``FAIL flat_timing: func SS: setup -655.2 ps, hold 5.3 ps``
+   * - clock tree
+     - ``tests/cases/flat_late_clock.sdc``
+     - ``FAIL clock_tree: func SS clk: 107407 flops, insertion 1292.6 ps``
+   * - SLVT share
+     - ``tests/cases/vt_share_tile.v``, ``vt_share_top.v``
+     - ``FAIL vt_share hmt_tile: 3 SLVT of 4 cells, 75.0%``
+   * - floorplan
+     - ``tests/cases/hmt_top_channel_wide.def``
+     - ``FAIL floorplan: ... 30.04 um in the row at y 152.55``
+   * - power
+     - no sign-off runs
+     - ``FAIL power: no sign-off report .../hmt_tile/report.json``
+   * - tile drop
+     - ``tests/cases/tile_ir_*`` (15 mV at the top over ``u_tile5``)
+     - ``FAIL tile_ir u_tile5 VDD: 3.97%``
+   * - clock slew
+     - ``tests/cases/flat_clock_slew_limit.sdc``
+     - ``FAIL clock_slew: func SS: worst 86.9 ps ... limit 5 ps, 122142 over``
+
+4 Findings and what is open
+===========================
+
+The tile's own drop is 0.84% on VDD and 1.03% on VSS, against its share of 0.6%,
+so sign-off's ir check fails at the tile. The merger's assertion
+``leave_after_write`` fires at 334 ps and 1002 ps of a four-state run, before the
+tile reset arrives, because its ``disable iff`` reads an unknown reset; the reset
+bench turns the design's assertions off until the resets have settled.
+
+Power and the drop under each tile were not measured, and flat timing, the clock
+tree and clock slew did not read sign-off's parasitics, because neither level had
+a whole sign-off run. The power script's check that the top's figure is its spine
+plus eight tiles has not met a real top report. ``constraints/*.sdc`` set no
+clock-path transition limit, so clock slew is only reported. The SLVT limit of
+32% stands in ``vt_share.py``, since no document gives it yet.

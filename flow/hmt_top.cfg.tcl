@@ -8,12 +8,13 @@
 # Floorplan
 # ============================================================================
 
-# Tile sites: column and row. The north row is placed R0 and the south row
-# mirrored about x (MX), so both rows face the spine with their pins in the
-# same west-to-east order.
+# Tile sites: column and row. Tiles 2c and 2c + 1 share column c, north and
+# south, since the distribution and the merge serve them from one spine stage.
+# The north row is placed R0 and the south row mirrored about x (MX), so both
+# rows face the spine with their pins in the same west-to-east order.
 set floorplan(tiles) {
-    u_tile0 0 north    u_tile1 1 north    u_tile2 2 north    u_tile3 3 north
-    u_tile4 0 south    u_tile5 1 south    u_tile6 2 south    u_tile7 3 south
+    u_tile0 0 north    u_tile2 1 north    u_tile4 2 north    u_tile6 3 north
+    u_tile1 0 south    u_tile3 1 south    u_tile5 2 south    u_tile7 3 south
 }
 set floorplan(orient)        {north R0 south MX}
 
@@ -26,14 +27,38 @@ set floorplan(aspect)        1.7
 set floorplan(core_margin)   0.54
 set floorplan(tile_halo)     1.08
 
+# Tiles sit on a multiple of the M5 track pitch, so that their M5 pins, on
+# tracks in the tile's frame, are on the top's tracks too: off the grid, the
+# router found no access point to any of them.
+set floorplan(tile_x_grid)   0.048
+
 # The spine's height follows the top's cell area at this utilization, over
 # the width between the west margin and the east edge: the netlist's area
 # until placed_area holds the cell area of the first placement. The area below
-# is that of the first placement of the RTL, in a spine sized from the
-# netlist's area.
-set floorplan(placed_area)   8616.4
-set floorplan(spine_util)    0.62
+# is that of the placement with the copied core reset and the output slots.
+# The spine is filled less than a tile: at 62% the placer pushed FIFO cells
+# 60 um up and down the west margin and legalization moved buffers 40 um
+# away, and at 55% the record FIFOs' areas still overflowed the horizontal
+# layers at global routing, since all of the spine's wiring runs along it.
+set floorplan(placed_area)   8784.4
+set floorplan(spine_util)    0.50
 set floorplan(spine_least)   10.8
+
+# Units held to the west margin beside the spine, within west_reach of its
+# edges: the pixel input, whose input paths have 270 ps less than a cycle.
+set floorplan(west_units)    {u_pixel_input}
+set floorplan(west_reach)    10.0
+
+# Cells held to the east end of the spine beyond the last tile column: the
+# record port's slots and the frame-end register behind rec_tready, whose
+# input paths have 330 ps less than a cycle.
+set floorplan(east_cells)    {u_record_merge.g_column?3?.g_port.* u_record_merge.frame_end_record*}
+
+# Cells held at a share of the spine's length: the core reset synchronizer in
+# the middle, since port_reset clears the pixel port in the west and the
+# record port in the east one cycle after it.
+set floorplan(held_cells)    {u_reset.u_core_sync.* 0.5}
+set floorplan(held_size)     {4.0 1.62}
 
 # Pins: edge, then where along it. spine spans the spine's height, corner the
 # given stretch from the south-west corner, channel the channel east of the
@@ -56,23 +81,29 @@ set floorplan(signal_layers) M2-M7
 # Power grid
 # ============================================================================
 
-# Spine cells: M1 rails, M5 and M6 straps as in the tile. M7 straps join the
-# tiles' M6 pins and the spine's grid to M8.
+# Spine cells: M1 rails, M5 and M6 straps. M7 straps join the tiles' M6 pins
+# and the spine's grid to M8. M5 and M7 have twice the tile's strap density:
+# with 19 mW a tile and 13 mW in the spine at SS, the router's drop analysis
+# of the placed top read 3.2% with the tile's 5.4 um pitch, mostly in the
+# rails' vias up to M5 and in M7 over the tiles, and 1.1% with 2.7 um.
+# M2 rails would cost the spine's most crowded layer.
+set pdn(m2_rails)     0
 set pdn(spine_straps) {
-    M5 0.120 0.072 5.400 0.300
+    M5 0.120 0.072 2.700 0.300
     M6 0.288 0.096 5.400 0.513
 }
-set pdn(m7)           {0.544 0.256 5.400 1.000}
+set pdn(m7)           {0.544 0.256 2.700 1.000}
 
 # Bumps: a 50 um checkerboard centred on the die, VDD where i + j is even,
 # each on a 16 um M9 pad. M8 is an interleaved horizontal mesh, so that each
 # pad lands only on its own net's straps: strap width and pairs a bump pitch.
 # M9 straps run in the gaps between pad columns: width, spacing and pairs a
-# gap.
+# gap. Wires over 1 um wide need 1 um between them on M8 and M9.
 set pdn(bump_pitch)   50.0
 set pdn(pad)          16.0
 set pdn(m8)           {1.600 8}
-set pdn(m9)           {1.600 0.800 5}
+set pdn(m9)           {1.600 1.000 5}
+set pdn(source_step)  2.0
 
 # Via cut pitches that the rule deck needs above M6
 set pdn(cut_pitch)    {M6 0.078 M8 0.114}
@@ -92,7 +123,10 @@ set scan(column)      8.0
 # Placement
 # ============================================================================
 
-set place(density)    0.70
+# Global placement fills the spine to this density at most. Repair, the
+# tree and hold buffers add about a fifth, and at 0.70 the record FIFOs'
+# areas reached 85% and overflowed M2 and M4 at global routing.
+set place(density)    0.62
 set place(max_fanout) 24
 
 # ============================================================================
@@ -121,7 +155,7 @@ set cts(max_skew)          30
 set cts(cluster_size)      24
 set cts(cluster_diameter)  40
 set cts(delay_buffer)      BUFx4_ASAP7_75t_L
-set cts(delay_step)        18.0
+set cts(delay_step)        26.0
 set cts(match_rounds)      4
 set cts(tile_pin_slew)     20.0
 
@@ -135,6 +169,11 @@ set repair(setup_margin)  0
 set repair(setup_passes)  10000
 set repair(hold_margin)   8
 set repair(hold_buffers)  20
+
+# No buffers against crosstalk, which no limit asks for: at placement they
+# put three buffers on nets of a few microns and cost the frame counter
+# 130 ps.
+set repair(crosstalk_buffers) 0
 
 # ============================================================================
 # Routing

@@ -165,7 +165,12 @@ foreach pair {0 1} {
 # ============================================================================
 
 # Each column's registers and clock gates hang on taps of their own, so that
-# a delay can be put ahead of each to meet the tiles' registers.
+# a delay can be put ahead of each to meet the tiles' registers. Groups are
+# kept by instance name as the timer gives it, without the database's escapes.
+proc plain_name {name} {
+    string map {\\ {}} $name
+}
+
 set tap_nets {}
 set gated_nets {}
 set group_of [dict create]
@@ -182,14 +187,14 @@ for {set column 0} {$column < 4} {incr column} {
             $iterm connect $tap
             set inst [$iterm getInst]
             if {$kind eq "registers"} {
-                dict set group_of [$inst getName] $kind,$column
+                dict set group_of [plain_name [$inst getName]] $kind,$column
                 continue
             }
             set gated [[$inst findITerm GCLK] getNet]
             lappend gated_nets [$gated getName]
             foreach load [$gated getITerms] {
                 if {![$load isOutputSignal]} {
-                    dict set group_of [[$load getInst] getName] $kind,$column
+                    dict set group_of [plain_name [[$load getInst] getName]] $kind,$column
                 }
             }
         }
@@ -220,11 +225,16 @@ foreach inst [$block getInsts] {
 # Trees below the taps
 # ============================================================================
 
+# The trees are priced by the layers that they will be routed on, and leaf
+# nets as M5 rather than by the kit's average clock wire.
+set_routing_layers -signal $floorplan(signal_layers) -clock $route(clock_layers)
 set_wire_rc -clock -layer $cts(wire_layer)
 estimate_parasitics -placement
 clock_tree_synthesis -clk_nets [concat $tap_nets $gated_nets $other_nets] \
     -root_buf $cts(root_buffer) -buf_list $cts(buffers) -max_skew $cts(max_skew) \
     -sink_clustering_size $cts(cluster_size) -sink_clustering_max_diameter $cts(cluster_diameter)
+
+source $flow_dir/scan_reorder.tcl
 
 set ::clock_tree_built 1
 flow_read_constraints
@@ -242,28 +252,32 @@ estimate_parasitics -placement
 # tap gets buffers ahead of its tree until its registers' mean arrival meets
 # the mean of the tiles' registers.
 proc view_latency {file pin slew} {
-    set text [read [set channel [open $file]]]
+    set channel [open $file]
+    set text [read $channel]
     close $channel
-    set at [string first "pin ($pin)" $text]
+    set at [string first "pin(\"$pin\")" $text]
+    if {$at < 0} {
+        error "top_cts: no pin $pin in $file"
+    }
     set times {}
     foreach kind {min_clock_tree_path max_clock_tree_path} {
         set found [string first "timing_type : $kind" $text $at]
-        if {$found < 0} {
+        if {$found < 0 || ![regexp -start $found {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values]} {
             error "top_cts: no $kind at pin $pin in $file"
         }
-        regexp -start $found {cell_rise\((\w+)\)\s*\{\s*values\("([^"]+)"\)} $text -> template values
-        regexp "lu_table_template\\($template\\)\\s*\\{\[^\}\]*index_1\\(\"(\[^\"\]+)\"\\)" $text -> index
-        set index  [split $index ,]
         set values [split $values ,]
         set time [lindex $values end]
-        for {set point 1} {$point < [llength $index]} {incr point} {
-            if {$slew <= [lindex $index $point]} {
-                set x0 [lindex $index [expr {$point - 1}]]
-                set x1 [lindex $index $point]
-                set y0 [lindex $values [expr {$point - 1}]]
-                set y1 [lindex $values $point]
-                set time [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
-                break
+        if {$template ne "scalar"} {
+            set head [string first "lu_table_template($template)" $text]
+            regexp -start $head {index_1\("([^"]+)"\)} $text -> index
+            set index [split $index ,]
+            for {set point 1} {$point < [llength $index]} {incr point} {
+                if {$slew <= [lindex $index $point]} {
+                    lassign [lrange $index [expr {$point - 1}] $point] x0 x1
+                    lassign [lrange $values [expr {$point - 1}] $point] y0 y1
+                    set time [expr {$y0 + ($y1 - $y0) * ($slew - $x0) / ($x1 - $x0)}]
+                    break
+                }
             }
         }
         lappend times $time

@@ -9,6 +9,9 @@ read_verilog $::env(FLOW_INPUT)
 link_design $level
 flow_read_constraints
 
+# Settings of the layout tool that the database keeps for the later stages
+flow_hook crosstalk
+
 set block [ord::get_db_block]
 
 foreach lib [[ord::get_db] getLibs] {
@@ -82,7 +85,8 @@ set spine_y1 [expr {$spine_y0 + $spine_h}]
 set north_y  $spine_y1
 set column_x {}
 for {set column 0} {$column < 4} {incr column} {
-    lappend column_x [expr {$margin + $west + $column * ([snap $tile_w $site_w] + $channel)}]
+    lappend column_x [snap [expr {$margin + $west + $column * ([snap $tile_w $site_w] + $channel)}] \
+        $floorplan(tile_x_grid)]
 }
 set east_x [expr {[lindex $column_x 3] + $tile_w}]
 
@@ -132,19 +136,69 @@ foreach row [$block getRows] {
     }
 }
 
-# A region over the spine and the west margin holds the top's cells through
-# global placement. place.tcl lifts it before repair.
+# Regions hold the top's cells through global placement: the west units in
+# the west margin beside the spine, next to the pixel pins, and the rest in
+# the spine. The margin away from the spine is left to the clock trunk, since
+# its grid is far from the bumps. place.tcl lifts the regions before repair.
+proc region_box {region x0 y0 x1 y1} {
+    odb::dbBox_create $region [ord::microns_to_dbu $x0] [ord::microns_to_dbu $y0] \
+        [ord::microns_to_dbu $x1] [ord::microns_to_dbu $y1]
+}
+
+set west_y0 [expr {$spine_y0 - $floorplan(west_reach)}]
+set west_y1 [expr {$spine_y1 + $floorplan(west_reach)}]
+set west_region [odb::dbRegion_create $block west]
+$west_region setRegionType INCLUSIVE
+region_box $west_region $margin $west_y0 $west_x $west_y1
+set west_group [odb::dbGroup_create $west_region west]
+
+# Cells held at a point of the spine, a share of its length from the west
+# margin, in a box of held_size
+set held_groups {}
+foreach {pattern share} $floorplan(held_cells) {
+    lassign $floorplan(held_size) held_w held_h
+    set x [expr {$west_x + $share * ($core_x1 - $west_x) - $held_w / 2}]
+    set y [expr {$spine_y0 + [snap [expr {($spine_h - $held_h) / 2}] $row_h]}]
+    set held_region [odb::dbRegion_create $block held[llength $held_groups]]
+    $held_region setRegionType INCLUSIVE
+    region_box $held_region $x $y [expr {$x + $held_w}] [expr {$y + $held_h}]
+    lappend held_groups $pattern [odb::dbGroup_create $held_region [$held_region getName]]
+}
+
+# The east end of the spine, beyond the last tile column, holds the record
+# port's cells next to their pins.
+set east_end [expr {$east_x + $floorplan(tile_halo)}]
+set east_region [odb::dbRegion_create $block east]
+$east_region setRegionType INCLUSIVE
+region_box $east_region $east_end $spine_y0 $core_x1 $spine_y1
+set east_group [odb::dbGroup_create $east_region east]
+
 set region [odb::dbRegion_create $block spine]
 $region setRegionType INCLUSIVE
-odb::dbBox_create $region [ord::microns_to_dbu $margin] [ord::microns_to_dbu $spine_y0] \
-    [ord::microns_to_dbu $core_x1] [ord::microns_to_dbu $spine_y1]
-odb::dbBox_create $region [ord::microns_to_dbu $margin] [ord::microns_to_dbu $margin] \
-    [ord::microns_to_dbu $west_x] [ord::microns_to_dbu [expr {$height - $margin}]]
+region_box $region $west_x $spine_y0 $east_end $spine_y1
 set group [odb::dbGroup_create $region spine]
+
+# Names are matched without the database's escapes.
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
-        $group addInst $inst
+    if {[[$inst getMaster] isBlock]} {
+        continue
     }
+    set name [string map {\\ {}} [$inst getName]]
+    set target $group
+    foreach {pattern held_group} $held_groups {
+        if {[string match $pattern $name]} {
+            set target $held_group
+        }
+    }
+    foreach pattern $floorplan(east_cells) {
+        if {[string match $pattern $name]} {
+            set target $east_group
+        }
+    }
+    if {$target eq $group && [lindex [split $name .] 0] in $floorplan(west_units)} {
+        set target $west_group
+    }
+    $target addInst $inst
 }
 
 tapcell -distance $floorplan(tap_distance) -tapcell_master $kit_tap -endcap_master $kit_tap \

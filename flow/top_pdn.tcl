@@ -48,6 +48,9 @@ for {set i 0} {$x0 + $i * $pitch < $die_w} {incr i} {
 define_pdn_grid -name top -voltage_domains CORE
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins
+if {$pdn(m2_rails)} {
+    add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins
+}
 foreach {layer width spacing strap_pitch offset} $pdn(spine_straps) {
     add_pdn_stripe -grid top -layer $layer -width $width -spacing $spacing \
         -pitch $strap_pitch -offset $offset
@@ -66,7 +69,12 @@ add_pdn_stripe -grid top -layer M8 -width $width -spacing $spacing -pitch $strap
     -offset $offset -extend_to_boundary -starts_with POWER
 
 set spine_layers [lmap {layer width spacing strap_pitch offset} $pdn(spine_straps) { set layer }]
-add_pdn_connect -grid top -layers [list M1 [lindex $spine_layers 0]]
+if {$pdn(m2_rails)} {
+    add_pdn_connect -grid top -layers {M1 M2}
+    add_pdn_connect -grid top -layers [list M2 [lindex $spine_layers 0]]
+} else {
+    add_pdn_connect -grid top -layers [list M1 [lindex $spine_layers 0]]
+}
 add_pdn_connect -grid top -layers $spine_layers
 add_pdn_connect -grid top -layers {M6 M7} -cut_pitch [dict get $pdn(cut_pitch) M6]
 add_pdn_connect -grid top -layers {M7 M8}
@@ -126,7 +134,6 @@ check_power_grid -net VSS -dont_require_terminals
 # Bump list
 # ============================================================================
 
-# Feed points for the drop analysis, one at each pad centre
 set channel [open $out_dir/bumps.txt w]
 puts $channel [format "%-3s %-3s %9s %9s %s" i j x y net]
 foreach bump $bumps {
@@ -135,5 +142,54 @@ foreach bump $bumps {
 }
 close $channel
 puts "top_pdn: [llength $bumps] bumps, x0 $x0 um, y0 $y0 um"
+
+# ============================================================================
+# Feed points
+# ============================================================================
+
+# The drop analysis feeds each bump over the via sites under its pad: points
+# on each M8 strap that the pad lands on, every source_step along the via
+# array. They are written as the [power] sources of the sign-off
+# configuration.
+set points [dict create VDD {} VSS {}]
+foreach net {VDD VSS} {
+    foreach swire [[$block findNet $net] getSWires] {
+        foreach box [$swire getWires] {
+            if {![$box isVia] || [set via [$box getBlockVia]] eq "NULL"} {
+                continue
+            }
+            if {[[$via getBottomLayer] getName] ne "M8" || [[$via getTopLayer] getName] ne "M9"} {
+                continue
+            }
+            set width [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
+            if {$width < $pdn(pad) - 1.0} {
+                continue
+            }
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            set count [expr {int(floor($width / $pdn(source_step)))}]
+            set first [expr {[$box xMin] / double($dbu) + ($width - ($count - 1) * $pdn(source_step)) / 2}]
+            set row {}
+            for {set index 0} {$index < $count} {incr index} {
+                lappend row [list [expr {$first + $index * $pdn(source_step)}] $y]
+            }
+            dict lappend points $net $row
+        }
+    }
+}
+
+# One line for each via array, in the form of the sign-off configuration
+set channel [open $out_dir/sources.toml w]
+puts $channel "# Written by flow/top_pdn.tcl: via sites under the bump pads"
+foreach net {VDD VSS} {
+    set lines {}
+    foreach row [lsort -real -index {0 0} [lsort -real -index {0 1} [dict get $points $net]]] {
+        lappend lines "    [join [lmap point $row { format {["M8", %.3f, %.3f]} {*}$point }] {, }]"
+    }
+    puts $channel "sources.$net = \["
+    puts $channel "[join $lines ,\n]\n\]"
+}
+close $channel
+set count [lmap net {VDD VSS} { tcl::mathop::+ {*}[lmap row [dict get $points $net] { llength $row }] }]
+puts "top_pdn: [lindex $count 0] VDD and [lindex $count 1] VSS feed points"
 
 flow_save

@@ -398,7 +398,7 @@ module hmt_merger
   // A slot closes no earlier than the edge that writes its box, and the
   // emitter selects it one edge later, so no record reads a box in flight.
   property leave_after_write;
-    @(posedge clk) disable iff (reset) (leaving_slots & pending_slots) == '0;
+    @(posedge clk) disable iff (reset !== 1'b0) (leaving_slots & pending_slots) == '0;
   endproperty
 
   assert property (leave_after_write);
@@ -406,7 +406,7 @@ module hmt_merger
   // The tables compare a run with their entries on the edge that takes it,
   // which holds only if no entry is taken in a match or wait cycle.
   property take_outside_match;
-    @(posedge clk) disable iff (reset) take |-> !(matching || waiting);
+    @(posedge clk) disable iff (reset !== 1'b0) take |-> !(matching || waiting);
   endproperty
 
   assert property (take_outside_match);

@@ -132,6 +132,6 @@ module hmt_run_queue
 
   assign empty = ~run_valid;
 
-  no_overflow : assert property (@(posedge clk) disable iff (reset) push |-> (pop || level < LEVEL_BITS'(DEPTH)));
+  no_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) push |-> (pop || level < LEVEL_BITS'(DEPTH)));
 
 endmodule

@@ -56,12 +56,13 @@ targets are listed below.
      - as flat timing
 
 No whole sign-off run of either level existed during this run, so the scripts
-that read one were developed on the flow's own results. The tile was the flow's
-final database of 12:07. The top had not reached its final stage, so its routed
-database of 12:02 was finished in ``build/ownchecks/dev`` by the flow's own final
-stage, which writes the netlist and the extraction (``final.spef``) with the same
-rules for both corners, as sign-off does on ASAP7. The tile's drop comes from a
-partial sign-off run (``--only grid,ir``) on its final DEF of 11:28.
+that read one were run on the flow's own results: the final databases of the tile
+(12:07) and the top (12:13), with the netlists and the extraction
+(``final.spef``) that the flow's final stage writes, with one set of rules for
+both corners as sign-off uses on ASAP7. The flat scripts take these through
+``FLAT_TOP_NETLIST``, ``FLAT_TILE_NETLIST``, ``FLAT_TOP_SPEF`` and
+``FLAT_TILE_SPEF``. The tile's drop comes from a partial sign-off run
+(``--only grid,ir``) on its final DEF of 11:28.
 
 2 Results
 =========
@@ -82,7 +83,7 @@ The figures of each script are listed below, with what it ran on.
        257 bits compared at each output
      - PASS
    * - scan, top
-     - finished top and final tile, flat
+     - final top and final tile, flat
      - 36 chains of 85 to 6,197 flops, 107,492 flops, 6,453 shift cycles
      - PASS
    * - reset
@@ -91,22 +92,22 @@ The figures of each script are listed below, with what it ran on.
        them, with ``rec_tvalid`` low
      - PASS
    * - flat timing
-     - finished top and final tile, flow extraction
-     - func SS: setup 24.8 ps, hold 5.3 ps; func FF: 149.6, -0.6; shift SS:
-       457.2, -6.7; shift FF: 563.8, -6.4
+     - final top and final tile, flow extraction
+     - func SS: setup 14.0 ps, hold 27.5 ps; func FF: 135.5, 8.6; shift SS:
+       442.9, -13.6; shift FF: 556.4, 7.8
      - FAIL
    * - clock tree
      - as flat timing, SS
-     - ``clk``: 107,407 flops, insertion 592.6 ps, skew 60.5 ps; ``pclk``: 85
-       flops, 104.7 ps, 2.1 ps (func and shift alike)
+     - ``clk``: 107,407 flops, insertion 587.2 ps, skew 48.2 ps; ``pclk``: 85
+       flops, 104.4 ps, 1.3 ps (func and shift alike)
      - PASS
    * - SLVT share
-     - final tile, finished top
-     - tile 2.0% (756 of 38,447), top 1.5% (598 of 41,092), block 1.9%
-       (6,646 of 348,668)
+     - final tile, final top
+     - tile 2.0% (756 of 38,447), top 0.2% (94 of 40,911), block 1.8%
+       (6,142 of 348,487)
      - PASS
    * - floorplan
-     - final tile DEF, finished top DEF
+     - final tile DEF, final top DEF
      - tile 64.5% (7,315 um2 of cells over 11,348 um2 of rows), channels
        10.01 to 10.06 um
      - PASS
@@ -120,20 +121,21 @@ The figures of each script are listed below, with what it ran on.
      - FAIL
    * - clock slew
      - as flat timing
-     - no limit in ``constraints/*.sdc``; worst 86.9 ps at SS
-       (``clkbuf_0_pclk/A``) and 63.2 ps at FF
+     - no limit in ``constraints/*.sdc``; worst 89.2 ps at SS and 62.2 ps at
+       FF, both at ``clkbuf_0_pclk/A``
      - N/A
 
-The worst hold paths of the flat run are these, from
-``build/ownchecks/dev/own/flat/paths.*.txt``::
+The only hold miss of the flat run is in shift mode, from
+``build/ownchecks/flow-final/flat/paths.shift.SS.txt``::
 
-    func FF   u_tile5/rec_data[51]$_DFF_P_ -> u_record_fifo5.write_data_q[51]   -0.6 ps
-    shift SS  rst_n -> u_reset.core_reset_q[0]$_DFF_P_                         -6.7 ps
-    shift SS  scan_in[33] -> u_pixel_input.pixels_q[60]$_DFF_P_                -2.4 ps
+    Startpoint: scan_in[34] (input port clocked by clk)
+    Endpoint: u_pixel_input.pixels_q[70]$_DFF_P_
+            -13.6   slack (VIOLATED)
 
-The first crosses from a tile into the top, which the top's own sign-off times
-only through the tile's view. They come from an intermediate top, so they show
-where to look rather than what signs off.
+An earlier top (its route of 12:02, finished in ``build/ownchecks/dev``) also
+missed hold at FF by 0.6 ps from ``u_tile5/rec_data[51]`` into
+``u_record_fifo5.write_data_q[51]``, a path across the tile boundary that the
+top's own sign-off times only through the tile's view.
 
 3 Bad cases
 ===========
@@ -157,10 +159,10 @@ on the inputs of section 2, since no whole sign-off run existed.
        apb_pready or apb_pslverr unknown``
    * - flat timing
      - ``tests/cases/flat_setup_uncertainty.sdc``
-     - ``FAIL flat_timing: func SS: setup -655.2 ps, hold 5.3 ps``
+     - ``FAIL flat_timing: func SS: setup -666.0 ps, hold 27.5 ps``
    * - clock tree
      - ``tests/cases/flat_late_clock.sdc``
-     - ``FAIL clock_tree: func SS clk: 107407 flops, insertion 1292.6 ps``
+     - ``FAIL clock_tree: func SS clk: 107407 flops, insertion 1287.2 ps``
    * - SLVT share
      - ``tests/cases/vt_share_tile.v``, ``vt_share_top.v``
      - ``FAIL vt_share hmt_tile: 3 SLVT of 4 cells, 75.0%``
@@ -175,7 +177,7 @@ on the inputs of section 2, since no whole sign-off run existed.
      - ``FAIL tile_ir u_tile5 VDD: 3.97%``
    * - clock slew
      - ``tests/cases/flat_clock_slew_limit.sdc``
-     - ``FAIL clock_slew: func SS: worst 86.9 ps ... limit 5 ps, 122142 over``
+     - ``FAIL clock_slew: func SS: worst 89.2 ps ... limit 5 ps, 122152 over``
 
 4 Findings and what is open
 ===========================

@@ -146,6 +146,6 @@ signoff-cases:
 	$(call own_case,clock_slew,flat-session FLAT_SCRIPT=scripts/clock_slew.tcl FLAT_SESSION_MODE=func FLAT_SESSION_CORNER=SS FLAT_SDC=tests/cases/flat_clock_slew_limit.sdc OWN_DIR=$(OWN_DIR)/cases/run,^FAIL clock_slew: func SS: .* limit 5 ps)
 	$(call own_case,slvt_heavy,signoff-vt-share VT_TILE=tests/cases/vt_share_tile.v VT_TOP=tests/cases/vt_share_top.v,^FAIL vt_share hmt_tile: 3 SLVT of 4 cells)
 	$(call own_case,wide_channel,signoff-floorplan FLOORPLAN_TOP_DEF=tests/cases/hmt_top_channel_wide.def,^FAIL floorplan: .*[0-9] um in the row at y 152.55)
-	$(call own_case,power_missing,signoff-power SIGNOFF_RUNS=tests/cases/no_signoff_runs,^FAIL power: )
+	$(call own_case,power_missing,signoff-power SIGNOFF_RUNS=$(OWN_DIR)/cases/no_runs,^FAIL power: )
 	$(call own_case,ir_high,signoff-tile-ir IR_TOP=tests/cases/tile_ir_top_ IR_TILE=tests/cases/tile_ir_tile_ IR_TILE_DEF=tests/cases/tile_ir_tile.def FLOORPLAN_TOP_DEF=tests/cases/hmt_top_channel_wide.def,^FAIL tile_ir u_tile5 VDD)
 	@echo "signoff-cases: every script failed on its bad case"

@@ -1,5 +1,5 @@
 # ----------------------------------------------------------------------------
-# flat_load.tcl  Both levels linked flat with their parasitics
+# flat_load.tcl  Both levels linked with their parasitics for timing
 # ----------------------------------------------------------------------------
 # Sourced by the flat checks, with check set to the check's name. The
 # environment gives FLAT_MODE, FLAT_CORNER, FLAT_TOP_NETLIST,
@@ -52,6 +52,9 @@ foreach lib $kit_libs($corner) {
 }
 read_verilog $::env(FLAT_TILE_NETLIST)
 read_verilog $::env(FLAT_TOP_NETLIST)
+
+# The tile copies stay instances, so that each reads the tile's SPEF under
+# its own path.
 link_design -hier hmt_top
 
 # The tile instances as the top's floorplan lists them

@@ -5,3 +5,4 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,n
 002,2026-12-25,hmt_tile,placement,-16.5,-59.7,-10.0,,,7033,33977,merger restructured (from -67.3 and -2140.1); before repair
 006,2026-12-25,hmt_top+hmt_tile flat,final,14.0,,-13.6,,,,348487,own checks: flat timing on the flow extraction; hold miss in shift at SS; insertion 587.2 ps and skew 48.2 ps at SS
 006,2026-12-25,hmt_tile,final,,,,,,,38447,own checks: 4 scan chains flushed; own drop 0.84% VDD and 1.03% VSS against 0.6% on the 11:28 final
+003,2026-12-25,hmt_top,function,,,,,,,,bench 12 of 12 at both levels; lines 100% and branches 99.45%; mutants 27 of 30 and 19 of 20; four-state 12 of 12

@@ -119,13 +119,14 @@ signoff-floorplan:
 signoff-power:
 	$(PYTHON) scripts/power_report.py --tile $(SIGNOFF_RUNS)/hmt_tile --top $(SIGNOFF_RUNS)/hmt_top
 
-IR_TOP  ?= $(SIGNOFF_RUNS)/hmt_top/ir/
-IR_TILE ?= $(SIGNOFF_RUNS)/hmt_tile/ir/
-IR_TILE_DEF ?= $(BUILD_DIR)/hmt_tile/final/hmt_tile.def
+IR_TOP        ?= $(SIGNOFF_RUNS)/hmt_top/ir/
+IR_TOP_REPORT ?= $(SIGNOFF_RUNS)/hmt_top/report.json
+IR_TILE       ?= $(SIGNOFF_RUNS)/hmt_tile/ir/
+IR_TILE_DEF   ?= $(BUILD_DIR)/hmt_tile/final/hmt_tile.def
 
 signoff-tile-ir:
-	$(PYTHON) scripts/tile_ir.py --top-ir $(IR_TOP) --tile-ir $(IR_TILE) --top-def $(FLOORPLAN_TOP_DEF) \
-	    --tile-def $(IR_TILE_DEF) --tile-lef $(hmt_top_MACRO_LEFS)
+	$(PYTHON) scripts/tile_ir.py --top-ir $(IR_TOP) --top-report $(IR_TOP_REPORT) --tile-ir $(IR_TILE) \
+	    --top-def $(FLOORPLAN_TOP_DEF) --tile-def $(IR_TILE_DEF) --tile-lef $(hmt_top_MACRO_LEFS)
 
 # ============================================================================
 # Bad cases: each script must fail on its own
@@ -147,5 +148,5 @@ signoff-cases:
 	$(call own_case,slvt_heavy,signoff-vt-share VT_TILE=tests/cases/vt_share_tile.v VT_TOP=tests/cases/vt_share_top.v,^FAIL vt_share hmt_tile: 3 SLVT of 4 cells)
 	$(call own_case,wide_channel,signoff-floorplan FLOORPLAN_TOP_DEF=tests/cases/hmt_top_channel_wide.def,^FAIL floorplan: .*[0-9] um in the row at y 152.55)
 	$(call own_case,power_missing,signoff-power SIGNOFF_RUNS=$(OWN_DIR)/cases/no_runs,^FAIL power: )
-	$(call own_case,ir_high,signoff-tile-ir IR_TOP=tests/cases/tile_ir_top_ IR_TILE=tests/cases/tile_ir_tile_ IR_TILE_DEF=tests/cases/tile_ir_tile.def FLOORPLAN_TOP_DEF=tests/cases/hmt_top_channel_wide.def,^FAIL tile_ir u_tile5 VDD)
+	$(call own_case,ir_high,signoff-tile-ir IR_TOP=tests/cases/tile_ir_top_ IR_TOP_REPORT=tests/cases/tile_ir_top_report.json IR_TILE=tests/cases/tile_ir_tile_ IR_TILE_DEF=tests/cases/tile_ir_tile.def FLOORPLAN_TOP_DEF=tests/cases/hmt_top_channel_wide.def,^FAIL tile_ir u_tile5 VDD)
 	@echo "signoff-cases: every script failed on its bad case"

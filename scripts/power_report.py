@@ -49,6 +49,9 @@ def main():
     top, instances = load(args.top)
     tile_mw = tile["figures"]["power_mw"]
     top_mw = top["figures"]["power_mw"]
+    notes = top["checks"]["power"].get("notes", [])
+    if not any(re.match(r"each hmt_tile counts with the [\d.]+ mW of its own run", note) for note in notes):
+        fail(f"the top's power in {args.top}/report.json leaves out the tile's own run")
     copies = sorted(name for name in instances if re.fullmatch(r"u_tile\d+", name))
     if len(copies) != 8:
         fail(f"{len(copies)} tile instances in {args.top}/power/instances.tsv, not 8")

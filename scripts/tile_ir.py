@@ -5,6 +5,7 @@
 
 import argparse
 import csv
+import json
 import os
 import re
 import sys
@@ -68,6 +69,17 @@ def drops(path, reference, placed):
     return rows
 
 
+# The top's drop counts each tile copy's current only where its power check
+# took the tile's own run; with Liberty alone the tiles draw next to nothing.
+def tiles_counted(report_path):
+    report = json.loads(read(report_path))
+    notes = report.get("checks", {}).get("power", {}).get("notes")
+    if notes is None:
+        fail(f"{report_path} holds no power check, so the tiles' current at the top is not known")
+    if not any(re.match(r"each hmt_tile counts with the [\d.]+ mW of its own run", note) for note in notes):
+        fail(f"the top's power in {report_path} leaves out the tile's own run, so its drop is too low")
+
+
 # Outline of each tile placement in um
 def tile_outlines(top_def, tile_lef):
     match = re.search(r"^MACRO hmt_tile\b.*?^\s*SIZE ([\d.]+) BY ([\d.]+) ;", read(tile_lef), re.S | re.M)
@@ -89,6 +101,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--top-ir", required=True, help="prefix of the top's NET.voltage.csv files")
     parser.add_argument("--tile-ir", required=True, help="prefix of the tile's NET.voltage.csv files")
+    parser.add_argument("--top-report", required=True, help="report.json of the top's run")
     parser.add_argument("--top-def", required=True)
     parser.add_argument("--tile-def", required=True)
     parser.add_argument("--tile-lef", required=True)
@@ -97,6 +110,7 @@ def main():
     parser.add_argument("--corner", default="SS")
     args = parser.parse_args()
 
+    tiles_counted(args.top_report)
     volts = nominal_volts(args.corner)
     outlines = tile_outlines(args.top_def, args.tile_lef)
     top_placed, tile_placed = masters(args.top_def), masters(args.tile_def)

@@ -61,8 +61,10 @@ that read one were run on the flow's own results: the final databases of the til
 (``final.spef``) that the flow's final stage writes, with one set of rules for
 both corners as sign-off uses on ASAP7. The flat scripts take these through
 ``FLAT_TOP_NETLIST``, ``FLAT_TILE_NETLIST``, ``FLAT_TOP_SPEF`` and
-``FLAT_TILE_SPEF``. The tile's drop comes from a partial sign-off run
-(``--only grid,ir``) on its final DEF of 11:28.
+``FLAT_TILE_SPEF``. Power and drop were read from partial sign-off runs in
+``build/ownchecks``: the tile's drop from ``--only grid,ir`` on its final DEF of
+11:28, the tile's power from ``--only power`` on its final DEF of about 12:00, and
+the top's from ``--only grid,power,ir`` on its final DEF of 12:13.
 
 2 Results
 =========
@@ -112,12 +114,14 @@ The figures of each script are listed below, with what it ran on.
        10.01 to 10.06 um
      - PASS
    * - power
-     - no whole run
-     - none
+     - partial runs
+     - tile 8.065 mW; top 11.47 mW with each tile copy at 0 mW, since no whole
+       tile run stood beside it
      - FAIL
    * - tile drop
-     - tile's partial run only
-     - tile alone 5.28 mV on VDD and 6.51 mV on VSS; no top run
+     - partial runs
+     - tile alone 5.28 mV on VDD and 6.51 mV on VSS; the top's drop inside the
+       tiles (at most 0.21 mV) left out the tiles' current
      - FAIL
    * - clock slew
      - as flat timing
@@ -185,12 +189,16 @@ on the inputs of section 2, since no whole sign-off run existed.
 The tile's own drop is 0.84% on VDD and 1.03% on VSS, against its share of 0.6%,
 so sign-off's ir check fails at the tile. The merger's assertion
 ``leave_after_write`` fires at 334 ps and 1002 ps of a four-state run, before the
-tile reset arrives, because its ``disable iff`` reads an unknown reset; the reset
+tile reset arrives, because its ``disable iff`` reads an unknown reset. The reset
 bench turns the design's assertions off until the resets have settled.
 
-Power and the drop under each tile were not measured, and flat timing, the clock
-tree and clock slew did not read sign-off's parasitics, because neither level had
-a whole sign-off run. The power script's check that the top's figure is its spine
-plus eight tiles has not met a real top report. ``constraints/*.sdc`` set no
-clock-path transition limit, so clock slew is only reported. The SLVT limit of
+Power and drop fail on the partial runs as they must. The top's run found no
+whole tile run with the tile's GDS, so it counted each copy by its timing view at
+0 mW, and its drop under the tiles is that of the spine alone.
+Both scripts now refuse such a top run. With the tile counted at its own 8.065 mW
+the block would draw about 76 mW; the script's sum over the spine and the eight
+copies was exercised only on an edited copy of the partial report. Flat timing,
+the clock tree and clock slew did not read sign-off's parasitics, because neither
+level had a whole sign-off run. ``constraints/*.sdc`` set no clock-path
+transition limit, so clock slew is only reported. The SLVT limit of
 32% stands in ``vt_share.py``, since no document gives it yet.

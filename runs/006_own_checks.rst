@@ -187,10 +187,11 @@ on the inputs of section 2, since no whole sign-off run existed.
 ===========================
 
 The tile's own drop is 0.84% on VDD and 1.03% on VSS, against its share of 0.6%,
-so sign-off's ir check fails at the tile. The merger's assertion
-``leave_after_write`` fires at 334 ps and 1002 ps of a four-state run, before the
-tile reset arrives, because its ``disable iff`` reads an unknown reset. The reset
-bench turns the design's assertions off until the resets have settled.
+so sign-off's ir check fails at the tile. Before commit 24f40df the merger's
+assertion ``leave_after_write`` fired at 334 ps and 1002 ps of a four-state run,
+before the tile reset arrived, because its ``disable iff`` read an unknown reset.
+The reset bench turns the design's assertions off until the resets have settled,
+so it judges the outputs alone.
 
 Power and drop fail on the partial runs as they must. The top's run found no
 whole tile run with the tile's GDS, so it counted each copy by its timing view at

@@ -51,12 +51,15 @@ set floorplan(signal_layers) M2-M6
 # Power grid
 # ============================================================================
 
-# M1 rails and M5 and M6 straps, the supply pins on M6. M2 rails only if the
-# drop inside the tile needs them.
-set pdn(m2_rails)   0
+# M1 and M2 rails and M5 and M6 straps, the supply pins on M6. The tile's
+# share of the drop is 0.6%, and with M1 rails alone and M5 straps every
+# 5.4 um it read 0.84% on VDD and 1.03% on VSS, at the rails beside the
+# clock tree's leaf buffers. The M2 rails and M5 straps every 2.7 um each
+# halve the resistance from a cell to its via stacks.
+set pdn(m2_rails)   1
 set pdn(pin_layer)  M6
 set pdn(straps) {
-    M5 0.120 0.072 5.400 0.300
+    M5 0.120 0.072 2.700 0.300
     M6 0.288 0.096 5.400 0.513
 }
 

@@ -6,3 +6,8 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,n
 006,2026-12-25,hmt_top+hmt_tile flat,final,14.0,,-13.6,,,,348487,own checks: flat timing on the flow extraction; hold miss in shift at SS; insertion 587.2 ps and skew 48.2 ps at SS
 006,2026-12-25,hmt_tile,final,,,,,,,38447,own checks: 4 scan chains flushed; own drop 0.84% VDD and 1.03% VSS against 0.6% on the 11:28 final
 003,2026-12-25,hmt_top,function,,,,,,,,bench 12 of 12 at both levels; lines 100% and branches 99.45%; mutants 27 of 30 and 19 of 20; four-state 12 of 12
+004a,2026-12-25,hmt_tile,final,31.4,0.0,4.2,0,0,7655,42292,committed scripts; sign-off failed shift hold at scan_in (-44.6) and 11 port buffers
+004c,2026-12-25,hmt_tile,final,19.8,0.0,7.6,0,0,7376,38860,chains by clock leaf and scan_in timed; sign-off failed 4 scan output buffers
+004d,2026-12-25,hmt_tile,final,20.2,0.0,8.3,0,0,7469,39417,merger 731d4c7; ECO after route hold -1.2; sign-off partial passed
+004g,2026-12-25,hmt_tile,final,27.9,0.0,11.2,0,0,7358,38447,merger ac8df04 and leaf clusters of 32; ECO; sign-off partial passed (+33.7 / +10.6)
+004h,2026-12-25,hmt_tile,final,20.9,0.0,10.9,0,0,7373,38484,M2 rails and M5 straps every 2.7 um; ECO; sign-off partial passed (+29.3 / +10.7); drop 0.34% VDD and 0.26% VSS

@@ -79,14 +79,41 @@ bench-sim-%:
 # ============================================================================
 
 # The landing check: model, lock, function at both levels, coverage and mutants
-# of the bench, the flow at full size as far as it goes, the early constraint
-# check on each placed level, equivalence of each synthesized netlist, and the
-# floorplan check with its failing case.
+# of the bench, equivalence of each synthesized netlist, the floorplan check
+# with its failing case, the early constraint check on each placed level, the
+# flow of both levels at full size to GDS, and each own sign-off script on its
+# bad input. The whole sign-off runs are not part of it.
 .PHONY: ci
 ci: model-test lock function-top function-tile coverage mutants
 	$(MAKE) synth
 	$(MAKE) equiv
-	$(MAKE) hmt_tile-place hmt_tile-views
-	$(MAKE) hmt_top-place
+	$(MAKE) hmt_tile-place hmt_top-place
 	$(MAKE) check-floorplan check-floorplan-case
 	$(MAKE) early-tile early-top
+	$(MAKE) hmt_tile-gds hmt_tile-views
+	$(MAKE) hmt_top-gds
+	$(MAKE) signoff-cases
+
+# ============================================================================
+# Hand-off
+# ============================================================================
+
+# GDS, abstracts, timing views, netlists, parasitics and constraints of both
+# levels, with the power and drop reports of the own sign-off scripts, which
+# read the whole sign-off runs.
+HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+
+.PHONY: handoff
+handoff: hmt_tile-gds hmt_tile-views hmt_top-gds hmt_top-views
+	rm -rf $(HANDOFF_DIR)
+	mkdir -p $(HANDOFF_DIR)
+	for level in hmt_tile hmt_top; do \
+	    cp $(BUILD_DIR)/$$level/final/$$level.gds $(BUILD_DIR)/$$level/final/$$level.v $(HANDOFF_DIR)/ && \
+	    cp $(BUILD_DIR)/$$level/final/final.spef $(HANDOFF_DIR)/$$level.spef && \
+	    cp $(BUILD_DIR)/$$level/views/$$level.lef $(BUILD_DIR)/$$level/views/$${level}_*.lib $(HANDOFF_DIR)/ \
+	    || exit 1; \
+	done
+	cp constraints/*.sdc $(HANDOFF_DIR)/
+	$(MAKE) --no-print-directory signoff-power signoff-tile-ir > $(HANDOFF_DIR)/power_ir.txt 2>&1 \
+	    || { tail -5 $(HANDOFF_DIR)/power_ir.txt; exit 1; }
+	ls $(HANDOFF_DIR)

@@ -31,7 +31,7 @@ hmt_tile_VIEWS   := $(BUILD_DIR)/hmt_tile/views
 hmt_top_BLACKBOX := hmt_tile
 hmt_top_MACRO_LEFS  = $(hmt_tile_VIEWS)/hmt_tile.lef
 hmt_top_MACRO_LIBS  = $(wildcard $(hmt_tile_VIEWS)/hmt_tile_SS.lib)
-hmt_top_MACRO_VIEWS = $(hmt_tile_VIEWS)/hmt_tile_SS.lib $(hmt_tile_VIEWS)/hmt_tile_FF.lib
+hmt_top_MACRO_VIEWS = $(foreach corner,SS TT FF,$(hmt_tile_VIEWS)/hmt_tile_$(corner).lib)
 hmt_top_MACRO_GDS   = $(BUILD_DIR)/hmt_tile/final/hmt_tile.gds
 
 hmt_tile_floorplan_SCRIPT := flow/tile_floorplan.tcl
@@ -155,6 +155,17 @@ $(hmt_tile_VIEWS)/hmt_tile.lef: $(hmt_tile_VIEWS)/hmt_tile_SS.lib
 
 .PHONY: hmt_tile-views
 hmt_tile-views: $(hmt_tile_VIEWS)/hmt_tile.lef $(foreach corner,SS TT FF,$(hmt_tile_VIEWS)/hmt_tile_$(corner).lib)
+
+# The top's own abstract and timing views, for the chip, from its final layout
+hmt_top_VIEWS := $(BUILD_DIR)/hmt_top/views
+
+$(hmt_top_VIEWS)/hmt_top_%.lib: $(BUILD_DIR)/hmt_top/final/hmt_top.odb flow/views.tcl $(FLOW_COMMON) $(hmt_top_SDC)
+	$(call layout_run,hmt_top,views,flow/views.tcl,$<,FLOW_CORNER=$*,_$*)
+
+$(hmt_top_VIEWS)/hmt_top.lef: $(hmt_top_VIEWS)/hmt_top_SS.lib
+
+.PHONY: hmt_top-views
+hmt_top-views: $(hmt_top_VIEWS)/hmt_top.lef $(foreach corner,SS TT FF,$(hmt_top_VIEWS)/hmt_top_$(corner).lib)
 
 # ============================================================================
 # Floorplan check on its bad case

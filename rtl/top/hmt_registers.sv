@@ -338,22 +338,25 @@ module hmt_registers
   // Every tile sends one frame-end record a frame after its component
   // records, so the frame-end records still to leave the output tell
   // exactly when every record of the frames sent to the tiles has left.
-  // frame_end_record comes from the east end of the spine, so it only
-  // selects between the two sums.
-  logic [11:0] frame_ends_due;
-  logic [11:0] frame_ends_added;
-  logic [11:0] frame_ends_left;
-
-  assign frame_ends_added = frame_ends_due + (frame_end ? 12'(TILES) : 12'd0);
-  assign frame_ends_left  = frame_ends_due + (frame_end ? 12'(TILES - 1) : 12'hfff);
+  // The frame-end records owed and those seen leaving are counted apart, so
+  // that neither count adds across the other, and none is due while the two
+  // counts are equal.
+  logic [11:0] frame_ends_owed;
+  logic [11:0] frame_ends_seen;
 
   always_ff @(posedge clk) begin
     if (core_reset) begin
-      frame_ends_due <= '0;
-      idle           <= 1'b1;
+      frame_ends_owed <= '0;
+      frame_ends_seen <= '0;
+      idle            <= 1'b1;
     end else begin
-      frame_ends_due <= frame_end_record ? frame_ends_left : frame_ends_added;
-      idle           <= !ctrl_enable_next & input_quiet & (frame_ends_due == '0) & (&tile_idle_q);
+      if (frame_end) begin
+        frame_ends_owed <= frame_ends_owed + 12'(TILES);
+      end
+      if (frame_end_record) begin
+        frame_ends_seen <= frame_ends_seen + 1'b1;
+      end
+      idle            <= !ctrl_enable_next & input_quiet & (frame_ends_owed == frame_ends_seen) & (&tile_idle_q);
     end
   end
 

@@ -25,6 +25,12 @@ foreach port [get_ports scan_out[*]] {
         -buffer_name scan_out_buffer_$chain -net_name scan_out_gated_$chain
 }
 
+# A level whose outputs leave logic rather than registers buffers them at
+# the pin as well.
+if {[info exists repair(buffer_outputs)] && $repair(buffer_outputs)} {
+    buffer_ports -outputs
+}
+
 repair_design
 repair_timing -setup -setup_margin $repair(setup_margin) -max_passes $repair(setup_passes)
 

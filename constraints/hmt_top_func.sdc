@@ -24,14 +24,13 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Functional mode holds test_mode at 0, so the reset synchronizers are in use.
 set_case_analysis 0 [get_ports test_mode]
 
-# Functional mode ignores scan_in, which is held at 0 so that the scan
-# inputs of the first flops carry no path.
-set_case_analysis 0 [get_ports scan_in[*]]
-
-# Functional mode holds scan_en at 0. The layout flow reads this file with
-# flow_scan_free set, so that the scan paths are timed and get hold repair there.
+# Functional mode holds scan_en at 0 and ignores scan_in, which is held at 0
+# so that the scan inputs of the first flops carry no path. The layout flow
+# reads this file with flow_scan_free set and leaves both free, so that the
+# shift paths from scan_in on are timed and get hold repair there.
 if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
     set_case_analysis 0 [get_ports scan_en]
+    set_case_analysis 0 [get_ports scan_in[*]]
 }
 
 # ============================================================================
@@ -68,6 +67,19 @@ set_input_delay  {*}$core -min   0 [get_ports rec_tready]
 set_output_delay {*}$core -max 330 $record_out
 set_output_delay {*}$core -min   0 $record_out
 
+# Scan inputs in the layout flow: the 32 chains that pass to the tiles and
+# the top's three core chains. Hold is the same check as in shift mode. Their
+# setup is judged in shift mode only, since the chains that cross the die to
+# a tile would need repeaters at 667 ps that a 10 ns shift clock does not.
+if {[info exists ::flow_scan_free] && $::flow_scan_free} {
+    set core_scan_in {}
+    for {set chain 0} {$chain < 35} {incr chain} {
+        lappend core_scan_in "scan_in\[$chain\]"
+    }
+    set_input_delay {*}$core -max 0 [get_ports $core_scan_in]
+    set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+}
+
 # Core reset
 # rst_n is asynchronous to clk and is sampled only by the core reset
 # synchronizer, so its path to the first stage is bounded by one core period
@@ -88,6 +100,12 @@ set_input_delay  {*}$apb -max 2200 $apb_in
 set_input_delay  {*}$apb -min    0 $apb_in
 set_output_delay {*}$apb -max 2200 $apb_out
 set_output_delay {*}$apb -min    0 $apb_out
+
+# The APB scan chain's input in the layout flow
+if {[info exists ::flow_scan_free] && $::flow_scan_free} {
+    set_input_delay {*}$apb -max 2200 [get_ports {scan_in[35]}]
+    set_input_delay {*}$apb -min    0 [get_ports {scan_in[35]}]
+}
 
 # APB reset
 # presetn is asynchronous to pclk and is sampled only by the APB reset

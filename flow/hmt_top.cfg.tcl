@@ -62,13 +62,16 @@ set floorplan(held_size)     {4.0 1.62}
 
 # Pins: edge, then where along it. spine spans the spine's height, corner the
 # given stretch from the south-west corner, channel the channel east of the
-# given tile column, widened to fit its pins.
+# given tile column, widened to fit its pins. rst_n enters beside presetn
+# below the middle of the spine, where its synchronizer is held: in test mode
+# it drives port_reset directly, and from the corner that path reached the
+# pixel port at the west end only 157 ps after the cycle.
 set floorplan(pin_groups) {
-    clock_reset {clk rst_n}                                    bottom corner  {2.0 10.0}
+    clock       {clk}                                          bottom corner  {2.0 10.0}
     pixels      {pix_*}                                        left   spine   {}
     records     {rec_*}                                        right  spine   {}
     scan_in     {scan_in[*] scan_en test_mode}                 bottom channel 0
-    apb         {apb_* pclk presetn}                           bottom channel 1
+    apb         {apb_* pclk presetn rst_n}                     bottom channel 1
     scan_out    {scan_out[*]}                                  bottom channel 2
 }
 set floorplan(pin_layers)    {bottom M5 top M5 left M4 right M4}
@@ -169,6 +172,10 @@ set repair(setup_margin)  0
 set repair(setup_passes)  10000
 set repair(hold_margin)   8
 set repair(hold_buffers)  20
+
+# rec_tdata leaves the output slots' multiplexer, so the outputs get a
+# buffer at the pin like the inputs.
+set repair(buffer_outputs) 1
 
 # No buffers against crosstalk, which no limit asks for: at placement they
 # put three buffers on nets of a few microns and cost the frame counter

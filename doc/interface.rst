@@ -519,7 +519,9 @@ and at least 8 ``pclk`` cycles. When the synchronized reset asserts, ``pix_ready
 and ``rec_tvalid`` fall at the next edge, and one edge later the rest of the core
 logic is reset. A beat or record transferred before ``pix_ready`` or ``rec_tvalid``
 fell was accepted by logic that was not yet in reset. No transfer completes while
-the logic behind the port is in reset.
+the logic behind the port is in reset. At power-on the state of the block is
+unknown, so ``pix_ready`` and ``rec_tvalid`` are valid only from the third ``clk``
+edge after ``rst_n`` falls, when the synchronized reset has cleared them.
 
 A core reset alone clears the frame state, the registers of section 6 to their reset
 values, every buffered pixel and record, and every tile. The template masks keep

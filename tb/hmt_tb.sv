@@ -664,7 +664,12 @@ module hmt_tb;
       ready_falls++;
     ready_was_high = pix_ready === 1'b1;
 
-    // Transfers
+    // Transfers. At power-on the ports are unknown until the core reset has
+    // reached them at its third edge, so nothing is taken before.
+    if (!checks_armed && reset_edges < 4) begin
+      beat_taken   = 1'b0;
+      record_taken = 1'b0;
+    end
     if (beat_taken) begin
       accept_beat(pix_sof, pix_sol);
       source_index++;

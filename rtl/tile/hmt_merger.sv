@@ -395,10 +395,20 @@ module hmt_merger
   // Checks
   // ==========================================================================
 
+  // Checks start after the first reset edge, because the state before it is
+  // unknown. The flag loads nothing, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
   // A slot closes no earlier than the edge that writes its box, and the
   // emitter selects it one edge later, so no record reads a box in flight.
   property leave_after_write;
-    @(posedge clk) disable iff (reset !== 1'b0) (leaving_slots & pending_slots) == '0;
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) (leaving_slots & pending_slots) == '0;
   endproperty
 
   assert property (leave_after_write);
@@ -406,9 +416,18 @@ module hmt_merger
   // The tables compare a run with their entries on the edge that takes it,
   // which holds only if no entry is taken in a match or wait cycle.
   property take_outside_match;
-    @(posedge clk) disable iff (reset !== 1'b0) take |-> !(matching || waiting);
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) take |-> !(matching || waiting);
   endproperty
 
   assert property (take_outside_match);
+
+  // The top fills the tile number and the high column bits, so the tile
+  // leaves them 0.
+  property tile_fields_clear;
+    @(posedge clk) disable iff (reset !== 1'b0 || !checks_armed)
+      rec_valid |-> rec_data[62:60] == 3'b000 && rec_data[57:55] == 3'b000 && (rec_data[63] || rec_data[46:44] == 3'b000);
+  endproperty
+
+  assert property (tile_fields_clear);
 
 endmodule

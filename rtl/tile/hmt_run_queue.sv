@@ -132,6 +132,16 @@ module hmt_run_queue
 
   assign empty = ~run_valid;
 
-  no_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0) push |-> (pop || level < LEVEL_BITS'(DEPTH)));
+  // Checks start after the first reset edge, because the state before it is
+  // unknown. The flag loads nothing, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
+  always_ff @(posedge clk) begin
+    if (reset) begin
+      checks_armed <= 1'b1;
+    end
+  end
+
+  no_overflow : assert property (@(posedge clk) disable iff (reset !== 1'b0 || !checks_armed) push |-> (pop || level < LEVEL_BITS'(DEPTH)));
 
 endmodule

@@ -151,11 +151,18 @@ module hmt_record_fifo
   // Checks
   // --------------------------------------------------------------------------
 
+  // Checks start after the first reset edge, because the state before it is
+  // unknown. The flag loads nothing, so synthesis removes it.
+  logic checks_armed = 1'b0;
+
   always_ff @(posedge clk) begin
-    if (!core_reset && rec_valid) begin
-      tile_fields_clear : assert (rec_data[62:60] == 3'b000 && rec_data[57:55] == 3'b000 && (rec_data[63] || rec_data[46:44] == 3'b000));
+    if (core_reset) begin
+      checks_armed <= 1'b1;
     end
-    if (!core_reset && write_q) begin
+  end
+
+  always_ff @(posedge clk) begin
+    if (checks_armed && !core_reset && write_q) begin
       no_overflow : assert (count != COUNT_BITS'(DEPTH) || pop);
     end
   end

@@ -50,7 +50,18 @@
     ],
     "seconds": 40,
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=run_limit",
+      "+test=stall",
+      "+test=shapes",
+      "+test=config",
+      "+test=disable",
+      "+test=reset_core",
+      "+test=reset_apb",
+      "+test=reset_both",
+      "+test=hold",
+      "+test=frames",
+      "+test=random"
     ],
     "instance": "dut.u_tile0"
   },

@@ -85,7 +85,13 @@ if {[info exists ::flow_scan_free] && $::flow_scan_free} {
 # synchronizer, so its path to the first stage is bounded by one core period
 # and has no hold check.
 set_max_delay 667 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
+    set_false_path -hold -from [get_ports rst_n]
+} else {
+    # Shift mode times rst_n as an input of clk with a hold check, which the
+    # layout flow repairs from here.
+    set_input_delay {*}$core -min 0 [get_ports rst_n]
+}
 
 # ============================================================================
 # pclk
@@ -112,7 +118,13 @@ if {[info exists ::flow_scan_free] && $::flow_scan_free} {
 # synchronizer, so its path to the first stage is bounded by one core period
 # and has no hold check.
 set_max_delay 667 -ignore_clock_latency -from [get_ports presetn]
-set_false_path -hold -from [get_ports presetn]
+if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
+    set_false_path -hold -from [get_ports presetn]
+} else {
+    # Shift mode times presetn as an input of pclk with a hold check, which
+    # the layout flow repairs from here.
+    set_input_delay {*}$apb -min 0 [get_ports presetn]
+}
 
 # ============================================================================
 # Crossings between clk and pclk

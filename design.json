@@ -78,7 +78,7 @@
   },
   "spec": "doc/interface.rst",
   "model": "model/hmt_model.py",
-  "macros": [],
+  "macros": ["hmt_tile"],
   "platform": "asap7",
   "flow": {
     "config": "flow/hmt_top.cfg.tcl",

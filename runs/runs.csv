@@ -11,3 +11,8 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,n
 004d,2026-12-25,hmt_tile,final,20.2,0.0,8.3,0,0,7469,39417,merger 731d4c7; ECO after route hold -1.2; sign-off partial passed
 004g,2026-12-25,hmt_tile,final,27.9,0.0,11.2,0,0,7358,38447,merger ac8df04 and leaf clusters of 32; ECO; sign-off partial passed (+33.7 / +10.6)
 004h,2026-12-25,hmt_tile,final,20.9,0.0,10.9,0,0,7373,38484,M2 rails and M5 straps every 2.7 um; ECO; sign-off partial passed (+29.3 / +10.7); drop 0.34% VDD and 0.26% VSS
+005a,2026-12-25,hmt_top,placement,-54.6,-1364.2,-10.0,,,8713,,committed RTL and floorplan; placed tile's views
+005b,2026-12-25,hmt_top,placement,-157.3,-6603.2,-10.0,,,,,tiles 2c and 2c+1 in column c; one core reset register drove the spine
+005c,2026-12-25,hmt_top,placement,-16.2,-114.6,-9.9,,,8784,,reset copies; record output slots; pixel input held west; spine 55%
+005h,2026-12-25,hmt_top,placement,2.5,0.0,-9.6,,,8821,36053,rst_n beside presetn; tile views of 12:07 (004g); spine 50%
+005h,2026-12-25,hmt_top,final,21.9,0.0,7.8,81,0,9668,41305,sign-off partial passed (+15.5 / +7.7); drop 0.64% with tiles at 0 mW and 0.71% at 8.065 mW each

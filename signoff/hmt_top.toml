@@ -155,6 +155,53 @@ sdc  = ["constraints/hmt_top_func.sdc"]
 name = "shift"
 sdc  = ["constraints/hmt_top_shift.sdc"]
 
+# The APB slave decodes word addresses and takes each access at its setup
+# phase, where PADDR, PWRITE and PWDATA are already stable, so PENABLE and
+# the byte address bits are not read.
+[[allow]]
+what   = "unread_input"
+names  = ["apb_paddr[0]", "apb_paddr[1]", "apb_penable"]
+reason = "word-addressed registers; accesses are taken at the APB setup phase"
+
+# Crossings between clk and pclk and from the asynchronous resets
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_apb_bridge.request", "u_registers.apb_acknowledge"]
+reason = "four-phase handshake of each APB access"
+
+[[crossing]]
+scheme = "reset"
+from   = ["presetn"]
+to     = ["u_reset.u_apb_sync.stage1"]
+reason = "the APB reset pin, through its synchronizer"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n"]
+to     = ["u_reset.u_core_sync.stage1"]
+reason = "the core reset pin, through its synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n"]
+to     = ["u_pixel_input.pix_ready", "u_record_merge.g_column[*].g_port.port_valid", "u_reset.core_reset_q"]
+reason = "the test-mode bypass of the core reset synchronizer, which test_mode holds off in this mode"
+
+[[crossing]]
+scheme = "reset"
+from   = ["u_reset.core_reset_q[1]"]
+reason = "the core reset, seen by the APB slave through its own synchronizer to refuse accesses"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_apb_bridge.addr", "u_apb_bridge.write", "u_apb_bridge.wdata"]
+reason = "held from the setup phase until the acknowledge is seen, and taken under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_registers.apb_rdata", "u_registers.apb_error"]
+reason = "held while the acknowledge is high, and taken when the synchronized acknowledge completes the access"
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]

@@ -302,7 +302,11 @@ passed every item. Its figures are listed below.
      - 0.64% with the tiles at 0 mW
 
 ``signoff run signoff/hmt_top.toml --only lock,design,bench`` passed on the RTL
-of commit 87f6a3a (14 design items, 16 bench runs, 128 pixels a cycle).
+of commit 87f6a3a (14 design items, 16 bench runs, 128 pixels a cycle). A second
+partial run on the same layout passed placement, size, macros, routing, sdc,
+constrained and exceptions (antenna is not applicable to the kit), and failed
+structure on three unread APB inputs and crossings on nine unlisted crossings. With
+those listed in the configuration (commit dd3f37a), a third run passed both.
 
 7 Open and unchecked
 ====================
@@ -313,9 +317,9 @@ synthesis on the views that the tile finally publishes, and from the floorplan i
 the outline changes from 100.44 x 115.29 um. The sign-off configuration names the
 tile's own folders; the runs here named the copy with ``-D``.
 
-Not run: the whole sign-off and the checks left out of the partial run (routing,
-antenna, drc, lvs, power, gatesim, equiv, rtl, structure, crossings, sdc,
-constrained, exceptions, levels and the rest), and flat timing over both levels.
+Not run: the whole sign-off and the checks left out of the partial runs (drc,
+lvs, power, gatesim, equiv, rtl, corners, parasitics, levels, coverage, mutants,
+rebuilt, goals, faults and record), and flat timing over both levels.
 Sign-off's ``ir`` counts the tiles at 0 mW until the tile has a whole passing run,
 and its figure then needs reading again.
 

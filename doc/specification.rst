@@ -296,6 +296,75 @@ are stitched by placement.
 7 Floorplan
 ===========
 
+7.1 Block
+---------
+
+The block is a rectangle of 480.60 um by 282.96 um (1.70:1). The tiles stand in two
+rows of four with the spine between the rows, and tiles 2c and 2c + 1 share column
+c, the first in the north row, so that one spine stage of the distribution and of
+the merge serves both tiles of a column. The north row is placed R0 and the south
+row MX, so the tiles' pins face the spine in the same west-to-east order in both
+rows. The plain channels between the tiles of a row are 10.0 um wide (at most
+12 um is allowed) and carry only wires and repeaters from the south edge to the
+spine. Every figure of this section is that of the layout of run 005.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 25 45
+
+   * - Region
+     - Size
+     - Contents
+   * - west margin
+     - 12.0 um wide
+     - clock trunk from the south-west pin, pixel input beside its pins
+   * - spine
+     - 37.8 um high
+     - pixel input, distribution, record FIFOs, merge, register block, resets
+   * - east end of the spine
+     - 35.6 um beyond the last tile column
+     - output skid and record pins
+   * - tiles
+     - 100.44 um by 115.29 um each
+     - eight copies of ``hmt_tile``
+   * - channels
+     - 10.0 um
+     - wires and repeaters only
+
+The spine's height follows the top's placed cell area at 50% utilization over the
+length between the west margin and the east edge. At 62% the placer packed the
+record FIFOs so densely that global routing overflowed along the spine, whose
+wiring all runs east to west, and 50% routed. The east end of the spine extends
+beyond the last tile column so that the output skid sits at the record pins.
+
+The pins are placed by interface and edge. Pixels enter on the west edge at the
+spine and records leave on the east edge at the spine. ``clk`` enters at the
+south-west corner. APB, ``pclk``, ``presetn`` and ``rst_n`` enter on the south edge
+below the middle of the spine, and scan in the other south channels. ``rst_n``
+enters beside ``presetn`` rather than at the corner, because in test mode it
+drives the port resets directly, and from the corner that path reached the pixel
+port 157 ps late. Its synchronizer is held below the middle of the spine, within
+240 um of every port register.
+
+7.2 Tile
+--------
+
+A tile's pins are all on the edge that faces the spine (south in its own frame):
+scan at both ends, pixel beats at the west end, configuration and reset in the
+middle, records at the east end and the clock pin at the centre. Inside, the line
+buffer and window register take the north band, the template array the middle
+band, and the class reducer, run scan, class FIFO, run drain, run queue and merger
+the south band beside the record pins. Each band is held by a placement region
+that the floorplan script creates by querying the units' instances. The template
+array's band is meant to keep 60 um of height for the mask and window nets that
+cross it along x. In this outline it gets 52.9 um, at 31% of its area, because the
+merger's band needs the rest at 70%. The tile still routes with no overflow
+(run 004), so the narrower band is kept.
+
+The outline was set from the first placed cell area at 62% utilization with the
+core's aspect kept, which gives 100.44 um by 115.29 um. After the clock tree,
+repair and the ECO the routed tile stands at 65%.
+
 8 Power grid and IR drop
 ========================
 
@@ -305,7 +374,75 @@ are stitched by placement.
 The requirement is at most 3% drop on each rail at 1.25 times the power of the peak
 workload. Static drop is linear in current, so this is 2.4% at the workload's
 power, which sign-off measures. It is shared as 0.6% inside a tile, fed at its M6
-pins, and 1.8% from the bumps to the tile pins and the spine's cells.
+pins, and 1.8% from the bumps to the tile pins and the spine's cells. Power and
+drop are taken at SS (0.63 V, 100 C), where 1% is 6.3 mV.
+
+8.2 Bumps
+---------
+
+Supply enters only through VDD and VSS bumps on a 50 um checkerboard over the
+whole block, centred on the die: sites at x = x0 + 50 i with
+x0 = 25 + (W - 50 floor(W / 50)) / 2, likewise in y, with VDD where i + j is even.
+For the die of 480.60 um by 282.96 um this gives x0 = 40.30 um and y0 = 41.48 um,
+and 45 bumps (23 VDD, 22 VSS). Each bump lands on a 16 um square pad on M9, and
+sign-off feeds each bump at the M8 via sites under its pad, every 2 um, not at the
+top straps. The layout flow computes the sites from the die and writes them with
+the grid.
+
+8.3 Top grid
+------------
+
+The top's grid carries the current from the bumps down to the tiles' M6 pins and
+the spine's rails. Its layers are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 68
+
+   * - Layer
+     - Straps
+     - Use
+   * - M9
+     - 1.6 um, 1 um apart
+     - five interleaved pairs in each gap between pad columns, vertical
+   * - M8
+     - 1.6 um
+     - eight interleaved pairs every 50 um, horizontal; each pad reaches only its
+       own net's straps
+   * - M7
+     - 0.544 um pairs at 2.7 um
+     - over the whole die, joining M8 to the tiles' M6 pins and the spine
+   * - M6, M5
+     - 0.288 um at 5.4 um, 0.12 um at 2.7 um
+     - the spine's own straps
+   * - M1
+     - rails
+     - the spine's standard-cell rows
+
+The M5 and M7 pitch of 2.7 um is twice the density that a tile-like grid would
+have. It was chosen with the router's drop analysis on the placed top before the
+workload's power existed, at an estimate of 19 mW a tile and 13.7 mW in the
+spine at SS. That analysis read 3.2% with straps at 5.4 um and 1.1% at 2.7 um.
+The vias between M6 and M7 and between M8 and M9 are placed at cut pitches of
+0.078 um and 0.114 um, which the kit's spacing rules need.
+
+8.4 Tile grid
+-------------
+
+A tile's grid is M1 rails, M2 rails over them, M5 straps of 0.12 um at 2.7 um and
+M6 straps of 0.288 um at 5.4 um, and its supply pins are its M6 straps. Without
+the M2 rails and with M5 at 5.4 um, the tile's own drop was 0.84% on VDD and 1.03%
+on VSS against its 0.6% (run 006), at the M1 rails beside the clock tree's leaf
+buffers. The M2 rails take tracks from the template array's match trees, but the
+tile still routes with no overflow and no violation (run 004).
+
+8.5 Results
+-----------
+
+The drop under each tile placement is the top's worst drop inside the tile's
+outline plus the tile's own worst drop. The project's script ``tile_ir.py`` adds
+them from the whole sign-off runs of both levels and scales the sum to 1.25 times
+the workload's power. The figures are given in the README with their run.
 
 9 Timing budgets
 ================

@@ -83,6 +83,13 @@ bench-sim-%:
 # with its failing case, the early constraint check on each placed level, the
 # flow of both levels at full size to GDS, and each own sign-off script on its
 # bad input. The whole sign-off runs are not part of it.
+# CI has no whole sign-off run, so the flat scripts' bad cases read the flow's
+# own final netlists and extraction.
+CI_FLAT_INPUTS = FLAT_TOP_NETLIST=$(BUILD_DIR)/hmt_top/final/hmt_top.v \
+                 FLAT_TILE_NETLIST=$(BUILD_DIR)/hmt_tile/final/hmt_tile.v \
+                 FLAT_TOP_SPEF=$(BUILD_DIR)/hmt_top/final/final.spef \
+                 FLAT_TILE_SPEF=$(BUILD_DIR)/hmt_tile/final/final.spef
+
 .PHONY: ci
 ci: model-test lock function-top function-tile coverage mutants
 	$(MAKE) synth
@@ -92,7 +99,7 @@ ci: model-test lock function-top function-tile coverage mutants
 	$(MAKE) early-tile early-top
 	$(MAKE) hmt_tile-gds hmt_tile-views
 	$(MAKE) hmt_top-gds
-	$(MAKE) signoff-cases
+	$(MAKE) signoff-cases $(CI_FLAT_INPUTS)
 
 # ============================================================================
 # Hand-off

@@ -4,6 +4,7 @@
 # klayout -zz -r scripts/def_to_gds.py -rd tech=LYT -rd design=DEF -rd lefs="..."
 #         -rd gds="..." -rd out=GDS
 
+import os
 import sys
 
 import pya
@@ -16,7 +17,10 @@ technology = pya.Technology()
 technology.load(tech)
 options = technology.load_layout_options
 config = options.lefdef_config
-config.lef_files = lefs.split()
+# The reader finds relative LEF paths from the DEF's folder, so a block's
+# abstract given from the project's root would be missed, and its flipped
+# copies placed as if it had no size.
+config.lef_files = [os.path.abspath(path) for path in lefs.split()]
 config.read_lef_with_def = False
 # Cells are read as empty placeholders and take their layout from the GDS.
 config.macro_resolution_mode = 2

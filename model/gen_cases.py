@@ -406,18 +406,99 @@ def crowded_image(lines):
     return image
 
 
+def slots_image(lines):
+    """Merges and rows that reach particular slots and table entries.
+
+    Rows 8 to 12 hold one of three layouts in each tile, after seven empty
+    rows that let the records of the previous frame leave. Single pixels and
+    runs of 3 are kept in class 0 only, longer runs in more classes."""
+    image = blank(lines)
+    for tile in range(hmt.TILES):
+        first = tile * hmt.TILE_COLUMNS
+        layout = tile % 3
+
+        # Eight bars hold slots 0 to 7 and a short one slot 9, so the two
+        # components merged in row 11 sit in slots 8 and 10. The merging run
+        # ends left of the first one's right edge, whose column has bit 5 set
+        # and exceeds the second's.
+        if layout == 0:
+            for bar in range(8):
+                image[8:13, first + 100 + 4 * bar] = True
+            image[10:12, first + 20] = True
+            image[9, first + 38:first + 41] = True
+            image[10, first + 35:first + 38] = True
+            image[10, first + 31:first + 34] = True
+            image[11, first + 33:first + 36] = True
+
+        # Three dots and a long run open slots 0 to 6. The next row has 16
+        # runs, the last 13 under the long run, and a pixel under the 16th
+        # alone joins its slot in the row after.
+        if layout == 1:
+            for dot in range(3):
+                image[8, first + 10 + 10 * dot] = True
+            image[8, first + 40:first + 101] = True
+            for dot in range(3):
+                image[9, first + 10 + 10 * dot] = True
+            for dot in range(13):
+                image[9, first + 40 + 4 * dot] = True
+            image[10, first + 88] = True
+
+        # Seven runs of 8 under a long run give 28 table entries, four
+        # classes for each run, and a run of 4 under the last one joins in
+        # classes 0 and 1.
+        if layout == 2:
+            image[8, first + 10:first + 81] = True
+            for run in range(7):
+                image[9, first + 10 + 9 * run:first + 18 + 9 * run] = True
+            image[10, first + 66:first + 70] = True
+    return image
+
+
 def case_crowded():
     lines = 20
     config = settings(lines, [1, 4, 6, 8])
     config += template_writes(0, CENTRE, 0, 0xF)
 
     image = crowded_image(lines)
-    return config, frames_to_beats([image, np.fliplr(image)])
+    return config, frames_to_beats([image, np.fliplr(image), slots_image(lines)])
 
 
 # ----------------------------------------------------------------------------
 # classes: every template word in use, dense hits of every class
 # ----------------------------------------------------------------------------
+
+def template_instances(templates, lines, frames):
+    """Frames of isolated 7 x 7 windows, one for each template at each beat position.
+
+    Each template gets its exact window, which it alone should match, and the
+    same window with each of its mask bits inverted, which it must not match.
+    Windows sit on a pitch of 7 columns, so the centre columns cycle through
+    every position of a beat."""
+    wanted = [[] for _ in range(hmt.BEAT_COLUMNS)]
+    for position in range(hmt.BEAT_COLUMNS):
+        for hit, miss, _ in templates:
+            wanted[position].append(hit)
+            for bit in range(hmt.WINDOW_BITS):
+                if (hit | miss) >> bit & 1:
+                    wanted[position].append(hit ^ 1 << bit)
+
+    images = [blank(lines) for _ in range(frames)]
+    for image in images:
+        for centre_row in range(3, lines - 3, 7):
+            for centre in range(3, hmt.COLUMNS - 3, 7):
+                queue = wanted[centre % hmt.BEAT_COLUMNS]
+                if not queue:
+                    continue
+                window = queue.pop(0)
+                for bit in range(hmt.WINDOW_BITS):
+                    if window >> bit & 1:
+                        dy, dx = divmod(bit, 7)
+                        image[centre_row - 3 + dy, centre - 3 + dx] = True
+    left = sum(len(queue) for queue in wanted)
+    if left:
+        raise RuntimeError("%d template windows do not fit" % left)
+    return images
+
 
 def case_classes():
     rng = random.Random(7011)
@@ -426,14 +507,25 @@ def case_classes():
 
     # Each template needs one pixel of each of the four mask words: a hit in
     # rows 0 to 4 and one in rows 4 to 6, a miss in each part likewise.
+    # Template 0 also misses the last corner bit and template 6 hits bit 18,
+    # and template 1 feeds class 0 as well as class 1.
     low_bits = [bit for bit in range(32) if bit != hmt.CENTRE_BIT]
     high_bits = list(range(32, hmt.WINDOW_BITS))
+    templates = []
     for template in range(hmt.TEMPLATES):
         hit_low, miss_low = rng.sample(low_bits, 2)
         hit_high, miss_high = rng.sample(high_bits, 2)
+        if template == 0 and hit_high != hmt.WINDOW_BITS - 1:
+            miss_high = hmt.WINDOW_BITS - 1
+        if template == 6 and miss_low != 18:
+            hit_low = 18
         hit = 1 << hmt.CENTRE_BIT | 1 << hit_low | 1 << hit_high
         miss = 1 << miss_low | 1 << miss_high
-        config += template_writes(template, hit, miss, 1 << (template % hmt.CLASSES))
+        classes = 1 << (template % hmt.CLASSES)
+        if template == 1:
+            classes |= 0x1
+        templates.append((hit, miss, classes))
+        config += template_writes(template, hit, miss, classes)
 
     images = []
     for density in (0.22, 0.15):
@@ -441,6 +533,7 @@ def case_classes():
         for row in range(lines):
             image[row] = [rng.random() < density for _ in range(hmt.COLUMNS)]
         images.append(image)
+    images += template_instances(templates, lines, 2)
     return config, frames_to_beats(images)
 
 
@@ -582,8 +675,8 @@ CONTENTS = {
     "frames":            "six frames of 8 lines, empty frames, discarded leading beats, marker errors",
     "random":            "sparse random images and templates, overlapping masks, disabled templates",
     "full_frame":        "full image of 64 lines, saturated hit counts, block and frame edges",
-    "crowded":           "full run tables, 16 slots shared by 32 entries, a full row before an empty one, runs across beat edges",
-    "classes":           "every word of every template in use, dense hits of all four classes",
+    "crowded":           "full run tables, 16 slots shared by 32 entries, a full row before an empty one, runs across beat edges, a merge of slots 8 and 10, a join through entry 15 and one through entry 25",
+    "classes":           "every word of every template in use, dense hits of all four classes, each template's window and its one-bit changes at every beat position",
 }
 
 

@@ -409,7 +409,7 @@ def crowded_image(lines):
 def slots_image(lines):
     """Merges and rows that reach particular slots and table entries.
 
-    Rows 8 to 12 hold one of three layouts in each tile, after seven empty
+    Rows 8 to 12 hold one of three layouts in each tile, after eight empty
     rows that let the records of the previous frame leave. Single pixels and
     runs of 3 are kept in class 0 only, longer runs in more classes."""
     image = blank(lines)

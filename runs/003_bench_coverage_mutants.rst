@@ -120,3 +120,65 @@ at the first two ``clk`` edges after power-on, in all 8 tiles, because
   every run, so the tile's merger and record path are checked only by the top's
   other runs.
 * No run sets ``test_mode`` or ``scan_en``.
+
+5 Mutants of the tile
+=====================
+
+The mutant check of ``hmt_tile`` draws its own 30 and 20 mutants from the tile's
+RTL, and a mutant acts in all eight tiles because they share the module. The
+whole sign-off run of the tile (``build/signoff/hmt_tile``) caught 23 of 30
+over all modules, below the bar of 26, and 19 of 20 in control logic. The
+survivors and the tests added are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 47 45
+
+   * - Number
+     - Survivor
+     - Test added
+   * - 8
+     - Bit 5 of slot 8's ``xmax`` inverted in its comparison with slot 10
+     - ``crowded``, third frame: a run merges slots 8 and 10 and ends left of
+       slot 8's right edge (column 40)
+   * - 16
+     - Entry 15 owned by slot 1 instead of slot 3
+     - ``crowded``, third frame: 16 runs under four components, and a pixel
+       under entry 15 alone joins slot 3
+   * - 26
+     - Class bit 0 of current-row entry 25 stuck at 0
+     - ``crowded``, third frame: 28 entries of seven runs in four classes, and
+       a run of 4 under entry 25 joins in class 1
+   * - 18, 25
+     - Bit 18 of template 6 at position 7, and miss bit 48 of template 0 at
+       position 8, ignored
+     - ``classes``, two more frames: each template's exact window and its
+       one-bit changes, at all 16 beat positions. Template 0 misses bit 48
+       and template 6 hits bit 18
+   * - 29
+     - Template 1 at position 15 lost from class 0
+     - ``classes``: template 1 also feeds class 0
+   * - 12
+     - ``in_ready`` not cleared while the tile is in reset
+     - none (see below)
+
+Survivor 12 cannot be seen at the ports of ``hmt_top``. The tile's reset ends
+three cycles after the top's own, and in those cycles the top's
+``tile_ready_q`` follows the tile's ``in_ready``, but ``pix_ready`` also needs
+``CTRL.ENABLE``, which no APB write can set that soon after a core reset. Only a
+bench of the tile alone could catch it.
+
+The cases were checked against the mutated bench of that sign-off run
+(``mutants/bench0``, same RTL and testbench), run from the changed cases. The
+``shapes`` run now fails on mutants 8, 16 and 26 and the ``random`` run on 18,
+25 and 29, with no mutant both pass, and the 14 mutants that these two runs
+caught before still fail. This gives 29 of 30 over all modules for the same
+draw. The ``random`` run takes 3.7 s instead of 3.2 s and ``shapes`` 1.1 to
+1.6 s as before.
+
+The sign-off run ``signoff run signoff/hmt_tile.toml -j 4 --only
+lock,design,bench,mutants`` (``build/verif2/mut-tile``) was started on these
+cases and had not finished when this section was written. The mutant bars of
+``hmt_top`` and the four-state runs (``make bench-sim``) were not rerun on
+the new cases.
+

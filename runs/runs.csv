@@ -16,3 +16,4 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,n
 005c,2026-12-25,hmt_top,placement,-16.2,-114.6,-9.9,,,8784,,reset copies; record output slots; pixel input held west; spine 55%
 005h,2026-12-25,hmt_top,placement,2.5,0.0,-9.6,,,8821,36053,rst_n beside presetn; tile views of 12:07 (004g); spine 50%
 005h,2026-12-25,hmt_top,final,21.9,0.0,7.8,81,0,9668,41305,sign-off partial passed (+15.5 / +7.7); drop 0.64% with tiles at 0 mW and 0.71% at 8.065 mW each
+003b,2026-12-25,hmt_tile,function,,,,,,,,tile mutants 23 of 30 in the sign-off run; 29 of 30 with cases classes and crowded on its mutated bench; survivor 12 not seen from the top

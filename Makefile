@@ -55,10 +55,12 @@ mutants:
 	$(call signoff_only,hmt_top,mutants)
 
 early-tile: $(BUILD_DIR)/hmt_tile/place/hmt_tile.odb
-	$(SIGNOFF) run signoff/hmt_tile.toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/hmt_tile/place/hmt_tile.def
+	$(SIGNOFF) run signoff/hmt_tile.toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/hmt_tile/place/hmt_tile.def \
+	    --out $(BUILD_DIR)/signoff/hmt_tile.early
 
 early-top: $(BUILD_DIR)/hmt_top/place/hmt_top.odb
-	$(SIGNOFF) run signoff/hmt_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/hmt_top/place/hmt_top.def
+	$(SIGNOFF) run signoff/hmt_top.toml -j $(SIGNOFF_JOBS) --early $(BUILD_DIR)/hmt_top/place/hmt_top.def \
+	    --out $(BUILD_DIR)/signoff/hmt_top.early
 
 # ============================================================================
 # Testbench in the simulator

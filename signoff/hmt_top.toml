@@ -207,3 +207,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are put in by the layout flow"
+
+# ============================================================================
+# Register names
+# ============================================================================
+
+[[retimed]]
+registers = ["u_distribution.*"]
+reason = "the distribution's delay vectors are declared with a lowest index above 0, and synthesis names their bits by offset, so 18 registers of column 1 pair with the wrong RTL bits by name; eqcheck proves the synthesized netlist equal to the RTL with registers free (make hmt_top-equiv, EQUIVALENT), and the equiv check proves the final netlist equal to it"

@@ -1,0 +1,19 @@
+name,figure,value
+hmt_tile,bench_cycles,5407
+hmt_tile,bench_pixels_per_cycle,128
+hmt_tile,bench_pixels_per_cycle_bunched,128
+hmt_tile,bench_pixels_per_cycle_spread,128
+hmt_tile,bench_workload_end_ns,3045
+hmt_tile,bench_workload_start_ns,2277
+hmt_tile,cell_area_um2,7329.85
+hmt_tile,core_area_um2,11347.9
+hmt_tile,die_area_um2,11579.7
+hmt_tile,excepted_endpoints,0
+hmt_tile,exceptions,5
+hmt_tile,hold_slack_ns,0.010728
+hmt_tile,period_ns,0.667
+hmt_tile,power_mw,7.94656
+hmt_tile,setup_slack_ns,0.029332
+hmt_tile,synth_cells,33977
+hmt_tile,timed_endpoints,44916
+hmt_tile,wire_length_um,290390

@@ -117,14 +117,21 @@ if {!$no_spef} {
     # A driver whose net reaches no other pin has no wire to extract.
     set loaded {}
     set unloaded 0
+    # A driver is a cell's output pin or an input port of the top.
     foreach name [split [string trim $listed] \n] {
-        set pin [get_pins -quiet [string trim $name]]
-        if {[llength $pin] != 1} {
+        set name [string trim $name]
+        set driver [get_pins -quiet $name]
+        set others 1
+        if {[llength $driver] != 1} {
+            set driver [get_ports -quiet $name]
+            set others 0
+        }
+        if {[llength $driver] != 1} {
             flat_fail "$mode $corner: unparsed line in the annotation report: $name"
         }
-        set net [get_nets -quiet -of_objects $pin]
-        if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] > 1} {
-            lappend loaded [string trim $name]
+        set net [get_nets -quiet -of_objects $driver]
+        if {[llength $net] && [llength [get_pins -quiet -of_objects $net]] > $others} {
+            lappend loaded $name
         } else {
             incr unloaded
         }

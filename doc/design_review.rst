@@ -87,7 +87,7 @@ The first review gave ten findings, all of high severity.
      - The spine of 20 um cannot hold the top's cells (104% before buffers).
      - high
      - Spine and die recomputed from the placed area of the top.
-     - first placement of ``hmt_top`` (run record)
+     - run 005: spine of 37.8 um at 50% utilization, routed with no violation
    * - R9
      - Nine beats can arrive after a hold, against an 8-beat skid.
      - high
@@ -100,7 +100,8 @@ The first review gave ten findings, all of high severity.
      - high
      - Array region sized from its cut count as well as its cells, confirmed by a
        trial global route.
-     - first global route of ``hmt_tile`` (run record)
+     - run 004: the array's band at 31% of its area, global route with no
+       overflow, detailed route with no violation
 
 3 Second review
 ===============

@@ -214,4 +214,4 @@ reason = "scan flops and chains are put in by the layout flow"
 
 [[retimed]]
 registers = ["u_distribution.*"]
-reason = "the distribution's delay vectors are declared with a lowest index above 0, and synthesis names their bits by offset, so 18 registers of column 1 pair with the wrong RTL bits by name; eqcheck proves the synthesized netlist equal to the RTL with registers free (make hmt_top-equiv, EQUIVALENT), and the equiv check proves the final netlist equal to it"
+reason = "the distribution's delay vectors are declared with a lowest index above 0, and synthesis names their bits by offset, so 18 registers of column 1 pair with the wrong RTL bits by name; the equivalence proof (make hmt_top-equiv) finds the synthesized netlist equal to the RTL with registers free, and the equiv check proves the final netlist equal to it"

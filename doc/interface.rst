@@ -144,7 +144,7 @@ the rising edge of the named clock.
      - out
      - 36
      - clk, pclk
-     - scan chain outputs
+     - scan chain outputs, 0 while ``test_mode`` is 0
 
 Scan chains are numbered as follows: chains 4 s to 4 s + 3 belong to tile s, chains
 32 to 34 are the top's core-clock chains, and chain 35 is the top's APB-clock chain.

@@ -17,3 +17,6 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,n
 005h,2026-12-25,hmt_top,placement,2.5,0.0,-9.6,,,8821,36053,rst_n beside presetn; tile views of 12:07 (004g); spine 50%
 005h,2026-12-25,hmt_top,final,21.9,0.0,7.8,81,0,9668,41305,sign-off partial passed (+15.5 / +7.7); drop 0.64% with tiles at 0 mW and 0.71% at 8.065 mW each
 003b,2026-12-25,hmt_tile,function,,,,,,,,tile mutants 23 of 30 in the sign-off run; 29 of 30 with cases classes and crowded on its mutated bench; survivor 12 not seen from the top
+007,2026-12-25,hmt_tile,sign-off,29.3,0.0,10.7,0,0,7330,38484,whole sign-off run 3: SIGNOFF PASS; drop 0.34%; 7.95 mW
+007,2026-12-25,hmt_top,sign-off,60.3,0.0,3.1,,530,9571,41673,whole sign-off run 3: FAIL on drc (M9.W.5 pads and V1.S.3 in the spine; pending); drop 0.90%; 75.13 mW
+007,2026-12-25,hmt_top+hmt_tile flat,sign-off,25.8,,8.4,,,,349545,own checks on the whole runs: insertion 602.7 ps and skew 54.5 ps; worst drop under a tile 1.02% at 1.25 times

@@ -84,13 +84,14 @@ set floorplan(signal_layers) M2-M7
 # Power grid
 # ============================================================================
 
-# Spine cells: M1 rails, M5 and M6 straps. M7 straps join the tiles' M6 pins
-# and the spine's grid to M8. M5 and M7 have twice the tile's strap density:
-# with 19 mW a tile and 13 mW in the spine at SS, the router's drop analysis
-# of the placed top read 3.2% with the tile's 5.4 um pitch, mostly in the
-# rails' vias up to M5 and in M7 over the tiles, and 1.1% with 2.7 um.
-# M2 rails would cost the spine's most crowded layer.
-set pdn(m2_rails)     0
+# Spine cells: M1 and M2 rails, M5 and M6 straps. M7 straps join the tiles'
+# M6 pins and the spine's grid to M8. M5 and M7 have twice the tile's strap
+# density: with 19 mW a tile and 13 mW in the spine at SS, the router's drop
+# analysis of the placed top read 3.2% with the tile's 5.4 um pitch, mostly in
+# the rails' vias up to M5 and in M7 over the tiles, and 1.1% with 2.7 um.
+# The M2 rails give the V1s of the via stacks from the M1 rails an M2 end cap:
+# without them the deck found V1 corner spacing faults at every stack.
+set pdn(m2_rails)     1
 set pdn(spine_straps) {
     M5 0.120 0.072 2.700 0.300
     M6 0.288 0.096 5.400 0.513

@@ -101,10 +101,18 @@ proc m9_box {net x0 y0 x1 y1} {
         [expr {round($x1 * $dbu)}] [expr {round($y1 * $dbu)}] STRIPE
 }
 
-set half [expr {$pdn(pad) / 2}]
+# M9 is at most 2 um wide, so each pad is drawn as upright strips of the
+# straps' width and spacing across its 16 um.
+lassign $pdn(m9) width spacing pairs
+set half    [expr {$pdn(pad) / 2}]
+set strips  [expr {int(($pdn(pad) + $spacing) / ($width + $spacing))}]
+set span    [expr {$strips * ($width + $spacing) - $spacing}]
 foreach bump $bumps {
     lassign $bump i j x y net
-    m9_box $net [expr {$x - $half}] [expr {$y - $half}] [expr {$x + $half}] [expr {$y + $half}]
+    for {set strip 0} {$strip < $strips} {incr strip} {
+        set left [expr {$x - $span / 2 + $strip * ($width + $spacing)}]
+        m9_box $net $left [expr {$y - $half}] [expr {$left + $width}] [expr {$y + $half}]
+    }
 }
 
 lassign $pdn(m9) width spacing pairs
@@ -162,11 +170,20 @@ foreach net {VDD VSS} {
                 continue
             }
             set width [expr {([$box xMax] - [$box xMin]) / double($dbu)}]
-            if {$width < $pdn(pad) - 1.0} {
+            set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+            set under_pad 0
+            foreach bump $bumps {
+                lassign $bump i j bump_x bump_y
+                if {abs($x - $bump_x) <= $half && abs($y - $bump_y) <= $half} {
+                    set under_pad 1
+                    break
+                }
+            }
+            if {!$under_pad} {
                 continue
             }
-            set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-            set count [expr {int(floor($width / $pdn(source_step)))}]
+            set count [expr {max(1, int(floor($width / $pdn(source_step))))}]
             set first [expr {[$box xMin] / double($dbu) + ($width - ($count - 1) * $pdn(source_step)) / 2}]
             set row {}
             for {set index 0} {$index < $count} {incr index} {

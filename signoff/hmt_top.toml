@@ -24,127 +24,687 @@ gds  = "$tile_gds"
 lib  = { SS = "$tile_views/hmt_tile_SS.lib", TT = "$tile_views/hmt_tile_TT.lib", FF = "$tile_views/hmt_tile_FF.lib" }
 
 # Supply enters only at the bumps: each feeds the grid over the via sites
-# under its 16 um M9 pad, points on the M8 straps that the pad lands on every
-# 2 um along the via array. The lines below are written by flow/top_pdn.tcl
+# under its 16 um M9 pad, one point at each via array between a strip of the
+# pad and an M8 strap below it. The lines below are written by flow/top_pdn.tcl
 # (build/hmt_top/pdn/sources.toml) for a die of 480.600 x 282.960 um, first
 # bump at x 40.300 um, y 41.480 um, and must be written again when the die
 # changes.
 [power]
 sources.VDD = [
-    ["M8", 33.300, 38.167], ["M8", 35.300, 38.167], ["M8", 37.300, 38.167], ["M8", 39.300, 38.167], ["M8", 41.300, 38.167], ["M8", 43.300, 38.167], ["M8", 45.300, 38.167], ["M8", 47.300, 38.167],
-    ["M8", 33.300, 44.417], ["M8", 35.300, 44.417], ["M8", 37.300, 44.417], ["M8", 39.300, 44.417], ["M8", 41.300, 44.417], ["M8", 43.300, 44.417], ["M8", 45.300, 44.417], ["M8", 47.300, 44.417],
-    ["M8", 33.300, 138.167], ["M8", 35.300, 138.167], ["M8", 37.300, 138.167], ["M8", 39.300, 138.167], ["M8", 41.300, 138.167], ["M8", 43.300, 138.167], ["M8", 45.300, 138.167], ["M8", 47.300, 138.167],
-    ["M8", 33.300, 144.417], ["M8", 35.300, 144.417], ["M8", 37.300, 144.417], ["M8", 39.300, 144.417], ["M8", 41.300, 144.417], ["M8", 43.300, 144.417], ["M8", 45.300, 144.417], ["M8", 47.300, 144.417],
-    ["M8", 33.300, 238.167], ["M8", 35.300, 238.167], ["M8", 37.300, 238.167], ["M8", 39.300, 238.167], ["M8", 41.300, 238.167], ["M8", 43.300, 238.167], ["M8", 45.300, 238.167], ["M8", 47.300, 238.167],
-    ["M8", 33.300, 244.417], ["M8", 35.300, 244.417], ["M8", 37.300, 244.417], ["M8", 39.300, 244.417], ["M8", 41.300, 244.417], ["M8", 43.300, 244.417], ["M8", 45.300, 244.417], ["M8", 47.300, 244.417],
-    ["M8", 83.300, 88.167], ["M8", 85.300, 88.167], ["M8", 87.300, 88.167], ["M8", 89.300, 88.167], ["M8", 91.300, 88.167], ["M8", 93.300, 88.167], ["M8", 95.300, 88.167], ["M8", 97.300, 88.167],
-    ["M8", 83.300, 94.417], ["M8", 85.300, 94.417], ["M8", 87.300, 94.417], ["M8", 89.300, 94.417], ["M8", 91.300, 94.417], ["M8", 93.300, 94.417], ["M8", 95.300, 94.417], ["M8", 97.300, 94.417],
-    ["M8", 83.300, 188.167], ["M8", 85.300, 188.167], ["M8", 87.300, 188.167], ["M8", 89.300, 188.167], ["M8", 91.300, 188.167], ["M8", 93.300, 188.167], ["M8", 95.300, 188.167], ["M8", 97.300, 188.167],
-    ["M8", 83.300, 194.417], ["M8", 85.300, 194.417], ["M8", 87.300, 194.417], ["M8", 89.300, 194.417], ["M8", 91.300, 194.417], ["M8", 93.300, 194.417], ["M8", 95.300, 194.417], ["M8", 97.300, 194.417],
-    ["M8", 133.300, 38.167], ["M8", 135.300, 38.167], ["M8", 137.300, 38.167], ["M8", 139.300, 38.167], ["M8", 141.300, 38.167], ["M8", 143.300, 38.167], ["M8", 145.300, 38.167], ["M8", 147.300, 38.167],
-    ["M8", 133.300, 44.417], ["M8", 135.300, 44.417], ["M8", 137.300, 44.417], ["M8", 139.300, 44.417], ["M8", 141.300, 44.417], ["M8", 143.300, 44.417], ["M8", 145.300, 44.417], ["M8", 147.300, 44.417],
-    ["M8", 133.300, 138.167], ["M8", 135.300, 138.167], ["M8", 137.300, 138.167], ["M8", 139.300, 138.167], ["M8", 141.300, 138.167], ["M8", 143.300, 138.167], ["M8", 145.300, 138.167], ["M8", 147.300, 138.167],
-    ["M8", 133.300, 144.417], ["M8", 135.300, 144.417], ["M8", 137.300, 144.417], ["M8", 139.300, 144.417], ["M8", 141.300, 144.417], ["M8", 143.300, 144.417], ["M8", 145.300, 144.417], ["M8", 147.300, 144.417],
-    ["M8", 133.300, 238.167], ["M8", 135.300, 238.167], ["M8", 137.300, 238.167], ["M8", 139.300, 238.167], ["M8", 141.300, 238.167], ["M8", 143.300, 238.167], ["M8", 145.300, 238.167], ["M8", 147.300, 238.167],
-    ["M8", 133.300, 244.417], ["M8", 135.300, 244.417], ["M8", 137.300, 244.417], ["M8", 139.300, 244.417], ["M8", 141.300, 244.417], ["M8", 143.300, 244.417], ["M8", 145.300, 244.417], ["M8", 147.300, 244.417],
-    ["M8", 183.300, 88.167], ["M8", 185.300, 88.167], ["M8", 187.300, 88.167], ["M8", 189.300, 88.167], ["M8", 191.300, 88.167], ["M8", 193.300, 88.167], ["M8", 195.300, 88.167], ["M8", 197.300, 88.167],
-    ["M8", 183.300, 94.417], ["M8", 185.300, 94.417], ["M8", 187.300, 94.417], ["M8", 189.300, 94.417], ["M8", 191.300, 94.417], ["M8", 193.300, 94.417], ["M8", 195.300, 94.417], ["M8", 197.300, 94.417],
-    ["M8", 183.300, 188.167], ["M8", 185.300, 188.167], ["M8", 187.300, 188.167], ["M8", 189.300, 188.167], ["M8", 191.300, 188.167], ["M8", 193.300, 188.167], ["M8", 195.300, 188.167], ["M8", 197.300, 188.167],
-    ["M8", 183.300, 194.417], ["M8", 185.300, 194.417], ["M8", 187.300, 194.417], ["M8", 189.300, 194.417], ["M8", 191.300, 194.417], ["M8", 193.300, 194.417], ["M8", 195.300, 194.417], ["M8", 197.300, 194.417],
-    ["M8", 233.300, 38.167], ["M8", 235.300, 38.167], ["M8", 237.300, 38.167], ["M8", 239.300, 38.167], ["M8", 241.300, 38.167], ["M8", 243.300, 38.167], ["M8", 245.300, 38.167], ["M8", 247.300, 38.167],
-    ["M8", 233.300, 44.417], ["M8", 235.300, 44.417], ["M8", 237.300, 44.417], ["M8", 239.300, 44.417], ["M8", 241.300, 44.417], ["M8", 243.300, 44.417], ["M8", 245.300, 44.417], ["M8", 247.300, 44.417],
-    ["M8", 233.300, 138.167], ["M8", 235.300, 138.167], ["M8", 237.300, 138.167], ["M8", 239.300, 138.167], ["M8", 241.300, 138.167], ["M8", 243.300, 138.167], ["M8", 245.300, 138.167], ["M8", 247.300, 138.167],
-    ["M8", 233.300, 144.417], ["M8", 235.300, 144.417], ["M8", 237.300, 144.417], ["M8", 239.300, 144.417], ["M8", 241.300, 144.417], ["M8", 243.300, 144.417], ["M8", 245.300, 144.417], ["M8", 247.300, 144.417],
-    ["M8", 233.300, 238.167], ["M8", 235.300, 238.167], ["M8", 237.300, 238.167], ["M8", 239.300, 238.167], ["M8", 241.300, 238.167], ["M8", 243.300, 238.167], ["M8", 245.300, 238.167], ["M8", 247.300, 238.167],
-    ["M8", 233.300, 244.417], ["M8", 235.300, 244.417], ["M8", 237.300, 244.417], ["M8", 239.300, 244.417], ["M8", 241.300, 244.417], ["M8", 243.300, 244.417], ["M8", 245.300, 244.417], ["M8", 247.300, 244.417],
-    ["M8", 283.300, 88.167], ["M8", 285.300, 88.167], ["M8", 287.300, 88.167], ["M8", 289.300, 88.167], ["M8", 291.300, 88.167], ["M8", 293.300, 88.167], ["M8", 295.300, 88.167], ["M8", 297.300, 88.167],
-    ["M8", 283.300, 94.417], ["M8", 285.300, 94.417], ["M8", 287.300, 94.417], ["M8", 289.300, 94.417], ["M8", 291.300, 94.417], ["M8", 293.300, 94.417], ["M8", 295.300, 94.417], ["M8", 297.300, 94.417],
-    ["M8", 283.300, 188.167], ["M8", 285.300, 188.167], ["M8", 287.300, 188.167], ["M8", 289.300, 188.167], ["M8", 291.300, 188.167], ["M8", 293.300, 188.167], ["M8", 295.300, 188.167], ["M8", 297.300, 188.167],
-    ["M8", 283.300, 194.417], ["M8", 285.300, 194.417], ["M8", 287.300, 194.417], ["M8", 289.300, 194.417], ["M8", 291.300, 194.417], ["M8", 293.300, 194.417], ["M8", 295.300, 194.417], ["M8", 297.300, 194.417],
-    ["M8", 333.300, 38.167], ["M8", 335.300, 38.167], ["M8", 337.300, 38.167], ["M8", 339.300, 38.167], ["M8", 341.300, 38.167], ["M8", 343.300, 38.167], ["M8", 345.300, 38.167], ["M8", 347.300, 38.167],
-    ["M8", 333.300, 44.417], ["M8", 335.300, 44.417], ["M8", 337.300, 44.417], ["M8", 339.300, 44.417], ["M8", 341.300, 44.417], ["M8", 343.300, 44.417], ["M8", 345.300, 44.417], ["M8", 347.300, 44.417],
-    ["M8", 333.300, 138.167], ["M8", 335.300, 138.167], ["M8", 337.300, 138.167], ["M8", 339.300, 138.167], ["M8", 341.300, 138.167], ["M8", 343.300, 138.167], ["M8", 345.300, 138.167], ["M8", 347.300, 138.167],
-    ["M8", 333.300, 144.417], ["M8", 335.300, 144.417], ["M8", 337.300, 144.417], ["M8", 339.300, 144.417], ["M8", 341.300, 144.417], ["M8", 343.300, 144.417], ["M8", 345.300, 144.417], ["M8", 347.300, 144.417],
-    ["M8", 333.300, 238.167], ["M8", 335.300, 238.167], ["M8", 337.300, 238.167], ["M8", 339.300, 238.167], ["M8", 341.300, 238.167], ["M8", 343.300, 238.167], ["M8", 345.300, 238.167], ["M8", 347.300, 238.167],
-    ["M8", 333.300, 244.417], ["M8", 335.300, 244.417], ["M8", 337.300, 244.417], ["M8", 339.300, 244.417], ["M8", 341.300, 244.417], ["M8", 343.300, 244.417], ["M8", 345.300, 244.417], ["M8", 347.300, 244.417],
-    ["M8", 383.300, 88.167], ["M8", 385.300, 88.167], ["M8", 387.300, 88.167], ["M8", 389.300, 88.167], ["M8", 391.300, 88.167], ["M8", 393.300, 88.167], ["M8", 395.300, 88.167], ["M8", 397.300, 88.167],
-    ["M8", 383.300, 94.417], ["M8", 385.300, 94.417], ["M8", 387.300, 94.417], ["M8", 389.300, 94.417], ["M8", 391.300, 94.417], ["M8", 393.300, 94.417], ["M8", 395.300, 94.417], ["M8", 397.300, 94.417],
-    ["M8", 383.300, 188.167], ["M8", 385.300, 188.167], ["M8", 387.300, 188.167], ["M8", 389.300, 188.167], ["M8", 391.300, 188.167], ["M8", 393.300, 188.167], ["M8", 395.300, 188.167], ["M8", 397.300, 188.167],
-    ["M8", 383.300, 194.417], ["M8", 385.300, 194.417], ["M8", 387.300, 194.417], ["M8", 389.300, 194.417], ["M8", 391.300, 194.417], ["M8", 393.300, 194.417], ["M8", 395.300, 194.417], ["M8", 397.300, 194.417],
-    ["M8", 433.300, 38.167], ["M8", 435.300, 38.167], ["M8", 437.300, 38.167], ["M8", 439.300, 38.167], ["M8", 441.300, 38.167], ["M8", 443.300, 38.167], ["M8", 445.300, 38.167], ["M8", 447.300, 38.167],
-    ["M8", 433.300, 44.417], ["M8", 435.300, 44.417], ["M8", 437.300, 44.417], ["M8", 439.300, 44.417], ["M8", 441.300, 44.417], ["M8", 443.300, 44.417], ["M8", 445.300, 44.417], ["M8", 447.300, 44.417],
-    ["M8", 433.300, 138.167], ["M8", 435.300, 138.167], ["M8", 437.300, 138.167], ["M8", 439.300, 138.167], ["M8", 441.300, 138.167], ["M8", 443.300, 138.167], ["M8", 445.300, 138.167], ["M8", 447.300, 138.167],
-    ["M8", 433.300, 144.417], ["M8", 435.300, 144.417], ["M8", 437.300, 144.417], ["M8", 439.300, 144.417], ["M8", 441.300, 144.417], ["M8", 443.300, 144.417], ["M8", 445.300, 144.417], ["M8", 447.300, 144.417],
-    ["M8", 433.300, 238.167], ["M8", 435.300, 238.167], ["M8", 437.300, 238.167], ["M8", 439.300, 238.167], ["M8", 441.300, 238.167], ["M8", 443.300, 238.167], ["M8", 445.300, 238.167], ["M8", 447.300, 238.167],
-    ["M8", 433.300, 244.417], ["M8", 435.300, 244.417], ["M8", 437.300, 244.417], ["M8", 439.300, 244.417], ["M8", 441.300, 244.417], ["M8", 443.300, 244.417], ["M8", 445.300, 244.417], ["M8", 447.300, 244.417]
+    ["M8", 33.800, 38.167],
+    ["M8", 33.800, 44.417],
+    ["M8", 33.800, 138.167],
+    ["M8", 33.800, 144.417],
+    ["M8", 33.800, 238.167],
+    ["M8", 33.800, 244.417],
+    ["M8", 36.400, 38.167],
+    ["M8", 36.400, 44.417],
+    ["M8", 36.400, 138.167],
+    ["M8", 36.400, 144.417],
+    ["M8", 36.400, 238.167],
+    ["M8", 36.400, 244.417],
+    ["M8", 39.000, 38.167],
+    ["M8", 39.000, 44.417],
+    ["M8", 39.000, 138.167],
+    ["M8", 39.000, 144.417],
+    ["M8", 39.000, 238.167],
+    ["M8", 39.000, 244.417],
+    ["M8", 41.600, 38.167],
+    ["M8", 41.600, 44.417],
+    ["M8", 41.600, 138.167],
+    ["M8", 41.600, 144.417],
+    ["M8", 41.600, 238.167],
+    ["M8", 41.600, 244.417],
+    ["M8", 44.200, 38.167],
+    ["M8", 44.200, 44.417],
+    ["M8", 44.200, 138.167],
+    ["M8", 44.200, 144.417],
+    ["M8", 44.200, 238.167],
+    ["M8", 44.200, 244.417],
+    ["M8", 46.800, 38.167],
+    ["M8", 46.800, 44.417],
+    ["M8", 46.800, 138.167],
+    ["M8", 46.800, 144.417],
+    ["M8", 46.800, 238.167],
+    ["M8", 46.800, 244.417],
+    ["M8", 83.800, 88.167],
+    ["M8", 83.800, 94.417],
+    ["M8", 83.800, 188.167],
+    ["M8", 83.800, 194.417],
+    ["M8", 86.400, 88.167],
+    ["M8", 86.400, 94.417],
+    ["M8", 86.400, 188.167],
+    ["M8", 86.400, 194.417],
+    ["M8", 89.000, 88.167],
+    ["M8", 89.000, 94.417],
+    ["M8", 89.000, 188.167],
+    ["M8", 89.000, 194.417],
+    ["M8", 91.600, 88.167],
+    ["M8", 91.600, 94.417],
+    ["M8", 91.600, 188.167],
+    ["M8", 91.600, 194.417],
+    ["M8", 94.200, 88.167],
+    ["M8", 94.200, 94.417],
+    ["M8", 94.200, 188.167],
+    ["M8", 94.200, 194.417],
+    ["M8", 96.800, 88.167],
+    ["M8", 96.800, 94.417],
+    ["M8", 96.800, 188.167],
+    ["M8", 96.800, 194.417],
+    ["M8", 133.800, 38.167],
+    ["M8", 133.800, 44.417],
+    ["M8", 133.800, 138.167],
+    ["M8", 133.800, 144.417],
+    ["M8", 133.800, 238.167],
+    ["M8", 133.800, 244.417],
+    ["M8", 136.400, 38.167],
+    ["M8", 136.400, 44.417],
+    ["M8", 136.400, 138.167],
+    ["M8", 136.400, 144.417],
+    ["M8", 136.400, 238.167],
+    ["M8", 136.400, 244.417],
+    ["M8", 139.000, 38.167],
+    ["M8", 139.000, 44.417],
+    ["M8", 139.000, 138.167],
+    ["M8", 139.000, 144.417],
+    ["M8", 139.000, 238.167],
+    ["M8", 139.000, 244.417],
+    ["M8", 141.600, 38.167],
+    ["M8", 141.600, 44.417],
+    ["M8", 141.600, 138.167],
+    ["M8", 141.600, 144.417],
+    ["M8", 141.600, 238.167],
+    ["M8", 141.600, 244.417],
+    ["M8", 144.200, 38.167],
+    ["M8", 144.200, 44.417],
+    ["M8", 144.200, 138.167],
+    ["M8", 144.200, 144.417],
+    ["M8", 144.200, 238.167],
+    ["M8", 144.200, 244.417],
+    ["M8", 146.800, 38.167],
+    ["M8", 146.800, 44.417],
+    ["M8", 146.800, 138.167],
+    ["M8", 146.800, 144.417],
+    ["M8", 146.800, 238.167],
+    ["M8", 146.800, 244.417],
+    ["M8", 183.800, 88.167],
+    ["M8", 183.800, 94.417],
+    ["M8", 183.800, 188.167],
+    ["M8", 183.800, 194.417],
+    ["M8", 186.400, 88.167],
+    ["M8", 186.400, 94.417],
+    ["M8", 186.400, 188.167],
+    ["M8", 186.400, 194.417],
+    ["M8", 189.000, 88.167],
+    ["M8", 189.000, 94.417],
+    ["M8", 189.000, 188.167],
+    ["M8", 189.000, 194.417],
+    ["M8", 191.600, 88.167],
+    ["M8", 191.600, 94.417],
+    ["M8", 191.600, 188.167],
+    ["M8", 191.600, 194.417],
+    ["M8", 194.200, 88.167],
+    ["M8", 194.200, 94.417],
+    ["M8", 194.200, 188.167],
+    ["M8", 194.200, 194.417],
+    ["M8", 196.800, 88.167],
+    ["M8", 196.800, 94.417],
+    ["M8", 196.800, 188.167],
+    ["M8", 196.800, 194.417],
+    ["M8", 233.800, 38.167],
+    ["M8", 233.800, 44.417],
+    ["M8", 233.800, 138.167],
+    ["M8", 233.800, 144.417],
+    ["M8", 233.800, 238.167],
+    ["M8", 233.800, 244.417],
+    ["M8", 236.400, 38.167],
+    ["M8", 236.400, 44.417],
+    ["M8", 236.400, 138.167],
+    ["M8", 236.400, 144.417],
+    ["M8", 236.400, 238.167],
+    ["M8", 236.400, 244.417],
+    ["M8", 239.000, 38.167],
+    ["M8", 239.000, 44.417],
+    ["M8", 239.000, 138.167],
+    ["M8", 239.000, 144.417],
+    ["M8", 239.000, 238.167],
+    ["M8", 239.000, 244.417],
+    ["M8", 241.600, 38.167],
+    ["M8", 241.600, 44.417],
+    ["M8", 241.600, 138.167],
+    ["M8", 241.600, 144.417],
+    ["M8", 241.600, 238.167],
+    ["M8", 241.600, 244.417],
+    ["M8", 244.200, 38.167],
+    ["M8", 244.200, 44.417],
+    ["M8", 244.200, 138.167],
+    ["M8", 244.200, 144.417],
+    ["M8", 244.200, 238.167],
+    ["M8", 244.200, 244.417],
+    ["M8", 246.800, 38.167],
+    ["M8", 246.800, 44.417],
+    ["M8", 246.800, 138.167],
+    ["M8", 246.800, 144.417],
+    ["M8", 246.800, 238.167],
+    ["M8", 246.800, 244.417],
+    ["M8", 283.800, 88.167],
+    ["M8", 283.800, 94.417],
+    ["M8", 283.800, 188.167],
+    ["M8", 283.800, 194.417],
+    ["M8", 286.400, 88.167],
+    ["M8", 286.400, 94.417],
+    ["M8", 286.400, 188.167],
+    ["M8", 286.400, 194.417],
+    ["M8", 289.000, 88.167],
+    ["M8", 289.000, 94.417],
+    ["M8", 289.000, 188.167],
+    ["M8", 289.000, 194.417],
+    ["M8", 291.600, 88.167],
+    ["M8", 291.600, 94.417],
+    ["M8", 291.600, 188.167],
+    ["M8", 291.600, 194.417],
+    ["M8", 294.200, 88.167],
+    ["M8", 294.200, 94.417],
+    ["M8", 294.200, 188.167],
+    ["M8", 294.200, 194.417],
+    ["M8", 296.800, 88.167],
+    ["M8", 296.800, 94.417],
+    ["M8", 296.800, 188.167],
+    ["M8", 296.800, 194.417],
+    ["M8", 333.800, 38.167],
+    ["M8", 333.800, 44.417],
+    ["M8", 333.800, 138.167],
+    ["M8", 333.800, 144.417],
+    ["M8", 333.800, 238.167],
+    ["M8", 333.800, 244.417],
+    ["M8", 336.400, 38.167],
+    ["M8", 336.400, 44.417],
+    ["M8", 336.400, 138.167],
+    ["M8", 336.400, 144.417],
+    ["M8", 336.400, 238.167],
+    ["M8", 336.400, 244.417],
+    ["M8", 339.000, 38.167],
+    ["M8", 339.000, 44.417],
+    ["M8", 339.000, 138.167],
+    ["M8", 339.000, 144.417],
+    ["M8", 339.000, 238.167],
+    ["M8", 339.000, 244.417],
+    ["M8", 341.600, 38.167],
+    ["M8", 341.600, 44.417],
+    ["M8", 341.600, 138.167],
+    ["M8", 341.600, 144.417],
+    ["M8", 341.600, 238.167],
+    ["M8", 341.600, 244.417],
+    ["M8", 344.200, 38.167],
+    ["M8", 344.200, 44.417],
+    ["M8", 344.200, 138.167],
+    ["M8", 344.200, 144.417],
+    ["M8", 344.200, 238.167],
+    ["M8", 344.200, 244.417],
+    ["M8", 346.800, 38.167],
+    ["M8", 346.800, 44.417],
+    ["M8", 346.800, 138.167],
+    ["M8", 346.800, 144.417],
+    ["M8", 346.800, 238.167],
+    ["M8", 346.800, 244.417],
+    ["M8", 383.800, 88.167],
+    ["M8", 383.800, 94.417],
+    ["M8", 383.800, 188.167],
+    ["M8", 383.800, 194.417],
+    ["M8", 386.400, 88.167],
+    ["M8", 386.400, 94.417],
+    ["M8", 386.400, 188.167],
+    ["M8", 386.400, 194.417],
+    ["M8", 389.000, 88.167],
+    ["M8", 389.000, 94.417],
+    ["M8", 389.000, 188.167],
+    ["M8", 389.000, 194.417],
+    ["M8", 391.600, 88.167],
+    ["M8", 391.600, 94.417],
+    ["M8", 391.600, 188.167],
+    ["M8", 391.600, 194.417],
+    ["M8", 394.200, 88.167],
+    ["M8", 394.200, 94.417],
+    ["M8", 394.200, 188.167],
+    ["M8", 394.200, 194.417],
+    ["M8", 396.800, 88.167],
+    ["M8", 396.800, 94.417],
+    ["M8", 396.800, 188.167],
+    ["M8", 396.800, 194.417],
+    ["M8", 433.800, 38.167],
+    ["M8", 433.800, 44.417],
+    ["M8", 433.800, 138.167],
+    ["M8", 433.800, 144.417],
+    ["M8", 433.800, 238.167],
+    ["M8", 433.800, 244.417],
+    ["M8", 436.400, 38.167],
+    ["M8", 436.400, 44.417],
+    ["M8", 436.400, 138.167],
+    ["M8", 436.400, 144.417],
+    ["M8", 436.400, 238.167],
+    ["M8", 436.400, 244.417],
+    ["M8", 439.000, 38.167],
+    ["M8", 439.000, 44.417],
+    ["M8", 439.000, 138.167],
+    ["M8", 439.000, 144.417],
+    ["M8", 439.000, 238.167],
+    ["M8", 439.000, 244.417],
+    ["M8", 441.600, 38.167],
+    ["M8", 441.600, 44.417],
+    ["M8", 441.600, 138.167],
+    ["M8", 441.600, 144.417],
+    ["M8", 441.600, 238.167],
+    ["M8", 441.600, 244.417],
+    ["M8", 444.200, 38.167],
+    ["M8", 444.200, 44.417],
+    ["M8", 444.200, 138.167],
+    ["M8", 444.200, 144.417],
+    ["M8", 444.200, 238.167],
+    ["M8", 444.200, 244.417],
+    ["M8", 446.800, 38.167],
+    ["M8", 446.800, 44.417],
+    ["M8", 446.800, 138.167],
+    ["M8", 446.800, 144.417],
+    ["M8", 446.800, 238.167],
+    ["M8", 446.800, 244.417]
 ]
 sources.VSS = [
-    ["M8", 33.300, 85.042], ["M8", 35.300, 85.042], ["M8", 37.300, 85.042], ["M8", 39.300, 85.042], ["M8", 41.300, 85.042], ["M8", 43.300, 85.042], ["M8", 45.300, 85.042], ["M8", 47.300, 85.042],
-    ["M8", 33.300, 91.292], ["M8", 35.300, 91.292], ["M8", 37.300, 91.292], ["M8", 39.300, 91.292], ["M8", 41.300, 91.292], ["M8", 43.300, 91.292], ["M8", 45.300, 91.292], ["M8", 47.300, 91.292],
-    ["M8", 33.300, 97.542], ["M8", 35.300, 97.542], ["M8", 37.300, 97.542], ["M8", 39.300, 97.542], ["M8", 41.300, 97.542], ["M8", 43.300, 97.542], ["M8", 45.300, 97.542], ["M8", 47.300, 97.542],
-    ["M8", 33.300, 185.042], ["M8", 35.300, 185.042], ["M8", 37.300, 185.042], ["M8", 39.300, 185.042], ["M8", 41.300, 185.042], ["M8", 43.300, 185.042], ["M8", 45.300, 185.042], ["M8", 47.300, 185.042],
-    ["M8", 33.300, 191.292], ["M8", 35.300, 191.292], ["M8", 37.300, 191.292], ["M8", 39.300, 191.292], ["M8", 41.300, 191.292], ["M8", 43.300, 191.292], ["M8", 45.300, 191.292], ["M8", 47.300, 191.292],
-    ["M8", 33.300, 197.542], ["M8", 35.300, 197.542], ["M8", 37.300, 197.542], ["M8", 39.300, 197.542], ["M8", 41.300, 197.542], ["M8", 43.300, 197.542], ["M8", 45.300, 197.542], ["M8", 47.300, 197.542],
-    ["M8", 83.300, 35.042], ["M8", 85.300, 35.042], ["M8", 87.300, 35.042], ["M8", 89.300, 35.042], ["M8", 91.300, 35.042], ["M8", 93.300, 35.042], ["M8", 95.300, 35.042], ["M8", 97.300, 35.042],
-    ["M8", 83.300, 41.292], ["M8", 85.300, 41.292], ["M8", 87.300, 41.292], ["M8", 89.300, 41.292], ["M8", 91.300, 41.292], ["M8", 93.300, 41.292], ["M8", 95.300, 41.292], ["M8", 97.300, 41.292],
-    ["M8", 83.300, 47.542], ["M8", 85.300, 47.542], ["M8", 87.300, 47.542], ["M8", 89.300, 47.542], ["M8", 91.300, 47.542], ["M8", 93.300, 47.542], ["M8", 95.300, 47.542], ["M8", 97.300, 47.542],
-    ["M8", 83.300, 135.042], ["M8", 85.300, 135.042], ["M8", 87.300, 135.042], ["M8", 89.300, 135.042], ["M8", 91.300, 135.042], ["M8", 93.300, 135.042], ["M8", 95.300, 135.042], ["M8", 97.300, 135.042],
-    ["M8", 83.300, 141.292], ["M8", 85.300, 141.292], ["M8", 87.300, 141.292], ["M8", 89.300, 141.292], ["M8", 91.300, 141.292], ["M8", 93.300, 141.292], ["M8", 95.300, 141.292], ["M8", 97.300, 141.292],
-    ["M8", 83.300, 147.542], ["M8", 85.300, 147.542], ["M8", 87.300, 147.542], ["M8", 89.300, 147.542], ["M8", 91.300, 147.542], ["M8", 93.300, 147.542], ["M8", 95.300, 147.542], ["M8", 97.300, 147.542],
-    ["M8", 83.300, 235.042], ["M8", 85.300, 235.042], ["M8", 87.300, 235.042], ["M8", 89.300, 235.042], ["M8", 91.300, 235.042], ["M8", 93.300, 235.042], ["M8", 95.300, 235.042], ["M8", 97.300, 235.042],
-    ["M8", 83.300, 241.292], ["M8", 85.300, 241.292], ["M8", 87.300, 241.292], ["M8", 89.300, 241.292], ["M8", 91.300, 241.292], ["M8", 93.300, 241.292], ["M8", 95.300, 241.292], ["M8", 97.300, 241.292],
-    ["M8", 83.300, 247.542], ["M8", 85.300, 247.542], ["M8", 87.300, 247.542], ["M8", 89.300, 247.542], ["M8", 91.300, 247.542], ["M8", 93.300, 247.542], ["M8", 95.300, 247.542], ["M8", 97.300, 247.542],
-    ["M8", 133.300, 85.042], ["M8", 135.300, 85.042], ["M8", 137.300, 85.042], ["M8", 139.300, 85.042], ["M8", 141.300, 85.042], ["M8", 143.300, 85.042], ["M8", 145.300, 85.042], ["M8", 147.300, 85.042],
-    ["M8", 133.300, 91.292], ["M8", 135.300, 91.292], ["M8", 137.300, 91.292], ["M8", 139.300, 91.292], ["M8", 141.300, 91.292], ["M8", 143.300, 91.292], ["M8", 145.300, 91.292], ["M8", 147.300, 91.292],
-    ["M8", 133.300, 97.542], ["M8", 135.300, 97.542], ["M8", 137.300, 97.542], ["M8", 139.300, 97.542], ["M8", 141.300, 97.542], ["M8", 143.300, 97.542], ["M8", 145.300, 97.542], ["M8", 147.300, 97.542],
-    ["M8", 133.300, 185.042], ["M8", 135.300, 185.042], ["M8", 137.300, 185.042], ["M8", 139.300, 185.042], ["M8", 141.300, 185.042], ["M8", 143.300, 185.042], ["M8", 145.300, 185.042], ["M8", 147.300, 185.042],
-    ["M8", 133.300, 191.292], ["M8", 135.300, 191.292], ["M8", 137.300, 191.292], ["M8", 139.300, 191.292], ["M8", 141.300, 191.292], ["M8", 143.300, 191.292], ["M8", 145.300, 191.292], ["M8", 147.300, 191.292],
-    ["M8", 133.300, 197.542], ["M8", 135.300, 197.542], ["M8", 137.300, 197.542], ["M8", 139.300, 197.542], ["M8", 141.300, 197.542], ["M8", 143.300, 197.542], ["M8", 145.300, 197.542], ["M8", 147.300, 197.542],
-    ["M8", 183.300, 35.042], ["M8", 185.300, 35.042], ["M8", 187.300, 35.042], ["M8", 189.300, 35.042], ["M8", 191.300, 35.042], ["M8", 193.300, 35.042], ["M8", 195.300, 35.042], ["M8", 197.300, 35.042],
-    ["M8", 183.300, 41.292], ["M8", 185.300, 41.292], ["M8", 187.300, 41.292], ["M8", 189.300, 41.292], ["M8", 191.300, 41.292], ["M8", 193.300, 41.292], ["M8", 195.300, 41.292], ["M8", 197.300, 41.292],
-    ["M8", 183.300, 47.542], ["M8", 185.300, 47.542], ["M8", 187.300, 47.542], ["M8", 189.300, 47.542], ["M8", 191.300, 47.542], ["M8", 193.300, 47.542], ["M8", 195.300, 47.542], ["M8", 197.300, 47.542],
-    ["M8", 183.300, 135.042], ["M8", 185.300, 135.042], ["M8", 187.300, 135.042], ["M8", 189.300, 135.042], ["M8", 191.300, 135.042], ["M8", 193.300, 135.042], ["M8", 195.300, 135.042], ["M8", 197.300, 135.042],
-    ["M8", 183.300, 141.292], ["M8", 185.300, 141.292], ["M8", 187.300, 141.292], ["M8", 189.300, 141.292], ["M8", 191.300, 141.292], ["M8", 193.300, 141.292], ["M8", 195.300, 141.292], ["M8", 197.300, 141.292],
-    ["M8", 183.300, 147.542], ["M8", 185.300, 147.542], ["M8", 187.300, 147.542], ["M8", 189.300, 147.542], ["M8", 191.300, 147.542], ["M8", 193.300, 147.542], ["M8", 195.300, 147.542], ["M8", 197.300, 147.542],
-    ["M8", 183.300, 235.042], ["M8", 185.300, 235.042], ["M8", 187.300, 235.042], ["M8", 189.300, 235.042], ["M8", 191.300, 235.042], ["M8", 193.300, 235.042], ["M8", 195.300, 235.042], ["M8", 197.300, 235.042],
-    ["M8", 183.300, 241.292], ["M8", 185.300, 241.292], ["M8", 187.300, 241.292], ["M8", 189.300, 241.292], ["M8", 191.300, 241.292], ["M8", 193.300, 241.292], ["M8", 195.300, 241.292], ["M8", 197.300, 241.292],
-    ["M8", 183.300, 247.542], ["M8", 185.300, 247.542], ["M8", 187.300, 247.542], ["M8", 189.300, 247.542], ["M8", 191.300, 247.542], ["M8", 193.300, 247.542], ["M8", 195.300, 247.542], ["M8", 197.300, 247.542],
-    ["M8", 233.300, 85.042], ["M8", 235.300, 85.042], ["M8", 237.300, 85.042], ["M8", 239.300, 85.042], ["M8", 241.300, 85.042], ["M8", 243.300, 85.042], ["M8", 245.300, 85.042], ["M8", 247.300, 85.042],
-    ["M8", 233.300, 91.292], ["M8", 235.300, 91.292], ["M8", 237.300, 91.292], ["M8", 239.300, 91.292], ["M8", 241.300, 91.292], ["M8", 243.300, 91.292], ["M8", 245.300, 91.292], ["M8", 247.300, 91.292],
-    ["M8", 233.300, 97.542], ["M8", 235.300, 97.542], ["M8", 237.300, 97.542], ["M8", 239.300, 97.542], ["M8", 241.300, 97.542], ["M8", 243.300, 97.542], ["M8", 245.300, 97.542], ["M8", 247.300, 97.542],
-    ["M8", 233.300, 185.042], ["M8", 235.300, 185.042], ["M8", 237.300, 185.042], ["M8", 239.300, 185.042], ["M8", 241.300, 185.042], ["M8", 243.300, 185.042], ["M8", 245.300, 185.042], ["M8", 247.300, 185.042],
-    ["M8", 233.300, 191.292], ["M8", 235.300, 191.292], ["M8", 237.300, 191.292], ["M8", 239.300, 191.292], ["M8", 241.300, 191.292], ["M8", 243.300, 191.292], ["M8", 245.300, 191.292], ["M8", 247.300, 191.292],
-    ["M8", 233.300, 197.542], ["M8", 235.300, 197.542], ["M8", 237.300, 197.542], ["M8", 239.300, 197.542], ["M8", 241.300, 197.542], ["M8", 243.300, 197.542], ["M8", 245.300, 197.542], ["M8", 247.300, 197.542],
-    ["M8", 283.300, 35.042], ["M8", 285.300, 35.042], ["M8", 287.300, 35.042], ["M8", 289.300, 35.042], ["M8", 291.300, 35.042], ["M8", 293.300, 35.042], ["M8", 295.300, 35.042], ["M8", 297.300, 35.042],
-    ["M8", 283.300, 41.292], ["M8", 285.300, 41.292], ["M8", 287.300, 41.292], ["M8", 289.300, 41.292], ["M8", 291.300, 41.292], ["M8", 293.300, 41.292], ["M8", 295.300, 41.292], ["M8", 297.300, 41.292],
-    ["M8", 283.300, 47.542], ["M8", 285.300, 47.542], ["M8", 287.300, 47.542], ["M8", 289.300, 47.542], ["M8", 291.300, 47.542], ["M8", 293.300, 47.542], ["M8", 295.300, 47.542], ["M8", 297.300, 47.542],
-    ["M8", 283.300, 135.042], ["M8", 285.300, 135.042], ["M8", 287.300, 135.042], ["M8", 289.300, 135.042], ["M8", 291.300, 135.042], ["M8", 293.300, 135.042], ["M8", 295.300, 135.042], ["M8", 297.300, 135.042],
-    ["M8", 283.300, 141.292], ["M8", 285.300, 141.292], ["M8", 287.300, 141.292], ["M8", 289.300, 141.292], ["M8", 291.300, 141.292], ["M8", 293.300, 141.292], ["M8", 295.300, 141.292], ["M8", 297.300, 141.292],
-    ["M8", 283.300, 147.542], ["M8", 285.300, 147.542], ["M8", 287.300, 147.542], ["M8", 289.300, 147.542], ["M8", 291.300, 147.542], ["M8", 293.300, 147.542], ["M8", 295.300, 147.542], ["M8", 297.300, 147.542],
-    ["M8", 283.300, 235.042], ["M8", 285.300, 235.042], ["M8", 287.300, 235.042], ["M8", 289.300, 235.042], ["M8", 291.300, 235.042], ["M8", 293.300, 235.042], ["M8", 295.300, 235.042], ["M8", 297.300, 235.042],
-    ["M8", 283.300, 241.292], ["M8", 285.300, 241.292], ["M8", 287.300, 241.292], ["M8", 289.300, 241.292], ["M8", 291.300, 241.292], ["M8", 293.300, 241.292], ["M8", 295.300, 241.292], ["M8", 297.300, 241.292],
-    ["M8", 283.300, 247.542], ["M8", 285.300, 247.542], ["M8", 287.300, 247.542], ["M8", 289.300, 247.542], ["M8", 291.300, 247.542], ["M8", 293.300, 247.542], ["M8", 295.300, 247.542], ["M8", 297.300, 247.542],
-    ["M8", 333.300, 85.042], ["M8", 335.300, 85.042], ["M8", 337.300, 85.042], ["M8", 339.300, 85.042], ["M8", 341.300, 85.042], ["M8", 343.300, 85.042], ["M8", 345.300, 85.042], ["M8", 347.300, 85.042],
-    ["M8", 333.300, 91.292], ["M8", 335.300, 91.292], ["M8", 337.300, 91.292], ["M8", 339.300, 91.292], ["M8", 341.300, 91.292], ["M8", 343.300, 91.292], ["M8", 345.300, 91.292], ["M8", 347.300, 91.292],
-    ["M8", 333.300, 97.542], ["M8", 335.300, 97.542], ["M8", 337.300, 97.542], ["M8", 339.300, 97.542], ["M8", 341.300, 97.542], ["M8", 343.300, 97.542], ["M8", 345.300, 97.542], ["M8", 347.300, 97.542],
-    ["M8", 333.300, 185.042], ["M8", 335.300, 185.042], ["M8", 337.300, 185.042], ["M8", 339.300, 185.042], ["M8", 341.300, 185.042], ["M8", 343.300, 185.042], ["M8", 345.300, 185.042], ["M8", 347.300, 185.042],
-    ["M8", 333.300, 191.292], ["M8", 335.300, 191.292], ["M8", 337.300, 191.292], ["M8", 339.300, 191.292], ["M8", 341.300, 191.292], ["M8", 343.300, 191.292], ["M8", 345.300, 191.292], ["M8", 347.300, 191.292],
-    ["M8", 333.300, 197.542], ["M8", 335.300, 197.542], ["M8", 337.300, 197.542], ["M8", 339.300, 197.542], ["M8", 341.300, 197.542], ["M8", 343.300, 197.542], ["M8", 345.300, 197.542], ["M8", 347.300, 197.542],
-    ["M8", 383.300, 35.042], ["M8", 385.300, 35.042], ["M8", 387.300, 35.042], ["M8", 389.300, 35.042], ["M8", 391.300, 35.042], ["M8", 393.300, 35.042], ["M8", 395.300, 35.042], ["M8", 397.300, 35.042],
-    ["M8", 383.300, 41.292], ["M8", 385.300, 41.292], ["M8", 387.300, 41.292], ["M8", 389.300, 41.292], ["M8", 391.300, 41.292], ["M8", 393.300, 41.292], ["M8", 395.300, 41.292], ["M8", 397.300, 41.292],
-    ["M8", 383.300, 47.542], ["M8", 385.300, 47.542], ["M8", 387.300, 47.542], ["M8", 389.300, 47.542], ["M8", 391.300, 47.542], ["M8", 393.300, 47.542], ["M8", 395.300, 47.542], ["M8", 397.300, 47.542],
-    ["M8", 383.300, 135.042], ["M8", 385.300, 135.042], ["M8", 387.300, 135.042], ["M8", 389.300, 135.042], ["M8", 391.300, 135.042], ["M8", 393.300, 135.042], ["M8", 395.300, 135.042], ["M8", 397.300, 135.042],
-    ["M8", 383.300, 141.292], ["M8", 385.300, 141.292], ["M8", 387.300, 141.292], ["M8", 389.300, 141.292], ["M8", 391.300, 141.292], ["M8", 393.300, 141.292], ["M8", 395.300, 141.292], ["M8", 397.300, 141.292],
-    ["M8", 383.300, 147.542], ["M8", 385.300, 147.542], ["M8", 387.300, 147.542], ["M8", 389.300, 147.542], ["M8", 391.300, 147.542], ["M8", 393.300, 147.542], ["M8", 395.300, 147.542], ["M8", 397.300, 147.542],
-    ["M8", 383.300, 235.042], ["M8", 385.300, 235.042], ["M8", 387.300, 235.042], ["M8", 389.300, 235.042], ["M8", 391.300, 235.042], ["M8", 393.300, 235.042], ["M8", 395.300, 235.042], ["M8", 397.300, 235.042],
-    ["M8", 383.300, 241.292], ["M8", 385.300, 241.292], ["M8", 387.300, 241.292], ["M8", 389.300, 241.292], ["M8", 391.300, 241.292], ["M8", 393.300, 241.292], ["M8", 395.300, 241.292], ["M8", 397.300, 241.292],
-    ["M8", 383.300, 247.542], ["M8", 385.300, 247.542], ["M8", 387.300, 247.542], ["M8", 389.300, 247.542], ["M8", 391.300, 247.542], ["M8", 393.300, 247.542], ["M8", 395.300, 247.542], ["M8", 397.300, 247.542],
-    ["M8", 433.300, 85.042], ["M8", 435.300, 85.042], ["M8", 437.300, 85.042], ["M8", 439.300, 85.042], ["M8", 441.300, 85.042], ["M8", 443.300, 85.042], ["M8", 445.300, 85.042], ["M8", 447.300, 85.042],
-    ["M8", 433.300, 91.292], ["M8", 435.300, 91.292], ["M8", 437.300, 91.292], ["M8", 439.300, 91.292], ["M8", 441.300, 91.292], ["M8", 443.300, 91.292], ["M8", 445.300, 91.292], ["M8", 447.300, 91.292],
-    ["M8", 433.300, 97.542], ["M8", 435.300, 97.542], ["M8", 437.300, 97.542], ["M8", 439.300, 97.542], ["M8", 441.300, 97.542], ["M8", 443.300, 97.542], ["M8", 445.300, 97.542], ["M8", 447.300, 97.542],
-    ["M8", 433.300, 185.042], ["M8", 435.300, 185.042], ["M8", 437.300, 185.042], ["M8", 439.300, 185.042], ["M8", 441.300, 185.042], ["M8", 443.300, 185.042], ["M8", 445.300, 185.042], ["M8", 447.300, 185.042],
-    ["M8", 433.300, 191.292], ["M8", 435.300, 191.292], ["M8", 437.300, 191.292], ["M8", 439.300, 191.292], ["M8", 441.300, 191.292], ["M8", 443.300, 191.292], ["M8", 445.300, 191.292], ["M8", 447.300, 191.292],
-    ["M8", 433.300, 197.542], ["M8", 435.300, 197.542], ["M8", 437.300, 197.542], ["M8", 439.300, 197.542], ["M8", 441.300, 197.542], ["M8", 443.300, 197.542], ["M8", 445.300, 197.542], ["M8", 447.300, 197.542]
+    ["M8", 33.800, 85.042],
+    ["M8", 33.800, 91.292],
+    ["M8", 33.800, 97.542],
+    ["M8", 33.800, 185.042],
+    ["M8", 33.800, 191.292],
+    ["M8", 33.800, 197.542],
+    ["M8", 36.400, 85.042],
+    ["M8", 36.400, 91.292],
+    ["M8", 36.400, 97.542],
+    ["M8", 36.400, 185.042],
+    ["M8", 36.400, 191.292],
+    ["M8", 36.400, 197.542],
+    ["M8", 39.000, 85.042],
+    ["M8", 39.000, 91.292],
+    ["M8", 39.000, 97.542],
+    ["M8", 39.000, 185.042],
+    ["M8", 39.000, 191.292],
+    ["M8", 39.000, 197.542],
+    ["M8", 41.600, 85.042],
+    ["M8", 41.600, 91.292],
+    ["M8", 41.600, 97.542],
+    ["M8", 41.600, 185.042],
+    ["M8", 41.600, 191.292],
+    ["M8", 41.600, 197.542],
+    ["M8", 44.200, 85.042],
+    ["M8", 44.200, 91.292],
+    ["M8", 44.200, 97.542],
+    ["M8", 44.200, 185.042],
+    ["M8", 44.200, 191.292],
+    ["M8", 44.200, 197.542],
+    ["M8", 46.800, 85.042],
+    ["M8", 46.800, 91.292],
+    ["M8", 46.800, 97.542],
+    ["M8", 46.800, 185.042],
+    ["M8", 46.800, 191.292],
+    ["M8", 46.800, 197.542],
+    ["M8", 83.800, 35.042],
+    ["M8", 83.800, 41.292],
+    ["M8", 83.800, 47.542],
+    ["M8", 83.800, 135.042],
+    ["M8", 83.800, 141.292],
+    ["M8", 83.800, 147.542],
+    ["M8", 83.800, 235.042],
+    ["M8", 83.800, 241.292],
+    ["M8", 83.800, 247.542],
+    ["M8", 86.400, 35.042],
+    ["M8", 86.400, 41.292],
+    ["M8", 86.400, 47.542],
+    ["M8", 86.400, 135.042],
+    ["M8", 86.400, 141.292],
+    ["M8", 86.400, 147.542],
+    ["M8", 86.400, 235.042],
+    ["M8", 86.400, 241.292],
+    ["M8", 86.400, 247.542],
+    ["M8", 89.000, 35.042],
+    ["M8", 89.000, 41.292],
+    ["M8", 89.000, 47.542],
+    ["M8", 89.000, 135.042],
+    ["M8", 89.000, 141.292],
+    ["M8", 89.000, 147.542],
+    ["M8", 89.000, 235.042],
+    ["M8", 89.000, 241.292],
+    ["M8", 89.000, 247.542],
+    ["M8", 91.600, 35.042],
+    ["M8", 91.600, 41.292],
+    ["M8", 91.600, 47.542],
+    ["M8", 91.600, 135.042],
+    ["M8", 91.600, 141.292],
+    ["M8", 91.600, 147.542],
+    ["M8", 91.600, 235.042],
+    ["M8", 91.600, 241.292],
+    ["M8", 91.600, 247.542],
+    ["M8", 94.200, 35.042],
+    ["M8", 94.200, 41.292],
+    ["M8", 94.200, 47.542],
+    ["M8", 94.200, 135.042],
+    ["M8", 94.200, 141.292],
+    ["M8", 94.200, 147.542],
+    ["M8", 94.200, 235.042],
+    ["M8", 94.200, 241.292],
+    ["M8", 94.200, 247.542],
+    ["M8", 96.800, 35.042],
+    ["M8", 96.800, 41.292],
+    ["M8", 96.800, 47.542],
+    ["M8", 96.800, 135.042],
+    ["M8", 96.800, 141.292],
+    ["M8", 96.800, 147.542],
+    ["M8", 96.800, 235.042],
+    ["M8", 96.800, 241.292],
+    ["M8", 96.800, 247.542],
+    ["M8", 133.800, 85.042],
+    ["M8", 133.800, 91.292],
+    ["M8", 133.800, 97.542],
+    ["M8", 133.800, 185.042],
+    ["M8", 133.800, 191.292],
+    ["M8", 133.800, 197.542],
+    ["M8", 136.400, 85.042],
+    ["M8", 136.400, 91.292],
+    ["M8", 136.400, 97.542],
+    ["M8", 136.400, 185.042],
+    ["M8", 136.400, 191.292],
+    ["M8", 136.400, 197.542],
+    ["M8", 139.000, 85.042],
+    ["M8", 139.000, 91.292],
+    ["M8", 139.000, 97.542],
+    ["M8", 139.000, 185.042],
+    ["M8", 139.000, 191.292],
+    ["M8", 139.000, 197.542],
+    ["M8", 141.600, 85.042],
+    ["M8", 141.600, 91.292],
+    ["M8", 141.600, 97.542],
+    ["M8", 141.600, 185.042],
+    ["M8", 141.600, 191.292],
+    ["M8", 141.600, 197.542],
+    ["M8", 144.200, 85.042],
+    ["M8", 144.200, 91.292],
+    ["M8", 144.200, 97.542],
+    ["M8", 144.200, 185.042],
+    ["M8", 144.200, 191.292],
+    ["M8", 144.200, 197.542],
+    ["M8", 146.800, 85.042],
+    ["M8", 146.800, 91.292],
+    ["M8", 146.800, 97.542],
+    ["M8", 146.800, 185.042],
+    ["M8", 146.800, 191.292],
+    ["M8", 146.800, 197.542],
+    ["M8", 183.800, 35.042],
+    ["M8", 183.800, 41.292],
+    ["M8", 183.800, 47.542],
+    ["M8", 183.800, 135.042],
+    ["M8", 183.800, 141.292],
+    ["M8", 183.800, 147.542],
+    ["M8", 183.800, 235.042],
+    ["M8", 183.800, 241.292],
+    ["M8", 183.800, 247.542],
+    ["M8", 186.400, 35.042],
+    ["M8", 186.400, 41.292],
+    ["M8", 186.400, 47.542],
+    ["M8", 186.400, 135.042],
+    ["M8", 186.400, 141.292],
+    ["M8", 186.400, 147.542],
+    ["M8", 186.400, 235.042],
+    ["M8", 186.400, 241.292],
+    ["M8", 186.400, 247.542],
+    ["M8", 189.000, 35.042],
+    ["M8", 189.000, 41.292],
+    ["M8", 189.000, 47.542],
+    ["M8", 189.000, 135.042],
+    ["M8", 189.000, 141.292],
+    ["M8", 189.000, 147.542],
+    ["M8", 189.000, 235.042],
+    ["M8", 189.000, 241.292],
+    ["M8", 189.000, 247.542],
+    ["M8", 191.600, 35.042],
+    ["M8", 191.600, 41.292],
+    ["M8", 191.600, 47.542],
+    ["M8", 191.600, 135.042],
+    ["M8", 191.600, 141.292],
+    ["M8", 191.600, 147.542],
+    ["M8", 191.600, 235.042],
+    ["M8", 191.600, 241.292],
+    ["M8", 191.600, 247.542],
+    ["M8", 194.200, 35.042],
+    ["M8", 194.200, 41.292],
+    ["M8", 194.200, 47.542],
+    ["M8", 194.200, 135.042],
+    ["M8", 194.200, 141.292],
+    ["M8", 194.200, 147.542],
+    ["M8", 194.200, 235.042],
+    ["M8", 194.200, 241.292],
+    ["M8", 194.200, 247.542],
+    ["M8", 196.800, 35.042],
+    ["M8", 196.800, 41.292],
+    ["M8", 196.800, 47.542],
+    ["M8", 196.800, 135.042],
+    ["M8", 196.800, 141.292],
+    ["M8", 196.800, 147.542],
+    ["M8", 196.800, 235.042],
+    ["M8", 196.800, 241.292],
+    ["M8", 196.800, 247.542],
+    ["M8", 233.800, 85.042],
+    ["M8", 233.800, 91.292],
+    ["M8", 233.800, 97.542],
+    ["M8", 233.800, 185.042],
+    ["M8", 233.800, 191.292],
+    ["M8", 233.800, 197.542],
+    ["M8", 236.400, 85.042],
+    ["M8", 236.400, 91.292],
+    ["M8", 236.400, 97.542],
+    ["M8", 236.400, 185.042],
+    ["M8", 236.400, 191.292],
+    ["M8", 236.400, 197.542],
+    ["M8", 239.000, 85.042],
+    ["M8", 239.000, 91.292],
+    ["M8", 239.000, 97.542],
+    ["M8", 239.000, 185.042],
+    ["M8", 239.000, 191.292],
+    ["M8", 239.000, 197.542],
+    ["M8", 241.600, 85.042],
+    ["M8", 241.600, 91.292],
+    ["M8", 241.600, 97.542],
+    ["M8", 241.600, 185.042],
+    ["M8", 241.600, 191.292],
+    ["M8", 241.600, 197.542],
+    ["M8", 244.200, 85.042],
+    ["M8", 244.200, 91.292],
+    ["M8", 244.200, 97.542],
+    ["M8", 244.200, 185.042],
+    ["M8", 244.200, 191.292],
+    ["M8", 244.200, 197.542],
+    ["M8", 246.800, 85.042],
+    ["M8", 246.800, 91.292],
+    ["M8", 246.800, 97.542],
+    ["M8", 246.800, 185.042],
+    ["M8", 246.800, 191.292],
+    ["M8", 246.800, 197.542],
+    ["M8", 283.800, 35.042],
+    ["M8", 283.800, 41.292],
+    ["M8", 283.800, 47.542],
+    ["M8", 283.800, 135.042],
+    ["M8", 283.800, 141.292],
+    ["M8", 283.800, 147.542],
+    ["M8", 283.800, 235.042],
+    ["M8", 283.800, 241.292],
+    ["M8", 283.800, 247.542],
+    ["M8", 286.400, 35.042],
+    ["M8", 286.400, 41.292],
+    ["M8", 286.400, 47.542],
+    ["M8", 286.400, 135.042],
+    ["M8", 286.400, 141.292],
+    ["M8", 286.400, 147.542],
+    ["M8", 286.400, 235.042],
+    ["M8", 286.400, 241.292],
+    ["M8", 286.400, 247.542],
+    ["M8", 289.000, 35.042],
+    ["M8", 289.000, 41.292],
+    ["M8", 289.000, 47.542],
+    ["M8", 289.000, 135.042],
+    ["M8", 289.000, 141.292],
+    ["M8", 289.000, 147.542],
+    ["M8", 289.000, 235.042],
+    ["M8", 289.000, 241.292],
+    ["M8", 289.000, 247.542],
+    ["M8", 291.600, 35.042],
+    ["M8", 291.600, 41.292],
+    ["M8", 291.600, 47.542],
+    ["M8", 291.600, 135.042],
+    ["M8", 291.600, 141.292],
+    ["M8", 291.600, 147.542],
+    ["M8", 291.600, 235.042],
+    ["M8", 291.600, 241.292],
+    ["M8", 291.600, 247.542],
+    ["M8", 294.200, 35.042],
+    ["M8", 294.200, 41.292],
+    ["M8", 294.200, 47.542],
+    ["M8", 294.200, 135.042],
+    ["M8", 294.200, 141.292],
+    ["M8", 294.200, 147.542],
+    ["M8", 294.200, 235.042],
+    ["M8", 294.200, 241.292],
+    ["M8", 294.200, 247.542],
+    ["M8", 296.800, 35.042],
+    ["M8", 296.800, 41.292],
+    ["M8", 296.800, 47.542],
+    ["M8", 296.800, 135.042],
+    ["M8", 296.800, 141.292],
+    ["M8", 296.800, 147.542],
+    ["M8", 296.800, 235.042],
+    ["M8", 296.800, 241.292],
+    ["M8", 296.800, 247.542],
+    ["M8", 333.800, 85.042],
+    ["M8", 333.800, 91.292],
+    ["M8", 333.800, 97.542],
+    ["M8", 333.800, 185.042],
+    ["M8", 333.800, 191.292],
+    ["M8", 333.800, 197.542],
+    ["M8", 336.400, 85.042],
+    ["M8", 336.400, 91.292],
+    ["M8", 336.400, 97.542],
+    ["M8", 336.400, 185.042],
+    ["M8", 336.400, 191.292],
+    ["M8", 336.400, 197.542],
+    ["M8", 339.000, 85.042],
+    ["M8", 339.000, 91.292],
+    ["M8", 339.000, 97.542],
+    ["M8", 339.000, 185.042],
+    ["M8", 339.000, 191.292],
+    ["M8", 339.000, 197.542],
+    ["M8", 341.600, 85.042],
+    ["M8", 341.600, 91.292],
+    ["M8", 341.600, 97.542],
+    ["M8", 341.600, 185.042],
+    ["M8", 341.600, 191.292],
+    ["M8", 341.600, 197.542],
+    ["M8", 344.200, 85.042],
+    ["M8", 344.200, 91.292],
+    ["M8", 344.200, 97.542],
+    ["M8", 344.200, 185.042],
+    ["M8", 344.200, 191.292],
+    ["M8", 344.200, 197.542],
+    ["M8", 346.800, 85.042],
+    ["M8", 346.800, 91.292],
+    ["M8", 346.800, 97.542],
+    ["M8", 346.800, 185.042],
+    ["M8", 346.800, 191.292],
+    ["M8", 346.800, 197.542],
+    ["M8", 383.800, 35.042],
+    ["M8", 383.800, 41.292],
+    ["M8", 383.800, 47.542],
+    ["M8", 383.800, 135.042],
+    ["M8", 383.800, 141.292],
+    ["M8", 383.800, 147.542],
+    ["M8", 383.800, 235.042],
+    ["M8", 383.800, 241.292],
+    ["M8", 383.800, 247.542],
+    ["M8", 386.400, 35.042],
+    ["M8", 386.400, 41.292],
+    ["M8", 386.400, 47.542],
+    ["M8", 386.400, 135.042],
+    ["M8", 386.400, 141.292],
+    ["M8", 386.400, 147.542],
+    ["M8", 386.400, 235.042],
+    ["M8", 386.400, 241.292],
+    ["M8", 386.400, 247.542],
+    ["M8", 389.000, 35.042],
+    ["M8", 389.000, 41.292],
+    ["M8", 389.000, 47.542],
+    ["M8", 389.000, 135.042],
+    ["M8", 389.000, 141.292],
+    ["M8", 389.000, 147.542],
+    ["M8", 389.000, 235.042],
+    ["M8", 389.000, 241.292],
+    ["M8", 389.000, 247.542],
+    ["M8", 391.600, 35.042],
+    ["M8", 391.600, 41.292],
+    ["M8", 391.600, 47.542],
+    ["M8", 391.600, 135.042],
+    ["M8", 391.600, 141.292],
+    ["M8", 391.600, 147.542],
+    ["M8", 391.600, 235.042],
+    ["M8", 391.600, 241.292],
+    ["M8", 391.600, 247.542],
+    ["M8", 394.200, 35.042],
+    ["M8", 394.200, 41.292],
+    ["M8", 394.200, 47.542],
+    ["M8", 394.200, 135.042],
+    ["M8", 394.200, 141.292],
+    ["M8", 394.200, 147.542],
+    ["M8", 394.200, 235.042],
+    ["M8", 394.200, 241.292],
+    ["M8", 394.200, 247.542],
+    ["M8", 396.800, 35.042],
+    ["M8", 396.800, 41.292],
+    ["M8", 396.800, 47.542],
+    ["M8", 396.800, 135.042],
+    ["M8", 396.800, 141.292],
+    ["M8", 396.800, 147.542],
+    ["M8", 396.800, 235.042],
+    ["M8", 396.800, 241.292],
+    ["M8", 396.800, 247.542],
+    ["M8", 433.800, 85.042],
+    ["M8", 433.800, 91.292],
+    ["M8", 433.800, 97.542],
+    ["M8", 433.800, 185.042],
+    ["M8", 433.800, 191.292],
+    ["M8", 433.800, 197.542],
+    ["M8", 436.400, 85.042],
+    ["M8", 436.400, 91.292],
+    ["M8", 436.400, 97.542],
+    ["M8", 436.400, 185.042],
+    ["M8", 436.400, 191.292],
+    ["M8", 436.400, 197.542],
+    ["M8", 439.000, 85.042],
+    ["M8", 439.000, 91.292],
+    ["M8", 439.000, 97.542],
+    ["M8", 439.000, 185.042],
+    ["M8", 439.000, 191.292],
+    ["M8", 439.000, 197.542],
+    ["M8", 441.600, 85.042],
+    ["M8", 441.600, 91.292],
+    ["M8", 441.600, 97.542],
+    ["M8", 441.600, 185.042],
+    ["M8", 441.600, 191.292],
+    ["M8", 441.600, 197.542],
+    ["M8", 444.200, 85.042],
+    ["M8", 444.200, 91.292],
+    ["M8", 444.200, 97.542],
+    ["M8", 444.200, 185.042],
+    ["M8", 444.200, 191.292],
+    ["M8", 444.200, 197.542],
+    ["M8", 446.800, 85.042],
+    ["M8", 446.800, 91.292],
+    ["M8", 446.800, 97.542],
+    ["M8", 446.800, 185.042],
+    ["M8", 446.800, 191.292],
+    ["M8", 446.800, 197.542]
 ]
 
 [[mode]]

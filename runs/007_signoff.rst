@@ -173,6 +173,41 @@ among them on the tile's third run. Its main figures are listed below.
      - 530 (in 285 of 1,421 windows)
      - 0
 
+3.1 After run 3
+---------------
+
+The two rules were fixed in the top's grid (commit 3a03c1d): each 16 um pad is
+drawn as six upright 1.6 um M9 strips at the straps' 1 um spacing, fed at the via
+arrays between the strips and the M8 straps below (276 VDD and 396 VSS points),
+and the spine has M2 rails as the tile has. The top was rebuilt from its
+floorplan on the same tile and checked by a partial run
+(``--only drc,lvs,grid,power,ir,routing,slack,placement``), whose results are
+listed below. No whole run of the rebuilt top has been made yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Check
+     - Run 3
+     - Rebuilt top, partial run
+   * - drc
+     - FAIL: M9.W.5 (20), V1.S.3 (510)
+     - PASS
+   * - ir (drop at the workload)
+     - 0.90%
+     - 0.50%
+   * - slack
+     - PASS: +60.3 ps setup, +3.1 ps hold
+     - FAIL: hold in shift mode at SS -0.3 ps, ``scan_in[32]`` to the first flop
+       of chain 32
+   * - lvs, grid, power, routing, placement
+     - PASS
+     - PASS
+
+The hold miss is listed in ``signoff/pending``. It needs the ECO stage that the
+tile already runs, or hold margin on the scan inputs, before the whole run.
+
 4 Own scripts
 =============
 

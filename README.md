@@ -37,17 +37,21 @@ drop are at SS (0.63 V, 100 C), hold also at FF.
 | Tile's own drop at workload power (its share) | at most 0.6% | 0.34% | run 007 |
 | Top's drop at workload power (its share) | at most 1.8% | 0.90% | run 007 |
 | Peak-workload power | reported | 7.95 mW each tile; 75.13 mW for the block, 11.56 mW of it in the spine | run 007 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top FAIL on drc alone (two rules, pending) | run 007 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top FAIL on drc alone, fixed since, with a 0.3 ps shift hold miss open | run 007 |
 
 ## Status
 
 The tile is signed off: its whole sign-off run ended in SIGNOFF PASS (run 007,
-commit 023bd7c for its figures). The top passes every check of its whole run
-but drc, which finds two rules broken, both listed in `signoff/pending` with
-their cause and fix: the 16 um M9 bump pads exceed the kit's 2 um maximum M9
-width, and the spine's via stacks from its M1 rails break V1 corner spacing
-because the spine has no M2 rails, unlike the tile. The top is therefore not
-signed off. Every own sign-off script passes on the two whole runs.
+commit 023bd7c for its figures). The top's whole run (run 007) passed every
+check but drc, which found two rules broken: the 16 um M9 bump pads exceeded
+the kit's 2 um maximum M9 width, and the spine's via stacks from its M1 rails
+broke V1 corner spacing for want of M2 rails. Both are fixed in the grid from
+commit 3a03c1d (pads drawn as 1.6 um strips, M2 rails in the spine), and a
+partial sign-off of the rebuilt top passed drc, lvs, grid, power and ir (drop
+0.50%), but found a hold miss of 0.3 ps in shift mode at one scan input, which
+stands in `signoff/pending`. The top is therefore not signed off: its next
+step is an ECO stage like the tile's and a whole run. The figures in the table
+are those of run 007; every own sign-off script passes on its two whole runs.
 
 RTL freeze is declared from commit 07d4f78 on: the tile's placed cell area is
 7,033 um2, 62% of the core of its outline of 100.44 um by 115.29 um, which its

@@ -389,9 +389,10 @@ Supply enters only through VDD and VSS bumps on a 50 um checkerboard over the
 whole block, centred on the die: sites at x = x0 + 50 i with
 x0 = 25 + (W - 50 floor(W / 50)) / 2, likewise in y, with VDD where i + j is even.
 For the die of 480.60 um by 282.96 um this gives x0 = 40.30 um and y0 = 41.48 um,
-and 45 bumps (23 VDD, 22 VSS). Each bump lands on a 16 um square pad on M9, and
-sign-off feeds each bump at the M8 via sites under its pad, every 2 um, not at the
-top straps. The layout flow computes the sites from the die and writes them with
+and 45 bumps (23 VDD, 22 VSS). Each bump lands on a 16 um square pad on M9, drawn
+as six upright strips of 1.6 um at 1 um spacing because M9 is at most 2 um wide.
+Sign-off feeds each bump at the via arrays between the pad's strips and the M8
+straps below them, not at the top straps. The layout flow computes the sites from the die and writes them with
 the grid.
 
 8.3 Top grid
@@ -420,9 +421,10 @@ the spine's rails. Its layers are listed below.
    * - M6, M5
      - 0.288 um at 5.4 um, 0.12 um at 2.7 um
      - the spine's own straps
-   * - M1
+   * - M1, M2
      - rails
-     - the spine's standard-cell rows
+     - the spine's standard-cell rows; the M2 rails give the V1s of the via
+       stacks an M2 end cap, which the kit's V1 corner spacing needs
 
 The M5 and M7 pitch of 2.7 um is twice the density that a tile-like grid would
 have. It was chosen with the router's drop analysis on the placed top before the

@@ -21,6 +21,7 @@ hmt_tile_SDC     ?= constraints/hmt_tile_func.sdc
 hmt_top_SDC      ?= constraints/hmt_top_func.sdc
 hmt_tile_RESETS  := reset
 hmt_tile_ECO     := 1
+hmt_top_ECO      := 1
 hmt_top_RESETS   := rst_n presetn
 hmt_tile_CLOCKS  := clk
 hmt_top_CLOCKS   := clk pclk

@@ -205,8 +205,11 @@ listed below. No whole run of the rebuilt top has been made yet.
      - PASS
      - PASS
 
-The hold miss is listed in ``signoff/pending``. It needs the ECO stage that the
-tile already runs, or hold margin on the scan inputs, before the whole run.
+The top now runs the ECO stage on its routed database, as the tile does (commit
+41a187c). On the rebuilt top with the ECO, a sign-off slack check
+(``--only slack``) passed every item, with setup +37.6 ps and hold +9.8 ps. The
+other checks were not run again after the ECO, which rerouted only the nets it
+changed, and no whole run of this layout has been made.
 
 4 Own scripts
 =============

@@ -37,7 +37,7 @@ drop are at SS (0.63 V, 100 C), hold also at FF.
 | Tile's own drop at workload power (its share) | at most 0.6% | 0.34% | run 007 |
 | Top's drop at workload power (its share) | at most 1.8% | 0.90% | run 007 |
 | Peak-workload power | reported | 7.95 mW each tile; 75.13 mW for the block, 11.56 mW of it in the spine | run 007 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top FAIL on drc alone, fixed since, with a 0.3 ps shift hold miss open | run 007 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top FAIL on drc alone, fixed since (partial runs pass), whole run to come | run 007 |
 
 ## Status
 
@@ -48,10 +48,12 @@ the kit's 2 um maximum M9 width, and the spine's via stacks from its M1 rails
 broke V1 corner spacing for want of M2 rails. Both are fixed in the grid from
 commit 3a03c1d (pads drawn as 1.6 um strips, M2 rails in the spine), and a
 partial sign-off of the rebuilt top passed drc, lvs, grid, power and ir (drop
-0.50%), but found a hold miss of 0.3 ps in shift mode at one scan input, which
-stands in `signoff/pending`. The top is therefore not signed off: its next
-step is an ECO stage like the tile's and a whole run. The figures in the table
-are those of run 007; every own sign-off script passes on its two whole runs.
+0.50%), but found a hold miss of 0.3 ps in shift mode at one scan input. With
+the ECO stage that the tile runs, now run on the top too (commit 41a187c), a
+sign-off slack check of the top passed every item (setup +37.6 ps, hold
++9.8 ps). The top is not signed off until a whole run of this layout passes,
+which is its next step. The figures in the table are those of run 007; every
+own sign-off script passes on its two whole runs.
 
 RTL freeze is declared from commit 07d4f78 on: the tile's placed cell area is
 7,033 um2, 62% of the core of its outline of 100.44 um by 115.29 um, which its

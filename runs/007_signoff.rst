@@ -207,9 +207,10 @@ listed below. No whole run of the rebuilt top has been made yet.
 
 The top now runs the ECO stage on its routed database, as the tile does (commit
 41a187c). On the rebuilt top with the ECO, a sign-off slack check
-(``--only slack``) passed every item, with setup +37.6 ps and hold +9.8 ps. The
-other checks were not run again after the ECO, which rerouted only the nets it
-changed, and no whole run of this layout has been made.
+(``--only slack``) passed every item, with setup +37.6 ps and hold +9.8 ps, and a
+second (``--only lvs,routing,grid,placement``) passed all four. drc, ir and the
+function and logic checks were not run again after the ECO, which rerouted only
+the nets it changed, and no whole run of this layout has been made.
 
 4 Own scripts
 =============

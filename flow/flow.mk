@@ -27,11 +27,12 @@ hmt_tile_CLOCKS  := clk
 hmt_top_CLOCKS   := clk pclk
 
 # The top sees the tile as a hardened block: synthesis by its slow view, the
-# layout by its abstract and its slow and fast views, the GDS by its layout.
+# layout by its abstract and its three timing views, the GDS by its layout.
+# Each is a prerequisite, so that a clean build finishes the tile first.
 hmt_tile_VIEWS   := $(BUILD_DIR)/hmt_tile/views
 hmt_top_BLACKBOX := hmt_tile
 hmt_top_MACRO_LEFS  = $(hmt_tile_VIEWS)/hmt_tile.lef
-hmt_top_MACRO_LIBS  = $(wildcard $(hmt_tile_VIEWS)/hmt_tile_SS.lib)
+hmt_top_MACRO_LIBS  = $(hmt_tile_VIEWS)/hmt_tile_SS.lib
 hmt_top_MACRO_VIEWS = $(foreach corner,SS TT FF,$(hmt_tile_VIEWS)/hmt_tile_$(corner).lib)
 hmt_top_MACRO_GDS   = $(BUILD_DIR)/hmt_tile/final/hmt_tile.gds
 
@@ -73,7 +74,7 @@ $$($(1)_NETLIST): $$(call design_files,$$($(1)_DESIGN)) $$($(1)_DESIGN) $$($(1)_
 	$$(call synth_run,$(1))
 
 $(BUILD_DIR)/$(1)/floorplan/$(1).odb: $$($(1)_NETLIST) $$($(1)_floorplan_SCRIPT) flow/$(1).cfg.tcl \
-                                      $$(FLOW_COMMON) $$($(1)_MACRO_LEFS)
+                                      $$(FLOW_COMMON) $$($(1)_MACRO_LEFS) $$($(1)_MACRO_VIEWS)
 	$$(call layout_run,$(1),floorplan,$$($(1)_floorplan_SCRIPT),$$<)
 
 $(BUILD_DIR)/$(1)/pdn/$(1).odb: $(BUILD_DIR)/$(1)/floorplan/$(1).odb $$($(1)_pdn_SCRIPT) flow/$(1).cfg.tcl \

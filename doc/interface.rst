@@ -648,6 +648,11 @@ no handshake on a beat. ``cfg_valid`` writes only the ``RUN_MIN`` and template
 registers (word addresses 0x10 to 0x13 and 0x40 + 8 t + r), and only while the
 tile holds nothing.
 
+``reset`` is registered once inside the tile. ``in_ready`` and ``rec_valid`` are 0
+after the second edge that samples ``reset`` at 1, and stay 0 until the second edge
+that samples it at 0. From that first point on, the tile's copies of ``RUN_MIN`` and
+of the class masks hold their reset values (section 8.1).
+
 9.2 Flow control
 ----------------
 

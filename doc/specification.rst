@@ -284,10 +284,9 @@ the spine to its middle, and from there as a balanced H-tree to the eight tile
 clock pins. The top's own registers are clocked from that tree with delay matched
 to the tiles' registers.
 
-In the signed-off layout (run 007) the H-tree reaches the eight tile clock pins
-at 366 ps at SS and the tile's own tree adds 153 to 204 ps, so that the flat
-insertion delay over every flop of both levels is at most 602.7 ps and the skew
-54.5 ps.
+In the signed-off layout (run 008) the flat insertion delay at SS over every flop
+of both levels is at most 613.2 ps, and the skew is 59.5 ps. The tile's own tree
+adds 153 to 204 ps of it (run 007).
 
 6.3 Scan and clock gating
 -------------------------

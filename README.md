@@ -9,9 +9,11 @@ component on an AXI4-Stream output. An APB register block on its own 200 MHz
 clock holds the templates and settings. The block is built in ASAP7 as eight
 identical hardened tiles (`hmt_tile`, one 256-pixel stripe each) in two rows
 and a top (`hmt_top`) whose logic sits in the spine between the rows, with no
-macros: 349,545 placed cells in a die of 480.60 um by 282.96 um.
+macros: 349,623 placed cells in a die of 480.60 um by 282.96 um.
 
 ![Routed top: eight tiles in two rows, the spine between them](doc/images/hmt_top.png)
+
+![Power grid of the top on M7 to M9: the slotted bump pads over the M8 and M9 straps](doc/images/hmt_top_grid.png)
 
 ## Targets and results
 
@@ -22,38 +24,32 @@ drop are at SS (0.63 V, 100 C), hold also at FF.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput, peak workload | 128 pixels a cycle | 128 | bench `test=workload`, run 007 |
-| Throughput at the run-rate limit | 128 pixels a cycle | 128 with bunched and with spread runs | bench `test=run_limit`, run 007 |
-| Period | 667 ps | tile +29.3 ps; top +60.3 ps (tile by its view); flat over both levels +25.8 ps | run 007 |
-| Hold (FF) | 0 | tile +10.7 ps; top +3.1 ps; flat +8.4 ps | run 007 |
-| Setup and hold uncertainty | 20 ps, 8 ps | in the SDC of both levels, passed by sign-off's sdc check | run 007 |
-| Input and output delays | pixels 270 ps, records 330 ps, APB 2.2 ns | in the SDC, passed by sign-off's sdc check | run 007 |
-| Clock insertion delay, every flop of both levels | at most 650 ps | 602.7 ps | run 007, `make signoff` |
-| Clock skew across both levels | at most 120 ps | 54.5 ps | run 007, `make signoff` |
-| SLVT share | at most 32% of cells | 1.1% (tile 1.1%, top 0.9%) | run 007, `make signoff` |
+| Throughput, peak workload | 128 pixels a cycle | 128 | bench `test=workload`, run 008 |
+| Throughput at the run-rate limit | 128 pixels a cycle | 128 with bunched and with spread runs | bench `test=run_limit`, run 008 |
+| Period | 667 ps | tile +29.3 ps (run 007); top +15.1 ps (tile by its view); flat over both levels +18.0 ps | run 008 |
+| Hold (FF) | 0 | tile +10.7 ps (run 007); top +9.7 ps; flat +9.7 ps | run 008 |
+| Setup and hold uncertainty | 20 ps, 8 ps | in the SDC of both levels, passed by sign-off's sdc check | runs 007, 008 |
+| Input and output delays | pixels 270 ps, records 330 ps, APB 2.2 ns | in the SDC, passed by sign-off's sdc check | runs 007, 008 |
+| Clock insertion delay, every flop of both levels | at most 650 ps | 613.2 ps | run 008, `make signoff` |
+| Clock skew across both levels | at most 120 ps | 59.5 ps | run 008, `make signoff` |
+| SLVT share | at most 32% of cells | 1.1% (tile 1.1%, top 1.3%) | run 008, `make signoff` |
 | Tile utilization at RTL freeze | 62% | 62.0% placed (7,033 um2), 65.0% routed | runs 004, 007 |
-| Plain channels between tiles | at most 12 um | 10.01 to 10.06 um | run 007, `make signoff` |
-| Static IR drop at 1.25 x workload power, every tile placement | at most 3% per rail | worst 1.02% (`u_tile0`, VDD); VSS 0.89% | run 007, `make signoff` |
+| Plain channels between tiles | at most 12 um | 10.01 to 10.06 um | run 008, `make signoff` |
+| Static IR drop at 1.25 x workload power, every tile placement | at most 3% per rail | worst 1.04% (`u_tile0` and `u_tile1`, VDD); VSS 0.90% | run 008, `make signoff` |
 | Tile's own drop at workload power (its share) | at most 0.6% | 0.34% | run 007 |
-| Top's drop at workload power (its share) | at most 1.8% | 0.90% | run 007 |
-| Peak-workload power | reported | 7.95 mW each tile; 75.13 mW for the block, 11.56 mW of it in the spine | run 007 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS; top FAIL on drc alone, fixed since (partial runs pass), whole run to come | run 007 |
+| Top's drop at workload power (its share) | at most 1.8% | VDD 0.50%, VSS 0.54% | run 008 |
+| Peak-workload power | reported | 7.95 mW each tile (run 007); 75.24 mW for the block, 11.66 mW of it in the spine | run 008 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (run 007); top SIGNOFF PASS (run 008) | runs 007, 008 |
 
 ## Status
 
-The tile is signed off: its whole sign-off run ended in SIGNOFF PASS (run 007,
-commit 023bd7c for its figures). The top's whole run (run 007) passed every
-check but drc, which found two rules broken: the 16 um M9 bump pads exceeded
-the kit's 2 um maximum M9 width, and the spine's via stacks from its M1 rails
-broke V1 corner spacing for want of M2 rails. Both are fixed in the grid from
-commit 3a03c1d (pads drawn as 1.6 um strips, M2 rails in the spine), and a
-partial sign-off of the rebuilt top passed drc, lvs, grid, power and ir (drop
-0.50%), but found a hold miss of 0.3 ps in shift mode at one scan input. With
-the ECO stage that the tile runs, now run on the top too (commit 41a187c), a
-sign-off slack check of the top passed every item (setup +37.6 ps, hold
-+9.8 ps). The top is not signed off until a whole run of this layout passes,
-which is its next step. The figures in the table are those of run 007; every
-own sign-off script passes on its two whole runs.
+Both levels are signed off. The tile's whole sign-off run ended in SIGNOFF PASS
+in run 007, and the top's in run 008, after the top was built again from its
+synthesis on the tile's final views. That rebuild came from a fix to the flow's
+dependencies, which a clean CI build had shown (run 008). A clean clone then
+passed CI in 32 minutes and gave the same netlists and DEFs of both levels as
+the build that was signed off. Every own sign-off script passes on the two
+whole runs.
 
 RTL freeze is declared from commit 07d4f78 on: the tile's placed cell area is
 7,033 um2, 62% of the core of its outline of 100.44 um by 115.29 um, which its
@@ -61,7 +57,7 @@ configuration holds as a goal, and the block's outline is 480.60 um by
 282.96 um. After freeze an RTL change needs a reason from a report, a review or
 a failing test.
 
-Open beyond the top's drc: the tile's routed utilization is 65% against 62% at
+Open: the tile's routed utilization is 65% against 62% at
 placement; the tile-level mutant that holds `in_ready` under the tile's own
 reset is not visible at the top's ports; the kit has no antenna rules and no
 LVS deck, so sign-off traces metal to the cells' pins only; glitch power is

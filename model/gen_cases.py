@@ -537,6 +537,72 @@ def case_classes():
     return config, frames_to_beats(images)
 
 
+# ----------------------------------------------------------------------------
+# run_min and run_min_reset: run lengths against RUN_MIN, then after a reset
+# ----------------------------------------------------------------------------
+
+RUN_MIN_LINES = 20
+RUN_MIN_SET = [3, 5, 8, 10]
+
+
+def run_lengths_image(lines):
+    """One run a row in odd rows, of length 1 to 10, placed differently in each tile."""
+    image = blank(lines)
+    for tile in range(hmt.TILES):
+        for index in range(lines // 2):
+            left = tile * hmt.TILE_COLUMNS + 8 + 23 * index + tile
+            image[2 * index + 1, left:left + index + 1] = True
+    return image
+
+
+def case_run_min():
+    config = settings(RUN_MIN_LINES, RUN_MIN_SET)
+    config += template_writes(0, CENTRE, 0, 0xF)
+    return config, frames_to_beats([run_lengths_image(RUN_MIN_LINES)])
+
+
+def case_run_min_reset():
+    """The run_min image with RUN_MIN at its reset value.
+
+    The testbench runs this case after run_min, through a core reset and with
+    no write of RUN_MIN, so every tile must have returned its copies to 1."""
+    config = [(hmt.FRAME_LINES, RUN_MIN_LINES)]
+    config += template_writes(0, CENTRE, 0, 0xF)
+    return config, frames_to_beats([run_lengths_image(RUN_MIN_LINES)])
+
+
+# ----------------------------------------------------------------------------
+# large_joins: three components of thousands of hits joined in one run
+# ----------------------------------------------------------------------------
+
+def large_joins_image(lines):
+    """Bars over every row but the last, joined by one run in the last row.
+
+    In each tile the first row opens, left to right, bar A, two dots and bars
+    B and C, so A, B and C take slots 0, 3 and 4. By the last row A and B hold
+    71 x 58 = 4,118 hits each (bit 12 set, bit 13 clear) and C holds
+    71 x 116 = 8,236 (bit 13 set). The joining run adds all three and its own
+    238 pixels, 16,710 in all, so the record saturates at 16,383 although each
+    part is below 2^13 and the sum is below 2^15."""
+    image = blank(lines)
+    for tile in range(hmt.TILES):
+        first = tile * hmt.TILE_COLUMNS + 8
+        image[0:lines - 1, first:first + 58] = True
+        image[0, first + 59] = True
+        image[0, first + 61] = True
+        image[0:lines - 1, first + 63:first + 121] = True
+        image[0:lines - 1, first + 122:first + 238] = True
+        image[lines - 1, first:first + 238] = True
+    return image
+
+
+def case_large_joins():
+    lines = 72
+    config = settings(lines, [1] * hmt.CLASSES)
+    config += template_writes(0, CENTRE, 0, 0x1)
+    return config, frames_to_beats([large_joins_image(lines)])
+
+
 CASES = {
     "workload":          case_workload,
     "run_limit_bunched": case_run_limit_bunched,
@@ -548,6 +614,9 @@ CASES = {
     "full_frame":        case_full_frame,
     "crowded":           case_crowded,
     "classes":           case_classes,
+    "run_min":           case_run_min,
+    "run_min_reset":     case_run_min_reset,
+    "large_joins":       case_large_joins,
 }
 
 
@@ -677,6 +746,9 @@ CONTENTS = {
     "full_frame":        "full image of 64 lines, saturated hit counts, block and frame edges",
     "crowded":           "full run tables, 16 slots shared by 32 entries, a full row before an empty one, runs across beat edges, a merge of slots 8 and 10, a join through entry 15 and one through entry 25",
     "classes":           "every word of every template in use, dense hits of all four classes, each template's window and its one-bit changes at every beat position",
+    "run_min":           "runs of length 1 to 10 in every class and tile, RUN_MIN of 3, 5, 8 and 10",
+    "run_min_reset":     "the run_min image with RUN_MIN at its reset value of 1, run after a core reset without writing RUN_MIN",
+    "large_joins":       "three bars of 4,118, 4,118 and 8,236 hits in slots 0, 3 and 4 of every tile, joined in the last row to a saturated count",
 }
 
 

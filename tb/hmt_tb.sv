@@ -1274,6 +1274,8 @@ module hmt_tb;
     sink(READY_RANDOM, 90);
     case_begin("crowded", 1'b0);
     case_end();
+    case_begin("large_joins", 1'b0);
+    case_end();
   endtask
 
   task automatic run_random();
@@ -1797,6 +1799,17 @@ module hmt_tb;
       apb_write(ADDR_CTRL, 32'd0, APB_OK);
       wait_idle(20000);
       check_status(1'b0);
+
+      // The tiles' copies of RUN_MIN return to 1 in a core reset: the same
+      // image with every class above 1, then after a core reset with only
+      // the class mask written again
+      sink(READY_RANDOM, 80);
+      case_begin("run_min", 1'b0);
+      case_end();
+      case_begin("run_min_reset", 1'b1);
+      case_end();
+      for (int c = 0; c < CLASSES; c++)
+        apb_expect(ADDR_RUN_MIN + 12'(4 * c), 32'h1, "RUN_MIN after the core reset");
     end
 
     // A full case after the resets

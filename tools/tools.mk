@@ -57,6 +57,32 @@ define equiv_run
 endef
 
 # ============================================================================
+# Equivalence of a layout's netlist with the synthesized one:
+# $(call equiv_final_run,LEVEL,CLOCKS,MACRO_LIBS,FREE_PORTS,NETLIST,FOLDER)
+# ============================================================================
+
+# FREE_PORTS are outputs that the layout drives and synthesis leaves to a
+# block's pins (the scan outputs through the top), taken off both copies.
+define equiv_final_run
+	rm -rf $(6)
+	mkdir -p $(6)/in
+	$(PYTHON) tools/strip_ports.py $(BUILD_DIR)/$(1)/synth/$(1).v $(6)/in/synth.v $(4)
+	$(PYTHON) tools/strip_ports.py $(5) $(6)/in/final.v $(4)
+	tclsh tools/eqcheck_job.tcl $(1) "$(2)" $(6) "$(3)" final
+	cd $$(realpath $(6)) && $(EQCHECK) --config job.yaml > equiv.log 2>&1 \
+	    || { tail -3 equiv.log; exit 1; }
+	grep -m 1 -o 'Verdict: EQUIVALENT[^;]*' $(6)/equiv.log
+endef
+
+# A job that ended on a difference whose suspects include the changed cell, not
+# on a refused job or a spent budget: $(call equiv_refuted,FOLDER,INSTANCE)
+define equiv_refuted
+	grep -qE 'Verdict: (NOT-EQUIVALENT|INCONCLUSIVE \(exit 2\): unmatched-registers)' $(1)/equiv.log \
+	    || { tail -3 $(1)/equiv.log; exit 1; }
+	grep -qF "suspect: $(2) (" $(1)/equiv.log || { tail -3 $(1)/equiv.log; exit 1; }
+endef
+
+# ============================================================================
 # Testbench in the simulator: $(call sim_run,DESIGN,PLUSARGS,SEED,FOLDER,LOG)
 # ============================================================================
 

@@ -36,6 +36,10 @@ hmt_top_MACRO_LIBS  = $(hmt_tile_VIEWS)/hmt_tile_SS.lib
 hmt_top_MACRO_VIEWS = $(foreach corner,SS TT FF,$(hmt_tile_VIEWS)/hmt_tile_$(corner).lib)
 hmt_top_MACRO_GDS   = $(BUILD_DIR)/hmt_tile/final/hmt_tile.gds
 
+# The top's scan outputs come from the tiles' pins in synthesis and from the
+# tiles' chains, gated by test_mode, in the layout.
+hmt_top_EQUIV_FREE  := scan_out
+
 hmt_tile_floorplan_SCRIPT := flow/tile_floorplan.tcl
 hmt_top_floorplan_SCRIPT  := flow/top_floorplan.tcl
 hmt_tile_pdn_SCRIPT       := flow/tile_pdn.tcl
@@ -121,11 +125,16 @@ $(BUILD_DIR)/$(1)/final/$(1).odb: $$($(1)_ROUTED) $$(final_SCRIPT) flow/$(1).cfg
 $(BUILD_DIR)/$(1)/final/$(1).gds: $(BUILD_DIR)/$(1)/final/$(1).odb scripts/def_to_gds.py $$($(1)_MACRO_GDS)
 	$$(call gds_run,$(1),$$($(1)_MACRO_LEFS),$$($(1)_MACRO_GDS))
 
-.PHONY: $(1)-synth $(1)-equiv $(foreach stage,$(LAYOUT_STAGES),$(1)-$(stage)) $(1)-check-floorplan
+.PHONY: $(1)-synth $(1)-equiv $(1)-equiv-final $(foreach stage,$(LAYOUT_STAGES),$(1)-$(stage)) $(1)-check-floorplan
 $(1)-synth: $$($(1)_NETLIST)
 
 $(1)-equiv: $$($(1)_NETLIST)
 	$$(call equiv_run,$(1),$$($(1)_CLOCKS),$$($(1)_MACRO_LIBS))
+
+# The layout's netlist against the synthesized one, which equiv proves against
+# the RTL
+$(1)-equiv-final: $(BUILD_DIR)/$(1)/final/$(1).odb $$($(1)_NETLIST)
+	$$(call equiv_final_run,$(1),$$($(1)_CLOCKS),$$($(1)_MACRO_LIBS),$$($(1)_EQUIV_FREE),$(BUILD_DIR)/$(1)/final/$(1).v,$(BUILD_DIR)/$(1)/equiv_final)
 
 $(foreach stage,$(LAYOUT_STAGES),$(1)-$(stage): $(BUILD_DIR)/$(1)/$(stage)/$(1).odb
 )
@@ -181,13 +190,29 @@ check-floorplan-case:
 	  openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl > $(BUILD_DIR)/check/pin_north.log 2>&1
 	grep '^FAIL pins: 1 misplaced, such as rec_data\[0\]' $(BUILD_DIR)/check/pin_north.log
 
+# The layout's equivalence on a tile netlist with its first AND2 made an OR2
+EQUIV_CASE_DIR := $(BUILD_DIR)/check/equiv_final
+
+equiv-final-case: $(BUILD_DIR)/hmt_tile/final/hmt_tile.odb $(hmt_tile_NETLIST)
+	mkdir -p $(EQUIV_CASE_DIR)
+	sed '0,/AND2x2_ASAP7_75t_L /s//OR2x2_ASAP7_75t_L /' $(BUILD_DIR)/hmt_tile/final/hmt_tile.v > $(EQUIV_CASE_DIR)/hmt_tile.v
+	grep -m 1 -o 'AND2x2_ASAP7_75t_L [^ ]*' $(BUILD_DIR)/hmt_tile/final/hmt_tile.v | cut -d' ' -f2 > $(EQUIV_CASE_DIR)/changed.txt
+	! $(MAKE) --no-print-directory equiv-final-bad > $(EQUIV_CASE_DIR)/make.log 2>&1
+	$(call equiv_refuted,$(EQUIV_CASE_DIR)/run,$$(cat $(EQUIV_CASE_DIR)/changed.txt))
+	echo "equiv-final-case: the tile netlist with $$(cat $(EQUIV_CASE_DIR)/changed.txt) made an OR2 fails, at that cell"
+
+.PHONY: equiv-final-bad
+equiv-final-bad:
+	$(call equiv_final_run,hmt_tile,$(hmt_tile_CLOCKS),,,$(EQUIV_CASE_DIR)/hmt_tile.v,$(EQUIV_CASE_DIR)/run)
+
 # ============================================================================
 # Stages over both levels
 # ============================================================================
 
-.PHONY: synth equiv floorplan pdn scan place repair cts groute route final gds check-floorplan
+.PHONY: synth equiv equiv-final equiv-final-case floorplan pdn scan place repair cts groute route final gds check-floorplan
 synth:           $(foreach level,$(LEVELS),$(level)-synth)
 equiv:           $(foreach level,$(LEVELS),$(level)-equiv)
+equiv-final:     $(foreach level,$(LEVELS),$(level)-equiv-final)
 floorplan:       $(foreach level,$(LEVELS),$(level)-floorplan)
 pdn:             $(foreach level,$(LEVELS),$(level)-pdn)
 scan:            $(foreach level,$(LEVELS),$(level)-scan)

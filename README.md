@@ -84,8 +84,9 @@ The test command is `make ci`, which `.ci/run` calls after installing pytest. It
 runs the model tests, the lock, design and bench checks of both levels,
 coverage and mutants, equivalence of the synthesized netlists with the RTL, the
 floorplan check with its failing case, the early constraint check of each
-placed level, the flow of both levels at full size to GDS, and each own
-sign-off script on its bad input. The whole sign-off runs are not part of it.
+placed level, the flow of both levels at full size to GDS, equivalence of each
+level's final netlist with its synthesized one (and so with the RTL) with its
+failing case, and each own sign-off script on its bad input. The whole sign-off runs are not part of it.
 
 The project needs the machine's sign-off command (`signoff`), which is the
 project's sign-off, and OpenROAD, Yosys, Verilator, KLayout and Python 3 with

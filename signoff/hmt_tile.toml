@@ -18,6 +18,15 @@ sdc  = ["constraints/hmt_tile_func.sdc"]
 name = "shift"
 sdc  = ["constraints/hmt_tile_shift.sdc"]
 
+# The top's bench reaches the tile only through the top, which holds
+# pix_ready low through a core reset, so the tile's own reset rule for
+# in_ready and rec_valid (Interface specification, section 9.1) is checked by
+# a bench of the tile alone.
+[[extra_bench]]
+top      = "hmt_tile_tb"
+files    = ["tb/hmt_tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
 [[inserted]]
 hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]

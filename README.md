@@ -39,7 +39,7 @@ drop are at SS (0.63 V, 100 C), hold also at FF.
 | Tile's own drop at workload power (its share) | at most 0.6% | 0.34% | run 007 |
 | Top's drop at workload power (its share) | at most 1.8% | VDD 0.50%, VSS 0.54% | run 008 |
 | Peak-workload power | reported | 7.95 mW each tile (run 007); 75.24 mW for the block, 11.66 mW of it in the spine | run 008 |
-| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (run 007); top SIGNOFF PASS (run 008) | runs 007, 008 |
+| Sign-off | SIGNOFF PASS at both levels | tile SIGNOFF PASS (runs 007, 009); top SIGNOFF PASS (runs 008, 009) | runs 007 to 009 |
 
 ## Status
 
@@ -48,8 +48,9 @@ in run 007, and the top's in run 008, after the top was built again from its
 synthesis on the tile's final views. That rebuild came from a fix to the flow's
 dependencies, which a clean CI build had shown (run 008). A clean clone then
 passed CI in 32 minutes and gave the same netlists and DEFs of both levels as
-the build that was signed off. Every own sign-off script passes on the two
-whole runs.
+the build that was signed off. Both whole runs were repeated in run 009 with
+new tests for the mutants that had survived, and passed with the same figures.
+Every own sign-off script passes on the two whole runs.
 
 RTL freeze is declared from commit 07d4f78 on: the tile's placed cell area is
 7,033 um2, 62% of the core of its outline of 100.44 um by 115.29 um, which its
@@ -57,18 +58,24 @@ configuration holds as a goal, and the block's outline is 480.60 um by
 282.96 um. After freeze an RTL change needs a reason from a report, a review or
 a failing test.
 
-Open: the tile's routed utilization is 65% against 62% at
-placement; the tile-level mutant that holds `in_ready` under the tile's own
-reset is not visible at the top's ports; the kit has no antenna rules and no
-LVS deck, so sign-off traces metal to the cells' pins only; glitch power is
-left out of the workload's power.
+Open items are listed below.
+
+- The tile's routed utilization is 65%, against 62% at placement.
+- Two mutants of the top's draw survive, and by reading the RTL no zero-delay
+  test at the top's ports can kill them (run 009). The tile's reset rule for
+  `in_ready` is checked by the tile's own bench, which sign-off counts outside
+  a release only.
+- The kit has no antenna rules and no LVS deck, so sign-off traces metal to the
+  cells' pins only.
+- Glitch power is left out of the workload's power, which comes from a
+  zero-delay simulation.
 
 ## Layout of the repository
 
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog of the tile (`rtl/tile`), the top (`rtl/top`) and the shared package and wrappers (`rtl/common`) |
-| `tb/` | the self-checking top-level testbench |
+| `tb/` | the self-checking top-level testbench, and a tile bench for the tile's reset rule |
 | `model/`, `tests/` | the reference model, its tests, the case generator and the generated test cases |
 | `constraints/` | SDC of each level in the modes `func` and `shift` |
 | `flow/` | the layout flow, one Tcl script a stage, driven by `flow/flow.mk` |

@@ -116,8 +116,8 @@ was still writing its report.
        with the wrong RTL bits
      - the GDS merge reads every LEF by its full path (commit 45058e9); the
        distribution is listed under ``[[retimed]]``, since synthesis names the
-       bits of a vector that starts at index 29 by offset and eqcheck proves the
-       netlist equal to the RTL (commit 2654667)
+       bits of a vector that starts at index 29 by offset, and the equivalence
+       proof finds the netlist equal to the RTL (commit 2654667)
    * - 2
      - stopped
      - layout: power took each tile at 0 mW

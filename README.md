@@ -50,7 +50,8 @@ dependencies, which a clean CI build had shown (run 008). A clean clone then
 passed CI in 32 minutes and gave the same netlists and DEFs of both levels as
 the build that was signed off. Both whole runs were repeated in run 009 with
 new tests for the mutants that had survived, and passed with the same figures.
-Every own sign-off script passes on the two whole runs.
+Every own sign-off script passes on the two whole runs. The figures hold at
+commit 58f404b, the last commit that changed the design, the flow or a bench.
 
 RTL freeze is declared from commit 07d4f78 on: the tile's placed cell area is
 7,033 um2, 62% of the core of its outline of 100.44 um by 115.29 um, which its

@@ -31,3 +31,8 @@ name = "clk"
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.020]
+
+# Outline held from RTL freeze: 100.44 x 115.29 um, 62% utilization at placement
+[[goal]]
+figure = "die_area_um2"
+max = 11580

@@ -50,13 +50,3 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
-
-# ============================================================================
-# Goals
-# ============================================================================
-
-# The outline held from RTL freeze: 100.44 x 115.29 um, which gives 62% at
-# placement (7,033 um2 of placed cells over 11,348 um2 of core, run 004).
-[[goal]]
-figure = "die_area_um2"
-max = 11580

@@ -79,3 +79,8 @@ load_ff = 10
 [[goal]]
 figure = "bench_pixels_per_cycle"
 min = 128.0
+
+# Outline held from RTL freeze: 480.60 x 282.96 um (1.70:1)
+[[goal]]
+figure = "die_area_um2"
+max = 136000

@@ -42,11 +42,14 @@ module hmt_distribution
     localparam int LOW   = (c == 0) ? 0 : 2 * BEAT_PIXELS * c - APRON;
     localparam int HIGH  = (c == COLUMNS - 1) ? PIXELS - 1 : 2 * BEAT_PIXELS * (c + 1) + APRON - 1;
     localparam int DELAY = COLUMNS - 1 - c;
+    localparam int WIDTH = HIGH - LOW + 1;
 
-    logic [TAG_BITS-1:0] spine_tags;
-    logic [PIXELS-1:LOW] spine_data;
-    logic [TAG_BITS-1:0] column_tags;
-    logic [HIGH:LOW]     column_data;
+    // Bit i of these vectors holds pixel LOW + i. They start at index 0 so
+    // that every register bit keeps its RTL index in the netlist.
+    logic [TAG_BITS-1:0]   spine_tags;
+    logic [PIXELS-LOW-1:0] spine_data;
+    logic [TAG_BITS-1:0]   column_tags;
+    logic [WIDTH-1:0]      column_data;
 
     // Spine stage
     if (c == 0) begin : g_west
@@ -55,23 +58,25 @@ module hmt_distribution
         spine_data <= beat_data;
       end
     end else begin : g_east
+      localparam int WEST_LOW = (c == 1) ? 0 : 2 * BEAT_PIXELS * (c - 1) - APRON;
+
       always_ff @(posedge clk) begin
         spine_tags <= g_column[c-1].spine_tags;
-        spine_data <= g_column[c-1].spine_data[PIXELS-1:LOW];
+        spine_data <= g_column[c-1].spine_data[PIXELS-WEST_LOW-1:LOW-WEST_LOW];
       end
     end
 
     // Latency match
     if (DELAY == 0) begin : g_direct
       assign column_tags = spine_tags;
-      assign column_data = spine_data[HIGH:LOW];
+      assign column_data = spine_data[WIDTH-1:0];
     end else begin : g_delay
       logic [TAG_BITS-1:0] delay_tags [DELAY];
-      logic [HIGH:LOW]     delay_data [DELAY];
+      logic [WIDTH-1:0]    delay_data [DELAY];
 
       always_ff @(posedge clk) begin
         delay_tags[0] <= spine_tags;
-        delay_data[0] <= spine_data[HIGH:LOW];
+        delay_data[0] <= spine_data[WIDTH-1:0];
         for (int d = 1; d < DELAY; d++) begin
           delay_tags[d] <= delay_tags[d-1];
           delay_data[d] <= delay_data[d-1];
@@ -108,7 +113,7 @@ module hmt_distribution
           logic port_pixel;
 
           always_ff @(posedge clk) begin
-            port_pixel <= column_data[PIXEL];
+            port_pixel <= column_data[PIXEL-LOW];
           end
 
           assign tile_data[TILE][j] = port_pixel;

@@ -14,14 +14,16 @@ gds   = "build/hmt_top/final/hmt_top.gds"
 # stays in design.json. A run on a copy of them, such as the one the top was
 # laid out with, names its folder: -D tile_views=FOLDER -D tile_gds=FILE.
 [vars]
-tile_views = "build/hmt_tile/views"
-tile_gds   = "build/hmt_tile/final/hmt_tile.gds"
+tile_views  = "build/hmt_tile/views"
+tile_gds    = "build/hmt_tile/final/hmt_tile.gds"
+tile_report = "build/signoff/hmt_tile/report.json"
 
 [[macro]]
 name = "hmt_tile"
 lef  = "$tile_views/hmt_tile.lef"
 gds  = "$tile_gds"
 lib  = { SS = "$tile_views/hmt_tile_SS.lib", TT = "$tile_views/hmt_tile_TT.lib", FF = "$tile_views/hmt_tile_FF.lib" }
+report = "$tile_report"
 
 # Supply enters only at the bumps: each feeds the grid over the via sites
 # under its 16 um M9 pad, one point at each via array between a strip of the
@@ -767,11 +769,3 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are put in by the layout flow"
-
-# ============================================================================
-# Register names
-# ============================================================================
-
-[[retimed]]
-registers = ["u_distribution.*"]
-reason = "the distribution's delay vectors are declared with a lowest index above 0, and synthesis names their bits by offset, so 18 registers of column 1 pair with the wrong RTL bits by name; the equivalence proof (make hmt_top-equiv) finds the synthesized netlist equal to the RTL with registers free, and the equiv check proves the final netlist equal to it"

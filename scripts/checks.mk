@@ -12,11 +12,70 @@ OWN_CHECKS := signoff-scan-tile signoff-scan-top signoff-reset-x signoff-flat-ti
               signoff-clock-tree signoff-vt-share signoff-floorplan signoff-power \
               signoff-tile-ir signoff-clock-slew
 
-.PHONY: signoff signoff-cases $(OWN_CHECKS)
+.PHONY: signoff signoff-own signoff-summary signoff-cases $(OWN_CHECKS)
 
-# Every script runs, and the target fails if any did.
+# ============================================================================
+# Sign-off of both levels
+# ============================================================================
+# make signoff builds both levels to GDS and views from whatever build/ holds
+# (everything, from a clean checkout), runs the whole sign-off of the tile and
+# then of the top, each into its own folder, runs every own script on those
+# two runs, and prints one line for each. It fails if a run says anything but
+# SIGNOFF PASS or a script fails.
+
+SIGNOFF_LOGS := $(OWN_DIR)/signoff
+
 signoff:
-	$(MAKE) -k --no-print-directory $(OWN_CHECKS)
+	rm -rf $(SIGNOFF_LOGS)
+	mkdir -p $(SIGNOFF_LOGS)
+	$(MAKE) --no-print-directory hmt_tile-gds hmt_tile-views
+	$(MAKE) --no-print-directory signoff-tile-run & tile_run=$$!; \
+	$(MAKE) --no-print-directory hmt_top-gds hmt_top-views; built=$$?; \
+	wait $$tile_run; exit $$built
+	-$(MAKE) --no-print-directory signoff-top-run
+	-$(MAKE) --no-print-directory signoff-own
+	$(MAKE) --no-print-directory signoff-summary
+
+# The tile's run goes beside the top's layout; the top's levels check then
+# reads its report. Each verdict is the last line of its log.
+.PHONY: signoff-tile-run signoff-top-run
+signoff-tile-run:
+	$(call whole_run,hmt_tile)
+
+signoff-top-run:
+	$(call whole_run,hmt_top,-D tile_report=$(SIGNOFF_RUNS)/hmt_tile/report.json)
+
+define whole_run
+	mkdir -p $(SIGNOFF_LOGS)
+	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$(1) $(2) \
+	    > $(SIGNOFF_LOGS)/$(1).log 2>&1; tail -1 $(SIGNOFF_LOGS)/$(1).log
+	tail -1 $(SIGNOFF_LOGS)/$(1).log | grep -q '^SIGNOFF PASS '
+endef
+
+# Every script runs, and each one's exit status is kept for the summary.
+signoff-own:
+	mkdir -p $(SIGNOFF_LOGS)
+	status=0; for check in $(OWN_CHECKS); do \
+	    $(MAKE) --no-print-directory $$check > $(SIGNOFF_LOGS)/$$check.log 2>&1; \
+	    code=$$?; echo $$code > $(SIGNOFF_LOGS)/$$check.status; \
+	    grep -E '^(PASS|FAIL|N/A)' $(SIGNOFF_LOGS)/$$check.log; [ $$code -eq 0 ] || status=1; \
+	done; exit $$status
+
+# One line a level and a script; a missing log counts as a failure.
+signoff-summary:
+	@status=0; \
+	for level in hmt_tile hmt_top; do \
+	    verdict=$$(tail -1 $(SIGNOFF_LOGS)/$$level.log 2>/dev/null); \
+	    case "$$verdict" in "SIGNOFF PASS "*) result=PASS;; *) result=FAIL; status=1;; esac; \
+	    echo "$$result  $$level  $${verdict:-no sign-off run}"; \
+	done; \
+	for check in $(OWN_CHECKS); do \
+	    code=$$(cat $(SIGNOFF_LOGS)/$$check.status 2>/dev/null); \
+	    if [ "$$code" = "0" ]; then result=PASS; else result=FAIL; status=1; fi; \
+	    echo "$$result  $$check  ($(SIGNOFF_LOGS)/$$check.log)"; \
+	done; \
+	if [ $$status -eq 0 ]; then echo "signoff: every level and script passed"; \
+	else echo "signoff: FAILED"; fi; exit $$status
 
 # ============================================================================
 # Scan shift through every chain
@@ -150,3 +209,4 @@ signoff-cases:
 	$(call own_case,power_missing,signoff-power SIGNOFF_RUNS=$(OWN_DIR)/cases/no_runs,^FAIL power: )
 	$(call own_case,ir_high,signoff-tile-ir IR_TOP=tests/cases/tile_ir_top_ IR_TOP_REPORT=tests/cases/tile_ir_top_report.json IR_TILE=tests/cases/tile_ir_tile_ IR_TILE_DEF=tests/cases/tile_ir_tile.def FLOORPLAN_TOP_DEF=tests/cases/hmt_top_channel_wide.def,^FAIL tile_ir u_tile5 VDD)
 	@echo "signoff-cases: every script failed on its bad case"
+

@@ -83,8 +83,10 @@ bench-sim-%:
 # The landing check: model, lock, function at both levels, coverage and mutants
 # of the bench, equivalence of each synthesized netlist, the floorplan check
 # with its failing case, the early constraint check on each placed level, the
-# flow of both levels at full size to GDS, equivalence of each final netlist
-# with its failing case, and each own sign-off script on its bad input. The whole sign-off runs are not part of it.
+# flow of both levels at full size to GDS, which stops at the gate on each
+# final database, the gate's failing case, equivalence of each final netlist
+# with its failing case, and each own sign-off script on its bad input. The
+# whole sign-off runs are not part of it.
 # CI has no whole sign-off run, so the flat scripts' bad cases read the flow's
 # own final netlists and extraction.
 CI_FLAT_INPUTS = FLAT_TOP_NETLIST=$(BUILD_DIR)/hmt_top/final/hmt_top.v \
@@ -101,7 +103,7 @@ ci: model-test lock function-top function-tile coverage mutants
 	$(MAKE) early-tile early-top
 	$(MAKE) hmt_tile-gds hmt_tile-views
 	$(MAKE) hmt_top-gds
-	$(MAKE) equiv-final equiv-final-case
+	$(MAKE) equiv-final equiv-final-case gate-case
 	$(MAKE) signoff-cases $(CI_FLAT_INPUTS)
 
 # ============================================================================

@@ -122,7 +122,8 @@ $(BUILD_DIR)/$(1)/eco/$(1).odb: $(BUILD_DIR)/$(1)/route/$(1).odb $$(eco_SCRIPT) 
 $(BUILD_DIR)/$(1)/final/$(1).odb: $$($(1)_ROUTED) $$(final_SCRIPT) flow/$(1).cfg.tcl $$(FLOW_COMMON) $$($(1)_SDC)
 	$$(call layout_run,$(1),final,$$(final_SCRIPT),$$<)
 
-$(BUILD_DIR)/$(1)/final/$(1).gds: $(BUILD_DIR)/$(1)/final/$(1).odb scripts/def_to_gds.py $$($(1)_MACRO_GDS)
+# The gate must pass before the GDS is written.
+$(BUILD_DIR)/$(1)/final/$(1).gds: $(BUILD_DIR)/$(1)/final/$(1).odb scripts/def_to_gds.py $$($(1)_MACRO_GDS) | $(1)-gate
 	$$(call gds_run,$(1),$$($(1)_MACRO_LEFS),$$($(1)_MACRO_GDS))
 
 .PHONY: $(1)-synth $(1)-equiv $(1)-equiv-final $(foreach stage,$(LAYOUT_STAGES),$(1)-$(stage)) $(1)-check-floorplan
@@ -149,6 +150,64 @@ $(1)-check-floorplan: $(BUILD_DIR)/$(1)/place/$(1).odb
 endef
 
 $(foreach level,$(LEVELS),$(eval $(call level_rules,$(level))))
+
+# ============================================================================
+# Gate on the final database
+# ============================================================================
+
+# Each level's final database must have no router marker after its last
+# detailed route, no open net, no loose supply pin and no placement fault, and
+# meet setup and hold at both corners of every mode. One session checks the
+# layout and one times each mode. Each writes a line for each of its items to
+# build/LEVEL/gate/PART.txt, and LEVEL-gate fails if any line says FAIL. A
+# failing item that the pending list names as LEVEL.gate.ITEM says OPEN.
+# LEVEL_GATE_INPUT and LEVEL_GATE_DRC point the gate at another database, and
+# BUILD_DIR then takes its results elsewhere.
+GATE_MODES   ?= func shift
+GATE_PENDING ?= signoff/pending
+
+# $(call gate_run,LEVEL,PART,VARIABLES)
+define gate_run
+	$(call layout_run,$(1),gate,flow/gate.tcl,$($(1)_GATE_INPUT),GATE_PART=$(2) GATE_PENDING=$(GATE_PENDING) $(3),_$(2))
+endef
+
+# $(call gate_verdict,RESULT FILES)
+gate_verdict = cat $(1) && ! grep -q '^FAIL' $(1)
+
+# The router's report comes from the stage that LEVEL_ROUTED names.
+define gate_rules
+$(1)_GATE_INPUT ?= $(BUILD_DIR)/$(1)/final/$(1).odb
+$(1)_GATE_DRC   ?= $$(dir $$($(1)_ROUTED))$$(notdir $$(patsubst %/,%,$$(dir $$($(1)_ROUTED)))).drc.rpt
+$(foreach mode,$(GATE_MODES),$(1)_$(mode)_SDC ?= constraints/$(1)_$(mode).sdc
+)
+$(BUILD_DIR)/$(1)/gate/layout.txt: $$($(1)_GATE_INPUT) flow/gate.tcl $$(FLOW_COMMON) $$(wildcard $$(GATE_PENDING))
+	$$(call gate_run,$(1),layout,GATE_DRC=$$($(1)_GATE_DRC))
+
+$(foreach mode,$(GATE_MODES),$(BUILD_DIR)/$(1)/gate/$(mode).txt: $$($(1)_GATE_INPUT) $$($(1)_$(mode)_SDC) \
+                               flow/gate.tcl $$(FLOW_COMMON) $$(wildcard $$(GATE_PENDING))
+	$$(call gate_run,$(1),$(mode),FLOW_SDC=$$($(1)_$(mode)_SDC))
+
+)
+.PHONY: $(1)-gate
+$(1)-gate: $(foreach part,layout $(GATE_MODES),$(BUILD_DIR)/$(1)/gate/$(part).txt)
+	$$(call gate_verdict,$$^)
+endef
+
+$(foreach level,$(LEVELS),$(eval $(call gate_rules,$(level))))
+
+# The gate must fail on the tile with one router marker and a faster clock.
+GATE_CASE_DIR := $(BUILD_DIR)/check/gate
+
+.PHONY: gate-case
+gate-case: $(BUILD_DIR)/hmt_tile/final/hmt_tile.odb
+	rm -rf $(GATE_CASE_DIR)
+	mkdir -p $(GATE_CASE_DIR)
+	! $(MAKE) --no-print-directory hmt_tile-gate BUILD_DIR=$(GATE_CASE_DIR) GATE_MODES=func GATE_PENDING=/dev/null \
+	    hmt_tile_GATE_INPUT=$< hmt_tile_GATE_DRC=tests/cases/gate_drc_marker.rpt \
+	    hmt_tile_func_SDC=tests/cases/gate_tile_fast_clock.sdc > $(GATE_CASE_DIR)/make.log 2>&1
+	grep '^FAIL gate hmt_tile drc: 1 marker in tests/cases/gate_drc_marker.rpt$$' $(GATE_CASE_DIR)/make.log
+	grep '^FAIL gate hmt_tile setup/func: worst -' $(GATE_CASE_DIR)/make.log
+	echo "gate-case: the tile fails with one router marker and a 500 ps clock"
 
 # ============================================================================
 # Tile views for the top

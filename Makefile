@@ -129,3 +129,30 @@ handoff: hmt_tile-gds hmt_tile-views hmt_top-gds hmt_top-views
 	$(MAKE) --no-print-directory signoff-power signoff-tile-ir > $(HANDOFF_DIR)/power_ir.txt 2>&1 \
 	    || { tail -5 $(HANDOFF_DIR)/power_ir.txt; exit 1; }
 	ls $(HANDOFF_DIR)
+
+# ============================================================================
+# Pictures
+# ============================================================================
+
+# The pictures in doc/images, drawn from the layouts in build/: the routed
+# tile and top, the top's grid, and the placed tile with a colour a unit.
+# The unit picture needs OpenROAD's GUI, which runs offscreen.
+IMAGE_DIR  ?= doc/images
+IMAGE_LOGS ?= $(BUILD_DIR)/images
+
+# $(call image_run,DEF,NAME,VARIABLES,GUI OPTION)
+define image_run
+	IMAGE_DEF=$(1) IMAGE_OUT=$(IMAGE_DIR)/$(2).png $(3) QT_QPA_PLATFORM=offscreen \
+	    openroad $(4) -exit -no_splash -threads $(TOOL_THREADS) scripts/layout_image.tcl \
+	    > $(IMAGE_LOGS)/$(2).log 2>&1 || { tail -5 $(IMAGE_LOGS)/$(2).log; exit 1; }
+endef
+
+.PHONY: images
+images:
+	mkdir -p $(IMAGE_DIR) $(IMAGE_LOGS)
+	$(call image_run,$(BUILD_DIR)/hmt_tile/final/hmt_tile.def,hmt_tile,IMAGE_WIDTH=400)
+	$(call image_run,$(BUILD_DIR)/hmt_top/final/hmt_top.def,hmt_top,IMAGE_WIDTH=1200 IMAGE_MACRO_LEFS="$(hmt_top_MACRO_LEFS)")
+	$(call image_run,$(BUILD_DIR)/hmt_top/final/hmt_top.def,hmt_top_grid,IMAGE_WIDTH=1200 IMAGE_GRID=1 IMAGE_MACRO_LEFS="$(hmt_top_MACRO_LEFS)")
+	$(call image_run,$(BUILD_DIR)/hmt_tile/place/hmt_tile.def,hmt_tile_units,IMAGE_WIDTH=600 \
+	    IMAGE_BANDS=$(BUILD_DIR)/hmt_tile/place/bands.txt IMAGE_CONFIG=flow/hmt_tile.cfg.tcl,-gui)
+	ls -l $(IMAGE_DIR)/*.png

@@ -7,13 +7,29 @@
 Calambac-HMT integration notes
 =================================
 
-1 Hand-off
+1 Block
+=======
+
+Calambac-HMT is delivered as one hardened block, ``hmt_top``, of 480.60 um by
+282.96 um in ASAP7. It holds eight copies of the hardened tile ``hmt_tile``, whose
+layout is merged into the top's GDS, and the top's own logic in the spine between
+the two rows of tiles. The core clock ``clk`` runs at up to 1.5 GHz and the APB
+clock ``pclk`` at up to 200 MHz. Supply enters only through bumps on the block's
+M9 pads.
+
+The ports, registers and rules of the block are given in the interface
+specification (Calambac-HMT interface), and its structure, floorplan, clocking and
+power grid in the design specification (Calambac-HMT design specification). The
+top's layout was built in run 008
+and signed off whole in runs 008 and 009, and the tile's in runs 007 and 009.
+``make integration-figures`` prints the figures that come from the layouts and
+the sign-off runs.
+
+2 Hand-off
 ==========
 
-Calambac-HMT is delivered as a hardened block, ``hmt_top``, with the eight copies
-of the hardened tile ``hmt_tile`` merged into its GDS. The views below are built
-by ``make handoff`` from the repository and the installed tools, and land in
-``build/handoff``.
+The views below are written by ``make handoff`` into ``build/handoff``, from the
+repository, the installed tools and the whole sign-off runs.
 
 .. list-table::
    :header-rows: 1
@@ -30,46 +46,539 @@ by ``make handoff`` from the repository and the installed tools, and land in
    * - ``hmt_top_CORNER.lib``, ``hmt_tile_CORNER.lib``
      - timing views at SS, TT and FF, each written in a session of its own
    * - ``hmt_top_CORNER.spef``, ``hmt_tile_CORNER.spef``
-     - extracted parasitics at each corner
+     - parasitics of each level at SS, TT and FF from sign-off's extraction,
+       which are the same because the kit has one set of extraction rules
    * - ``hmt_top_func.sdc``, ``hmt_top_shift.sdc``
-     - the constraints of the two modes
+     - the constraints of the two modes, as committed
+   * - ``hmt_top_MODE_CORNER.sdc``, ``hmt_tile_MODE_CORNER.sdc``
+     - hand-off constraints of each mode at each corner, written from a timing
+       session of the final layout, with the port delays as numbers and the
+       mean clock arrival at that corner resolved into them
+   * - ``hmt_top_bumps.csv``
+     - bump sites of the top: supply net, x and y of the pad centre in um from
+       the die origin
+   * - ``readback.txt``
+     - the hand-off views read back in a fresh OpenROAD session, with the
+       result of each
+   * - ``power_ir.txt``
+     - power and drop of the own sign-off scripts on the whole runs
+   * - ``MANIFEST.txt``
+     - every file of the hand-off with its content
 
-The ports, registers and rules of the block are given in the interface
-specification (Calambac-HMT interface). The structure, floorplan, clocking and
-power grid are given in the design specification.
-
-2 Placement in the chip
-=======================
-
-Pixels enter on the west edge and records leave on the east edge, so the block is
-placed with its west edge toward the die-to-database comparator and its east edge
-toward the DMA. ``clk`` and ``rst_n`` are at the south-west corner, beside the
-clock generator. APB and scan pins are on the south edge. The block uses M1 to M7
-for signals and M8 and M9 for its supply only, so chip-level signal routing can
-cross the block on layers above M9 only.
-
-3 Supply
-========
-
-The block has no supply pins on its edges. Supply enters through VDD and VSS bumps
-on a 50 um checkerboard centred on the block, each landing on a 16 um square pad on
-M9, with VDD where the sum of the column and row indices is even. The bump
-coordinates are written by the layout flow to ``build/hmt_top/pdn/bumps.txt``. The
-chip's bump array must place a bump of the same net on every site.
-
-4 Clocks and resets
-===================
-
-``clk`` enters at the south-west corner. The insertion delay from the clock pin
-to every flop of both levels is at most 650 ps at SS, and the skew at most 120 ps,
-so that the block can be balanced with its neighbours. ``pclk`` is asynchronous to
-``clk``. Both resets are asserted and released through synchronizers, and their
-minimum lengths are given in the interface specification.
-
-5 Test
+3 Pins
 ======
 
-The block has 36 scan chains: four in each tile and four in the top, one of them on
-``pclk``. Shift mode runs both clocks at 100 MHz with ``scan_en`` and
-``test_mode`` at 1. ``test_mode`` bypasses the reset synchronizers so that scan
-controls the resets, and gates the scan outputs, which are 0 in functional mode.
+Pixels enter on the west edge at the spine and records leave on the east edge at
+the spine, so the block is placed with its west edge toward the die-to-database
+comparator and its east edge toward the DMA. ``clk`` enters on the south edge
+10 um from the south-west corner. The APB, ``pclk`` and both resets enter on the
+south edge below the middle of the spine, and the scan ports in the channels to
+either side. The north edge has no pin.
+
+The pins of the final layout of run 009 are listed below by edge, a bus on one
+row. Positions are pin centres along the edge, measured from the south-west
+corner of the die, with bit 0 first and a pitch of 0.048 um. A pin on the west or
+east edge is 0.084 um by 0.024 um on M4, and one on the south edge 0.024 um by
+0.084 um on M5.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 52 30
+
+   * - Edge
+     - Layer
+     - Ports, in order along the edge
+     - Position (um)
+   * - west
+     - M4
+     - ``pix_data[127:0]``
+     - y 141.76 to 147.85
+   * - west
+     - M4
+     - ``pix_ready``, ``pix_sof``, ``pix_sol``, ``pix_valid``
+     - y 147.90 to 148.04
+   * - east
+     - M4
+     - ``rec_tdata[63:0]``
+     - y 139.12 to 142.14
+   * - east
+     - M4
+     - ``rec_tready``, ``rec_tvalid``
+     - y 142.19 to 142.24
+   * - south
+     - M5
+     - ``clk``
+     - x 10.00
+   * - south
+     - M5
+     - ``scan_en``, ``scan_in[35:0]``, ``test_mode``
+     - x 121.31 to 123.08
+   * - south
+     - M5
+     - ``apb_paddr[11:0]``, ``apb_penable``
+     - x 226.72 to 227.29
+   * - south
+     - M5
+     - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_psel``, ``apb_pslverr``
+     - x 227.34 to 228.97
+   * - south
+     - M5
+     - ``apb_pwdata[31:0]``, ``apb_pwrite``
+     - x 229.02 to 230.56
+   * - south
+     - M5
+     - ``pclk``, ``presetn``, ``rst_n``
+     - x 230.60 to 230.70
+   * - south
+     - M5
+     - ``scan_out[35:0]``
+     - x 334.04 to 335.72
+
+4 Layers
+========
+
+The block routes its signals on M2 to M7 and its supply on M1, M2 and M5 to M9,
+with via stacks through M3 and M4, and its abstract obstructs every metal layer
+over the whole die. No chip-level wire can therefore cross the block, since the
+kit has no routing layer above M9.
+The layers are listed below as the final layout of run 009 uses them, with the
+routing check of that run's sign-off, which found no signal wire above M7 and no
+supply wire above M9.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 56 30
+
+   * - Layer
+     - Use in the block
+     - Abstract
+   * - M1, M2
+     - cell pins and rails, signals on M2
+     - obstructed over the whole die
+   * - M3, M4
+     - signals, pins on the west and east edges on M4
+     - obstructed over the whole die
+   * - M5, M6
+     - signals, supply straps, pins on the south edge on M5
+     - obstructed over the whole die
+   * - M7
+     - signals, supply straps joining the tiles and the spine to M8
+     - obstructed over the whole die
+   * - M8
+     - supply straps only
+     - obstructed over the whole die
+   * - M9
+     - supply straps and the bump pads only
+     - obstructed over the whole die
+
+The abstract also covers the die with the threshold-voltage layers (LVTN, LVTP,
+SLVTN and SLVTP). Its supply pins ``VDD`` and ``VSS`` carry the shapes of the
+whole grid, but the chip connects to them only through the bumps of section 9.
+
+5 Tile
+======
+
+Each tile has all of its pins on the edge that faces the spine, which is south in
+the tile's own frame, and inside it the units are placed in three bands that the
+floorplan holds by placement regions. The figure below is the placement from which
+the tile signed off in runs 007 and 009 was built, drawn by ``make images`` in the
+tile's own frame. Each unit's cells have a colour of their own and the middle band
+has a grey ground. The pin groups are named under the south edge as the floorplan
+names them, from the scan inputs at the west end through the pixel beats, the
+configuration and reset, the clock pin at the centre and the records to the scan
+outputs at the east end. The grey cells are the tile's port registers, the
+buffers that placement added and the tap cells.
+
+.. image:: images/hmt_tile_units.png
+   :width: 600px
+   :alt: Placed tile: line buffer in the north band, template array in the middle band, the other units in the south band beside the pins
+
+The bands and their units are listed below, with the cells of each unit in that
+placement and y in the tile's own frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 20 26 14 28
+
+   * - Band
+     - y (um)
+     - Unit
+     - Cells
+     - Colour
+   * - north
+     - 105.84 to 114.75
+     - ``u_line_buffer``
+     - 2,377
+     - green
+   * - middle
+     - 52.92 to 105.84
+     - ``u_template_array``
+     - 9,856
+     - yellow
+   * - south
+     - 0.54 to 52.92
+     - ``u_class_reducer``
+     - 669
+     - cyan
+   * - south
+     -
+     - ``u_run_scan``
+     - 1,773
+     - magenta
+   * - south
+     -
+     - ``u_class_fifo``
+     - 5,168
+     - red
+   * - south
+     -
+     - ``u_run_drain``
+     - 1,564
+     - dark green
+   * - south
+     -
+     - ``u_run_queue``
+     - 981
+     - purple
+   * - south
+     -
+     - ``u_merger``
+     - 11,168
+     - blue
+   * - all
+     -
+     - other cells
+     - 4,546
+     - grey
+
+6 Clocks
+========
+
+``clk`` and ``pclk`` are asynchronous to each other. The top's tree runs from the
+``clk`` pin up the west margin to the spine and through an H-tree to the eight
+tiles, and the top's own registers are matched to the tiles' registers.
+
+The port budgets of section 7 count from the mean clock arrival at the registers,
+taken midway between the early and the late arrival. The top's sign-off of run
+009 measured it as below over the top's own registers, with the tiles counted by
+their timing views.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 545.3
+     - 414.3
+     - 340.3
+   * - ``pclk``
+     - 96.2
+     - 72.1
+     - 58.8
+
+For balancing the block with its neighbours, the arrivals at the registers on the
+port paths and at every flop of both levels are listed below. They were measured
+by ``make integration-figures`` in flat timing sessions of both levels on the
+netlists and extraction of the whole runs of run 009, in functional mode. A range
+is the least and the most late arrival, which carries the 5% derate of the
+constraints. The mean is taken midway between early and late, as above.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 11 16 10 16 10
+
+   * - Registers
+     - Clock
+     - Count
+     - SS range (ps)
+     - SS mean
+     - FF range (ps)
+     - FF mean
+   * - pixel port
+     - ``clk``
+     - 163
+     - 583.7 to 587.4
+     - 547.9
+     - 364.8 to 367.9
+     - 343.4
+   * - record port
+     - ``clk``
+     - 132
+     - 571.9 to 574.4
+     - 536.5
+     - 356.9 to 359.7
+     - 335.9
+   * - APB port
+     - ``pclk``
+     - 78
+     - 102.4 to 104.2
+     - 96.3
+     - 61.7 to 63.7
+     - 58.8
+   * - every flop
+     - ``clk``
+     - 107,419
+     - 553.6 to 613.2
+     - 543.1
+     - 342.9 to 383.3
+     - 344.7
+   * - every flop
+     - ``pclk``
+     - 85
+     - 102.4 to 104.2
+     - 96.3
+     - 61.7 to 63.7
+     - 58.8
+
+The specification's limits are 650 ps of insertion delay and 120 ps of skew over
+every flop at SS, which the range of 553.6 to 613.2 ps meets.
+
+7 Port budgets
+==============
+
+The block assumes the budgets below outside its ports. Every input is driven by a
+BUFx4_ASAP7_75t_L (LVT), every output drives 10 fF unless named, and every path is
+timed with a 5% derate, early and late, on cells and nets, with 20 ps of setup and
+8 ps of hold uncertainty. Delays count from the mean clock arrival of section 6.
+An input delay is the time from that edge to the data at the pin, and an output
+delay the time that the outside needs from the pin to its capturing edge. Every
+minimum delay is 0. These are the budgets of the committed constraints,
+which the sign-off of run 009 held to the specification's port limits.
+
+The functional mode, with ``clk`` at 667 ps and ``pclk`` at 5 ns, is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 10 17 17 16
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Output load
+   * - ``pix_data``, ``pix_valid``, ``pix_sol``, ``pix_sof`` and ``pix_ready``
+     - ``clk``
+     - 270 ps
+     - 270 ps
+     - 5 fF
+   * - ``rec_tready``, ``rec_tdata`` and ``rec_tvalid``
+     - ``clk``
+     - 330 ps
+     - 330 ps
+     - 10 fF
+   * - ``apb_*``
+     - ``pclk``
+     - 2.2 ns
+     - 2.2 ns
+     - 10 fF
+   * - ``rst_n``, ``presetn``
+     - none
+     - at most 667 ps to the synchronizer, no hold check
+     -
+     -
+   * - ``scan_en``, ``test_mode``, ``scan_in``
+     - none
+     - held at 0
+     -
+     -
+   * - ``scan_out``
+     - none
+     -
+     - none, the port is 0 while ``test_mode`` is 0
+     - 10 fF
+
+The shift mode, with ``scan_en`` and ``test_mode`` held at 1 and both clocks at
+10 ns (100 MHz), is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 12 12 12
+
+   * - Ports
+     - Clock
+     - Input delay
+     - Output delay
+     - Output load
+   * - ``rst_n``, pixel and record ports, ``scan_in[34:0]``, ``scan_out[34:0]``
+     - ``clk``
+     - 3.0 ns
+     - 3.0 ns
+     - 10 fF
+   * - APB ports, ``presetn``, ``scan_in[35]``, ``scan_out[35]``
+     - ``pclk``
+     - 3.0 ns
+     - 3.0 ns
+     - 10 fF
+
+8 Resets
+========
+
+Both resets are active low and pass through two-stage synchronizers, so their
+assertion and release act on clock edges and they can be driven asynchronously.
+Both clocks must run while either reset is asserted. The lengths and effects below
+are those of the interface specification (Calambac-HMT interface, sections 6.1, 7
+and 8), with the times at the full clock rates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 10 30 12 36
+
+   * - Reset
+     - Sampled on
+     - Least time low
+     - At 1.5 GHz, 200 MHz
+     - Resets
+   * - ``rst_n``
+     - ``clk``
+     - 64 ``clk`` cycles and 8 ``pclk`` cycles
+     - 42.7 ns
+     - the core, every tile and the registers, except that the template masks
+       keep their contents (the class masks are cleared)
+   * - ``presetn``
+     - ``pclk``
+     - 4 ``pclk`` cycles and 8 ``clk`` cycles
+     - 20 ns
+     - the APB side only
+
+At power-on the block is brought up in this order:
+
+1. Start ``clk`` and ``pclk``.
+2. Assert ``rst_n`` and ``presetn`` and hold each low for at least its time above.
+   ``pix_ready`` and ``rec_tvalid`` are valid from the third ``clk`` edge after
+   ``rst_n`` falls, and no transfer completes while the core is in reset.
+3. Release both resets.
+4. Begin APB accesses no sooner than 4 ``pclk`` cycles after the core leaves
+   reset. An earlier access completes with ``PSLVERR`` and has no effect.
+5. Write ``FRAME_LINES``, ``RUN_MIN`` and the templates while ``CTRL.ENABLE`` is 0
+   and ``STATUS.IDLE`` is 1, then set ``CTRL.ENABLE``. ``pix_ready`` stays 0 until
+   then.
+
+With ``test_mode`` at 1 the synchronizers are bypassed and both resets act
+directly, so that scan controls them.
+
+9 Supply
+========
+
+Supply enters only through VDD and VSS bumps on a 50 um checkerboard centred on the
+die, 9 columns by 5 rows from the site at x = 40.30 um, y = 41.48 um, with VDD
+where the sum of the column and row indices is even. That gives 45 sites, 23 VDD
+and 22 VSS. Each bump lands on a 16 um square pad on M9, drawn as six upright
+1.6 um strips 1 um apart. The block has no supply pin on its edges, and the chip's
+bump array must place a bump of the right net on every site, as listed in
+``hmt_top_bumps.csv``.
+
+The power and static drop at the peak workload are listed below at SS (0.63 V,
+100 C), with the run that measured each. The derivation and the maps of the drop
+are given in the power and drop report (Calambac-HMT peak-workload power and IR
+drop).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 26 12 16
+
+   * - Figure
+     - Value
+     - Limit
+     - Run
+   * - power of the block at the workload
+     - 75.24 mW (119 mA), of which the spine 11.66 mW and each tile 7.947 mW
+     -
+     - 008, 009
+   * - static drop of the top, bumps to the tile pins and the spine's cells
+     - VDD 0.50% (3.13 mV), VSS 0.54% (3.38 mV)
+     - 1.8%
+     - 008, 009
+   * - static drop inside a tile, from its M6 pins
+     - VDD 0.34% (2.11 mV), VSS 0.26% (1.65 mV)
+     - 0.6%
+     - 007, 009
+   * - worst drop under a tile placement at 1.25 times the workload's power
+     - VDD 1.04% (``u_tile0``, ``u_tile1``), VSS 0.90%
+     - 3%
+     - 008, 009
+
+10 Test
+=======
+
+The block has 36 scan chains, four in each tile and four in the top, one of them
+on ``pclk``. Bit n of ``scan_in`` and ``scan_out`` is chain n. Shift mode runs both
+clocks at 100 MHz with ``scan_en`` and ``test_mode`` at 1, and a load of the
+longest chain takes 6,201 shift cycles (62.0 us). ``test_mode`` bypasses the reset
+synchronizers so that scan controls the resets, and gates the scan outputs, which
+are 0 while it is 0. In functional mode ``scan_en`` and ``test_mode`` are 0 and
+``scan_in`` is ignored.
+
+The chains of the layouts of run 009 are listed below, as the clock-tree stage of
+each level ordered them. They hold 107,504 flops in all, and in run 009 the
+project's scan check shifted through every chain of the final netlists of both
+levels.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 12 22
+
+   * - Chains (``scan_in`` and ``scan_out`` bits)
+     - Level
+     - Clock
+     - Flops a chain
+   * - 4 s and 4 s + 2, the even chains 0 to 30
+     - tile s, its chains 0 and 2
+     - ``clk``
+     - 2,775
+   * - 4 s + 1 and 4 s + 3, the odd chains 1 to 31
+     - tile s, its chains 1 and 3
+     - ``clk``
+     - 2,776
+   * - 32 to 34
+     - top
+     - ``clk``
+     - 6,201
+   * - 35
+     - top
+     - ``pclk``
+     - 85
+
+11 Limits of the hand-off
+=========================
+
+The kit has no LVS deck and no antenna rules, and none is part of the hand-off.
+What sign-off checked in their place, and what it left out, is listed below for
+the whole runs of run 009. LVS and antenna checks with the process's own rules
+are left to the chip's sign-off.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 48 38
+
+   * - Check
+     - What sign-off checked
+     - Not checked
+   * - LVS
+     - The GDS holds every cell, wire, via and pin of the database, and each
+       cell's layout is the library's. The metal and vias were traced to every
+       pin, supplies included, with no open and no short on any of the top's
+       42,673 nets. Each of the 357 ports has its label and every n-well reaches
+       a tap. The tiles were traced to their pins in the top and checked inside
+       by the tile's own run.
+     - No device was extracted, so no transistor was compared with the
+       netlist.
+   * - antenna
+     - Not applicable, since the kit's LEF has no antenna rules. The layout
+       flow's antenna repair and check found nothing for the same reason
+       (run 004).
+     - Every antenna ratio.
+   * - DRC
+     - The kit has no sign-off deck, so the KLayout deck of the open flow
+       scripts' ASAP7 platform (258 rules) ran on 285 of the top's 1,421
+       windows of 10 um and on 36 of the tile's 132, with no marker.
+     - The other windows, and the rules of the deck that stock blocks also
+       break, which are not judged (13 rules with 773,622 markers in the top,
+       11 with 28,229 in the tile).
+   * - power and drop
+     - Static drop at the workload's power, whose activity comes from a
+       simulation without cell delays.
+     - Dynamic drop, current density and glitch power.

@@ -210,3 +210,28 @@ signoff-cases:
 	$(call own_case,ir_high,signoff-tile-ir IR_TOP=tests/cases/tile_ir_top_ IR_TOP_REPORT=tests/cases/tile_ir_top_report.json IR_TILE=tests/cases/tile_ir_tile_ IR_TILE_DEF=tests/cases/tile_ir_tile.def FLOORPLAN_TOP_DEF=tests/cases/hmt_top_channel_wide.def,^FAIL tile_ir u_tile5 VDD)
 	@echo "signoff-cases: every script failed on its bad case"
 
+# ============================================================================
+# Figures of the integration notes
+# ============================================================================
+
+# Pins, abstract, bumps and chains come from the layout folders, which must
+# hold the DEFs that the whole sign-off runs judged. Clock arrivals come from
+# flat sessions on both whole runs.
+INTEG_DIR  ?= $(BUILD_DIR)/integwork
+INTEG_TOP  ?= $(BUILD_DIR)/hmt_top
+INTEG_TILE ?= $(BUILD_DIR)/hmt_tile
+
+.PHONY: integration-figures
+integration-figures:
+	mkdir -p $(INTEG_DIR)
+	for corner in SS FF; do \
+	    FLAT_MODE=func FLAT_CORNER=$$corner $(call flat_inputs,$$corner) \
+	        $(TIMER) -exit -no_splash -threads $(TOOL_THREADS) scripts/integration_clock.tcl \
+	        > $(INTEG_DIR)/clock.$$corner.log 2>&1 || { tail -5 $(INTEG_DIR)/clock.$$corner.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/integration_figures.py --top-def $(INTEG_TOP)/final/hmt_top.def \
+	    --tile-def $(INTEG_TILE)/final/hmt_tile.def --top-lef $(INTEG_TOP)/views/hmt_top.lef --bumps $(INTEG_TOP)/pdn/bumps.txt \
+	    --top-chains $(INTEG_TOP)/cts/chains.txt --tile-chains $(INTEG_TILE)/cts/chains.txt \
+	    --top-report $(SIGNOFF_RUNS)/hmt_top/report.json --tile-report $(SIGNOFF_RUNS)/hmt_tile/report.json \
+	    --clock-log $(INTEG_DIR)/clock.SS.log $(INTEG_DIR)/clock.FF.log > $(INTEG_DIR)/figures.txt; \
+	status=$$?; cat $(INTEG_DIR)/figures.txt; exit $$status

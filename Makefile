@@ -110,25 +110,150 @@ ci: model-test lock function-top function-tile coverage mutants
 # Hand-off
 # ============================================================================
 
-# GDS, abstracts, timing views, netlists, parasitics and constraints of both
-# levels, with the power and drop reports of the own sign-off scripts, which
-# read the whole sign-off runs.
-HANDOFF_DIR ?= $(BUILD_DIR)/handoff
+# GDS, abstracts, timing views, netlists, parasitics, constraints and the
+# top's bumps of both levels, each read back once by the tool that uses it,
+# with the power and drop reports of the own sign-off scripts, which read the
+# whole sign-off runs. A copy of a level's build kept aside is handed off as it
+# stands, with the sign-off run of that layout: name its folder and empty
+# HANDOFF_BUILD, so that make does not rebuild the levels first.
+HANDOFF_DIR          ?= $(BUILD_DIR)/handoff
+HANDOFF_TILE_BUILD   ?= $(BUILD_DIR)/hmt_tile
+HANDOFF_TOP_BUILD    ?= $(BUILD_DIR)/hmt_top
+HANDOFF_TILE_SIGNOFF ?= $(SIGNOFF_RUNS)/hmt_tile
+HANDOFF_TOP_SIGNOFF  ?= $(SIGNOFF_RUNS)/hmt_top
+HANDOFF_BUILD        ?= hmt_tile-gds hmt_tile-views hmt_top-gds hmt_top-views
+HANDOFF_JOBS         ?= 4
 
-.PHONY: handoff
-handoff: hmt_tile-gds hmt_tile-views hmt_top-gds hmt_top-views
+HANDOFF_MODES   := func shift
+HANDOFF_CORNERS := SS TT FF
+HANDOFF_WORK     = $(HANDOFF_DIR)/work
+
+# Shift mode holds the clock gates' SE at 1. With the kit's sequential
+# Liberty, whose gate arcs carry a when condition on ENA and SE, OpenSTA then
+# passes no clock through them, so every session reads copies of those files
+# without the condition.
+HANDOFF_SEQ_LIBS := $(shell echo 'source flow/kit.tcl; foreach corner {SS TT FF} { foreach lib $$kit_libs($$corner) \
+                        { if {[string match *_SEQ_* $$lib]} { puts $$lib } } }' | tclsh)
+HANDOFF_GATE_CONDITION := when : "(ENA) + (!ENA \* SE)";
+
+handoff_build   = $(if $(filter hmt_tile,$(1)),$(HANDOFF_TILE_BUILD),$(HANDOFF_TOP_BUILD))
+handoff_signoff = $(if $(filter hmt_tile,$(1)),$(HANDOFF_TILE_SIGNOFF),$(HANDOFF_TOP_SIGNOFF))
+handoff_lefs    = $(if $(filter hmt_top,$(1)),$(HANDOFF_DIR)/hmt_tile.lef)
+handoff_libs    = $(if $(filter hmt_top,$(1)),$(HANDOFF_DIR)/hmt_tile_$(2).lib)
+
+# Level, mode and corner of a stem such as hmt_top_func_SS
+handoff_level   = $(word 1,$(subst _, ,$(1)))_$(word 2,$(subst _, ,$(1)))
+handoff_mode    = $(word 3,$(subst _, ,$(1)))
+handoff_corner  = $(word 4,$(subst _, ,$(1)))
+
+handoff_sessions = $(foreach level,$(LEVELS),$(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_CORNERS),$(level)_$(mode)_$(corner))))
+HANDOFF_SDCS     = $(foreach session,$(handoff_sessions),$(HANDOFF_DIR)/$(session).sdc)
+HANDOFF_RESULTS  = $(foreach session,$(handoff_sessions),$(HANDOFF_WORK)/timing_$(session).txt) \
+                   $(foreach level,$(LEVELS),$(HANDOFF_WORK)/supply_$(level).txt) \
+                   $(HANDOFF_WORK)/abstract.txt $(HANDOFF_WORK)/gds.txt
+
+.PHONY: handoff handoff-sdc handoff-readback handoff-case
+handoff: $(HANDOFF_BUILD)
 	rm -rf $(HANDOFF_DIR)
-	mkdir -p $(HANDOFF_DIR)
-	for level in hmt_tile hmt_top; do \
-	    cp $(BUILD_DIR)/$$level/final/$$level.gds $(BUILD_DIR)/$$level/final/$$level.v $(HANDOFF_DIR)/ && \
-	    cp $(BUILD_DIR)/$$level/final/final.spef $(HANDOFF_DIR)/$$level.spef && \
-	    cp $(BUILD_DIR)/$$level/views/$$level.lef $(BUILD_DIR)/$$level/views/$${level}_*.lib $(HANDOFF_DIR)/ \
-	    || exit 1; \
+	mkdir -p $(HANDOFF_WORK)/liberty
+	for lib in $(HANDOFF_SEQ_LIBS); do \
+	    grep -q '$(HANDOFF_GATE_CONDITION)' $$lib || { echo "FAIL handoff: no clock gate condition in $$lib"; exit 1; }; \
+	    sed '/$(HANDOFF_GATE_CONDITION)/d' $$lib > $(HANDOFF_WORK)/liberty/$$(basename $$lib) || exit 1; \
 	done
-	cp constraints/*.sdc $(HANDOFF_DIR)/
-	$(MAKE) --no-print-directory signoff-power signoff-tile-ir > $(HANDOFF_DIR)/power_ir.txt 2>&1 \
-	    || { tail -5 $(HANDOFF_DIR)/power_ir.txt; exit 1; }
-	ls $(HANDOFF_DIR)
+	$(PYTHON) scripts/handoff_files.py collect --out $(HANDOFF_DIR) \
+	    --tile-build $(HANDOFF_TILE_BUILD) --tile-signoff $(HANDOFF_TILE_SIGNOFF) \
+	    --top-build $(HANDOFF_TOP_BUILD) --top-signoff $(HANDOFF_TOP_SIGNOFF)
+	$(PYTHON) scripts/handoff_files.py bumps --def $(HANDOFF_TOP_BUILD)/final/hmt_top.def \
+	    --flow-list $(HANDOFF_TOP_BUILD)/pdn/bumps.txt --out $(HANDOFF_DIR)/hmt_top_bumps.csv
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) handoff-sdc
+	$(MAKE) --no-print-directory -j $(HANDOFF_JOBS) -k handoff-readback; \
+	for result in $(HANDOFF_RESULTS); do \
+	    cat $$result 2>/dev/null || echo "FAIL $$(basename $$result .txt): the session ended without a result"; \
+	done > $(HANDOFF_DIR)/readback.txt
+	! grep '^FAIL' $(HANDOFF_DIR)/readback.txt
+	$(MAKE) --no-print-directory signoff-power signoff-tile-ir SIGNOFF_RUNS=$(patsubst %/,%,$(dir $(HANDOFF_TOP_SIGNOFF))) \
+	    FLOORPLAN_TOP_DEF=$(HANDOFF_TOP_BUILD)/final/hmt_top.def IR_TILE_DEF=$(HANDOFF_TILE_BUILD)/final/hmt_tile.def \
+	    > $(HANDOFF_DIR)/power_ir.txt 2>&1 || { tail -5 $(HANDOFF_DIR)/power_ir.txt; exit 1; }
+	$(PYTHON) scripts/handoff_files.py manifest --dir $(HANDOFF_DIR)
+
+# ============================================================================
+# Hand-off constraints, one session a level, mode and corner
+# ============================================================================
+
+# The SS session of the functional mode also writes the level's netlists.
+handoff-sdc: $(HANDOFF_SDCS)
+
+$(HANDOFF_DIR)/%.sdc:
+	HANDOFF_LEVEL=$(call handoff_level,$*) HANDOFF_MODE=$(call handoff_mode,$*) \
+	HANDOFF_CORNER=$(call handoff_corner,$*) \
+	HANDOFF_DEF=$(call handoff_build,$(call handoff_level,$*))/final/$(call handoff_level,$*).def \
+	HANDOFF_SPEF=$(HANDOFF_DIR)/$(call handoff_level,$*)_$(call handoff_corner,$*).spef \
+	HANDOFF_SDC=constraints/$(call handoff_level,$*)_$(call handoff_mode,$*).sdc HANDOFF_OUT=$@ \
+	HANDOFF_MACRO_LEFS="$(call handoff_lefs,$(call handoff_level,$*))" \
+	HANDOFF_MACRO_LIBS="$(call handoff_libs,$(call handoff_level,$*),$(call handoff_corner,$*))" \
+	HANDOFF_GATE_LIBERTY=$(HANDOFF_WORK)/liberty \
+	HANDOFF_NETLIST=$(if $(filter func_SS,$(call handoff_mode,$*)_$(call handoff_corner,$*)),$(HANDOFF_DIR)/$(call handoff_level,$*)) \
+	openroad -exit -no_splash -threads 1 -log $(HANDOFF_WORK)/sdc_$*.log scripts/handoff_sdc.tcl > /dev/null 2>&1 \
+	    || { tail -5 $(HANDOFF_WORK)/sdc_$*.log; exit 1; }
+
+# ============================================================================
+# Read-back of the views
+# ============================================================================
+
+# $(call handoff_timing_run,LEVEL,MODE,CORNER,SDC,RESULT)
+define handoff_timing_run
+	READBACK_PART=timing READBACK_LEVEL=$(1) READBACK_MODE=$(2) READBACK_CORNER=$(3) \
+	READBACK_NETLIST=$(HANDOFF_DIR)/$(1).v READBACK_SDC=$(4) READBACK_SPEF=$(HANDOFF_DIR)/$(1)_$(3).spef \
+	READBACK_MACRO_LEFS="$(call handoff_lefs,$(1))" READBACK_MACRO_LIBS="$(call handoff_libs,$(1),$(3))" \
+	READBACK_GATE_LIBERTY=$(HANDOFF_WORK)/liberty READBACK_REPORT=$(call handoff_signoff,$(1))/report.json \
+	READBACK_RESULT=$(5) \
+	openroad -exit -no_splash -threads 1 -log $(basename $(5)).log scripts/handoff_readback.tcl > /dev/null 2>&1 \
+	    || { cat $(5) 2>/dev/null || tail -5 $(basename $(5)).log; exit 1; }
+endef
+
+handoff-readback: $(HANDOFF_RESULTS)
+
+$(HANDOFF_WORK)/timing_%.txt:
+	$(call handoff_timing_run,$(call handoff_level,$*),$(call handoff_mode,$*),$(call handoff_corner,$*),$(HANDOFF_DIR)/$*.sdc,$@)
+
+$(HANDOFF_WORK)/supply_%.txt:
+	READBACK_PART=supply READBACK_LEVEL=$* READBACK_NETLIST=$(HANDOFF_DIR)/$*_pg.v \
+	READBACK_MACRO_LEFS="$(call handoff_lefs,$*)" READBACK_RESULT=$@ \
+	openroad -exit -no_splash -threads 1 -log $(basename $@).log scripts/handoff_readback.tcl > /dev/null 2>&1 \
+	    || { cat $@ 2>/dev/null || tail -5 $(basename $@).log; exit 1; }
+
+$(HANDOFF_WORK)/abstract.txt:
+	READBACK_PART=abstract READBACK_DIR=$(HANDOFF_DIR) READBACK_LEVELS="$(LEVELS)" READBACK_RESULT=$@ \
+	openroad -exit -no_splash -threads 1 -log $(basename $@).log scripts/handoff_readback.tcl > /dev/null 2>&1 \
+	    || { cat $@ 2>/dev/null || tail -5 $(basename $@).log; exit 1; }
+
+$(HANDOFF_WORK)/gds.txt:
+	$(PYTHON) scripts/handoff_gds.py --dir $(HANDOFF_DIR) --result $@ > $(basename $@).log 2>&1 \
+	    || { cat $@ 2>/dev/null || tail -5 $(basename $@).log; exit 1; }
+
+# The read-back must fail on the tile's hand-off SDC with a delay on a port
+# that the tile does not have, the bump list on a bump that is not drawn, and
+# the collection on a sign-off run of another layout.
+HANDOFF_CASE_DIR ?= $(BUILD_DIR)/check/handoff
+
+handoff-case:
+	test -f $(HANDOFF_DIR)/hmt_tile_func_SS.sdc || { echo "handoff-case: no hand-off in $(HANDOFF_DIR)"; exit 1; }
+	rm -rf $(HANDOFF_CASE_DIR)
+	mkdir -p $(HANDOFF_CASE_DIR)
+	cat $(HANDOFF_DIR)/hmt_tile_func_SS.sdc tests/cases/handoff_missing_port.sdc > $(HANDOFF_CASE_DIR)/hmt_tile_func_SS.sdc
+	! $(call handoff_timing_run,hmt_tile,func,SS,$(HANDOFF_CASE_DIR)/hmt_tile_func_SS.sdc,$(HANDOFF_CASE_DIR)/readback.txt)
+	grep '^FAIL timing hmt_tile func SS sdc: .*in_vaild' $(HANDOFF_CASE_DIR)/readback.txt
+	! grep '^FAIL' $(HANDOFF_CASE_DIR)/readback.txt | grep -v ' sdc: '
+	! $(PYTHON) scripts/handoff_files.py bumps --def tests/cases/handoff_bumps.def \
+	    --flow-list tests/cases/handoff_bumps.txt --out $(HANDOFF_CASE_DIR)/bumps.csv > $(HANDOFF_CASE_DIR)/bumps.log
+	grep '^FAIL bumps: bump VSS at 75.000, 77.000 um is listed and has no pad' $(HANDOFF_CASE_DIR)/bumps.log
+	! $(PYTHON) scripts/handoff_files.py collect --out $(HANDOFF_CASE_DIR) \
+	    --tile-build $(HANDOFF_TILE_BUILD) --tile-signoff $(HANDOFF_TILE_SIGNOFF) \
+	    --top-build $(HANDOFF_TOP_BUILD) --top-signoff tests/cases/handoff_other_layout > $(HANDOFF_CASE_DIR)/collect.log
+	grep '^FAIL collect hmt_top: .*hmt_top.def is not the .* that tests/cases/handoff_other_layout signed off' \
+	    $(HANDOFF_CASE_DIR)/collect.log
+	echo "handoff-case: the read-back fails on the missing port in_vaild, the bump list on a moved bump," \
+	    "and the collection on another layout's sign-off run"
 
 # ============================================================================
 # Pictures

@@ -683,6 +683,12 @@ files are current with ``--check``.
    python3 model/gen_cases.py
    python3 model/gen_cases.py --check
 
+The other files here, beside the case folders, are not generated. They are written by
+hand as the bad inputs on which the project's own checks must fail (the flat
+timing, clock and slew scripts, the SLVT count, the floorplan and drop scripts,
+the layout gate and the hand-off read-back), and each is named by the target in
+``scripts/checks.mk``, ``flow/flow.mk`` or the ``Makefile`` that uses it.
+
 1 Files
 =======
 

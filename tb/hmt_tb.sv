@@ -20,6 +20,7 @@ module hmt_tb;
   localparam int EXPECT_DEPTH  = 131072;
   localparam int TILE_RECORDS  = 32768;
   localparam int STATUS_WORDS  = 11;
+  localparam int COUNT_LIMIT   = 65535;
 
   localparam logic [11:0] ADDR_CTRL         = 12'h000;
   localparam logic [11:0] ADDR_STATUS       = 12'h004;
@@ -147,6 +148,7 @@ module hmt_tb;
   int          corrupt_sol_index;
   int          corrupt_sof_index;
   int          noise_end;
+  int          flip_end;
 
   // Stream statistics
   int          accepted;
@@ -196,6 +198,7 @@ module hmt_tb;
   // Synthetic image
   int          synth_lines;
   int          synth_empty_below;
+  bit          synth_stripes;
 
   // Core reset observation
   int          reset_edges;
@@ -424,6 +427,15 @@ module hmt_tb;
     return 1'b0;
   endfunction
 
+  // Drop pattern: frame 0 has a hit in every even column of every row, 512
+  // runs a tile and row over the four classes, of which only the first 16
+  // find a slot. Frame 1 has the even columns 0 to 8 in row 0 only.
+  function automatic bit stripe_pixel(input int frame, input int row, input int column);
+    if (frame == 0)
+      return column % 2 == 0;
+    return frame == 1 && row == 0 && column % 2 == 0 && column <= 8;
+  endfunction
+
   function automatic logic [129:0] synth_beat(input int index);
     int          frame_beats;
     int          frame;
@@ -438,7 +450,8 @@ module hmt_tb;
     beat        = index % LINE_BEATS;
     for (int s = 0; s < TILES; s++)
       for (int i = 0; i < 16; i++)
-        data[16 * s + i] = synth_pixel(frame, line, s, 16 * beat + i);
+        data[16 * s + i] = synth_stripes ? stripe_pixel(frame, line, 16 * beat + i)
+                                         : synth_pixel(frame, line, s, 16 * beat + i);
     sol = (beat == 0);
     sof = (beat == 0 && line == 0);
     if (index == corrupt_sol_index)
@@ -451,6 +464,13 @@ module hmt_tb;
       sol = !sol;
     if (index < noise_end && (beat != 0 || line != 0))
       sof = !sof;
+
+    // Every marker wrong but the first beat's pix_sof
+    if (index < flip_end) begin
+      sol = !sol;
+      if (index != 0)
+        sof = !sof;
+    end
     return {sof, sol, data};
   endfunction
 
@@ -487,6 +507,10 @@ module hmt_tb;
     int a_y;
     int a_h;
     int b_w;
+    if (synth_stripes) begin
+      stripe_expect_frame(frame, record_frame);
+      return;
+    end
     for (int s = 0; s < TILES; s++) begin
       a_x = 8 + 24 * ((frame + s) % 9);
       a_w = 1 + (frame + s) % 5;
@@ -504,6 +528,26 @@ module hmt_tb;
               expect_push(component_record(s, c, a_x + 30, b_w, synth_lines - 2, 2));
           end
       expect_push(frame_end_record(s, record_frame));
+    end
+  endfunction
+
+  // The runs in columns 0, 2, 4 and 6 of row 0 take the 16 slots, one
+  // component for each column and class, and every later run of the row
+  // joins none of them. In frame 0 each tile drops 496 runs a row.
+  function automatic void stripe_expect_frame(input int frame, input int record_frame);
+    logic [63:0] record;
+    int          height;
+    int          dropped;
+    height  = frame == 0 ? synth_lines : 1;
+    dropped = frame == 0 ? 496 * synth_lines : 4;
+    for (int s = 0; s < TILES; s++) begin
+      for (int column = 0; column < 8; column += 2)
+        for (int c = 0; c < CLASSES; c++)
+          expect_push(component_record(s, c, column, 1, 0, height));
+      record        = frame_end_record(s, record_frame);
+      record[59]    = 1'b1;
+      record[15:0]  = 16'(dropped > COUNT_LIMIT ? COUNT_LIMIT : dropped);
+      expect_push(record);
     end
   endfunction
 
@@ -1350,6 +1394,83 @@ module hmt_tb;
     synth_empty_below = 0;
   endtask
 
+  // Both marker counts past their limit and FRAME_COUNT past 8 bits: 513
+  // frames of 8 lines with every marker wrong but the first pix_sof, which
+  // gives 65,664 pix_sol and 65,663 pix_sof mismatches
+  task automatic run_error_limits();
+    int frames;
+    watchdog_limit = 100000;
+    frames = 513;
+    sink(READY_HIGH, 100);
+    source_valid_percent = 100;
+    step = "configure";
+    core_reset();
+    synth_empty_below = frames;
+    apb_write(ADDR_FRAME_LINES, 32'd8, APB_OK);
+    apb_write(ADDR_CTRL, 32'd1, APB_OK);
+
+    step = "513 frames with wrong markers";
+    flip_end = frames * 8 * LINE_BEATS;
+    start_synthetic_source(8, frames);
+    wait_source_done();
+    source_on = 1'b0;
+    apb_write(ADDR_CTRL, 32'd0, APB_OK);
+    wait_idle(20000);
+    if (accepted != flip_end || model_frames != frames)
+      fail($sformatf("bench: %0d beats and %0d frames taken, expected %0d and %0d",
+                     accepted, model_frames, flip_end, frames));
+
+    step = "counts at their limits";
+    apb_expect(ADDR_LINE_ERRORS, 32'(COUNT_LIMIT), "LINE_ERRORS");
+    apb_expect(ADDR_FRAME_ERRORS, 32'(COUNT_LIMIT), "FRAME_ERRORS");
+    apb_expect(ADDR_FRAME_COUNT, 32'(frames), "FRAME_COUNT");
+    apb_expect(ADDR_STATUS, 32'h7, "STATUS");
+    check_status(1'b0);
+
+    // A write clears a saturated count
+    step = "saturated counts cleared";
+    apb_write(ADDR_LINE_ERRORS, 32'h0, APB_OK);
+    apb_expect(ADDR_LINE_ERRORS, 32'h0, "LINE_ERRORS");
+    apb_expect(ADDR_FRAME_ERRORS, 32'(COUNT_LIMIT), "FRAME_ERRORS");
+    apb_write(ADDR_FRAME_ERRORS, 32'h0, APB_OK);
+    apb_expect(ADDR_FRAME_ERRORS, 32'h0, "FRAME_ERRORS");
+    apb_expect(ADDR_FRAME_COUNT, 32'(frames), "FRAME_COUNT");
+    flip_end          = 0;
+    synth_empty_below = 0;
+  endtask
+
+  // DROPPED and the dropped field of a frame-end record past their limit:
+  // 133 rows of 496 drops in each tile, then a frame with 4 drops
+  task automatic run_drop_limits();
+    int lines;
+    watchdog_limit = 250000;
+    lines = 133;
+    sink(READY_HIGH, 100);
+    source_valid_percent = 100;
+    step = "configure";
+    core_reset();
+    synth_template();
+    synth_stripes = 1'b1;
+    apb_write(ADDR_FRAME_LINES, 32'(lines), APB_OK);
+    apb_write(ADDR_TEMPLATE + 12'h010, 32'hF, APB_OK);
+    apb_write(ADDR_CTRL, 32'd1, APB_OK);
+
+    step = "65,968 drops in frame 0, 4 in frame 1";
+    start_synthetic_source(lines, 2);
+    wait_source_done();
+    source_on = 1'b0;
+    apb_write(ADDR_CTRL, 32'd0, APB_OK);
+    wait_idle(20000);
+
+    step = "counts at their limits";
+    for (int s = 0; s < TILES; s++)
+      apb_expect(ADDR_DROPPED + 12'(4 * s), 32'(COUNT_LIMIT), $sformatf("DROPPED[%0d]", s));
+    apb_expect(ADDR_STATUS, 32'h9, "STATUS");
+    apb_expect(ADDR_FRAME_COUNT, 32'd2, "FRAME_COUNT");
+    check_status(1'b0);
+    synth_stripes = 1'b0;
+  endtask
+
   // Identity template: template 0 hits at every set pixel
   task automatic synth_template();
     apb_write(ADDR_TEMPLATE + 12'h000, 32'h0100_0000, APB_OK);
@@ -1856,6 +1977,7 @@ module hmt_tb;
     corrupt_sol_index    = -1;
     corrupt_sof_index    = -1;
     noise_end            = 0;
+    flip_end             = 0;
     ready_mode           = READY_HIGH;
     ready_percent        = 100;
     ready_force_low      = 1'b0;
@@ -1871,6 +1993,7 @@ module hmt_tb;
     ready_was_high       = 1'b0;
     synth_lines          = 8;
     synth_empty_below    = 0;
+    synth_stripes        = 1'b0;
     reset_edges          = 0;
     cover_pending        = 1'b0;
     core_resets          = 0;
@@ -1915,19 +2038,27 @@ module hmt_tb;
     wait_core_ready();
 
     case (test_name)
-      "workload":   run_workload();
-      "run_limit":  run_limit();
-      "stall":      run_stall();
-      "shapes":     run_shapes();
-      "config":     run_config();
-      "disable":    run_disable();
-      "reset_core": reset_sweep(RESET_CORE, final_case);
-      "reset_apb":  reset_sweep(RESET_APB, final_case);
-      "reset_both": reset_sweep(RESET_BOTH, final_case);
-      "hold":       run_hold();
-      "frames":     run_frames();
-      "random":     run_random();
-      default:      fail($sformatf("unknown run %s", test_name));
+      "workload":     run_workload();
+      "run_limit": begin
+        run_limit();
+        run_drop_limits();
+      end
+      "stall":        run_stall();
+      "shapes":       run_shapes();
+      "config":       run_config();
+      "disable":      run_disable();
+      "reset_core":   reset_sweep(RESET_CORE, final_case);
+      "reset_apb":    reset_sweep(RESET_APB, final_case);
+      "reset_both":   reset_sweep(RESET_BOTH, final_case);
+      "hold":         run_hold();
+      "frames": begin
+        run_frames();
+        run_error_limits();
+      end
+      "random":       run_random();
+      "error_limits": run_error_limits();
+      "drop_limits":  run_drop_limits();
+      default:        fail($sformatf("unknown run %s", test_name));
     endcase
 
     $display("FIGURE cycles %0d", cycle);

@@ -238,6 +238,37 @@ def test_marker_errors():
     assert model.read(hmt.STATUS)[0] == hmt.STATUS_IDLE | hmt.STATUS_LINE_ERR | hmt.STATUS_FRAME_ERR
 
 
+def test_marker_counts_saturate_and_frame_count_passes_255():
+    beats = gen_cases.frames_to_beats([gen_cases.blank(8)]) * 513
+    beats = [(data, not sol, sof if index == 0 else not sof) for index, (data, sol, sof) in enumerate(beats)]
+    model = hmt.run_case(configure(8, templates=()), beats)
+    assert model.status_words()[:3] == [65535, 65535, 513]
+    assert [hmt.decode_record(word)["frame"] for word in model.records()[:513]] == list(range(513))
+    model.write(hmt.LINE_ERRORS, 0)
+    assert model.status_words()[:3] == [0, 65535, 513]
+
+
+def test_drop_counts_saturate():
+    stripes = gen_cases.blank(133)
+    stripes[:, 0::2] = True
+    sparse = gen_cases.blank(133)
+    for first in range(0, hmt.COLUMNS, hmt.TILE_COLUMNS):
+        sparse[0, first:first + 9:2] = True
+    lines = 133
+    model = run([stripes, sparse], templates=((CENTRE, 0, 0xF),))
+    assert [result.dropped for result in model.frames[0]] == [496 * lines, 4]
+    assert model.status_words()[3:] == [65535] * hmt.TILES
+    for tile in range(hmt.TILES):
+        first = tile * hmt.TILE_COLUMNS
+        tall = [component(tile, cls, first + column, first + column, 0, lines - 1, lines)
+                for column in range(0, 8, 2) for cls in range(hmt.CLASSES)]
+        dots = [component(tile, cls, first + column, first + column, 0, 0, 1)
+                for column in range(0, 8, 2) for cls in range(hmt.CLASSES)]
+        assert model.tile_records(tile) == [(sorted(tall), frame_end(tile, 0, 65535)),
+                                            (sorted(dots), frame_end(tile, 1, 4))]
+    assert model.read(hmt.STATUS)[0] == hmt.STATUS_IDLE | hmt.STATUS_OVERFLOW
+
+
 def test_apb_access_rules():
     model = hmt.HmtModel()
     assert model.read(hmt.INFO) == (0x0800 | hmt.TEMPLATES, True)

@@ -174,7 +174,9 @@ handoff: $(HANDOFF_BUILD)
 	$(MAKE) --no-print-directory signoff-power signoff-tile-ir SIGNOFF_RUNS=$(patsubst %/,%,$(dir $(HANDOFF_TOP_SIGNOFF))) \
 	    FLOORPLAN_TOP_DEF=$(HANDOFF_TOP_BUILD)/final/hmt_top.def IR_TILE_DEF=$(HANDOFF_TILE_BUILD)/final/hmt_tile.def \
 	    > $(HANDOFF_DIR)/power_ir.txt 2>&1 || { tail -5 $(HANDOFF_DIR)/power_ir.txt; exit 1; }
+	cp doc/integration.rst doc/power_ir.rst $(HANDOFF_DIR)/
 	$(PYTHON) scripts/handoff_files.py manifest --dir $(HANDOFF_DIR)
+	$(MAKE) --no-print-directory handoff-case
 
 # ============================================================================
 # Hand-off constraints, one session a level, mode and corner

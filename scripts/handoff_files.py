@@ -201,6 +201,8 @@ def describe(path, directory):
         (r"hmt_top_bumps\.csv", "bump sites of the top: supply net and pad centre in um from the die origin"),
         (r"readback\.txt", "the views read back: worst slack, annotation, pins and cell counts"),
         (r"power_ir\.txt", "power and drop reports of the own sign-off scripts"),
+        (r"power_ir\.rst", "the peak-workload power and IR drop report (reStructuredText)"),
+        (r"integration\.rst", "the integration notes (reStructuredText)"),
     ]
     for pattern, text in patterns:
         if re.fullmatch(pattern, name):

@@ -24,3 +24,4 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,n
 008,2026-12-25,hmt_top+hmt_tile flat,sign-off,18.0,,9.7,,,,349623,own checks on the whole runs: insertion 613.2 ps and skew 59.5 ps; worst drop under a tile 1.04% at 1.25 times
 009,2026-12-25,hmt_tile,sign-off,29.3,0.0,10.7,0,0,7330,38484,new cases and a tile bench for the survivors; whole sign-off: SIGNOFF PASS; mutants 30/30 and 20/20 (29/30 by the design's bench alone)
 009,2026-12-25,hmt_top,sign-off,15.1,0.0,9.7,,0,9620,41751,same layout as run 008 with the new bench; whole sign-off: SIGNOFF PASS; mutants 29/30 and 19/20
+010,2026-12-25,hmt_top,sign-off,13.0,0.0,10.8,,0,9585,42013,distribution vectors from index 0 and its retimed entry dropped; whole run: 28 checks passed; levels failed on the tile run of run 009 (older RTL)

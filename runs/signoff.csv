@@ -23,16 +23,16 @@ hmt_top,bench_pixels_per_cycle_bunched,128
 hmt_top,bench_pixels_per_cycle_spread,128
 hmt_top,bench_workload_end_ns,3045
 hmt_top,bench_workload_start_ns,2277
-hmt_top,cell_area_um2,9620.23
+hmt_top,cell_area_um2,9585.39
 hmt_top,core_area_um2,135167
 hmt_top,die_area_um2,135991
 hmt_top,excepted_endpoints,356
 hmt_top,exceptions,17
-hmt_top,hold_slack_ns,0.009717
+hmt_top,hold_slack_ns,0.010808
 hmt_top,max_delays_ns,0.667
 hmt_top,period_ns,0.667
-hmt_top,power_mw,75.2356
-hmt_top,setup_slack_ns,0.015125
+hmt_top,power_mw,75.1557
+hmt_top,setup_slack_ns,0.012996
 hmt_top,synth_cells,33068
 hmt_top,timed_endpoints,76628
-hmt_top,wire_length_um,398869
+hmt_top,wire_length_um,398418

@@ -257,8 +257,9 @@ there. The four classes are processed independently from here on.
 A run of class c is a maximal horizontal sequence of class-c hits in one row of
 one tile's stripe. Runs never cross a tile boundary: a run that reaches column
 256 s + 255 ends there, and one that starts at column 256 s starts there. A run of
-length L is kept when L is at least ``RUN_MIN[c]`` and dropped otherwise.
-``RUN_MIN`` of 0 or 1 keeps every run; 257 or more drops every run.
+length L is kept when L is at least ``RUN_MIN[c]`` and discarded otherwise.
+``RUN_MIN`` of 0 or 1 keeps every run; 257 or more discards every run. A run
+discarded here is not a dropped run: only the drops of section 4.5 are counted.
 
 4.4 Components
 --------------
@@ -436,12 +437,12 @@ ignore writes. Reset values hold after a core reset.
      - LINE_ERRORS
      - ro, wc
      - 0
-     - [15:0] count of ``pix_sol`` mismatches, saturating; any write clears it
+     - [15:0] count of ``pix_sol`` mismatches, saturating at 65,535; any write clears it
    * - 0x010
      - FRAME_ERRORS
      - ro, wc
      - 0
-     - [15:0] count of ``pix_sof`` mismatches, saturating; any write clears it
+     - [15:0] count of ``pix_sof`` mismatches, saturating at 65,535; any write clears it
    * - 0x014
      - FRAME_COUNT
      - ro
@@ -456,7 +457,7 @@ ignore writes. Reset values hold after a core reset.
      - DROPPED[s]
      - ro
      - 0
-     - [15:0] runs that tile s has dropped since reset, saturating
+     - [15:0] runs that tile s has dropped since reset, saturating at 65,535
    * - 0x040 + 4 c
      - RUN_MIN[c]
      - rw, config
@@ -632,7 +633,7 @@ too. The ports are listed below, all on ``clk``.
    * - ``cfg_dropped``
      - out
      - 16
-     - runs dropped since reset, saturating
+     - runs dropped since reset, saturating at 65,535
    * - ``scan_en``, ``test_mode``
      - in
      - 1

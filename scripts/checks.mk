@@ -188,6 +188,32 @@ signoff-tile-ir:
 	    --top-def $(FLOORPLAN_TOP_DEF) --tile-def $(IR_TILE_DEF) --tile-lef $(hmt_top_MACRO_LEFS)
 
 # ============================================================================
+# Power of each tile copy from its own activity, and the drop under it
+# ============================================================================
+
+# The workload runs on the final netlists of both sign-off runs. A table that
+# the script wrote (power.tsv) can stand in for that run. The first run takes
+# about an hour (35 minutes to build the simulation), so the target makes the
+# tables of the power and drop report and is not one of the sign-off scripts
+# that make signoff runs; tile_ir.py judges each placement there.
+POWER_TILES_TABLE       ?=
+POWER_TILES_TILE_REPORT ?= $(SIGNOFF_RUNS)/hmt_tile/report.json
+POWER_TILES_TOP_REPORT  ?= $(SIGNOFF_RUNS)/hmt_top/report.json
+POWER_TILES_TILE_IR     ?= $(SIGNOFF_RUNS)/hmt_tile/ir/
+POWER_TILES_TOP_IR      ?= $(SIGNOFF_RUNS)/hmt_top/ir/
+POWER_TILES_TILE_DEF    ?= $(SIGNOFF_RUNS)/hmt_tile/layout/final.def
+POWER_TILES_TOP_DEF     ?= $(SIGNOFF_RUNS)/hmt_top/layout/final.def
+
+signoff-power-tiles:
+	$(PYTHON) scripts/power_tiles.py --tile-run $(SIGNOFF_RUNS)/hmt_tile --top-run $(SIGNOFF_RUNS)/hmt_top \
+	    --tile-report $(POWER_TILES_TILE_REPORT) --top-report $(POWER_TILES_TOP_REPORT) \
+	    --tile-ir $(POWER_TILES_TILE_IR) --top-ir $(POWER_TILES_TOP_IR) \
+	    --tile-def $(POWER_TILES_TILE_DEF) --top-def $(POWER_TILES_TOP_DEF) --tile-lef $(hmt_top_MACRO_LEFS) \
+	    --tile-view $(hmt_top_MACRO_LIBS) --tile-sdc constraints/hmt_tile_func.sdc \
+	    --top-sdc constraints/hmt_top_func.sdc --work $(OWN_DIR)/power_tiles --threads $(TOOL_THREADS) \
+	    $(if $(POWER_TILES_TABLE),--power $(POWER_TILES_TABLE))
+
+# ============================================================================
 # Bad cases: each script must fail on its own
 # ============================================================================
 
@@ -208,6 +234,7 @@ signoff-cases:
 	$(call own_case,wide_channel,signoff-floorplan FLOORPLAN_TOP_DEF=tests/cases/hmt_top_channel_wide.def,^FAIL floorplan: .*[0-9] um in the row at y 152.55)
 	$(call own_case,power_missing,signoff-power SIGNOFF_RUNS=$(OWN_DIR)/cases/no_runs,^FAIL power: )
 	$(call own_case,ir_high,signoff-tile-ir IR_TOP=tests/cases/tile_ir_top_ IR_TOP_REPORT=tests/cases/tile_ir_top_report.json IR_TILE=tests/cases/tile_ir_tile_ IR_TILE_DEF=tests/cases/tile_ir_tile.def FLOORPLAN_TOP_DEF=tests/cases/hmt_top_channel_wide.def,^FAIL tile_ir u_tile5 VDD)
+	$(call own_case,power_tiles_hot,signoff-power-tiles POWER_TILES_TABLE=tests/cases/power_tiles_hot.tsv POWER_TILES_TILE_REPORT=tests/cases/power_tiles_tile_report.json POWER_TILES_TOP_REPORT=tests/cases/power_tiles_top_report.json POWER_TILES_TILE_IR=tests/cases/tile_ir_tile_ POWER_TILES_TOP_IR=tests/cases/power_tiles_top_ POWER_TILES_TILE_DEF=tests/cases/tile_ir_tile.def POWER_TILES_TOP_DEF=tests/cases/hmt_top_channel_wide.def OWN_DIR=$(OWN_DIR)/cases/run,^FAIL power_tiles u_tile5 VDD: )
 	@echo "signoff-cases: every script failed on its bad case"
 
 # ============================================================================

@@ -50,3 +50,10 @@ input_ns = [0.0, 3.0]
 output_ns = [0.0, 3.0]
 driver = "BUFx4_ASAP7_75t_L"
 load_ff = 10
+
+# Power and drop over the pixel stream of the workload run alone, which the
+# bench marks by its first and last accepted beat; the run's reset and
+# configuration before it would more than halve the average.
+[power]
+from_ns = "workload_start_ns"
+to_ns   = "workload_end_ns"

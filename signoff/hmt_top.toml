@@ -30,8 +30,11 @@ report = "$tile_report"
 # pad and an M8 strap below it. The lines below are written by flow/top_pdn.tcl
 # (build/hmt_top/pdn/sources.toml) for a die of 480.600 x 282.960 um, first
 # bump at x 40.300 um, y 41.480 um, and must be written again when the die
-# changes.
+# changes. Power and drop are taken over the workload's pixel stream alone, as
+# at the tile.
 [power]
+from_ns = "workload_start_ns"
+to_ns   = "workload_end_ns"
 sources.VDD = [
     ["M8", 33.800, 38.167],
     ["M8", 33.800, 44.417],

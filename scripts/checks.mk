@@ -25,6 +25,10 @@ OWN_CHECKS := signoff-scan-tile signoff-scan-top signoff-reset-x signoff-flat-ti
 
 SIGNOFF_LOGS := $(OWN_DIR)/signoff
 
+# SIGNOFF_RECORD=--record writes the runs' figures to runs/signoff.csv in
+# place of comparing them, after a change that moves them on purpose.
+SIGNOFF_RECORD ?=
+
 signoff:
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
@@ -47,7 +51,7 @@ signoff-top-run:
 
 define whole_run
 	mkdir -p $(SIGNOFF_LOGS)
-	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$(1) $(2) \
+	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$(1) $(SIGNOFF_RECORD) $(2) \
 	    > $(SIGNOFF_LOGS)/$(1).log 2>&1; tail -1 $(SIGNOFF_LOGS)/$(1).log
 	tail -1 $(SIGNOFF_LOGS)/$(1).log | grep -q '^SIGNOFF PASS '
 endef

@@ -26,3 +26,4 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,n
 009,2026-12-25,hmt_top,sign-off,15.1,0.0,9.7,,0,9620,41751,same layout as run 008 with the new bench; whole sign-off: SIGNOFF PASS; mutants 29/30 and 19/20
 010,2026-12-25,hmt_top,sign-off,13.0,0.0,10.8,,0,9585,42013,distribution vectors from index 0 and its retimed entry dropped; whole run: 28 checks passed; levels failed on the tile run of run 009 (older RTL)
 011,2026-12-25,hmt_tile+hmt_top,make signoff,13.0,0.0,10.7,0,0,,349885,first make signoff from a clean clone of 3525655 (75 min): SIGNOFF PASS at both levels and every own script; power then averaged over the whole workload run
+012,2026-12-26,hmt_tile+hmt_top,make signoff,13.0,0.0,10.7,0,0,,349885,make signoff from a clean clone of 5d3b8d4 (71 min) with power over the pixel stream: SIGNOFF PASS at both levels and every own script; tile 20.74 mW and 0.48%; block 179.50 mW; top 1.25%; worst placement 2.17% at 1.25 times

@@ -12,7 +12,7 @@ hmt_tile,excepted_endpoints,0
 hmt_tile,exceptions,5
 hmt_tile,hold_slack_ns,0.010728
 hmt_tile,period_ns,0.667
-hmt_tile,power_mw,7.94656
+hmt_tile,power_mw,20.7367
 hmt_tile,setup_slack_ns,0.029332
 hmt_tile,synth_cells,33977
 hmt_tile,timed_endpoints,44916
@@ -31,7 +31,7 @@ hmt_top,exceptions,17
 hmt_top,hold_slack_ns,0.010808
 hmt_top,max_delays_ns,0.667
 hmt_top,period_ns,0.667
-hmt_top,power_mw,75.1557
+hmt_top,power_mw,179.501
 hmt_top,setup_slack_ns,0.012996
 hmt_top,synth_cells,33068
 hmt_top,timed_endpoints,76628

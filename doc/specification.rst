@@ -381,6 +381,11 @@ power, which sign-off measures. It is shared as 0.6% inside a tile, fed at its M
 pins, and 1.8% from the bumps to the tile pins and the spine's cells. Power and
 drop are taken at SS (0.63 V, 100 C), where 1% is 6.3 mV.
 
+The workload's power is taken over its pixel stream, from the first to the last
+accepted beat of the bench's ``workload`` run (1,152 cycles). The run before the
+stream is reset and configuration, with the tiles' clock gates mostly shut, and an
+average over the whole run would give a tile less than half of its peak power.
+
 8.2 Bumps
 ---------
 
@@ -440,7 +445,10 @@ M6 straps of 0.288 um at 5.4 um, and its supply pins are its M6 straps. Without
 the M2 rails and with M5 at 5.4 um, the tile's own drop was 0.84% on VDD and 1.03%
 on VSS against its 0.6% (run 006), at the M1 rails beside the clock tree's leaf
 buffers. The M2 rails take tracks from the template array's match trees, but the
-tile still routes with no overflow and no violation (run 004).
+tile still routes with no overflow and no violation (run 004). Those figures were
+taken at the power averaged over the whole workload run. Over the pixel stream,
+where a tile draws 2.6 times that average, the grid reads 0.48% on VDD and 0.31% on VSS (run 012).
+M5 straps at 1.35 um, or 0.216 um wide, would read about 0.31% (run 011).
 
 8.5 Results
 -----------

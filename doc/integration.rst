@@ -20,16 +20,19 @@ M9 pads.
 The ports, registers and rules of the block are given in the interface
 specification (Calambac-HMT interface), and its structure, floorplan, clocking and
 power grid in the design specification (Calambac-HMT design specification). The
-top's layout was built in run 008
-and signed off whole in runs 008 and 009, and the tile's in runs 007 and 009.
-``make integration-figures`` prints the figures that come from the layouts and
-the sign-off runs.
+tile's layout was built in run 007 and the top's in run 010. Both levels were
+signed off in run 012, a ``make signoff`` from a clean clone, which built them
+again to the same netlists and DEFs. ``make integration-figures`` prints the
+figures that come from the layouts and the sign-off runs, and those below are
+from run 012.
 
 2 Hand-off
 ==========
 
 The views below are written by ``make handoff`` into ``build/handoff``, from the
-repository, the installed tools and the whole sign-off runs.
+repository, the installed tools and the sign-off runs of both levels. The
+hand-off is collected only if each sign-off run passed and judged the same DEF
+and GDS that the hand-off holds.
 
 .. list-table::
    :header-rows: 1
@@ -42,28 +45,35 @@ repository, the installed tools and the whole sign-off runs.
    * - ``hmt_top.lef``, ``hmt_tile.lef``
      - abstracts with pins, obstructions and supply pins
    * - ``hmt_top.v``, ``hmt_tile.v``
-     - routed netlists, with scan chains, clock trees and repair buffers
+     - routed netlists for timing, with scan chains, clock trees and repair
+       buffers, without the cells that have no signal pin
+   * - ``hmt_top_pg.v``, ``hmt_tile_pg.v``
+     - routed netlists with supply connections and every cell, taps, fillers
+       and decaps included
    * - ``hmt_top_CORNER.lib``, ``hmt_tile_CORNER.lib``
      - timing views at SS, TT and FF, each written in a session of its own
    * - ``hmt_top_CORNER.spef``, ``hmt_tile_CORNER.spef``
      - parasitics of each level at SS, TT and FF from sign-off's extraction,
        which are the same because the kit has one set of extraction rules
-   * - ``hmt_top_func.sdc``, ``hmt_top_shift.sdc``
-     - the constraints of the two modes, as committed
-   * - ``hmt_top_MODE_CORNER.sdc``, ``hmt_tile_MODE_CORNER.sdc``
-     - hand-off constraints of each mode at each corner, written from a timing
-       session of the final layout, with the port delays as numbers and the
-       mean clock arrival at that corner resolved into them
+   * - ``LEVEL_MODE_CORNER.sdc``
+     - 12 files, one for each level (``hmt_top``, ``hmt_tile``), mode
+       (``func``, ``shift``) and corner (``SS``, ``TT``, ``FF``), written from a
+       timing session of the final layout, with the port delays as numbers and
+       the mean clock arrival at that corner resolved into them
    * - ``hmt_top_bumps.csv``
      - bump sites of the top: supply net, x and y of the pad centre in um from
        the die origin
    * - ``readback.txt``
-     - the hand-off views read back in a fresh OpenROAD session, with the
-       result of each
+     - the hand-off views read back, each in a fresh session of the tool that
+       uses it, with the result of each
    * - ``power_ir.txt``
-     - power and drop of the own sign-off scripts on the whole runs
+     - power and drop of the own sign-off scripts on the sign-off runs
+   * - ``integration.rst``, ``power_ir.rst``
+     - these integration notes and the power and drop report
    * - ``MANIFEST.txt``
-     - every file of the hand-off with its content
+     - every file of the hand-off with its size and a description
+   * - ``work/``
+     - logs and results of the read-back sessions
 
 3 Pins
 ======
@@ -75,7 +85,7 @@ comparator and its east edge toward the DMA. ``clk`` enters on the south edge
 south edge below the middle of the spine, and the scan ports in the channels to
 either side. The north edge has no pin.
 
-The pins of the final layout of run 009 are listed below by edge, a bus on one
+The pins of the final layout of run 012 are listed below by edge, a bus on one
 row. Positions are pin centres along the edge, measured from the south-west
 corner of the die, with bit 0 first and a pitch of 0.048 um. A pin on the west or
 east edge is 0.084 um by 0.024 um on M4, and one on the south edge 0.024 um by
@@ -92,19 +102,19 @@ east edge is 0.084 um by 0.024 um on M4, and one on the south edge 0.024 um by
    * - west
      - M4
      - ``pix_data[127:0]``
-     - y 141.76 to 147.85
+     - y 139.93 to 146.03
    * - west
      - M4
      - ``pix_ready``, ``pix_sof``, ``pix_sol``, ``pix_valid``
-     - y 147.90 to 148.04
+     - y 146.08 to 146.22
    * - east
      - M4
      - ``rec_tdata[63:0]``
-     - y 139.12 to 142.14
+     - y 138.92 to 141.95
    * - east
      - M4
      - ``rec_tready``, ``rec_tvalid``
-     - y 142.19 to 142.24
+     - y 142.00 to 142.04
    * - south
      - M5
      - ``clk``
@@ -116,19 +126,19 @@ east edge is 0.084 um by 0.024 um on M4, and one on the south edge 0.024 um by
    * - south
      - M5
      - ``apb_paddr[11:0]``, ``apb_penable``
-     - x 226.72 to 227.29
+     - x 225.42 to 226.00
    * - south
      - M5
      - ``apb_prdata[31:0]``, ``apb_pready``, ``apb_psel``, ``apb_pslverr``
-     - x 227.34 to 228.97
+     - x 226.04 to 227.68
    * - south
      - M5
      - ``apb_pwdata[31:0]``, ``apb_pwrite``
-     - x 229.02 to 230.56
+     - x 227.72 to 229.26
    * - south
      - M5
      - ``pclk``, ``presetn``, ``rst_n``
-     - x 230.60 to 230.70
+     - x 229.31 to 229.40
    * - south
      - M5
      - ``scan_out[35:0]``
@@ -141,7 +151,7 @@ The block routes its signals on M2 to M7 and its supply on M1, M2 and M5 to M9,
 with via stacks through M3 and M4, and its abstract obstructs every metal layer
 over the whole die. No chip-level wire can therefore cross the block, since the
 kit has no routing layer above M9.
-The layers are listed below as the final layout of run 009 uses them, with the
+The layers are listed below as the final layout of run 012 uses them, with the
 routing check of that run's sign-off, which found no signal wire above M7 and no
 supply wire above M9.
 
@@ -181,7 +191,7 @@ whole grid, but the chip connects to them only through the bumps of section 9.
 Each tile has all of its pins on the edge that faces the spine, which is south in
 the tile's own frame, and inside it the units are placed in three bands that the
 floorplan holds by placement regions. The figure below is the placement from which
-the tile signed off in runs 007 and 009 was built, drawn by ``make images`` in the
+the tile signed off in run 012 was built, drawn by ``make images`` in the
 tile's own frame. Each unit's cells have a colour of their own and the middle band
 has a grey ground. The pin groups are named under the south edge as the floorplan
 names them, from the scan inputs at the west end through the pixel beats, the
@@ -260,7 +270,7 @@ tiles, and the top's own registers are matched to the tiles' registers.
 
 The port budgets of section 7 count from the mean clock arrival at the registers,
 taken midway between the early and the late arrival. The top's sign-off of run
-009 measured it as below over the top's own registers, with the tiles counted by
+012 measured it as below over the top's own registers, with the tiles counted by
 their timing views.
 
 .. list-table::
@@ -272,18 +282,18 @@ their timing views.
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 545.3
-     - 414.3
-     - 340.3
+     - 540.9
+     - 411.4
+     - 338.3
    * - ``pclk``
-     - 96.2
-     - 72.1
-     - 58.8
+     - 100.0
+     - 73.9
+     - 59.5
 
 For balancing the block with its neighbours, the arrivals at the registers on the
 port paths and at every flop of both levels are listed below. They were measured
 by ``make integration-figures`` in flat timing sessions of both levels on the
-netlists and extraction of the whole runs of run 009, in functional mode. A range
+netlists and extraction of run 012's sign-off runs, in functional mode. A range
 is the least and the most late arrival, which carries the 5% derate of the
 constraints. The mean is taken midway between early and late, as above.
 
@@ -301,41 +311,42 @@ constraints. The mean is taken midway between early and late, as above.
    * - pixel port
      - ``clk``
      - 163
-     - 583.7 to 587.4
-     - 547.9
-     - 364.8 to 367.9
-     - 343.4
+     - 583.3 to 587.5
+     - 547.5
+     - 365.0 to 368.8
+     - 343.7
    * - record port
      - ``clk``
      - 132
-     - 571.9 to 574.4
-     - 536.5
-     - 356.9 to 359.7
-     - 335.9
+     - 570.7 to 573.9
+     - 535.2
+     - 358.0 to 361.0
+     - 336.7
    * - APB port
      - ``pclk``
      - 78
-     - 102.4 to 104.2
-     - 96.3
-     - 61.7 to 63.7
-     - 58.8
+     - 106.0 to 108.2
+     - 100.1
+     - 62.8 to 64.4
+     - 59.5
    * - every flop
      - ``clk``
      - 107,419
-     - 553.6 to 613.2
-     - 543.1
-     - 342.9 to 383.3
-     - 344.7
+     - 565.4 to 594.2
+     - 540.7
+     - 349.9 to 380.9
+     - 344.0
    * - every flop
      - ``pclk``
      - 85
-     - 102.4 to 104.2
-     - 96.3
-     - 61.7 to 63.7
-     - 58.8
+     - 106.0 to 108.2
+     - 100.0
+     - 62.8 to 64.4
+     - 59.5
 
 The specification's limits are 650 ps of insertion delay and 120 ps of skew over
-every flop at SS, which the range of 553.6 to 613.2 ps meets.
+every flop at SS. The range of 565.4 to 594.2 ps meets them, with 28.8 ps of
+skew.
 
 7 Port budgets
 ==============
@@ -347,7 +358,7 @@ timed with a 5% derate, early and late, on cells and nets, with 20 ps of setup a
 An input delay is the time from that edge to the data at the pin, and an output
 delay the time that the outside needs from the pin to its capturing edge. Every
 minimum delay is 0. These are the budgets of the committed constraints,
-which the sign-off of run 009 held to the specification's port limits.
+which the sign-off of run 012 held to the specification's port limits.
 
 The functional mode, with ``clk`` at 667 ps and ``pclk`` at 5 ns, is listed below.
 
@@ -471,10 +482,10 @@ and 22 VSS. Each bump lands on a 16 um square pad on M9, drawn as six upright
 bump array must place a bump of the right net on every site, as listed in
 ``hmt_top_bumps.csv``.
 
-The power and static drop at the peak workload are listed below at SS (0.63 V,
-100 C), with the run that measured each. The derivation and the maps of the drop
-are given in the power and drop report (Calambac-HMT peak-workload power and IR
-drop).
+The power and static drop at the peak workload, while its pixel stream runs, are
+listed below at SS (0.63 V, 100 C), with the run that measured each. The
+derivation, each tile copy's own power and the map of the drop are given in the
+power and drop report (Calambac-HMT power and IR drop, sections 3 and 5).
 
 .. list-table::
    :header-rows: 1
@@ -485,21 +496,22 @@ drop).
      - Limit
      - Run
    * - power of the block at the workload
-     - 75.24 mW (119 mA), of which the spine 11.66 mW and each tile 7.947 mW
+     - 179.5 mW (285 mA), of which the spine 13.61 mW and each tile 20.74 mW
      -
-     - 008, 009
+     - 012
    * - static drop of the top, bumps to the tile pins and the spine's cells
-     - VDD 0.50% (3.13 mV), VSS 0.54% (3.38 mV)
+     - VDD 1.25% (7.89 mV), VSS 1.15% (7.24 mV)
      - 1.8%
-     - 008, 009
+     - 012
    * - static drop inside a tile, from its M6 pins
-     - VDD 0.34% (2.11 mV), VSS 0.26% (1.65 mV)
+     - VDD 0.48% (3.05 mV), VSS 0.31% (1.93 mV)
      - 0.6%
-     - 007, 009
+     - 012
    * - worst drop under a tile placement at 1.25 times the workload's power
-     - VDD 1.04% (``u_tile0``, ``u_tile1``), VSS 0.90%
+     - VDD 2.17% (``u_tile0``, ``u_tile1``), VSS 1.82%, and VDD 2.18% with each
+       copy's own power
      - 3%
-     - 008, 009
+     - 012
 
 10 Test
 =======
@@ -512,8 +524,8 @@ synchronizers so that scan controls the resets, and gates the scan outputs, whic
 are 0 while it is 0. In functional mode ``scan_en`` and ``test_mode`` are 0 and
 ``scan_in`` is ignored.
 
-The chains of the layouts of run 009 are listed below, as the clock-tree stage of
-each level ordered them. They hold 107,504 flops in all, and in run 009 the
+The chains of the layouts of run 012 are listed below, as the clock-tree stage of
+each level ordered them. They hold 107,504 flops in all, and in run 012 the
 project's scan check shifted through every chain of the final netlists of both
 levels.
 
@@ -547,7 +559,7 @@ levels.
 
 The kit has no LVS deck and no antenna rules, and none is part of the hand-off.
 What sign-off checked in their place, and what it left out, is listed below for
-the whole runs of run 009. LVS and antenna checks with the process's own rules
+the sign-off runs of run 012. LVS and antenna checks with the process's own rules
 are left to the chip's sign-off.
 
 .. list-table::
@@ -561,7 +573,7 @@ are left to the chip's sign-off.
      - The GDS holds every cell, wire, via and pin of the database, and each
        cell's layout is the library's. The metal and vias were traced to every
        pin, supplies included, with no open and no short on any of the top's
-       42,673 nets. Each of the 357 ports has its label and every n-well reaches
+       42,935 nets. Each of the 357 ports has its label and every n-well reaches
        a tap. The tiles were traced to their pins in the top and checked inside
        by the tile's own run.
      - No device was extracted, so no transistor was compared with the
@@ -576,9 +588,9 @@ are left to the chip's sign-off.
        scripts' ASAP7 platform (258 rules) ran on 285 of the top's 1,421
        windows of 10 um and on 36 of the tile's 132, with no marker.
      - The other windows, and the rules of the deck that stock blocks also
-       break, which are not judged (13 rules with 773,622 markers in the top,
+       break, which are not judged (13 rules with 773,273 markers in the top,
        11 with 28,229 in the tile).
    * - power and drop
-     - Static drop at the workload's power, whose activity comes from a
-       simulation without cell delays.
+     - Static drop at the power of the workload's pixel stream, whose activity
+       comes from a simulation without cell delays.
      - Dynamic drop, current density and glitch power.

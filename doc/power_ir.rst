@@ -15,13 +15,18 @@ block, and carries it down through the top's grid to the spine's cells and to th
 M6 supply pins of the eight tiles. The requirement is at most 3% static drop on
 each rail at 1.25 times the power of the peak workload, shared as 0.6% inside a
 tile and 1.8% from the bumps to the tile pins and the spine's cells, which is 2.4%
-at the workload's power (design specification, section 8.1). Power and drop are
-taken at SS (0.63 V, 100 C), where 1% is 6.3 mV.
+at the workload's power (design specification, section 8.1). The peak workload's
+power is the power drawn while the workload's pixel stream runs. Power and drop
+are taken at SS (0.63 V, 100 C), where 1% is 6.3 mV.
 
-Every figure below comes from the layouts of run 009 and its whole sign-off runs
-of both levels, or from ``make signoff-power-tiles`` on those runs' netlists,
-parasitics and drop files. That target prints the tables of sections 3 and 5 in
-this form, so that they can be refreshed from a later run.
+Sign-off's figures below are those of run 012, the final sign-off of both levels,
+made by ``make signoff`` from a clean clone. The power of each tile copy was
+computed by ``make signoff-power-tiles`` from the final netlists and parasitics of
+run 011, in a run that also printed the table of section 3.2 against run 011's
+sign-off runs.
+Run 012's netlists and parasitics are identical to run 011's, so that power table
+stands for run 012. Given it in place of the simulation, the same target printed
+the tables of sections 3.1 and 5.3 from run 012's sign-off runs.
 
 2 Workload
 ==========
@@ -47,7 +52,7 @@ model. Its settings are listed below.
        to 10 each match one random 7 x 7 pattern exactly (hit mask random, miss
        mask its complement) in a random set of classes
    * - ``RUN_MIN``
-     - 257 in every class, so that every run is dropped and only the 24
+     - 257 in every class, so that every run is discarded and only the 24
        frame-end records leave
    * - configuration
      - 60 APB writes before ``CTRL.ENABLE`` is set
@@ -63,146 +68,38 @@ model. Its settings are listed below.
 2.2 Activity at each level
 --------------------------
 
-Sign-off measures each level in a run of its own. The tile's run simulates the
-top's RTL with all eight tiles as the tile's final netlist and takes the activity
-of ``u_tile0`` alone over the whole 3,606 ns. The top's run simulates the top's
-final netlist with the tiles as RTL, takes the activity of the top's own cells,
-and counts every tile copy with the tile run's figure.
+Sign-off takes power, and the drop that follows from it, over the pixel stream
+alone, from the first to the last accepted beat, which the testbench prints as
+``workload_start_ns`` and ``workload_end_ns``. In run 012 that window ran from
+2,277 ns to 3,045 ns (768 ns) at both levels. Each level is measured in a run of
+its own. The tile's run simulates the top's RTL with all eight tiles as the tile's
+final netlist and takes the activity of ``u_tile0`` alone. The top's run simulates
+the top's final netlist with the tiles as RTL, takes the activity of the top's own
+cells, and counts every tile copy with the tile run's figure.
 
 ``make signoff-power-tiles`` simulates the final netlists of both levels together
-(each cell written out as its Liberty function), in two runs of the same test.
-The first counts the transitions and the high time of every net over the whole
-run, and the second only over the pixel stream, ending there. Each tile copy's
-nets are counted in its own instance (``dut.u_tile0`` to ``dut.u_tile7``) and the
-top's in ``dut``. Every pin takes
-the activity of its net, and each level's power is computed with its own netlist,
-SS parasitics and functional constraints at SS, as sign-off does. The
-testbench was that of commit 58f2634, whose workload test plays the same 5,407
-cycles as in run 009, with the stream from 2,277 ns to 3,045 ns.
+(each cell written out as its Liberty function), so that every tile copy is
+counted with its own activity. Each copy's nets are counted in its own instance
+(``dut.u_tile0`` to ``dut.u_tile7``) and the top's in ``dut``. Every pin takes the
+activity of its net, and each level's power is computed with its own netlist, SS
+parasitics and functional constraints at SS, as sign-off does. The test is run
+twice, once counting the pixel stream only and ending with it, and once counting
+the whole run of 3,606 ns. The whole run was the window of sign-off's power up to
+run 011, and serves here only to check the method against sign-off's figures of
+that window (section 3.2).
 
 3 Power
 =======
 
-3.1 Whole run
--------------
-
-The power of each tile copy and of the top's own logic, averaged over the whole
-run as sign-off averages it, is listed below. The clock column is the part of the
-total drawn by the clock network (its buffers, clock gates and the flops' clock
-pins), and internal, switching and leakage add up to the total. The last three
-rows are the figures of run 009's sign-off runs. The other rows are from
-``make signoff-power-tiles`` on run 009's netlists and parasitics.
-
-.. list-table::
-   :header-rows: 1
-   :widths: 28 12 12 12 12 12
-
-   * - Instance
-     - Clock (mW)
-     - Internal (mW)
-     - Switching (mW)
-     - Leakage (mW)
-     - Total (mW)
-   * - ``u_tile0``
-     - 2.673
-     - 4.709
-     - 2.576
-     - 0.727
-     - 8.012
-   * - ``u_tile1``
-     - 2.673
-     - 4.706
-     - 2.575
-     - 0.726
-     - 8.007
-   * - ``u_tile2``
-     - 2.673
-     - 4.718
-     - 2.588
-     - 0.727
-     - 8.033
-   * - ``u_tile3``
-     - 2.673
-     - 4.713
-     - 2.585
-     - 0.727
-     - 8.025
-   * - ``u_tile4``
-     - 2.673
-     - 4.719
-     - 2.590
-     - 0.727
-     - 8.036
-   * - ``u_tile5``
-     - 2.673
-     - 4.701
-     - 2.574
-     - 0.727
-     - 8.002
-   * - ``u_tile6``
-     - 2.673
-     - 4.713
-     - 2.585
-     - 0.727
-     - 8.025
-   * - ``u_tile7``
-     - 2.673
-     - 4.687
-     - 2.560
-     - 0.728
-     - 7.974
-   * - top's own logic
-     - 4.533
-     - 8.033
-     - 2.640
-     - 1.039
-     - 11.712
-   * - block
-     - 25.919
-     - 45.700
-     - 23.273
-     - 6.855
-     - 75.828
-   * - ``hmt_tile`` sign-off
-     - 2.672
-     - 4.667
-     - 2.572
-     - 0.708
-     - 7.947
-   * - ``hmt_top`` sign-off, own logic
-     - 4.533
-     - 8.084
-     - 2.636
-     - 0.944
-     - 11.663
-   * - ``hmt_top`` sign-off, block
-     -
-     -
-     -
-     -
-     - 75.236
-
-u_tile0 draws 8.012 mW against the tile run's 7.947 mW (0.8% more), and the
-block 75.83 mW against the top run's 75.24 mW (0.8% more). The clock power agrees
-within 2 uW at both levels, and the copies differ from each other by less than
-0.8%, since each sees its own stripe of the same random image. The remaining
-difference is in leakage and internal power. Flops that are never written during
-the workload (13,840 of the top's, mostly record FIFO entries) hold the opposite
-power-on value in the two simulations: the script's cell functions start each
-flop with QN at 0, sign-off's with Q at 0. Leakage depends on the state held, so
-the top's own leakage reads 1.039 mW against 0.944 mW and the tile's 0.727 mW
-against 0.708 mW. Activity is also counted differently, as the transitions
-between samples taken a quarter period after every edge of ``clk`` against
-sign-off's count of settled changes.
-
-3.2 Pixel stream
+3.1 Pixel stream
 ----------------
 
-The whole run holds 2,277 ns of reset and configuration, in which the tiles'
-clock gates are mostly closed and no pixel moves, and 561 ns of drain after the
-stream. The power during the pixel stream alone (2,277 ns to 3,045 ns, 1,152
-cycles at 128 pixels a cycle) is listed below. This is the peak workload's power
-in the sense of the requirement, and the drop of section 5 is taken at it.
+The power of each tile copy and of the top's own logic during the pixel stream
+(1,152 cycles at 128 pixels a cycle) is listed below. The clock column is the part
+of the total drawn by the clock network (its buffers, clock gates and the flops'
+clock pins), and internal, switching and leakage add up to the total. The last
+three rows are the figures of run 012's sign-off runs. The other rows are from
+``make signoff-power-tiles`` (section 1).
 
 .. list-table::
    :header-rows: 1
@@ -263,17 +160,123 @@ in the sense of the requirement, and the drop of section 5 is taken at it.
      - 0.689
      - 20.553
    * - top's own logic
-     - 4.534
-     - 9.196
-     - 3.617
-     - 1.028
-     - 13.841
+     - 4.510
+     - 9.073
+     - 3.611
+     - 1.009
+     - 13.692
    * - block
-     - 36.449
-     - 110.015
-     - 63.288
-     - 6.544
-     - 179.847
+     - 36.426
+     - 109.891
+     - 63.283
+     - 6.525
+     - 179.698
+   * - ``hmt_tile`` sign-off
+     - 3.990
+     - 12.610
+     - 7.441
+     - 0.685
+     - 20.737
+   * - ``hmt_top`` sign-off, own logic
+     - 4.510
+     - 9.089
+     - 3.604
+     - 0.915
+     - 13.608
+   * - ``hmt_top`` sign-off, block
+     -
+     -
+     -
+     -
+     - 179.501
+
+Sign-off gives the block 179.50 mW in run 012, each tile 20.737 mW and the top's
+own logic 13.61 mW. ``u_tile0`` draws 20.735 mW in the script, within 0.01% of the
+tile run, and the block 179.70 mW, 0.1% more than the top run. The copies draw
+20.553 mW to 20.844 mW and differ from each other by at most 1.4%, since each sees
+its own stripe of the same random image. The clock power agrees within 1 uW at
+both levels. The top's own logic reads 0.6% more in the script, mostly in leakage
+(1.009 mW against 0.915 mW, section 3.2).
+
+3.2 Check against the whole run
+-------------------------------
+
+The sign-off runs up to run 011 took power over the whole run of 3,606 ns, which
+holds 2,277 ns of reset and configuration, with the tiles' clock gates mostly
+closed, and 561 ns of drain after the stream. The script's figures over that same
+window are listed below, and the last three rows are those of run 011's sign-off
+runs, made on the same netlists and parasitics.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 12 12 12 12 12
+
+   * - Instance
+     - Clock (mW)
+     - Internal (mW)
+     - Switching (mW)
+     - Leakage (mW)
+     - Total (mW)
+   * - ``u_tile0``
+     - 2.673
+     - 4.709
+     - 2.576
+     - 0.727
+     - 8.012
+   * - ``u_tile1``
+     - 2.673
+     - 4.706
+     - 2.575
+     - 0.726
+     - 8.007
+   * - ``u_tile2``
+     - 2.673
+     - 4.718
+     - 2.588
+     - 0.727
+     - 8.033
+   * - ``u_tile3``
+     - 2.673
+     - 4.713
+     - 2.585
+     - 0.727
+     - 8.025
+   * - ``u_tile4``
+     - 2.673
+     - 4.719
+     - 2.590
+     - 0.727
+     - 8.036
+   * - ``u_tile5``
+     - 2.673
+     - 4.701
+     - 2.574
+     - 0.727
+     - 8.002
+   * - ``u_tile6``
+     - 2.673
+     - 4.713
+     - 2.585
+     - 0.727
+     - 8.025
+   * - ``u_tile7``
+     - 2.673
+     - 4.687
+     - 2.560
+     - 0.728
+     - 7.974
+   * - top's own logic
+     - 4.509
+     - 7.982
+     - 2.637
+     - 1.016
+     - 11.635
+   * - block
+     - 25.895
+     - 45.649
+     - 23.270
+     - 6.832
+     - 75.751
    * - ``hmt_tile`` sign-off
      - 2.672
      - 4.667
@@ -281,24 +284,35 @@ in the sense of the requirement, and the drop of section 5 is taken at it.
      - 0.708
      - 7.947
    * - ``hmt_top`` sign-off, own logic
-     - 4.533
-     - 8.084
-     - 2.636
-     - 0.944
-     - 11.663
+     - 4.509
+     - 8.032
+     - 2.633
+     - 0.918
+     - 11.583
    * - ``hmt_top`` sign-off, block
      -
      -
      -
      -
-     - 75.236
+     - 75.156
 
-Each tile copy draws 20.55 mW to 20.84 mW during the stream, 2.6 times the tile
-run's whole-run figure, and the block 179.8 mW against 75.24 mW. The tile's clock
-power rises from 2.67 mW to 3.99 mW, since more of its gated clocks run while
-pixels arrive, and its switching power from 2.58 mW to 7.45 mW. The top's own
-logic rises only from 11.71 mW to 13.84 mW, because its clock power of 4.53 mW is
-the same in both windows.
+``u_tile0`` draws 8.012 mW against the tile run's 7.947 mW (0.8% more), and the
+block 75.75 mW against the top run's 75.16 mW (0.8% more). The clock power agrees
+within 2 uW at both levels. The remaining difference is in leakage and internal
+power. Flops that the workload never writes, mostly record FIFO entries, hold the
+opposite power-on value in the two simulations: the script's cell functions start
+each flop with QN at 0, sign-off's with Q at 0. Leakage depends on the state held,
+so the top's own leakage reads 1.016 mW against 0.918 mW and the tile's 0.727 mW
+against 0.708 mW. Activity is also counted differently, as the transitions
+between samples taken a quarter period after every edge of ``clk`` against
+sign-off's count of settled changes.
+
+In sign-off a tile draws 7.95 mW over the whole run (run 011) and 20.74 mW over
+the stream (run 012), 2.6 times as much. Its clock power rises from 2.67 mW to
+3.99 mW, since more of its gated clocks run while pixels arrive, and its
+switching power from 2.57 mW to 7.44 mW.
+The top's own logic rises only from 11.58 mW to 13.61 mW, because its clock power
+of 4.51 mW is the same in both windows.
 
 4 Power grid
 ============
@@ -467,26 +481,128 @@ are listed below by row, y first, with the net of each column of x.
 5 IR drop
 =========
 
-5.1 Method
-----------
+5.1 Sign-off
+------------
 
-The drop under each placement is the top's worst drop inside the tile's outline
-plus the tile's own worst drop, each scaled to that copy's own power during the
-pixel stream (section 3.2), and then to 1.25 times it. Static drop is linear in
-current, so the parts are scaled as follows.
+Each level's sign-off computes the static drop at its power of section 3.1. The
+tile's run feeds each rail at the tile's M6 pin shapes (section 4.1), and the
+top's at the bumps (section 4.3), with every tile as one sink of the tile run's
+power. The worst drop of run 012 on each rail is listed below against each
+level's share.
 
-- The tile's own drop is run 009's tile sign-off drop (2.114 mV on VDD, 1.653 mV
-  on VSS, at 7.947 mW) times the copy's power over 7.947 mW. This takes the
-  current inside every copy to be spread as in ``u_tile0`` over the whole run.
-- The top's drop at a tile is run 009's top sign-off drop at that tile's node,
-  with every tile at 7.947 mW and the spine at 11.66 mW. It is a sum over every
+.. list-table::
+   :header-rows: 1
+   :widths: 14 8 14 14 12 38
+
+   * - Level
+     - Net
+     - Drop (mV)
+     - Drop (%)
+     - Share (%)
+     - Worst node
+   * - ``hmt_tile``
+     - VDD
+     - 3.05
+     - 0.48
+     - 0.6
+     - a clock buffer of the line buffer, north band
+   * - ``hmt_tile``
+     - VSS
+     - 1.93
+     - 0.31
+     - 0.6
+     - a clock buffer of the line buffer, north band
+   * - ``hmt_top``
+     - VDD
+     - 7.89
+     - 1.25
+     - 1.8
+     - the node of ``u_tile1``
+   * - ``hmt_top``
+     - VSS
+     - 7.24
+     - 1.15
+     - 1.8
+     - the node of ``u_tile0``
+
+5.2 Drop under each placement
+-----------------------------
+
+The drop under a placement is the top's worst drop inside the tile's outline plus
+the tile's own worst drop, and the requirement takes it at 1.25 times the
+workload's power. The project's sign-off script ``tile_ir.py`` sums the two from
+run 012's drop files at sign-off's powers, 3.05 mV on VDD and 1.93 mV on VSS
+inside every tile. Its results are listed below against 3%.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 20 20 20
+
+   * - Placement
+     - VDD top (mV)
+     - VDD 1.25 times (%)
+     - VSS top (mV)
+     - VSS 1.25 times (%)
+   * - ``u_tile0``
+     - 7.89
+     - 2.17
+     - 7.24
+     - 1.82
+   * - ``u_tile1``
+     - 7.89
+     - 2.17
+     - 7.22
+     - 1.82
+   * - ``u_tile2``
+     - 7.34
+     - 2.06
+     - 6.39
+     - 1.65
+   * - ``u_tile3``
+     - 7.36
+     - 2.07
+     - 6.39
+     - 1.65
+   * - ``u_tile4``
+     - 5.03
+     - 1.60
+     - 4.56
+     - 1.29
+   * - ``u_tile5``
+     - 5.04
+     - 1.61
+     - 4.49
+     - 1.27
+   * - ``u_tile6``
+     - 4.42
+     - 1.48
+     - 4.44
+     - 1.26
+   * - ``u_tile7``
+     - 4.43
+     - 1.48
+     - 4.38
+     - 1.25
+
+The worst is 2.17% under ``u_tile0`` and ``u_tile1`` on VDD, the west column,
+where the top's drop is highest (section 5.4), and VSS reaches 1.82% there.
+
+5.3 Each copy's own power
+-------------------------
+
+The copies draw slightly different powers (section 3.1), so the sum is also taken
+with each copy's own power. Static drop is linear in current, so the parts are
+scaled as follows.
+
+- The tile's own drop is run 012's tile sign-off drop (3.053 mV on VDD, 1.931 mV
+  on VSS, at 20.737 mW) times the copy's power over 20.737 mW. This takes the
+  current inside every copy to be spread as in ``u_tile0``.
+- The top's drop at a tile is run 012's top sign-off drop at that tile's node,
+  with every tile at 20.737 mW and the spine at 13.61 mW. It is a sum over every
   sink of its current times a transfer resistance, none of them negative, so it
   is bounded by that drop times the largest ratio of any sink's power to the
-  power that sign-off gave it. That ratio is 2.623 (``u_tile4``), and the spine's
-  is 1.187.
-
-5.2 Results
------------
+  power that sign-off gave it. That ratio is 1.006, the spine's (13.69 mW
+  against 13.61 mW), and the largest of a tile is 1.005 (``u_tile4``).
 
 The drop under each placement is listed below, at the pixel stream's power and at
 1.25 times it, against 3% (18.9 mV at 1.25 times, 2.4% at the power itself). The
@@ -507,142 +623,141 @@ both at the power itself.
    * - ``u_tile0``
      - 20.735
      - VDD
-     - 8.21
-     - 5.52
+     - 7.94
+     - 3.05
+     - 1.74
      - 2.18
-     - 2.72
    * - ``u_tile0``
      - 20.735
      - VSS
-     - 7.56
-     - 4.31
-     - 1.88
-     - 2.36
+     - 7.28
+     - 1.93
+     - 1.46
+     - 1.83
    * - ``u_tile1``
      - 20.713
      - VDD
-     - 8.21
-     - 5.51
+     - 7.94
+     - 3.05
+     - 1.74
      - 2.18
-     - 2.72
    * - ``u_tile1``
      - 20.713
      - VSS
-     - 7.51
-     - 4.31
-     - 1.88
-     - 2.34
+     - 7.26
+     - 1.93
+     - 1.46
+     - 1.82
    * - ``u_tile2``
      - 20.833
      - VDD
-     - 7.62
-     - 5.54
-     - 2.09
-     - 2.61
+     - 7.38
+     - 3.07
+     - 1.66
+     - 2.07
    * - ``u_tile2``
      - 20.833
      - VSS
-     - 6.60
-     - 4.33
-     - 1.74
-     - 2.17
+     - 6.43
+     - 1.94
+     - 1.33
+     - 1.66
    * - ``u_tile3``
      - 20.806
      - VDD
-     - 7.67
-     - 5.53
-     - 2.10
-     - 2.62
+     - 7.41
+     - 3.06
+     - 1.66
+     - 2.08
    * - ``u_tile3``
      - 20.806
      - VSS
-     - 6.62
-     - 4.33
-     - 1.74
-     - 2.17
+     - 6.43
+     - 1.94
+     - 1.33
+     - 1.66
    * - ``u_tile4``
      - 20.844
      - VDD
-     - 5.19
-     - 5.55
-     - 1.70
-     - 2.13
+     - 5.06
+     - 3.07
+     - 1.29
+     - 1.61
    * - ``u_tile4``
      - 20.844
      - VSS
-     - 4.69
-     - 4.34
-     - 1.43
-     - 1.79
+     - 4.59
+     - 1.94
+     - 1.04
+     - 1.30
    * - ``u_tile5``
      - 20.705
      - VDD
-     - 5.19
-     - 5.51
-     - 1.70
-     - 2.12
+     - 5.07
+     - 3.05
+     - 1.29
+     - 1.61
    * - ``u_tile5``
      - 20.705
      - VSS
-     - 4.60
-     - 4.31
-     - 1.41
-     - 1.77
+     - 4.52
+     - 1.93
+     - 1.02
+     - 1.28
    * - ``u_tile6``
      - 20.816
      - VDD
-     - 4.55
-     - 5.54
-     - 1.60
-     - 2.00
+     - 4.45
+     - 3.06
+     - 1.19
+     - 1.49
    * - ``u_tile6``
      - 20.816
      - VSS
-     - 4.54
-     - 4.33
-     - 1.41
-     - 1.76
+     - 4.47
+     - 1.94
+     - 1.02
+     - 1.27
    * - ``u_tile7``
      - 20.553
      - VDD
-     - 4.56
-     - 5.47
-     - 1.59
-     - 1.99
+     - 4.46
+     - 3.03
+     - 1.19
+     - 1.48
    * - ``u_tile7``
      - 20.553
      - VSS
-     - 4.48
-     - 4.28
-     - 1.39
-     - 1.74
+     - 4.41
+     - 1.91
+     - 1.00
+     - 1.25
 
 Every rail stays within 3% at 1.25 times the stream's power, and the worst is
-2.72% under ``u_tile0`` and ``u_tile1`` on VDD, the west column, where the top's
-own drop is highest (section 5.3). The top's part is at most 1.30%, within
-its 1.8%. The tile's own part is 0.87% to 0.88% on VDD and 0.68% to 0.69% on VSS,
-over its share of 0.6% at every copy, because the tile's grid was sized at the
-whole run's average power. With sign-off's powers the same sums are 1.04% on
-VDD and 0.90% on VSS at 1.25 times.
+2.18% under ``u_tile0`` and ``u_tile1`` on VDD. The top's part is at most 1.26%,
+within its 1.8%, and the tile's own part is 0.48% to 0.49% on VDD and 0.30% to
+0.31% on VSS, within its 0.6% at every copy.
 
-5.3 Drop map
+5.4 Drop map
 ------------
 
-The picture below is the top's static drop in run 009's top sign-off, VDD above
-and VSS below, at sign-off's powers (each tile 7.947 mW, the spine 11.66 mW). It
+The picture below is the top's static drop in run 012's top sign-off, VDD above
+and VSS below, at that run's powers (each tile 20.737 mW, the spine 13.61 mW). It
 is drawn by the project's script ``ir_map.py`` from the top's drop files. The
 spine's cells are drawn at their supply pins, and each tile, which the top's
 analysis takes as one sink, is filled in the colour of its node. The squares are
 the bump pads, white where the pad is on the net shown and grey where it is on the
-other. The scale runs from 0 to 3.5 mV.
+other. The scale runs from 0 to 8 mV.
 
 .. image:: images/hmt_top_ir.png
    :width: 600px
-   :alt: Static drop of the top on VDD and VSS, highest at the west tiles and the west end of the spine
+   :alt: Static drop of the top on VDD and VSS, highest at the west column of tiles and falling to the east
 
-The drop is highest under the west column of tiles and at the west end of the
-spine, where the pixel input and the clock trunk sit between the die's edge and
-the first bump column.
+The drop is highest under the west column of tiles, 7.89 mV on VDD and 7.24 mV on
+VSS, and falls to about 4.4 mV under the east column. The spine's cells stay below
+the tiles beside them. Their drop is highest at the west end of the spine (5.9 mV
+on VDD, 6.1 mV on VSS), where the pixel input and the clock trunk sit between the
+die's edge and the first bump column.
 
 6 Left out
 ==========
@@ -656,9 +771,9 @@ The following is not covered by the figures above.
   requirement. TT and FF, where leakage is higher, were not run.
 - Dynamic drop and current density. Only static drop is computed, and the
   current files of sign-off are not judged.
-- The top's drop with each copy's own current. The top's grid was not analysed
-  again with the stream's powers. Its part is the bound of section 5.1, and the
-  drop map shows sign-off's powers.
+- The top's drop with each copy's own current. The top's grid was analysed with
+  every tile at the tile run's power, which differs from a copy's own by at most
+  0.9% (``u_tile7``). The top's part in section 5.3 is a bound.
 - The power-on state of flops that the workload never writes, which differs
-  between the two simulations (section 3.1). It changes leakage by up to 10% in
+  between the two simulations (section 3.2). It changes leakage by up to 11% in
   the top's own logic and by 3% in a tile.

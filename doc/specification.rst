@@ -3,9 +3,9 @@
    specification.rst  Design specification with floorplan and clocking
    ----------------------------------------------------------------------------
 
-================================
+===================================
 Calambac-HMT design specification
-================================
+===================================
 
 1 Design
 ========

@@ -3,9 +3,9 @@
    008_top_signoff.rst  Clean rebuild and whole sign-off of the top
    ----------------------------------------------------------------------------
 
-=============================================
+================================================
 Run 008: clean rebuild and sign-off of the top
-=============================================
+================================================
 
 1 Cause
 =======

@@ -3,9 +3,9 @@
    011_clean_signoff.rst  First make signoff from a clean clone
    ----------------------------------------------------------------------------
 
-=============================================
+================================================
 Run 011: first make signoff from a clean clone
-=============================================
+================================================
 
 1 Run
 =====

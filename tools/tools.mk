@@ -26,17 +26,18 @@ define synth_run
 endef
 
 # ============================================================================
-# Layout stage: $(call layout_run,LEVEL,STAGE,SCRIPT,INPUT[,VARIABLES,LOG_SUFFIX])
+# Layout stage: $(call layout_run,LEVEL,STAGE,SCRIPT,INPUT[,VARIABLES,LOG_SUFFIX,BUILD])
 # ============================================================================
 
+# BUILD puts the stage under another build folder, such as an ECO's.
 define layout_run
-	mkdir -p $(BUILD_DIR)/$(1)/$(2)
-	FLOW_LEVEL=$(1) FLOW_INPUT=$(4) FLOW_OUT=$(BUILD_DIR)/$(1)/$(2) \
+	mkdir -p $(or $(7),$(BUILD_DIR))/$(1)/$(2)
+	FLOW_LEVEL=$(1) FLOW_INPUT=$(4) FLOW_OUT=$(or $(7),$(BUILD_DIR))/$(1)/$(2) \
 	FLOW_SDC=$($(1)_SDC) FLOW_MACRO_LEFS="$($(1)_MACRO_LEFS)" FLOW_MACRO_LIBS="$(or $($(1)_MACRO_VIEWS),$($(1)_MACRO_LIBS))" \
 	FLOW_THREADS=$(TOOL_THREADS) FLOW_HOOKS=$(LAYOUT_HOOKS) $(5) \
 	$(LAYPNR) -exit -no_splash -threads $(TOOL_THREADS) \
-	    -log $(BUILD_DIR)/$(1)/$(2)/$(2)$(6).log $(3) > /dev/null 2>&1 \
-	    || { tail -20 $(BUILD_DIR)/$(1)/$(2)/$(2)$(6).log; exit 1; }
+	    -log $(or $(7),$(BUILD_DIR))/$(1)/$(2)/$(2)$(6).log $(3) > /dev/null 2>&1 \
+	    || { tail -20 $(or $(7),$(BUILD_DIR))/$(1)/$(2)/$(2)$(6).log; exit 1; }
 endef
 
 # ============================================================================

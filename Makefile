@@ -12,6 +12,7 @@ include tools/tools.mk
 include tools/checks.mk
 include flow/flow.mk
 include scripts/checks.mk
+include eco/eco1.mk
 
 .DEFAULT_GOAL := ci
 

@@ -365,11 +365,16 @@ all of its component records of that frame. Its fields are listed below.
      - frame
      - the tile's frame number, counted from 0 after reset, modulo 65,536
    * - 31:16
-     - reserved
-     - 0
+     - records
+     - component records the tile sent for this frame, saturating at 65,535
    * - 15:0
      - dropped
      - runs the tile dropped in this frame, saturating at 65,535
+
+The records field lets a receiver check that every component record of a frame
+arrived. It counts the component records that left the tile after its previous
+frame-end record (or after the core reset), so a frame without components reports
+0. Release 1.0 sends 0 in bits 31:16, as a reserved field.
 
 5.3 Order
 ---------

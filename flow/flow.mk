@@ -285,16 +285,17 @@ gds:             $(foreach level,$(LEVELS),$(level)-gds)
 check-floorplan: $(foreach level,$(LEVELS),$(level)-check-floorplan)
 
 # ============================================================================
-# GDS: $(call gds_run,LEVEL,MACRO_LEFS,MACRO_GDS)
+# GDS: $(call gds_run,LEVEL,MACRO_LEFS,MACRO_GDS[,BUILD])
 # ============================================================================
 
 # KLayout draws the routed DEF with the kit's layer map and puts the cells'
 # own layouts (standard cells, hardened blocks) in place of their abstracts.
+# BUILD names another build folder, such as an ECO's.
 define gds_run
 	klayout -zz -r scripts/def_to_gds.py -rd tech=$(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt \
-	    -rd design=$(BUILD_DIR)/$(1)/final/$(1).def \
+	    -rd design=$(or $(4),$(BUILD_DIR))/$(1)/final/$(1).def \
 	    -rd lefs="$(KIT_TECH_LEF) $(KIT_CELL_LEFS) $(2)" -rd gds="$(KIT_GDS) $(3)" \
-	    -rd out=$(BUILD_DIR)/$(1)/final/$(1).gds > $(BUILD_DIR)/$(1)/final/gds.log 2>&1 \
-	    || { tail -5 $(BUILD_DIR)/$(1)/final/gds.log; exit 1; }
-	tail -1 $(BUILD_DIR)/$(1)/final/gds.log
+	    -rd out=$(or $(4),$(BUILD_DIR))/$(1)/final/$(1).gds > $(or $(4),$(BUILD_DIR))/$(1)/final/gds.log 2>&1 \
+	    || { tail -5 $(or $(4),$(BUILD_DIR))/$(1)/final/gds.log; exit 1; }
+	tail -1 $(or $(4),$(BUILD_DIR))/$(1)/final/gds.log
 endef

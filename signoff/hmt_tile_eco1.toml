@@ -1,0 +1,100 @@
+# ----------------------------------------------------------------------------
+# hmt_tile_eco1.toml  Sign-off of the tile after the frame-end count ECO
+# ----------------------------------------------------------------------------
+
+include = "signoff/hmt_tile.limits.toml"
+design  = "build/eco1/src/designs/hmt_tile.json"
+
+# The patched copy of the sources and the ECO'd layout, as eco/eco1.mk
+# builds them from release 1.0's final database
+[files]
+synth = "build/eco1/hmt_tile/synth/hmt_tile.v"
+def   = "build/eco1/hmt_tile/final/hmt_tile.def"
+gds   = "build/eco1/hmt_tile/final/hmt_tile.gds"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/hmt_tile_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/hmt_tile_shift.sdc"]
+
+[[extra_bench]]
+top      = "hmt_tile_tb"
+files    = ["build/eco1/src/tb/hmt_tile_tb.sv"]
+plusargs = ["+seed=1", "+seed=2", "+seed=3"]
+
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops and chains are put in by the layout flow"
+
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.25]
+output_ns = [0.0, 0.2]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 3.0]
+output_ns = [0.0, 3.0]
+driver = "BUFx4_ASAP7_75t_L"
+load_ff = 10
+
+[power]
+from_ns = "workload_start_ns"
+to_ns   = "workload_end_ns"
+
+# ============================================================================
+# ECO against release 1.0
+# ============================================================================
+
+# Release 1.0's final layout is the start. The patch adds the frame's record
+# counter and the gates before it, in gaps freed by taking out fillers and
+# decaps, and removes the one gate that it leaves dead. The counter's flops
+# join a clock leaf of the tree, which is otherwise unchanged.
+[frozen]
+start  = "build/hmt_tile/final/hmt_tile.def"
+keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
+except = [
+    "u_merger.u_emitter._0757_",
+    "u_merger.u_emitter.frame_records[0]$_SDFFE_PP0P_",
+    "u_merger.u_emitter.frame_records[1]$_SDFFE_PP0P_",
+    "u_merger.u_emitter.frame_records[2]$_SDFFE_PP0P_",
+    "u_merger.u_emitter.frame_records[3]$_SDFFE_PP0P_",
+    "u_merger.u_emitter.frame_records[4]$_SDFFE_PP0P_",
+    "u_merger.u_emitter.frame_records[5]$_SDFFE_PP0P_",
+    "u_merger.u_emitter.frame_records[6]$_SDFFE_PP0P_",
+    "u_merger.u_emitter.frame_records[7]$_SDFFE_PP0P_",
+    "u_merger.u_emitter.frame_records[8]$_SDFFE_PP0P_",
+    "u_merger.u_emitter.frame_records[9]$_SDFFE_PP0P_",
+    "u_merger.u_emitter.frame_records[10]$_SDFFE_PP0P_",
+    "u_merger.u_emitter.frame_records[11]$_SDFFE_PP0P_",
+    "u_merger.u_emitter.frame_records[12]$_SDFFE_PP0P_",
+    "u_merger.u_emitter.frame_records[13]$_SDFFE_PP0P_",
+    "u_merger.u_emitter.frame_records[14]$_SDFFE_PP0P_",
+    "u_merger.u_emitter.frame_records[15]$_SDFFE_PP0P_",
+]
+reason = "u_merger.u_emitter._0757_ is the gate that the patch leaves dead; the frame_records flops are the counter's new flops on the clock tree"
+
+# The ECO's own targets: no cell of release 1.0 moves, none is removed but
+# the one listed, and the cells added stay within the patch's synthesized
+# cones of 102 cells and a quarter more for timing repair (Design
+# specification, section on release 1.1).
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 1
+
+[[goal]]
+figure = "cells_added"
+max = 128

@@ -544,3 +544,65 @@ the merge, so its planned size is corrected to the synthesized count.
      - 308,000
      - 312,000
      - eight tiles and the top
+
+11 Release 1.1
+==============
+
+11.1 Change
+-----------
+
+Release 1.1 fills bits 31:16 of the frame-end record with the number of component
+records that the tile sent for the frame (Interface specification, section 5.2).
+The record emitter counts each component record in the cycle that selects it,
+saturating at 65,535, and clears the count in the cycle that selects the
+frame-end record, whose body takes the count on that same edge. A frame-end
+record is never selected in the cycle after a component record is selected, since
+it waits until no slot is closed, so the two never meet in one update. The top's
+record FIFOs already store all 64 bits, so only the tile changes.
+
+Release 1.0 is frozen. The RTL change, the reference model and the bench changes
+are patches in ``eco/``, which make applies to a copy of the sources under
+``build/eco1/src``. The layout change is an ECO on release 1.0's final tile
+database, which make rebuilds from the committed scripts.
+
+11.2 ECO stage
+--------------
+
+The stage runs in this order on the routed tile of release 1.0:
+
+1. The patched tile RTL is synthesized with the same script and constraints.
+2. The registers whose next-state logic changed, and the new registers, are
+   found by simulating the resynthesized netlist and the layout's netlist from the
+   same register and port values. The patterns are uniform, and then lean to 0 or
+   1 so that wide gates switch too. The logic copied for each changed register is
+   the resynthesized fan-in cone, down to registers, ports or nets of the layout
+   that compute the same function from the same registers. A net that reads a new
+   register is always copied.
+3. The changed registers take their new inputs, and the gates that no longer
+   drive anything are removed. The new flops become scan flops of the same drive,
+   as every flop of the layout is.
+4. Each new flop joins one clock leaf of the tree: the leaf of a flop within
+   20 um whose clock arrival is closest to the mean over the emitter's flops.
+   The new flops are stitched into the chain of the nearest chain flop, ahead of
+   it, in a path order.
+5. Each new cell takes the nearest run of fillers and decaps that holds it, in
+   order of its connections to cells already placed. No cell of release 1.0
+   moves. The rest of each gap is filled again.
+6. The new cells change threshold voltage where setup needs it, which keeps their
+   footprints, and hold is repaired on the new nets only. Cells and nets of
+   release 1.0 keep their sizes.
+7. The nets whose pins changed lose their wires and are routed again by an
+   incremental global route and a detailed route. Extraction, the flow's gate,
+   the views and the GDS follow as for any final database.
+
+The abstract of the tile must come out identical to release 1.0's, since the
+pins and the outline are frozen.
+
+11.3 ECO targets
+----------------
+
+The ECO's targets are part of its sign-off configuration. No cell of release 1.0
+moves, and no cell is removed but the gates that the patch leaves dead, which are
+listed by name. The resynthesized cones of the patch hold 88 gates and 16 flops
+(104 cells). A quarter more is allowed for timing repair, so at most 130 cells are
+added. Fillers and decaps are not counted, as sign-off counts cells.

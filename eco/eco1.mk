@@ -73,8 +73,11 @@ eco1-patch: $(ECO1_TILE)/eco1/hmt_tile.odb
 
 # The level's own rules serve with the ECO's folder as the build folder and
 # the ECO stage in place of the routed database.
+# Its databases and netlist are never made there (-o), so that nothing of the
+# level's flow runs again under the ECO's folder.
 ECO1_TILE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO1_DIR) hmt_tile_ROUTED=$(ECO1_TILE)/eco1/hmt_tile.odb \
-                 hmt_tile_DESIGN=$(ECO1_SRC)/designs/hmt_tile.json
+                 hmt_tile_DESIGN=$(ECO1_SRC)/designs/hmt_tile.json -o $(ECO1_TILE)/final/hmt_tile.odb \
+                 -o $(ECO1_TILE)/synth/hmt_tile.v
 
 $(ECO1_TILE)/final/hmt_tile.odb: $(ECO1_TILE)/eco1/hmt_tile.odb flow/finish.tcl flow/hmt_tile.cfg.tcl $(FLOW_COMMON)
 	$(call layout_run,hmt_tile,final,flow/finish.tcl,$<,,,$(ECO1_DIR))
@@ -83,23 +86,70 @@ $(ECO1_TILE)/cts/chains.txt: $(ECO1_TILE)/eco1/hmt_tile.odb
 	mkdir -p $(dir $@)
 	cp $(ECO1_TILE)/eco1/chains/chain_*.txt $(ECO1_TILE)/eco1/chains/chains.txt $(dir $@)
 
-.PHONY: eco1-final eco1-gate eco1-gds eco1-views eco1-equiv-final eco1-lef
+# GDS and views of the ECO'd tile. Pins and outline are frozen, so its
+# abstract must equal release 1.0's.
+$(ECO1_TILE)/views/done: $(ECO1_TILE)/final/hmt_tile.odb $(hmt_tile_VIEWS)/hmt_tile.lef scripts/def_to_gds.py \
+                         flow/views.tcl $(FLOW_COMMON) $(hmt_tile_SDC)
+	$(ECO1_TILE_MAKE) hmt_tile-gds hmt_tile-views
+	cmp $(ECO1_TILE)/views/hmt_tile.lef $(hmt_tile_VIEWS)/hmt_tile.lef
+	echo "eco1: the ECO'd tile's abstract equals release 1.0's"
+	touch $@
+
+.PHONY: eco1-final eco1-gate eco1-tile-views eco1-equiv-final
 eco1-final: $(ECO1_TILE)/final/hmt_tile.odb $(ECO1_TILE)/cts/chains.txt
 
 eco1-gate: eco1-final
 	$(ECO1_TILE_MAKE) hmt_tile-gate
 
-eco1-gds: eco1-final
-	$(ECO1_TILE_MAKE) hmt_tile-gds
-
-eco1-views: eco1-final
-	$(ECO1_TILE_MAKE) hmt_tile-views
+eco1-tile-views: $(ECO1_TILE)/views/done
 
 # The ECO'd netlist against the resynthesized patched RTL, register by register
 eco1-equiv-final: eco1-final
 	$(ECO1_TILE_MAKE) hmt_tile-equiv-final
 
-# Pins and outline are frozen, so the tile's abstract must not change.
-eco1-lef: eco1-views $(hmt_tile_VIEWS)/hmt_tile.lef
-	cmp $(ECO1_TILE)/views/hmt_tile.lef $(hmt_tile_VIEWS)/hmt_tile.lef
-	echo "eco1-lef: the ECO'd tile's abstract equals release 1.0's"
+# ============================================================================
+# The top with the ECO'd tile
+# ============================================================================
+
+# The top's layout is release 1.0's. Its files are copied into the ECO's
+# folder, where the GDS is drawn again with the new tile and the top's
+# timing views are written against the new tile's views.
+ECO1_TILE_LEF  := $(ECO1_TILE)/views/hmt_tile.lef
+ECO1_TILE_LIBS := $(foreach corner,SS TT FF,$(ECO1_TILE)/views/hmt_tile_$(corner).lib)
+ECO1_TOP_COPY  := final/hmt_top.def final/hmt_top.v final/hmt_top_power.v final/hmt_top.odb \
+                  pdn/bumps.txt pdn/sources.toml cts/chains.txt $(foreach chain,32 33 34 35,cts/chain_$(chain).txt)
+
+$(ECO1_TOP)/final/hmt_top.odb: $(BUILD_DIR)/hmt_top/final/hmt_top.odb
+	rm -rf $(ECO1_TOP)
+	for file in $(ECO1_TOP_COPY); do \
+	    mkdir -p $(ECO1_TOP)/$$(dirname $$file) && cp $(BUILD_DIR)/hmt_top/$$file $(ECO1_TOP)/$$file || exit 1; \
+	done
+
+$(ECO1_TOP)/final/hmt_top.gds: $(ECO1_TOP)/final/hmt_top.odb $(ECO1_TILE)/views/done scripts/def_to_gds.py
+	$(call gds_run,hmt_top,$(ECO1_TILE_LEF),$(ECO1_TILE)/final/hmt_tile.gds,$(ECO1_DIR))
+
+$(ECO1_TOP)/views/hmt_top_%.lib: $(ECO1_TOP)/final/hmt_top.odb $(ECO1_TILE)/views/done flow/views.tcl $(FLOW_COMMON) \
+                                 $(hmt_top_SDC)
+	$(call layout_run,hmt_top,views,flow/views.tcl,$<,FLOW_CORNER=$* FLOW_MACRO_LEFS=$(ECO1_TILE_LEF) \
+	    FLOW_MACRO_LIBS="$(ECO1_TILE_LIBS)",_$*,$(ECO1_DIR))
+
+$(ECO1_TOP)/views/hmt_top.lef: $(ECO1_TOP)/views/hmt_top_SS.lib
+
+# The top's gate on its unchanged database, timed against the new tile views.
+# The level's rules must build nothing there (-o).
+.PHONY: eco1-top eco1-top-gate
+eco1-top-gate: $(ECO1_TOP)/final/hmt_top.odb $(ECO1_TILE)/views/done
+	$(MAKE) --no-print-directory hmt_top-gate BUILD_DIR=$(ECO1_DIR) hmt_tile_VIEWS=$(ECO1_TILE)/views \
+	    -o $(ECO1_TOP)/final/hmt_top.odb \
+	    hmt_top_GATE_INPUT=$(ECO1_TOP)/final/hmt_top.odb hmt_top_GATE_DRC=$(BUILD_DIR)/hmt_top/eco/eco.drc.rpt
+
+eco1-top: $(ECO1_TOP)/final/hmt_top.gds $(ECO1_TOP)/views/hmt_top.lef \
+          $(foreach corner,SS TT FF,$(ECO1_TOP)/views/hmt_top_$(corner).lib) eco1-top-gate
+
+# ============================================================================
+# Everything release 1.1 signs off
+# ============================================================================
+
+.PHONY: eco1
+eco1: eco1-final eco1-gate eco1-equiv-final eco1-tile-views
+	$(MAKE) --no-print-directory eco1-top

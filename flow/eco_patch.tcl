@@ -256,54 +256,80 @@ foreach inst $added {
 # Clock and scan enable of the new flops
 # ============================================================================
 
-# The new flops of a clock share one leaf: that of the flop within 20 um of
-# them whose arrival is nearest the mean over the unit's flops of that clock,
-# so that the new paths see the unit's skew. The scan enable comes from the
-# same flop.
-set leaf_of [dict create]
+# The new flops join leaves of the tree whose flops within 20 um of them see
+# a clock arrival within 10 ps of the mean over the unit's flops of that
+# clock, so that the new paths see the unit's skew. Each takes the nearest
+# such leaf that still has fewer sinks than the tree's cluster size, and the
+# scan enable of the flop that stands for that leaf.
+set leaves_of [dict create]
 foreach flop $new_flops {
     lassign $flop inst sharing
     set unit [join [lrange [split [$inst getName] .] 0 end-1] .]
     set key [list $unit [lindex $sharing 0]]
-    if {![dict exists $leaf_of $key]} {
-        set members [lmap other $new_flops {
-            expr {[lindex $other 1] eq $sharing ? [lindex $other 0] : [continue]}
-        }]
-        set centre_x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex [cell_centre $member] 0 }]] / [llength $members]}]
-        set centre_y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex [cell_centre $member] 1 }]] / [llength $members]}]
-        set arrivals [lmap name $sharing {
-            expr {[string match $unit.* $name] && [dict exists $latency $name] ? [dict get $latency $name] : [continue]}
-        }]
-        if {![llength $arrivals]} {
-            set arrivals [lmap name $sharing { expr {[dict exists $latency $name] ? [dict get $latency $name] : [continue]} }]
-        }
-        set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
-        set best ""
-        foreach name $sharing {
-            set other [$block findInst $name]
-            if {$other eq "NULL" || ![dict exists $latency $name]} {
-                continue
-            }
-            lassign [cell_centre $other] ox oy
-            if {abs($ox - $centre_x) + abs($oy - $centre_y) > 20 * $dbu} {
-                continue
-            }
-            set error [expr {abs([dict get $latency $name] - $mean)}]
-            if {$best eq "" || $error < $best_error} {
-                set best $other
-                set best_error $error
-            }
-        }
-        if {$best eq ""} {
-            error "eco_patch: no flop of the clock of [$inst getName] within 20 um"
-        }
-        puts [format "eco_patch: new flops of %s on the clock leaf of %s, %.1f ps from the mean arrival %.1f ps" \
-            $unit [$best getName] $best_error $mean]
-        dict set leaf_of $key $best
+    if {[dict exists $leaves_of $key]} {
+        continue
     }
-    set best [dict get $leaf_of $key]
-    [$inst findITerm CLK] connect [[$best findITerm CLK] getNet]
-    [$inst findITerm SE] connect [[$best findITerm SE] getNet]
+    set members [lmap other $new_flops {
+        expr {[lindex $other 1] eq $sharing ? [lindex $other 0] : [continue]}
+    }]
+    set centre_x [expr {[tcl::mathop::+ {*}[lmap member $members { lindex [cell_centre $member] 0 }]] / [llength $members]}]
+    set centre_y [expr {[tcl::mathop::+ {*}[lmap member $members { lindex [cell_centre $member] 1 }]] / [llength $members]}]
+    set arrivals [lmap name $sharing {
+        expr {[string match $unit.* $name] && [dict exists $latency $name] ? [dict get $latency $name] : [continue]}
+    }]
+    if {![llength $arrivals]} {
+        set arrivals [lmap name $sharing { expr {[dict exists $latency $name] ? [dict get $latency $name] : [continue]} }]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set leaves [dict create]
+    foreach name $sharing {
+        set other [$block findInst $name]
+        if {$other eq "NULL" || ![dict exists $latency $name] || abs([dict get $latency $name] - $mean) > 10.0} {
+            continue
+        }
+        lassign [cell_centre $other] ox oy
+        if {abs($ox - $centre_x) + abs($oy - $centre_y) > 20 * $dbu} {
+            continue
+        }
+        set leaf [[$other findITerm CLK] getNet]
+        if {![dict exists $leaves $leaf]} {
+            dict set leaves $leaf [list $other [expr {[llength [$leaf getITerms]] - 1}]]
+        }
+    }
+    if {![dict size $leaves]} {
+        error "eco_patch: no clock leaf near the new flops of $unit at its arrival"
+    }
+    puts [format "eco_patch: %d clock leaves near the new flops of %s within 10 ps of its mean arrival %.1f ps" \
+        [dict size $leaves] $unit $mean]
+    dict set leaves_of $key $leaves
+}
+foreach flop $new_flops {
+    lassign $flop inst sharing
+    set unit [join [lrange [split [$inst getName] .] 0 end-1] .]
+    set key [list $unit [lindex $sharing 0]]
+    set leaves [dict get $leaves_of $key]
+    lassign [cell_centre $inst] x y
+    set best ""
+    dict for {leaf entry} $leaves {
+        lassign $entry other sinks
+        if {$sinks >= $cts(cluster_size)} {
+            continue
+        }
+        lassign [cell_centre $other] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$best eq "" || $distance < $best_distance} {
+            set best $leaf
+            set best_distance $distance
+        }
+    }
+    if {$best eq ""} {
+        error "eco_patch: every clock leaf near [$inst getName] is full"
+    }
+    lassign [dict get $leaves $best] other sinks
+    [$inst findITerm CLK] connect $best
+    [$inst findITerm SE] connect [[$other findITerm SE] getNet]
+    dict set leaves $best [list $other [incr sinks]]
+    dict set leaves_of $key $leaves
 }
 
 # ============================================================================

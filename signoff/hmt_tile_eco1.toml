@@ -2,7 +2,7 @@
 # hmt_tile_eco1.toml  Sign-off of the tile after the frame-end count ECO
 # ----------------------------------------------------------------------------
 
-include = "signoff/hmt_tile.limits.toml"
+include = ["signoff/hmt_tile.limits.toml", "signoff/hmt_tile.common.toml"]
 design  = "build/eco1/src/designs/hmt_tile.json"
 
 # The patched copy of the sources and the ECO'd layout, as eco/eco1.mk
@@ -24,32 +24,6 @@ sdc  = ["constraints/hmt_tile_shift.sdc"]
 top      = "hmt_tile_tb"
 files    = ["build/eco1/src/tb/hmt_tile_tb.sv"]
 plusargs = ["+seed=1", "+seed=2", "+seed=3"]
-
-[[inserted]]
-hold   = { scan_en = 0, test_mode = 0 }
-ports  = ["scan_in*", "scan_out*"]
-stage  = "layout"
-reason = "scan flops and chains are put in by the layout flow"
-
-[[timing.port]]
-name = "*"
-modes = ["func"]
-input_ns = [0.0, 0.25]
-output_ns = [0.0, 0.2]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10
-
-[[timing.port]]
-name = "*"
-modes = ["shift"]
-input_ns = [0.0, 3.0]
-output_ns = [0.0, 3.0]
-driver = "BUFx4_ASAP7_75t_L"
-load_ff = 10
-
-[power]
-from_ns = "workload_start_ns"
-to_ns   = "workload_end_ns"
 
 # ============================================================================
 # ECO against release 1.0
@@ -85,8 +59,8 @@ reason = "u_merger.u_emitter._0757_ is the gate that the patch leaves dead; the 
 
 # The ECO's own targets: no cell of release 1.0 moves, none is removed but
 # the one listed, and the cells added stay within the patch's synthesized
-# cones of 102 cells and a quarter more for timing repair (Design
-# specification, section on release 1.1).
+# cones of 104 cells and a quarter more for timing repair (Design
+# specification, section 11.3).
 [[goal]]
 figure = "cells_moved"
 max = 0
@@ -97,4 +71,4 @@ max = 1
 
 [[goal]]
 figure = "cells_added"
-max = 128
+max = 130

@@ -1,0 +1,60 @@
+# ----------------------------------------------------------------------------
+# hmt_top_eco1.toml  Sign-off of the top with the ECO'd tile
+# ----------------------------------------------------------------------------
+
+include = ["signoff/hmt_top.limits.toml", "signoff/hmt_top.common.toml"]
+design  = "build/eco1/src/design.json"
+
+# The top keeps release 1.0's netlist and layout; its GDS is drawn again with
+# the ECO'd tile in place, and it is timed against the ECO'd tile's views.
+[files]
+synth = "build/hmt_top/synth/hmt_top.v"
+def   = "build/eco1/hmt_top/final/hmt_top.def"
+gds   = "build/eco1/hmt_top/final/hmt_top.gds"
+
+[vars]
+tile_views  = "build/eco1/hmt_tile/views"
+tile_gds    = "build/eco1/hmt_tile/final/hmt_tile.gds"
+tile_report = "build/eco1/signoff/hmt_tile/report.json"
+
+[[macro]]
+name = "hmt_tile"
+lef  = "$tile_views/hmt_tile.lef"
+gds  = "$tile_gds"
+lib  = { SS = "$tile_views/hmt_tile_SS.lib", TT = "$tile_views/hmt_tile_TT.lib", FF = "$tile_views/hmt_tile_FF.lib" }
+report = "$tile_report"
+
+[[mode]]
+name = "func"
+sdc  = ["constraints/hmt_top_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc  = ["constraints/hmt_top_shift.sdc"]
+
+# ============================================================================
+# ECO against release 1.0
+# ============================================================================
+
+# Nothing of the top changes: its netlist, clock tree, placement, cells and
+# fill, and every wire and via are those of release 1.0's final layout.
+[frozen]
+start  = "build/hmt_top/final/hmt_top.def"
+keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
+layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 0

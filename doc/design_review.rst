@@ -156,3 +156,138 @@ specification before the RTL was written.
      - Template 0 of the workload has a single hit bit and all four classes, so runs
        are found and dropped at full rate.
      - ``test=workload``
+
+4 Release 1.1 review
+====================
+
+The RTL patch of release 1.1 (the ``records`` field of the frame-end record) and
+its ECO plan were checked against the interface specification, the patched copy
+in ``build/eco1/src`` and the outputs of ``make eco1``. A fault is listed only with
+a failing case. The simulations named here were run outside the repository with
+a copy of the top-level testbench that also compares each frame-end record's
+``records`` field with the component records of its tile taken since that tile's
+previous frame-end record. None of them is a project test yet.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - ``eco1-top-gate`` calls ``hmt_top-gate`` under ``build/eco1``. Without
+       ``hmt_top_ROUTED`` make finds no routed top there, so it synthesizes the
+       patched tile again, lays it out from floorplan to final and then rebuilds
+       the top. A dry run with only the copied top and the tile's views in the
+       build folder lists every one of these stages. In one ``make eco1`` run the
+       tile's final database, chain lists and views were replaced in this way,
+       and the chains of the new final netlist
+       shifted 2,779, 2,780, 2,779 and 2,780 flops instead of the ECO's 2,791,
+       2,776, 2,775 and 2,776. The rule that passes ``hmt_top_ROUTED`` as release
+       1.0's routed top stops the rebuild only while the copied top is newer than
+       ``flow/finish.tcl``, ``flow/common.tcl``, ``flow/kit.tcl``,
+       ``flow/hmt_top.cfg.tcl`` and the top's SDC. With an older copy the dry run
+       runs the final stage again on release 1.0's routed top into the ECO's
+       folder, after the top's GDS was drawn from the copy.
+     - high
+     - The sub-make is run with ``-o $(ECO1_TOP)/final/hmt_top.odb`` so that the
+       copy is never remade, and ``eco1`` fails if any folder of an ordinary
+       layout stage of either level appears under ``build/eco1``.
+     - ``make eco1`` from an empty ``build/eco1`` followed by the frozen check of
+       both ECO sign-off configurations, and a dry run of ``make eco1`` after it
+       that lists no layout stage
+   * - E2
+     - The reference model and the testbench were not patched. Section 11.1 says
+       their changes are patches in ``eco/``, but only ``eco1_rtl.patch`` is
+       there, so ``frame_end_record`` in ``model/hmt_model.py`` and in
+       ``tb/hmt_tb.sv`` still give 0 in bits 31:16. The tile's sign-off design
+       runs this bench. ``test=frames`` (seed 1) on the patched copy fails at cycle
+       1,928, where tile 7 sends ``f0000000000a0000`` for frame 0 (10 records)
+       and ``f000000000000000`` is expected. The same test passes on release 1.0.
+     - high
+     - Patches of the model and the bench join the RTL patch. The model puts the
+       number of component records of the tile and frame, saturated at 65,535, in
+       bits 31:16, and ``decode_record`` reads it as ``records``. The cases'
+       ``expected.hex`` are written again in the copy. The bench's own frame-end
+       records take the count of the components that it expects for the tile and
+       frame, and ``take_record`` checks the field against the component records
+       taken since the tile's previous frame-end record.
+     - every ``test=NAME`` of the bench on the patched copy. With the check above,
+       all 12 tests pass on the patched RTL (seed 1, 5,480 frame-end records,
+       counts up to 114), and ``test=frames`` fails on release 1.0.
+   * - E3
+     - The 16 new flops all go into chain 0 of the tile, ahead of
+       ``u_merger.u_boxes.gen_slot[4].xmax[3]``. A zero-delay shift simulation of
+       the ECO stage's database gives 2,791 flops in chain 0 and 2,776, 2,775 and
+       2,776 in chains 1 to 3, with the polarity of release 1.0. Chains 0, 4, ...,
+       28 of the block therefore hold 2,791 flops, while section 10 of the
+       integration notes gives 2,775, which a test program built from the notes
+       would shift.
+     - medium
+     - The integration notes of release 1.1 give 2,791 flops for the even chains
+       4 s of the tiles and 2,775 for chains 4 s + 2, and scan patterns are made
+       from the ECO'd netlists. The longest chain stays the top's 6,201 flops.
+     - the scan check on the final netlists of release 1.1, against the lengths in
+       ``build/eco1/hmt_tile/cts/chains.txt``
+   * - E4
+     - All 16 new flops join the leaf ``clknet_leaf_79_clk``, which grows from 27 to
+       43 sinks. The tree clusters at most 32 sinks (``cts(cluster_size)``), and
+       none of its other 447 leaves holds more. The 27 flops of release 1.0 on
+       that leaf are clocked later, and the tile's latest arrival at SS rises from
+       204.3 ps to 207.9 ps (spread 19.0 ps to 22.6 ps, ``final.clock.txt`` of
+       release 1.0 against ``eco1.clock.txt``). Section 6.2 gives the tile's own
+       tree 200 ps. The gate still passes (setup 20.9 ps at SS, hold 10.7 ps at
+       FF).
+     - low
+     - Step 4 of section 11.2 spreads the new flops over the leaves within 20 um so
+       that no leaf holds more than 32 sinks, or the section records the larger
+       leaf and the tile's new insertion delay.
+     - the sign-off's clock and electrical items on the ECO'd tile, and the flat
+       insertion delay and skew of the block with the new tile views
+   * - E5
+     - Saturation at 65,535 cannot be reached through the ports. A component that
+       sends a record holds its slot for at least two rows, unless the frame end
+       closes it, so a slot sends at most 1,024 records in a frame of 2,048 rows
+       and a tile at most 16,384. A tile bench saturation frame therefore cannot
+       be written, and a mutant that drops the guard ``frame_records != '1``
+       survives every bench run through the ports. In an emitter-level
+       simulation with the count forced to 65,533 and six records, the field is
+       65,535 and the next frame counts from 0. With the guard removed the same
+       case gives 3.
+     - low
+     - None in the RTL, which follows the interface. Section 11.1 states that
+       ``FRAME_LINES`` of at most 2,048 keeps the count at or below 16,384, and the
+       saturation is covered at the emitter with a forced count.
+     - an emitter-level directed case with the count forced to 65,533, six
+       component records and the frame end (65,535), then a frame of two records
+       (2)
+   * - E6
+     - The ECO's cell budget is stated three ways. Section 11.3 gives 88 gates and
+       16 flops (104 cells) and a quarter more, "so at most 128", but a quarter
+       more than 104 is 130. The comment in ``signoff/hmt_tile_eco1.toml`` gives
+       cones of 102 cells for the same 128. The patch summary of the ECO stage
+       has 88 gates and 16 flops, and 106 cells added after repair.
+     - low
+     - One figure in both files, 104 cells and at most 130 added, or 128 with its
+       own derivation.
+     - the ``cells_added`` goal of ``signoff/hmt_tile_eco1.toml``
+
+The RTL patch holds in the other limit cases that were worked through it: a
+component record and the frame-end record cannot be selected in adjacent cycles,
+and the count that the frame end takes already includes the last component,
+``rec_ready`` at 0 selects and counts nothing while a frame-end or component
+record waits, a frame with no component record gives 0, a core reset clears the
+count with the rest of the emitter and a disable acts only at a frame end, the
+frame-end token closes every open slot on the edge that raises
+``frame_end_pending``, and the merger takes no run while a frame-end record waits,
+so no record of the next frame can be counted into it and none of this frame into
+the next (all 12 bench tests with the check above, and an emitter-level run of
+2,884 frame ends with random closes, stalls and resets in mid-frame). The ECO
+stage's own database holds as well. Simulated at gate level in place of every
+tile, it passes ``test=frames``, ``stall``, ``reset_core``, ``disable``, ``hold``,
+``random``, ``shapes`` and ``run_limit`` with the same check, and its four chains
+shift with the lengths given in E3. The ``make eco1`` run found its abstract equal
+to release 1.0's.

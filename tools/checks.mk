@@ -19,11 +19,14 @@ SCAN_SIMULATE = $(POPPY) sim -nospecify --threads $(TOOL_THREADS) --build-thread
 # ============================================================================
 
 # The RTL's clock gate is the kit's L cell, whose model is the R cell's renamed.
+# RESET_X_DESIGN names the design file whose RTL is simulated.
+RESET_X_DESIGN ?= design.json
+
 define reset_x_run
 	mkdir -p $(1)
 	sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' \
 	    $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v > $(1)/cells.v
-	$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' design.json > $(1)/rtl.f
+	$(PYTHON) -c 'import json, sys; print("\n".join(json.load(open(sys.argv[1]))["files"]))' $(RESET_X_DESIGN) > $(1)/rtl.f
 	$(POPPY) sim --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) -nospecify \
 	    -v $(1)/cells.v -f $(1)/rtl.f scripts/reset_x_tb.sv --top reset_x_tb $(2) > $(1)/reset_x.log 2>&1; \
 	status=$$?; grep -E '^(PASS|FAIL|note)' $(1)/reset_x.log || tail -5 $(1)/reset_x.log; \

@@ -150,6 +150,14 @@ eco1-top: $(ECO1_TOP)/final/hmt_top.gds $(ECO1_TOP)/views/hmt_top.lef \
 # Everything release 1.1 signs off
 # ============================================================================
 
+# No layout stage of either level may have run under the ECO's folder,
+# whose cts, pdn and final folders hold only what the ECO copies or writes.
+ECO1_STRAYS = $(foreach level,hmt_tile hmt_top,$(foreach stage,$(filter-out cts pdn final,$(LAYOUT_STAGES)),\
+                  $(ECO1_DIR)/$(level)/$(stage))) $(ECO1_TILE)/pdn $(ECO1_TOP)/synth
+
 .PHONY: eco1
 eco1: eco1-final eco1-gate eco1-equiv-final eco1-tile-views
 	$(MAKE) --no-print-directory eco1-top
+	for folder in $(ECO1_STRAYS); do \
+	    test ! -e $$folder || { echo "FAIL eco1: $$folder was built under the ECO's folder"; exit 1; }; \
+	done

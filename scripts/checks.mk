@@ -12,16 +12,18 @@ OWN_CHECKS := signoff-scan-tile signoff-scan-top signoff-reset-x signoff-flat-ti
               signoff-clock-tree signoff-vt-share signoff-floorplan signoff-power \
               signoff-tile-ir signoff-clock-slew
 
-.PHONY: signoff signoff-own signoff-summary signoff-cases $(OWN_CHECKS)
+.PHONY: signoff signoff-1.0 signoff-own signoff-summary signoff-cases $(OWN_CHECKS)
 
 # ============================================================================
-# Sign-off of both levels
+# Sign-off of release 1.1
 # ============================================================================
-# make signoff builds both levels to GDS and views from whatever build/ holds
-# (everything, from a clean checkout), runs the whole sign-off of the tile and
-# then of the top, each into its own folder, runs every own script on those
-# two runs, and prints one line for each. It fails if a run says anything but
-# SIGNOFF PASS or a script fails.
+# make signoff builds release 1.0's levels to GDS and views from whatever
+# build/ holds (everything, from a clean checkout), runs the ECO stage and
+# the top's copy under build/eco1, runs the whole sign-off of both ECO
+# configurations into build/eco1/signoff, the tile's first, since the top's
+# levels check and power read its report, runs every own script on those two
+# runs and the ECO'd layouts, and prints one line for each. It fails if a run
+# says anything but SIGNOFF PASS or a script fails.
 
 SIGNOFF_LOGS := $(OWN_DIR)/signoff
 
@@ -29,32 +31,58 @@ SIGNOFF_LOGS := $(OWN_DIR)/signoff
 # place of comparing them, after a change that moves them on purpose.
 SIGNOFF_RECORD ?=
 
+ECO1_RUNS := $(BUILD_DIR)/eco1/signoff
+ECO1_OWN  := $(BUILD_DIR)/eco1/ownchecks
+
 signoff:
+	rm -rf $(ECO1_OWN)/signoff
+	mkdir -p $(ECO1_OWN)/signoff
+	$(MAKE) --no-print-directory hmt_tile-gds hmt_tile-views hmt_top-gds hmt_top-views
+	$(MAKE) --no-print-directory eco1
+	-$(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=hmt_tile_eco1 SIGNOFF_OUT=$(ECO1_RUNS)/hmt_tile \
+	    SIGNOFF_LOGS=$(ECO1_OWN)/signoff
+	-$(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=hmt_top_eco1 SIGNOFF_OUT=$(ECO1_RUNS)/hmt_top \
+	    SIGNOFF_OPTIONS="-D tile_report=$(ECO1_RUNS)/hmt_tile/report.json" \
+	    SIGNOFF_LOGS=$(ECO1_OWN)/signoff
+	-$(MAKE) --no-print-directory signoff-own $(ECO1_OWN_VARIABLES)
+	$(MAKE) --no-print-directory signoff-summary SIGNOFF_LEVELS="hmt_tile_eco1 hmt_top_eco1" SIGNOFF_LOGS=$(ECO1_OWN)/signoff
+
+# The own scripts read the ECO's folder as their build folder, which holds
+# the ECO'd tile and the top's copy, and the RTL of the patched copy.
+ECO1_OWN_VARIABLES = BUILD_DIR=$(BUILD_DIR)/eco1 SIGNOFF_RUNS=$(ECO1_RUNS) OWN_DIR=$(ECO1_OWN) \
+                     SIGNOFF_LOGS=$(ECO1_OWN)/signoff RESET_X_DESIGN=$(BUILD_DIR)/eco1/src/design.json
+
+# ============================================================================
+# Sign-off of release 1.0
+# ============================================================================
+# make signoff-1.0 builds both levels to GDS and views from whatever build/
+# holds, runs the tile's whole run beside the top's layout stages, then the
+# top's (reading the tile report through -D tile_report), then every own
+# script on those two runs, as release 1.0 was signed off.
+
+signoff-1.0:
 	rm -rf $(SIGNOFF_LOGS)
 	mkdir -p $(SIGNOFF_LOGS)
 	$(MAKE) --no-print-directory hmt_tile-gds hmt_tile-views
-	$(MAKE) --no-print-directory signoff-tile-run & tile_run=$$!; \
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=hmt_tile & tile_run=$$!; \
 	$(MAKE) --no-print-directory hmt_top-gds hmt_top-views; built=$$?; \
 	wait $$tile_run; exit $$built
-	-$(MAKE) --no-print-directory signoff-top-run
+	-$(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=hmt_top \
+	    SIGNOFF_OPTIONS="-D tile_report=$(SIGNOFF_RUNS)/hmt_tile/report.json"
 	-$(MAKE) --no-print-directory signoff-own
 	$(MAKE) --no-print-directory signoff-summary
 
-# The tile's run goes beside the top's layout; the top's levels check then
-# reads its report. Each verdict is the last line of its log.
-.PHONY: signoff-tile-run signoff-top-run
-signoff-tile-run:
-	$(call whole_run,hmt_tile)
+# One whole run; its verdict is the last line of its log.
+SIGNOFF_CONFIG  ?=
+SIGNOFF_OUT     ?= $(SIGNOFF_RUNS)/$(SIGNOFF_CONFIG)
+SIGNOFF_OPTIONS ?=
 
-signoff-top-run:
-	$(call whole_run,hmt_top,-D tile_report=$(SIGNOFF_RUNS)/hmt_tile/report.json)
-
-define whole_run
+.PHONY: signoff-run
+signoff-run:
 	mkdir -p $(SIGNOFF_LOGS)
-	$(SIGNOFF) run signoff/$(1).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_RUNS)/$(1) $(SIGNOFF_RECORD) $(2) \
-	    > $(SIGNOFF_LOGS)/$(1).log 2>&1; tail -1 $(SIGNOFF_LOGS)/$(1).log
-	tail -1 $(SIGNOFF_LOGS)/$(1).log | grep -q '^SIGNOFF PASS '
-endef
+	$(SIGNOFF) run signoff/$(SIGNOFF_CONFIG).toml -j $(SIGNOFF_JOBS) --out $(SIGNOFF_OUT) $(SIGNOFF_RECORD) \
+	    $(SIGNOFF_OPTIONS) > $(SIGNOFF_LOGS)/$(SIGNOFF_CONFIG).log 2>&1; tail -1 $(SIGNOFF_LOGS)/$(SIGNOFF_CONFIG).log
+	tail -1 $(SIGNOFF_LOGS)/$(SIGNOFF_CONFIG).log | grep -q '^SIGNOFF PASS '
 
 # Every script runs, and each one's exit status is kept for the summary.
 signoff-own:
@@ -65,20 +93,25 @@ signoff-own:
 	    grep -E '^(PASS|FAIL|N/A)' $(SIGNOFF_LOGS)/$$check.log; [ $$code -eq 0 ] || status=1; \
 	done; exit $$status
 
-# One line a level and a script; a missing log counts as a failure.
+# One line a level and a script; a missing log counts as a failure. A script
+# that passed without judging anything, all its lines N/A, says N/A.
+SIGNOFF_LEVELS ?= hmt_tile hmt_top
+
 signoff-summary:
 	@status=0; \
-	for level in hmt_tile hmt_top; do \
+	for level in $(SIGNOFF_LEVELS); do \
 	    verdict=$$(tail -1 $(SIGNOFF_LOGS)/$$level.log 2>/dev/null); \
 	    case "$$verdict" in "SIGNOFF PASS "*) result=PASS;; *) result=FAIL; status=1;; esac; \
 	    echo "$$result  $$level  $${verdict:-no sign-off run}"; \
 	done; \
 	for check in $(OWN_CHECKS); do \
 	    code=$$(cat $(SIGNOFF_LOGS)/$$check.status 2>/dev/null); \
-	    if [ "$$code" = "0" ]; then result=PASS; else result=FAIL; status=1; fi; \
+	    if [ "$$code" != "0" ]; then result=FAIL; status=1; \
+	    elif ! grep -q '^PASS' $(SIGNOFF_LOGS)/$$check.log && grep -q '^N/A' $(SIGNOFF_LOGS)/$$check.log; then result=N/A; \
+	    else result=PASS; fi; \
 	    echo "$$result  $$check  ($(SIGNOFF_LOGS)/$$check.log)"; \
 	done; \
-	if [ $$status -eq 0 ]; then echo "signoff: every level and script passed"; \
+	if [ $$status -eq 0 ]; then echo "signoff: every level and script passed or had nothing to judge"; \
 	else echo "signoff: FAILED"; fi; exit $$status
 
 # ============================================================================

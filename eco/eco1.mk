@@ -73,11 +73,10 @@ eco1-patch: $(ECO1_TILE)/eco1/hmt_tile.odb
 
 # The level's own rules serve with the ECO's folder as the build folder and
 # the ECO stage in place of the routed database.
-# Its databases and netlist are never made there (-o), so that nothing of the
-# level's flow runs again under the ECO's folder.
+# The rules here make its final database and synthesized netlist first, so
+# that the level's rules find them newer than all they are made from.
 ECO1_TILE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO1_DIR) hmt_tile_ROUTED=$(ECO1_TILE)/eco1/hmt_tile.odb \
-                 hmt_tile_DESIGN=$(ECO1_SRC)/designs/hmt_tile.json -o $(ECO1_TILE)/final/hmt_tile.odb \
-                 -o $(ECO1_TILE)/synth/hmt_tile.v
+                 hmt_tile_DESIGN=$(ECO1_SRC)/designs/hmt_tile.json
 
 $(ECO1_TILE)/final/hmt_tile.odb: $(ECO1_TILE)/eco1/hmt_tile.odb flow/finish.tcl flow/hmt_tile.cfg.tcl $(FLOW_COMMON)
 	$(call layout_run,hmt_tile,final,flow/finish.tcl,$<,,,$(ECO1_DIR))
@@ -119,7 +118,8 @@ ECO1_TILE_LIBS := $(foreach corner,SS TT FF,$(ECO1_TILE)/views/hmt_tile_$(corner
 ECO1_TOP_COPY  := final/hmt_top.def final/hmt_top.v final/hmt_top_power.v final/hmt_top.odb \
                   pdn/bumps.txt pdn/sources.toml cts/chains.txt $(foreach chain,32 33 34 35,cts/chain_$(chain).txt)
 
-$(ECO1_TOP)/final/hmt_top.odb: $(BUILD_DIR)/hmt_top/final/hmt_top.odb
+$(ECO1_TOP)/final/hmt_top.odb: $(BUILD_DIR)/hmt_top/final/hmt_top.odb flow/finish.tcl flow/hmt_top.cfg.tcl \
+                               $(FLOW_COMMON) $(hmt_top_SDC)
 	rm -rf $(ECO1_TOP)
 	for file in $(ECO1_TOP_COPY); do \
 	    mkdir -p $(ECO1_TOP)/$$(dirname $$file) && cp $(BUILD_DIR)/hmt_top/$$file $(ECO1_TOP)/$$file || exit 1; \
@@ -136,11 +136,12 @@ $(ECO1_TOP)/views/hmt_top_%.lib: $(ECO1_TOP)/final/hmt_top.odb $(ECO1_TILE)/view
 $(ECO1_TOP)/views/hmt_top.lef: $(ECO1_TOP)/views/hmt_top_SS.lib
 
 # The top's gate on its unchanged database, timed against the new tile views.
-# The level's rules must build nothing there (-o).
+# The copy is newer than release 1.0's routed top and the final stage's
+# scripts, so the level's rules take it as built.
 .PHONY: eco1-top eco1-top-gate
 eco1-top-gate: $(ECO1_TOP)/final/hmt_top.odb $(ECO1_TILE)/views/done
 	$(MAKE) --no-print-directory hmt_top-gate BUILD_DIR=$(ECO1_DIR) hmt_tile_VIEWS=$(ECO1_TILE)/views \
-	    -o $(ECO1_TOP)/final/hmt_top.odb \
+	    hmt_top_ROUTED=$(BUILD_DIR)/hmt_top/eco/hmt_top.odb \
 	    hmt_top_GATE_INPUT=$(ECO1_TOP)/final/hmt_top.odb hmt_top_GATE_DRC=$(BUILD_DIR)/hmt_top/eco/eco.drc.rpt
 
 eco1-top: $(ECO1_TOP)/final/hmt_top.gds $(ECO1_TOP)/views/hmt_top.lef \

@@ -60,7 +60,7 @@ $(ECO1_TILE)/eco1/patch.tcl: $(ECO1_TILE)/synth/hmt_tile.v \
 	    --out $@ --summary $(dir $@)patch_summary.txt
 
 $(ECO1_TILE)/eco1/hmt_tile.odb: $(BUILD_DIR)/hmt_tile/final/hmt_tile.odb $(ECO1_TILE)/eco1/patch.tcl \
-                                flow/eco_patch.tcl flow/hmt_tile.cfg.tcl $(FLOW_COMMON) $(hmt_tile_SDC)
+                                flow/eco_patch.tcl flow/eco_common.tcl flow/hmt_tile.cfg.tcl $(FLOW_COMMON) $(hmt_tile_SDC)
 	$(call layout_run,hmt_tile,eco1,flow/eco_patch.tcl,$<,ECO_PATCH=$(ECO1_TILE)/eco1/patch.tcl \
 	    ECO_CHAINS=$(BUILD_DIR)/hmt_tile/cts ECO_PREFIX=eco1_ ECO_NAME=eco1 ECO_SETUP_MARGIN=40,,$(ECO1_DIR))
 
@@ -162,3 +162,32 @@ eco1: eco1-final eco1-gate eco1-equiv-final eco1-tile-views
 	for folder in $(ECO1_STRAYS); do \
 	    test ! -e $$folder || { echo "FAIL eco1: $$folder was built under the ECO's folder"; exit 1; }; \
 	done
+
+# ============================================================================
+# Function of the patched copy
+# ============================================================================
+
+# The model's tests and cases, and sign-off's lock, design, bench, coverage
+# and mutants checks of both ECO configurations, each run in its own folder
+ECO1_CHECKS = $(BUILD_DIR)/signoff/$(1).$(subst $(comma),-,$(2))
+
+.PHONY: eco1-model-test eco1-function-tile eco1-function-top eco1-coverage eco1-mutants
+eco1-model-test: $(ECO1_SRC)/applied
+	cd $(ECO1_SRC) && $(PYTHON) model/gen_cases.py --check > /dev/null
+	cd $(ECO1_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
+
+eco1-function-tile: $(ECO1_SRC)/applied
+	$(SIGNOFF) run signoff/hmt_tile_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
+	    --out $(call ECO1_CHECKS,hmt_tile_eco1,lock$(comma)design$(comma)bench)
+
+eco1-function-top: $(ECO1_SRC)/applied
+	$(SIGNOFF) run signoff/hmt_top_eco1.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
+	    --out $(call ECO1_CHECKS,hmt_top_eco1,lock$(comma)design$(comma)bench)
+
+eco1-coverage: $(ECO1_SRC)/applied
+	$(SIGNOFF) run signoff/hmt_top_eco1.toml -j $(SIGNOFF_JOBS) --only coverage \
+	    --out $(call ECO1_CHECKS,hmt_top_eco1,coverage)
+
+eco1-mutants: $(ECO1_SRC)/applied
+	$(SIGNOFF) run signoff/hmt_top_eco1.toml -j $(SIGNOFF_JOBS) --only mutants \
+	    --out $(call ECO1_CHECKS,hmt_top_eco1,mutants)

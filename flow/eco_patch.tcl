@@ -8,54 +8,22 @@ set ::clock_tree_built 1
 flow_load
 flow_hook eco
 
-set block  [ord::get_db_block]
-set db     [ord::get_db]
-set dbu    [$block getDbUnitsPerMicron]
+source [file join [file dirname [info script]] eco_common.tcl]
 set prefix $::env(ECO_PREFIX)
 source $::env(ECO_PATCH)
-
-# Pins and places of a net's cells, to find the nets that the patch touched
-proc net_shape {net} {
-    set pins {}
-    foreach iterm [$net getITerms] {
-        lappend pins [list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[$iterm getInst] getLocation]]
-    }
-    foreach bterm [$net getBTerms] {
-        lappend pins [list PORT [$bterm getName]]
-    }
-    lsort $pins
-}
-
-proc is_filler {inst} {
-    regexp {^(FILLER|DECAP)} [[$inst getMaster] getName]
-}
 
 # ============================================================================
 # Start state
 # ============================================================================
 
-set start_place [dict create]
-foreach inst [$block getInsts] {
-    dict set start_place [$inst getName] [list [[$inst getMaster] getName] [$inst getLocation] \
-        [$inst getOrient] [$inst getPlacementStatus]]
-}
-set shapes [dict create]
-foreach net [$block getNets] {
-    if {[$net getSigType] in {SIGNAL CLOCK}} {
-        dict set shapes [$net getName] [net_shape $net]
-    }
-}
+eco_start
 
 # Clock arrival at every register on the extracted wires, for the new flops'
 # clock leaves
 flow_read_extraction $::env(ECO_NAME)_start
 set latency [flow_register_latency clk SS]
 
-set_routing_layers -signal $floorplan(signal_layers) -clock $route(clock_layers)
-foreach {layers adjustment} $route(adjustments) {
-    set_global_routing_layer_adjustment $layers $adjustment
-}
-global_route -start_incremental
+eco_route_start
 
 # ============================================================================
 # Cells and nets of the patch
@@ -206,11 +174,6 @@ foreach net $released {
 
 # Each new cell starts at the mean of the cells it connects to, the new ones
 # taken where the round before put them.
-proc cell_centre {inst} {
-    set box [$inst getBBox]
-    list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-
 set added_names [lmap inst $added { $inst getName }]
 set target_of [dict create]
 for {set round 0} {$round < 20} {incr round} {
@@ -428,39 +391,6 @@ close $channel
 # so that its buffers find room with them. Cells and nets of the start keep
 # their sizes and places; a net of the start whose pins changed may take
 # buffers.
-proc hold_start {} {
-    global block start_place shapes
-    set held {}
-    foreach inst [$block getInsts] {
-        if {[dict exists $start_place [$inst getName]]} {
-            $inst setDoNotTouch 1
-            if {[$inst getPlacementStatus] eq "PLACED"} {
-                $inst setPlacementStatus LOCKED
-                lappend held [list $inst PLACED]
-            }
-            lappend held [list $inst ""]
-        }
-    }
-    foreach net [$block getNets] {
-        set name [$net getName]
-        if {[dict exists $shapes $name] && [dict get $shapes $name] eq [net_shape $net]} {
-            $net setDoNotTouch 1
-            lappend held [list $net ""]
-        }
-    }
-    return $held
-}
-
-proc release_start {held} {
-    foreach entry $held {
-        lassign $entry object status
-        $object setDoNotTouch 0
-        if {$status ne ""} {
-            $object setPlacementStatus $status
-        }
-    }
-}
-
 set held [hold_start]
 estimate_parasitics -placement
 repair_timing -hold -hold_margin $repair(hold_margin)
@@ -483,32 +413,10 @@ foreach inst $added {
 # Room
 # ============================================================================
 
-# Room: each new cell, the widest first, takes the nearest run of fillers and
-# decaps that holds it, in the row of that run and on its sites. The fillers
-# under it are removed, and the rest of the gap is filled again later.
-set site_width [[[lindex [$block getRows] 0] getSite] getWidth]
-set runs {}
-set run {}
-foreach inst [lsort -command {apply {{a b} {
-        lassign [$a getLocation] ax ay
-        lassign [$b getLocation] bx by
-        expr {$ay != $by ? ($ay < $by ? -1 : 1) : ($ax < $bx ? -1 : ($ax > $bx ? 1 : 0))}
-    }}} [lmap inst [$block getInsts] { expr {[is_filler $inst] ? $inst : [continue]} }]] {
-    set box [$inst getBBox]
-    if {[llength $run] && [lindex $run 1] == [$box yMin] && [lindex $run 3] == [$box xMin]} {
-        lset run 3 [$box xMax]
-        lset run 4 [concat [lindex $run 4] [list $inst]]
-    } else {
-        if {[llength $run]} {
-            lappend runs $run
-        }
-        set run [list [$inst getOrient] [$box yMin] [$box xMin] [$box xMax] [list $inst]]
-    }
-}
-lappend runs $run
-
-set removed_fillers {}
+# Each new cell takes the nearest run of fillers and decaps that holds it.
+eco_filler_runs
 set displacements {}
+
 # The cell with most connections to cells already in place goes next, at the
 # mean of those, so that the patch stays together.
 proc settled_target {inst placed} {
@@ -553,57 +461,9 @@ while {[llength $waiting]} {
     } else {
         lassign [dict get $target_of [$inst getName]] x y
     }
-    set width  [[$inst getMaster] getWidth]
-    set height [[$inst getMaster] getHeight]
-    set best ""
-    set index 0
-    foreach candidate $runs {
-        lassign $candidate orient row_y run_x0 run_x1 members
-        if {$run_x1 - $run_x0 >= $width} {
-            set slot [expr {min(max($x - $width / 2, $run_x0), $run_x1 - $width)}]
-            set slot [expr {$run_x0 + (($slot - $run_x0) / $site_width) * $site_width}]
-            set distance [expr {abs($slot + $width / 2 - $x) + abs($row_y + $height / 2 - $y)}]
-            if {$best eq "" || $distance < $best_distance} {
-                set best $index
-                set best_distance $distance
-                set best_slot $slot
-            }
-        }
-        incr index
-    }
-    if {$best eq ""} {
-        error "eco_patch: no run of fillers holds [$inst getName]"
-    }
-    lassign [lindex $runs $best] orient row_y run_x0 run_x1 members
-    set slot_end [expr {$best_slot + $width}]
-    set kept_left {}
-    set kept_right {}
-    foreach filler $members {
-        set box [$filler getBBox]
-        if {[$box xMax] <= $best_slot} {
-            lappend kept_left $filler
-        } elseif {[$box xMin] >= $slot_end} {
-            lappend kept_right $filler
-        } else {
-            lappend removed_fillers [$filler getName]
-            odb::dbInst_destroy $filler
-        }
-    }
-    # What is left of the run on either side stays usable, filler by filler.
-    set pieces {}
-    if {[llength $kept_left]} {
-        lappend pieces [list $orient $row_y $run_x0 [[[lindex $kept_left end] getBBox] xMax] $kept_left]
-    }
-    if {[llength $kept_right]} {
-        lappend pieces [list $orient $row_y [[[lindex $kept_right 0] getBBox] xMin] $run_x1 $kept_right]
-    }
-    set runs [lreplace $runs $best $best {*}$pieces]
-
-    $inst setOrient $orient
-    $inst setLocation $best_slot $row_y
-    $inst setPlacementStatus PLACED
-    lappend displacements [expr {$best_distance / double($dbu)}]
+    lappend displacements [eco_slot $inst $x $y eco_patch]
 }
+
 # Synthesis leaves the new logic untimed, like the rest of the design until
 # its repair. Once the patch has its places, its own cells change threshold
 # where setup needs it, which keeps their footprints.
@@ -616,74 +476,31 @@ set displacements [lsort -real $displacements]
 puts [format "eco_patch: cells placed %.2f um from their targets on average, %.2f um at most" \
     [expr {[tcl::mathop::+ {*}$displacements] / [llength $displacements]}] [lindex $displacements end]]
 
-set moved {}
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_place $name]} {
-        lassign [dict get $start_place $name] master location orient status
-        if {$location ne [$inst getLocation] || $orient ne [$inst getOrient]} {
-            lappend moved $name
-        }
-    }
-}
-if {[llength $moved]} {
-    error "eco_patch: [llength $moved] cells of the start moved, such as [lindex $moved 0]"
-}
+eco_check_moved eco_patch
 
 # ============================================================================
 # Route what changed
 # ============================================================================
 
-filler_placement -prefix [string toupper $prefix]FILLER_ $kit_fillers
-global_connect
-check_placement -verbose
-
-set rerouted {}
-foreach net [$block getNets] {
-    if {[$net getSigType] ni {SIGNAL CLOCK}} {
-        continue
-    }
-    set name [$net getName]
-    if {![dict exists $shapes $name] || [dict get $shapes $name] ne [net_shape $net]} {
-        if {[$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-        }
-        lappend rerouted $name
-    }
-}
-global_route -end_incremental -congestion_report_file $out_dir/congestion.rpt
-detailed_route -output_drc $out_dir/$::env(ECO_NAME).drc.rpt -droute_end_iter $route(iterations) -verbose 1
-check_antennas
+set rerouted [eco_route $::env(ECO_NAME) $prefix]
 
 # ============================================================================
 # Results
 # ============================================================================
 
-set added_fillers 0
-foreach inst [$block getInsts] {
-    if {![dict exists $start_place [$inst getName]] && [is_filler $inst]} {
-        incr added_fillers
-    }
-}
-set resized 0
-foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {[dict exists $start_place $name] && [lindex [dict get $start_place $name] 0] ne [[$inst getMaster] getName]} {
-        incr resized
-    }
-}
+lassign [eco_counts] added_fillers resized
 set channel [open $out_dir/patch.txt w]
 puts $channel "cells added:     [llength $added] ([llength $patch_gates] gates and [llength $new_flops] flops of the patch before repair)"
 puts $channel "fillers added:   $added_fillers"
 puts $channel "cells resized:   $resized"
 puts $channel "gates swept:     [llength $swept]"
-puts $channel "fillers removed: [llength $removed_fillers]"
+puts $channel "fillers removed: [llength $eco_removed_fillers]"
 puts $channel "nets rerouted:   [llength $rerouted]"
 puts $channel "chain $chain: [llength $order] flops ahead of $next"
 foreach name [lsort $swept] {
     puts $channel "swept $name"
 }
-foreach name [lsort $removed_fillers] {
+foreach name [lsort $eco_removed_fillers] {
     puts $channel "removed $name"
 }
 foreach name [lsort $rerouted] {

@@ -288,7 +288,57 @@ In the signed-off layout (run 008) the flat insertion delay at SS over every flo
 of both levels is at most 613.2 ps, and the skew is 59.5 ps. The tile's own tree
 adds 153 to 204 ps of it (run 007).
 
-6.3 Scan and clock gating
+6.3 Clock transition
+--------------------
+
+The transition (10% to 90%) at every cell pin of a clock net, from the input of
+the root buffer through the tree's buffers and clock gates to the flops, is
+limited as listed below, at both levels and in both modes.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 16 18 54
+
+   * - Clock
+     - Limit at SS
+     - Shortest period
+     - Binding need
+   * - ``clk``
+     - 65 ps
+     - 667 ps
+     - a tenth of the period
+   * - ``pclk``
+     - 80 ps
+     - 5.0 ns
+     - sign-off's 60 ps at TT, carried to SS
+
+The kit characterizes its flops and clock gates for clock transitions of 5 to
+320 ps. At SS their minimum pulse width is at most 91 ps for transitions up to
+40 ps and at most 111 ps at 80 ps, far below the 333 ps phase of ``clk``, so
+neither bound limits the tree.
+
+Sign-off holds the clock pins of the flops to 60 ps at TT. The rising transition of
+the tree's buffers (BUFx12f, BUFx16f and BUFx24) is 1.33 to 1.46 times longer at SS
+than at TT over the loads they drive, and their falling transition is shorter, so
+at their outputs the 60 ps bar at TT corresponds to 80 to 88 ps at SS, and the
+lower figure is taken. That is the limit of ``pclk``, whose period would allow far
+more. ``clk`` is held to a tenth of its period, rounded down to 65 ps. A slower
+edge spends longer near the switching threshold, where supply noise and coupling
+move its arrival most, and static timing models neither. Each further 10 ps of
+clock transition also adds about 2 ps to a flop's clock-to-Q at SS.
+
+The limits are stated at SS, where transitions are longest, and the constraints
+apply the same figure at every corner. A transition set by a cell falls to about
+0.8 times its TT value at FF, but one set by a long wire hardly changes, because
+the kit has one set of RC rules for all corners. Sign-off's 60 ps bar at TT covers
+the clock pins of the flops, and the limits also cover the clock gates and the
+inputs of the tree's buffers. The tree and its transitions are the same in shift
+mode, so both modes carry the limits of functional mode. They are set in
+``constraints/hmt_tile_clock_limits.sdc`` and
+``constraints/hmt_top_clock_limits.sdc``, which sign-off reads after the SDC of
+each mode and the layout flow does not read.
+
+6.4 Scan and clock gating
 -------------------------
 
 Every functional flop has a synchronous reset or none, so every one maps to a scan

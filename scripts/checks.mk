@@ -69,7 +69,7 @@ signoff-1.0:
 	wait $$tile_run; exit $$built
 	-$(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=hmt_top \
 	    SIGNOFF_OPTIONS="-D tile_report=$(SIGNOFF_RUNS)/hmt_tile/report.json"
-	-$(MAKE) --no-print-directory signoff-own
+	-$(MAKE) --no-print-directory signoff-own FLAT_LIMITS=
 	$(MAKE) --no-print-directory signoff-summary
 
 # One whole run; its verdict is the last line of its log.
@@ -171,10 +171,14 @@ FLAT_TOP_SPEF     ?= $(SIGNOFF_RUNS)/hmt_top/parasitics/CORNER.spef
 FLAT_TILE_SPEF    ?= $(SIGNOFF_RUNS)/hmt_tile/parasitics/CORNER.spef
 FLAT_SDC          ?=
 
+# Clock transition limits of both levels, read after the mode's SDC; make
+# signoff-1.0 reads none, as release 1.0 set none.
+FLAT_LIMITS ?= constraints/hmt_tile_clock_limits.sdc constraints/hmt_top_clock_limits.sdc
+
 flat_inputs = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
               FLAT_TOP_SPEF=$(subst CORNER,$(1),$(FLAT_TOP_SPEF)) \
-              FLAT_TILE_SPEF=$(subst CORNER,$(1),$(FLAT_TILE_SPEF)) \
-              $(if $(FLAT_SDC),FLAT_SDC=$(FLAT_SDC))
+              FLAT_TILE_SPEF=$(subst CORNER,$(1),$(FLAT_TILE_SPEF)) FLAT_LIMITS='$(FLAT_LIMITS)' \
+              $(if $(FLAT_SDC),FLAT_SDC='$(FLAT_SDC)')
 
 # Each mode and corner in a session of its own, as sign-off times them
 flat_each = status=0; for mode in $(1); do for corner in $(2); do \
@@ -266,7 +270,7 @@ signoff-cases:
 	$(call own_case,reset_skipped,signoff-reset-x RESET_X_ARGS=+skip_reset OWN_DIR=$(OWN_DIR)/cases/run,^FAIL reset_x: .* with pix_ready)
 	$(call own_case,flat_setup,flat-session FLAT_SCRIPT=scripts/flat_timing.tcl FLAT_SESSION_MODE=func FLAT_SESSION_CORNER=SS FLAT_SDC=tests/cases/flat_setup_uncertainty.sdc OWN_DIR=$(OWN_DIR)/cases/run,^FAIL flat_timing: func SS: setup -)
 	$(call own_case,late_clock,flat-session FLAT_SCRIPT=scripts/clock_tree.tcl FLAT_SESSION_MODE=func FLAT_SESSION_CORNER=SS FLAT_SDC=tests/cases/flat_late_clock.sdc OWN_DIR=$(OWN_DIR)/cases/run,^FAIL clock_tree: func SS clk: .* insertion [1-9][0-9][0-9][0-9]\.)
-	$(call own_case,clock_slew,flat-session FLAT_SCRIPT=scripts/clock_slew.tcl FLAT_SESSION_MODE=func FLAT_SESSION_CORNER=SS FLAT_SDC=tests/cases/flat_clock_slew_limit.sdc OWN_DIR=$(OWN_DIR)/cases/run,^FAIL clock_slew: func SS: .* limit 5 ps)
+	$(call own_case,clock_slew,flat-session FLAT_SCRIPT=scripts/clock_slew.tcl FLAT_SESSION_MODE=func FLAT_SESSION_CORNER=SS FLAT_SDC=tests/cases/flat_clock_slew_limit.sdc OWN_DIR=$(OWN_DIR)/cases/run,^FAIL clock_slew: func SS clk: .* limit 5 ps)
 	$(call own_case,slvt_heavy,signoff-vt-share VT_TILE=tests/cases/vt_share_tile.v VT_TOP=tests/cases/vt_share_top.v,^FAIL vt_share hmt_tile: 3 SLVT of 4 cells)
 	$(call own_case,wide_channel,signoff-floorplan FLOORPLAN_TOP_DEF=tests/cases/hmt_top_channel_wide.def,^FAIL floorplan: .*[0-9] um in the row at y 152.55)
 	$(call own_case,power_missing,signoff-power SIGNOFF_RUNS=$(OWN_DIR)/cases/no_runs,^FAIL power: )

@@ -3,9 +3,10 @@
 # ----------------------------------------------------------------------------
 # Sourced by the flat checks, with check set to the check's name. The
 # environment gives FLAT_MODE, FLAT_CORNER, FLAT_TOP_NETLIST,
-# FLAT_TILE_NETLIST, FLAT_TOP_SPEF and FLAT_TILE_SPEF, and may give FLAT_SDC
-# in place of the mode's committed SDC. FLAT_NO_SPEF=1 times without
-# parasitics, which never passes.
+# FLAT_TILE_NETLIST, FLAT_TOP_SPEF and FLAT_TILE_SPEF. The session reads the
+# top's SDC of the mode and then the clock limits files that FLAT_LIMITS
+# lists (none when it is empty); FLAT_SDC, a list of files, may stand in for
+# all of them. FLAT_NO_SPEF=1 times without parasitics, which never passes.
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/kit.tcl
@@ -24,9 +25,18 @@ proc flat_env {name} {
 
 set mode   [flat_env FLAT_MODE]
 set corner [flat_env FLAT_CORNER]
-set sdc    [expr {[info exists ::env(FLAT_SDC)] ? $::env(FLAT_SDC) : "$root/constraints/hmt_top_$mode.sdc"}]
+if {![info exists ::env(FLAT_LIMITS)]} {
+    flat_fail "FLAT_LIMITS is not set"
+}
+set sdc [list $root/constraints/hmt_top_$mode.sdc]
+foreach path $::env(FLAT_LIMITS) {
+    lappend sdc [file normalize $path]
+}
+if {[info exists ::env(FLAT_SDC)] && $::env(FLAT_SDC) ne ""} {
+    set sdc $::env(FLAT_SDC)
+}
 set no_spef [expr {[info exists ::env(FLAT_NO_SPEF)] && $::env(FLAT_NO_SPEF)}]
-set inputs [list [flat_env FLAT_TOP_NETLIST] [flat_env FLAT_TILE_NETLIST] $sdc]
+set inputs [list [flat_env FLAT_TOP_NETLIST] [flat_env FLAT_TILE_NETLIST] {*}$sdc]
 if {!$no_spef} {
     lappend inputs [flat_env FLAT_TOP_SPEF] [flat_env FLAT_TILE_SPEF]
 }
@@ -105,7 +115,9 @@ if {!$no_spef} {
 # ============================================================================
 
 set ::clock_tree_built 1
-read_sdc $sdc
+foreach path $sdc {
+    read_sdc $path
+}
 
 if {!$no_spef} {
     with_output_to_variable annotation { report_parasitic_annotation -report_unannotated }

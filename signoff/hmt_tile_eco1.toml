@@ -12,13 +12,15 @@ synth = "build/eco1/hmt_tile/synth/hmt_tile.v"
 def   = "build/eco1/hmt_tile/final/hmt_tile.def"
 gds   = "build/eco1/hmt_tile/final/hmt_tile.gds"
 
+# Release 1.1 limits the transition of every clock pin (Design specification,
+# section 6.3); the layout flow of release 1.0 read no such limit.
 [[mode]]
 name = "func"
-sdc  = ["constraints/hmt_tile_func.sdc"]
+sdc  = ["constraints/hmt_tile_func.sdc", "constraints/hmt_tile_clock_limits.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/hmt_tile_shift.sdc"]
+sdc  = ["constraints/hmt_tile_shift.sdc", "constraints/hmt_tile_clock_limits.sdc"]
 
 [[extra_bench]]
 top      = "hmt_tile_tb"

@@ -24,13 +24,15 @@ gds  = "$tile_gds"
 lib  = { SS = "$tile_views/hmt_tile_SS.lib", TT = "$tile_views/hmt_tile_TT.lib", FF = "$tile_views/hmt_tile_FF.lib" }
 report = "$tile_report"
 
+# Release 1.1 limits the transition of every clock pin (Design specification,
+# section 6.3); the layout flow of release 1.0 read no such limit.
 [[mode]]
 name = "func"
-sdc  = ["constraints/hmt_top_func.sdc"]
+sdc  = ["constraints/hmt_top_func.sdc", "constraints/hmt_top_clock_limits.sdc"]
 
 [[mode]]
 name = "shift"
-sdc  = ["constraints/hmt_top_shift.sdc"]
+sdc  = ["constraints/hmt_top_shift.sdc", "constraints/hmt_top_clock_limits.sdc"]
 
 # ============================================================================
 # ECO against release 1.0

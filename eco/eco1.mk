@@ -16,8 +16,11 @@ ECO1_TOP     := $(ECO1_DIR)/hmt_top
 # Patched sources
 # ============================================================================
 
-# The copy's design files name the copied sources; the specification,
-# flow settings and constraints stay those of the repository.
+# The patches change the tile's RTL (eco1_rtl), the reference model and its
+# tests (eco1_model) and both benches (eco1_bench). The copy's cases are
+# written again by the patched model's generator. The copy's design files
+# name the copied sources and cases; the specification, flow settings and
+# constraints stay those of the repository.
 $(ECO1_SRC)/applied: $(ECO1_PATCHES) $(ECO1_SOURCES) eco/eco1_sources.py
 	rm -rf $(ECO1_SRC)
 	mkdir -p $(ECO1_SRC)
@@ -25,6 +28,7 @@ $(ECO1_SRC)/applied: $(ECO1_PATCHES) $(ECO1_SOURCES) eco/eco1_sources.py
 	for patch in $(ECO1_PATCHES); do \
 	    patch -d $(ECO1_SRC) -p1 --no-backup-if-mismatch --forward --quiet < $$patch || exit 1; \
 	done
+	$(PYTHON) $(ECO1_SRC)/model/gen_cases.py > $(ECO1_SRC)/gen_cases.log
 	$(PYTHON) eco/eco1_sources.py $(ECO1_SRC) design.json designs/hmt_tile.json
 	touch $@
 
@@ -71,14 +75,24 @@ eco1-patch: $(ECO1_TILE)/eco1/hmt_tile.odb
 # Final database, gate, GDS and views of the ECO'd tile
 # ============================================================================
 
-# The level's own rules serve with the ECO's folder as the build folder and
-# the ECO stage in place of the routed database.
-# The rules here make its final database and synthesized netlist first, so
-# that the level's rules find them newer than all they are made from.
-ECO1_TILE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO1_DIR) hmt_tile_ROUTED=$(ECO1_TILE)/eco1/hmt_tile.odb \
-                 hmt_tile_DESIGN=$(ECO1_SRC)/designs/hmt_tile.json
+# Clock nets over their transition limit (Design specification, section 6.3)
+# are mended on the patched tile. The margin of 2 ps covers the difference
+# between the flow's extraction and sign-off's, up to 1.3 ps on these nets.
+$(ECO1_TILE)/eco1_clock/hmt_tile.odb: $(ECO1_TILE)/eco1/hmt_tile.odb constraints/hmt_tile_clock_limits.sdc \
+                                      flow/eco_clock.tcl flow/eco_common.tcl flow/hmt_tile.cfg.tcl $(FLOW_COMMON) \
+                                      $(hmt_tile_SDC)
+	$(call layout_run,hmt_tile,eco1_clock,flow/eco_clock.tcl,$<,ECO_PREFIX=eco1_ ECO_NAME=eco1_clock \
+	    ECO_CLOCK_LIMITS=constraints/hmt_tile_clock_limits.sdc ECO_CLOCK_MARGIN=2,,$(ECO1_DIR))
 
-$(ECO1_TILE)/final/hmt_tile.odb: $(ECO1_TILE)/eco1/hmt_tile.odb flow/finish.tcl flow/hmt_tile.cfg.tcl $(FLOW_COMMON)
+# The level's own rules serve with the ECO's folder as the build folder and
+# the ECO stage in place of the routed database. The rules here make its
+# final database and synthesized netlist first, so that the level's rules
+# find them newer than all they are made from.
+ECO1_TILE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(ECO1_DIR) \
+                 hmt_tile_ROUTED=$(ECO1_TILE)/eco1_clock/hmt_tile.odb hmt_tile_DESIGN=$(ECO1_SRC)/designs/hmt_tile.json
+
+$(ECO1_TILE)/final/hmt_tile.odb: $(ECO1_TILE)/eco1_clock/hmt_tile.odb flow/finish.tcl flow/hmt_tile.cfg.tcl \
+                                 $(FLOW_COMMON)
 	$(call layout_run,hmt_tile,final,flow/finish.tcl,$<,,,$(ECO1_DIR))
 
 $(ECO1_TILE)/cts/chains.txt: $(ECO1_TILE)/eco1/hmt_tile.odb
@@ -110,17 +124,25 @@ eco1-equiv-final: eco1-final
 # The top with the ECO'd tile
 # ============================================================================
 
-# The top's layout is release 1.0's. Its files are copied into the ECO's
-# folder, where the GDS is drawn again with the new tile and the top's
-# timing views are written against the new tile's views.
+# The top keeps release 1.0's layout but for its clock nets over their
+# transition limit, which are mended on a copy of its final database timed
+# against the new tile's views. Its GDS is drawn with the new tile, and its
+# own timing views are written against the new tile's views.
 ECO1_TILE_LEF  := $(ECO1_TILE)/views/hmt_tile.lef
 ECO1_TILE_LIBS := $(foreach corner,SS TT FF,$(ECO1_TILE)/views/hmt_tile_$(corner).lib)
-ECO1_TOP_COPY  := final/hmt_top.def final/hmt_top.v final/hmt_top_power.v final/hmt_top.odb \
-                  pdn/bumps.txt pdn/sources.toml cts/chains.txt $(foreach chain,32 33 34 35,cts/chain_$(chain).txt)
+ECO1_TOP_VIEWS  = FLOW_MACRO_LEFS=$(ECO1_TILE_LEF) FLOW_MACRO_LIBS="$(ECO1_TILE_LIBS)"
+ECO1_TOP_COPY  := pdn/bumps.txt pdn/sources.toml cts/chains.txt $(foreach chain,32 33 34 35,cts/chain_$(chain).txt)
 
-$(ECO1_TOP)/final/hmt_top.odb: $(BUILD_DIR)/hmt_top/final/hmt_top.odb flow/finish.tcl flow/hmt_top.cfg.tcl \
-                               $(FLOW_COMMON) $(hmt_top_SDC)
-	rm -rf $(ECO1_TOP)
+$(ECO1_TOP)/eco1_clock/hmt_top.odb: $(BUILD_DIR)/hmt_top/final/hmt_top.odb $(ECO1_TILE)/views/done \
+                                    constraints/hmt_top_clock_limits.sdc flow/eco_clock.tcl flow/eco_common.tcl \
+                                    flow/hmt_top.cfg.tcl $(FLOW_COMMON) $(hmt_top_SDC)
+	$(call layout_run,hmt_top,eco1_clock,flow/eco_clock.tcl,$<,ECO_PREFIX=eco1_ ECO_NAME=eco1_clock \
+	    ECO_CLOCK_LIMITS=constraints/hmt_top_clock_limits.sdc ECO_CLOCK_MARGIN=2 ECO_CLOCK_OPEN=pclk \
+	    $(ECO1_TOP_VIEWS),,$(ECO1_DIR))
+
+$(ECO1_TOP)/final/hmt_top.odb: $(ECO1_TOP)/eco1_clock/hmt_top.odb flow/finish.tcl flow/hmt_top.cfg.tcl $(FLOW_COMMON) \
+                               $(hmt_top_SDC)
+	$(call layout_run,hmt_top,final,flow/finish.tcl,$<,$(ECO1_TOP_VIEWS),,$(ECO1_DIR))
 	for file in $(ECO1_TOP_COPY); do \
 	    mkdir -p $(ECO1_TOP)/$$(dirname $$file) && cp $(BUILD_DIR)/hmt_top/$$file $(ECO1_TOP)/$$file || exit 1; \
 	done
@@ -130,19 +152,15 @@ $(ECO1_TOP)/final/hmt_top.gds: $(ECO1_TOP)/final/hmt_top.odb $(ECO1_TILE)/views/
 
 $(ECO1_TOP)/views/hmt_top_%.lib: $(ECO1_TOP)/final/hmt_top.odb $(ECO1_TILE)/views/done flow/views.tcl $(FLOW_COMMON) \
                                  $(hmt_top_SDC)
-	$(call layout_run,hmt_top,views,flow/views.tcl,$<,FLOW_CORNER=$* FLOW_MACRO_LEFS=$(ECO1_TILE_LEF) \
-	    FLOW_MACRO_LIBS="$(ECO1_TILE_LIBS)",_$*,$(ECO1_DIR))
+	$(call layout_run,hmt_top,views,flow/views.tcl,$<,FLOW_CORNER=$* $(ECO1_TOP_VIEWS),_$*,$(ECO1_DIR))
 
 $(ECO1_TOP)/views/hmt_top.lef: $(ECO1_TOP)/views/hmt_top_SS.lib
 
-# The top's gate on its unchanged database, timed against the new tile views.
-# The copy is newer than release 1.0's routed top and the final stage's
-# scripts, so the level's rules take it as built.
+# The top's gate on its ECO'd database, timed against the new tile views
 .PHONY: eco1-top eco1-top-gate
 eco1-top-gate: $(ECO1_TOP)/final/hmt_top.odb $(ECO1_TILE)/views/done
 	$(MAKE) --no-print-directory hmt_top-gate BUILD_DIR=$(ECO1_DIR) hmt_tile_VIEWS=$(ECO1_TILE)/views \
-	    hmt_top_ROUTED=$(BUILD_DIR)/hmt_top/eco/hmt_top.odb \
-	    hmt_top_GATE_INPUT=$(ECO1_TOP)/final/hmt_top.odb hmt_top_GATE_DRC=$(BUILD_DIR)/hmt_top/eco/eco.drc.rpt
+	    hmt_top_ROUTED=$(ECO1_TOP)/eco1_clock/hmt_top.odb
 
 eco1-top: $(ECO1_TOP)/final/hmt_top.gds $(ECO1_TOP)/views/hmt_top.lef \
           $(foreach corner,SS TT FF,$(ECO1_TOP)/views/hmt_top_$(corner).lib) eco1-top-gate

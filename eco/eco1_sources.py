@@ -22,6 +22,7 @@ def main():
         bench = design["bench"]
         bench["files"] = [moved(path, folder) for path in bench["files"]]
         bench["data"] = [moved(path, folder) for path in bench["data"]]
+        bench["plusargs"] = [f"{run} +cases={folder}/tests/cases/" for run in bench["plusargs"]]
         design["model"] = moved(design["model"], folder)
         Path(folder, name).write_text(json.dumps(design, indent=2) + "\n")
 

@@ -50,8 +50,9 @@ proc eco_start {} {
 }
 
 # Cells and nets of the start keep their sizes and places while a repair
-# runs; a net of the start whose pins changed may take buffers.
-proc hold_start {} {
+# runs; a net of the start whose pins changed may take buffers, and with
+# hold_nets 0 every net may.
+proc hold_start {{hold_nets 1}} {
     global block start_place shapes
     set held {}
     foreach inst [$block getInsts] {
@@ -64,7 +65,7 @@ proc hold_start {} {
             lappend held [list $inst ""]
         }
     }
-    foreach net [$block getNets] {
+    foreach net [expr {$hold_nets ? [$block getNets] : {}}] {
         set name [$net getName]
         if {[dict exists $shapes $name] && [dict get $shapes $name] eq [net_shape $net]} {
             $net setDoNotTouch 1

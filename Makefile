@@ -81,13 +81,21 @@ bench-sim-%:
 # Continuous integration
 # ============================================================================
 
-# The landing check: model, lock, function at both levels, coverage and mutants
-# of the bench, equivalence of each synthesized netlist, the floorplan check
-# with its failing case, the early constraint check on each placed level, the
-# flow of both levels at full size to GDS, which stops at the gate on each
-# final database, the gate's failing case, equivalence of each final netlist
-# with its failing case, and each own sign-off script on its bad input. The
-# whole sign-off runs are not part of it.
+# The landing check of release 1.1 in two halves that run side by side, so
+# their lines interleave.
+# The function half runs the model tests of both releases, and sign-off's
+# lock, design, bench, coverage and mutants checks of the ECO configurations
+# on the patched copy; release 1.0's RTL and bench are frozen by the lock,
+# and make signoff-1.0 repeats their checks. The layout half synthesizes
+# release 1.0 and proves each netlist equal to its RTL, runs the floorplan
+# check with its failing case and the early constraint check on each placed
+# level, runs the flow of both levels at full size to GDS, which stops at
+# the gate on each final database, then the ECO stage with its gate, the
+# proof of the ECO'd netlist against the resynthesized patched RTL, whose
+# own proof against that RTL comes first, the ECO'd views and the top's
+# copy, then the gate's failing case, equivalence of each final netlist with
+# its failing case, and each own sign-off script on its bad input. The whole
+# sign-off runs are not part of it.
 # CI has no whole sign-off run, so the flat scripts' bad cases read the flow's
 # own final netlists and extraction.
 CI_FLAT_INPUTS = FLAT_TOP_NETLIST=$(BUILD_DIR)/hmt_top/final/hmt_top.v \
@@ -95,8 +103,15 @@ CI_FLAT_INPUTS = FLAT_TOP_NETLIST=$(BUILD_DIR)/hmt_top/final/hmt_top.v \
                  FLAT_TOP_SPEF=$(BUILD_DIR)/hmt_top/final/final.spef \
                  FLAT_TILE_SPEF=$(BUILD_DIR)/hmt_tile/final/final.spef
 
-.PHONY: ci
-ci: model-test lock function-top function-tile coverage mutants
+.PHONY: ci ci-function ci-layout
+ci: lock
+	$(MAKE) --no-print-directory eco1-src
+	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
+
+ci-function: model-test
+	$(MAKE) --no-print-directory eco1-model-test eco1-function-top eco1-function-tile eco1-coverage eco1-mutants
+
+ci-layout:
 	$(MAKE) synth
 	$(MAKE) equiv
 	$(MAKE) hmt_tile-place hmt_top-place
@@ -104,6 +119,9 @@ ci: model-test lock function-top function-tile coverage mutants
 	$(MAKE) early-tile early-top
 	$(MAKE) hmt_tile-gds hmt_tile-views
 	$(MAKE) hmt_top-gds
+	$(MAKE) eco1-synth
+	$(MAKE) eco1-equiv
+	$(MAKE) eco1
 	$(MAKE) equiv-final equiv-final-case gate-case
 	$(MAKE) signoff-cases $(CI_FLAT_INPUTS)
 
@@ -112,17 +130,21 @@ ci: model-test lock function-top function-tile coverage mutants
 # ============================================================================
 
 # GDS, abstracts, timing views, netlists, parasitics, constraints and the
-# top's bumps of both levels, each read back once by the tool that uses it,
-# with the power and drop reports of the own sign-off scripts, which read the
-# whole sign-off runs. A copy of a level's build kept aside is handed off as it
+# top's bumps of both levels of release 1.1 (the ECO'd tile, and the top with
+# it), each read back once by the tool that uses it, with the power and drop
+# reports of the own sign-off scripts, which read the whole sign-off runs of
+# make signoff. A copy of a level's build kept aside is handed off as it
 # stands, with the sign-off run of that layout: name its folder and empty
-# HANDOFF_BUILD, so that make does not rebuild the levels first.
+# HANDOFF_BUILD, so that make does not rebuild the levels first. Release
+# 1.0's hand-off takes the folders of make signoff-1.0:
+# HANDOFF_TILE_BUILD=build/hmt_tile HANDOFF_TOP_BUILD=build/hmt_top
+# HANDOFF_TILE_SIGNOFF=build/signoff/hmt_tile HANDOFF_TOP_SIGNOFF=build/signoff/hmt_top.
 HANDOFF_DIR          ?= $(BUILD_DIR)/handoff
-HANDOFF_TILE_BUILD   ?= $(BUILD_DIR)/hmt_tile
-HANDOFF_TOP_BUILD    ?= $(BUILD_DIR)/hmt_top
-HANDOFF_TILE_SIGNOFF ?= $(SIGNOFF_RUNS)/hmt_tile
-HANDOFF_TOP_SIGNOFF  ?= $(SIGNOFF_RUNS)/hmt_top
-HANDOFF_BUILD        ?= hmt_tile-gds hmt_tile-views hmt_top-gds hmt_top-views
+HANDOFF_TILE_BUILD   ?= $(BUILD_DIR)/eco1/hmt_tile
+HANDOFF_TOP_BUILD    ?= $(BUILD_DIR)/eco1/hmt_top
+HANDOFF_TILE_SIGNOFF ?= $(BUILD_DIR)/eco1/signoff/hmt_tile
+HANDOFF_TOP_SIGNOFF  ?= $(BUILD_DIR)/eco1/signoff/hmt_top
+HANDOFF_BUILD        ?= eco1
 HANDOFF_JOBS         ?= 4
 
 HANDOFF_MODES   := func shift
@@ -268,6 +290,9 @@ handoff-case:
 IMAGE_DIR  ?= doc/images
 IMAGE_LOGS ?= $(BUILD_DIR)/images
 
+# The routed pictures show the released layouts, those of release 1.1.
+IMAGE_BUILD ?= $(BUILD_DIR)/eco1
+
 # $(call image_run,DEF,NAME,VARIABLES,GUI OPTION)
 define image_run
 	IMAGE_DEF=$(1) IMAGE_OUT=$(IMAGE_DIR)/$(2).png $(3) QT_QPA_PLATFORM=offscreen \
@@ -278,9 +303,9 @@ endef
 .PHONY: images
 images:
 	mkdir -p $(IMAGE_DIR) $(IMAGE_LOGS)
-	$(call image_run,$(BUILD_DIR)/hmt_tile/final/hmt_tile.def,hmt_tile,IMAGE_WIDTH=400)
-	$(call image_run,$(BUILD_DIR)/hmt_top/final/hmt_top.def,hmt_top,IMAGE_WIDTH=1200 IMAGE_MACRO_LEFS="$(hmt_top_MACRO_LEFS)")
-	$(call image_run,$(BUILD_DIR)/hmt_top/final/hmt_top.def,hmt_top_grid,IMAGE_WIDTH=1200 IMAGE_GRID=1 IMAGE_MACRO_LEFS="$(hmt_top_MACRO_LEFS)")
+	$(call image_run,$(IMAGE_BUILD)/hmt_tile/final/hmt_tile.def,hmt_tile,IMAGE_WIDTH=400)
+	$(call image_run,$(IMAGE_BUILD)/hmt_top/final/hmt_top.def,hmt_top,IMAGE_WIDTH=800 IMAGE_MACRO_LEFS="$(hmt_top_MACRO_LEFS)")
+	$(call image_run,$(IMAGE_BUILD)/hmt_top/final/hmt_top.def,hmt_top_grid,IMAGE_WIDTH=1200 IMAGE_GRID=1 IMAGE_MACRO_LEFS="$(hmt_top_MACRO_LEFS)")
 	$(call image_run,$(BUILD_DIR)/hmt_tile/place/hmt_tile.def,hmt_tile_units,IMAGE_WIDTH=600 \
 	    IMAGE_BANDS=$(BUILD_DIR)/hmt_tile/place/bands.txt IMAGE_CONFIG=flow/hmt_tile.cfg.tcl,-gui)
 	ls -l $(IMAGE_DIR)/*.png

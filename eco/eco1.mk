@@ -79,7 +79,7 @@ eco1-patch: $(ECO1_TILE)/eco1/hmt_tile.odb
 # are mended on the patched tile. The margin of 2 ps covers the difference
 # between the flow's extraction and sign-off's, up to 1.3 ps on these nets.
 $(ECO1_TILE)/eco1_clock/hmt_tile.odb: $(ECO1_TILE)/eco1/hmt_tile.odb constraints/hmt_tile_clock_limits.sdc \
-                                      flow/eco_clock.tcl flow/eco_common.tcl flow/hmt_tile.cfg.tcl $(FLOW_COMMON) \
+                                      flow/eco_clock.tcl flow/eco_channel.tcl flow/eco_common.tcl flow/hmt_tile.cfg.tcl $(FLOW_COMMON) \
                                       $(hmt_tile_SDC)
 	$(call layout_run,hmt_tile,eco1_clock,flow/eco_clock.tcl,$<,ECO_PREFIX=eco1_ ECO_NAME=eco1_clock \
 	    ECO_CLOCK_LIMITS=constraints/hmt_tile_clock_limits.sdc ECO_CLOCK_MARGIN=2,,$(ECO1_DIR))
@@ -134,10 +134,10 @@ ECO1_TOP_VIEWS  = FLOW_MACRO_LEFS=$(ECO1_TILE_LEF) FLOW_MACRO_LIBS="$(ECO1_TILE_
 ECO1_TOP_COPY  := pdn/bumps.txt pdn/sources.toml cts/chains.txt $(foreach chain,32 33 34 35,cts/chain_$(chain).txt)
 
 $(ECO1_TOP)/eco1_clock/hmt_top.odb: $(BUILD_DIR)/hmt_top/final/hmt_top.odb $(ECO1_TILE)/views/done \
-                                    constraints/hmt_top_clock_limits.sdc flow/eco_clock.tcl flow/eco_common.tcl \
+                                    constraints/hmt_top_clock_limits.sdc flow/eco_clock.tcl flow/eco_channel.tcl flow/eco_common.tcl \
                                     flow/hmt_top.cfg.tcl $(FLOW_COMMON) $(hmt_top_SDC)
 	$(call layout_run,hmt_top,eco1_clock,flow/eco_clock.tcl,$<,ECO_PREFIX=eco1_ ECO_NAME=eco1_clock \
-	    ECO_CLOCK_LIMITS=constraints/hmt_top_clock_limits.sdc ECO_CLOCK_MARGIN=2 ECO_CLOCK_OPEN=pclk \
+	    ECO_CLOCK_LIMITS=constraints/hmt_top_clock_limits.sdc ECO_CLOCK_MARGIN=2 \
 	    $(ECO1_TOP_VIEWS),,$(ECO1_DIR))
 
 $(ECO1_TOP)/final/hmt_top.odb: $(ECO1_TOP)/eco1_clock/hmt_top.odb flow/finish.tcl flow/hmt_top.cfg.tcl $(FLOW_COMMON) \

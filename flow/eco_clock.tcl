@@ -8,6 +8,7 @@ set ::clock_tree_built 1
 flow_load
 flow_hook eco
 source [file join [file dirname [info script]] eco_common.tcl]
+source [file join [file dirname [info script]] eco_channel.tcl]
 set prefix $::env(ECO_PREFIX)
 set stage  $::env(ECO_NAME)
 
@@ -97,9 +98,9 @@ dict for {net pins} $before {
 # Where a pin is still over its limit on the old wires, it is the wire that
 # sets its transition: the pins within 15 um of one another take a buffer
 # like their driver, or of the tree's kind, halfway between the driver and
-# them, or beside the pin of a port.
-# A port that drives a clock net is the outside driver of the SDC, so its
-# buffer goes beside the pin, and the wire beyond is the buffer's to drive.
+# them. A port is the outside driver of the SDC, so its buffer goes beside
+# the pin, and the wire beyond is the buffer's to drive.
+# Where the driver of a net is, and whether it is a port
 proc driver_point {net} {
     global block
     set odb_net [$block findNet $net]
@@ -146,6 +147,16 @@ dict for {net pins} [clock_misses] {
     lassign [driver_point $net] from_port driver_x driver_y
     set odb_net [$block findNet $net]
 
+    # A port's pin may lie in a channel without rows, where the repeater
+    # gets a row of its own (eco_channel.tcl).
+    if {$from_port} {
+        set port [[lindex [$odb_net getBTerms] 0] getName]
+        set buffer [channel_repeater $port [lindex $cts(buffers) end] ${prefix}channel_]
+        lappend inserted [$buffer getName] ${prefix}channel_TAP_left ${prefix}channel_TAP_right
+        lappend report "  $net: [$buffer getName] added beside the pin of $port, in a row of its own"
+        continue
+    }
+
     # A cell's net whose loads lie within 100 um of one another is a local
     # branch: one buffer at the middle of all its loads takes them all, so
     # that the branch keeps its balance and the cell drives a short wire.
@@ -159,7 +170,7 @@ dict for {net pins} [clock_misses] {
     set ys [lmap load $all_loads { lindex $load 2 }]
     set span [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] +
                     [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
-    if {!$from_port && $span <= 100 * $dbu} {
+    if {$span <= 100 * $dbu} {
         set groups [list $all_loads]
         set driver_x [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}]
         set driver_y [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
@@ -173,13 +184,8 @@ dict for {net pins} [clock_misses] {
     foreach group $groups {
         set xs [lmap load $group { lindex $load 1 }]
         set ys [lmap load $group { lindex $load 2 }]
-        if {$from_port} {
-            set x $driver_x
-            set y $driver_y
-        } else {
-            set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs] + $driver_x) / 2}]
-            set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys] + $driver_y) / 2}]
-        }
+        set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs] + $driver_x) / 2}]
+        set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys] + $driver_y) / 2}]
         set buffer [odb::dbInst_create $block $master ${prefix}clock_buffer_$count]
         set output [odb::dbNet_create $block ${prefix}clock_net_$count]
         $output setSigType CLOCK
@@ -275,13 +281,6 @@ puts [join [lrange $report 0 20] \n]
 
 flow_report $stage
 flow_report_clock $stage
-# A net listed in ECO_CLOCK_OPEN may stay over its limit, as an open item.
-set still {}
-dict for {net pins} $after {
-    if {$net ni [expr {[info exists ::env(ECO_CLOCK_OPEN)] ? $::env(ECO_CLOCK_OPEN) : {}}]} {
-        lappend still {*}$pins
-    }
-}
-if {[llength $still]} {
-    error "$stage: [llength $still] clock pins are still over their limit"
+if {[dict size $after]} {
+    error "$stage: [llength [concat {*}[dict values $after]]] clock pins are still over their limit"
 }

@@ -34,7 +34,9 @@ plusargs = ["+seed=1", "+seed=2", "+seed=3"]
 # Release 1.0's final layout is the start. The patch adds the frame's record
 # counter and the gates before it, in gaps freed by taking out fillers and
 # decaps, and removes the one gate that it leaves dead. The counter's flops
-# join a clock leaf of the tree, which is otherwise unchanged.
+# join clock leaves of the tree. The clock ECO (Design specification,
+# section 11.4) swaps the clock gate of class FIFO entry 0 to SLVT and puts
+# a buffer between the clock gate of entry 4 and its seven leaf buffers.
 [frozen]
 start  = "build/hmt_tile/final/hmt_tile.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
@@ -56,8 +58,17 @@ except = [
     "u_merger.u_emitter.frame_records[13]$_SDFFE_PP0P_",
     "u_merger.u_emitter.frame_records[14]$_SDFFE_PP0P_",
     "u_merger.u_emitter.frame_records[15]$_SDFFE_PP0P_",
+    "u_class_fifo.g_entry[0].u_clock_gate.u_icg",
+    "eco1_clock_buffer_0",
+    "clkbuf_leaf_0_u_class_fifo__03070_",
+    "clkbuf_leaf_1_u_class_fifo__03070_",
+    "clkbuf_leaf_2_u_class_fifo__03070_",
+    "clkbuf_leaf_3_u_class_fifo__03070_",
+    "clkbuf_leaf_4_u_class_fifo__03070_",
+    "clkbuf_leaf_5_u_class_fifo__03070_",
+    "clkbuf_leaf_6_u_class_fifo__03070_",
 ]
-reason = "u_merger.u_emitter._0757_ is the gate that the patch leaves dead; the frame_records flops are the counter's new flops on the clock tree"
+reason = "u_merger.u_emitter._0757_ is the gate that the patch leaves dead; the frame_records flops are the counter's new flops on the clock tree; the clock gate of entry 0, eco1_clock_buffer_0 and the leaf buffers behind it are the clock ECO's"
 
 # The ECO's own targets: no cell of release 1.0 moves, none is removed but
 # the one listed, and the cells added stay within the patch's synthesized

@@ -5,8 +5,9 @@
 include = ["signoff/hmt_top.limits.toml", "signoff/hmt_top.common.toml"]
 design  = "build/eco1/src/design.json"
 
-# The top keeps release 1.0's netlist and layout; its GDS is drawn again with
-# the ECO'd tile in place, and it is timed against the ECO'd tile's views.
+# The top keeps release 1.0's netlist, with the buffers of its clock ECO, and
+# its layout; its GDS is drawn with the ECO'd tile in place, and it is timed
+# against the ECO'd tile's views.
 [files]
 synth = "build/hmt_top/synth/hmt_top.v"
 def   = "build/eco1/hmt_top/final/hmt_top.def"
@@ -38,19 +39,18 @@ sdc  = ["constraints/hmt_top_shift.sdc", "constraints/hmt_top_clock_limits.sdc"]
 # ECO against release 1.0
 # ============================================================================
 
-# Nothing of the top changes: its netlist, clock tree, placement, cells and
-# fill, and every wire and via are those of release 1.0's final layout.
+# The top keeps release 1.0's layout but for its clock ECO (Design
+# specification, section 11.4): its ports, pins, outline, logic and the
+# places of every cell of release 1.0 are unchanged; the clock buffers that
+# it adds change the netlist, the clock tree and the wires of the nets that
+# they join.
 [frozen]
 start  = "build/hmt_top/final/hmt_top.def"
-keep   = ["ports", "netlist", "clock_tree", "logic", "placement", "base_layers", "pins", "pin_order", "outline"]
-layers = ["V0", "M1", "V1", "M2", "V2", "M3", "V3", "M4", "V4", "M5", "V5", "M6", "V6", "M7", "V7", "M8", "V8", "M9", "V9", "Pad"]
+keep   = ["ports", "logic", "placement", "pins", "pin_order", "outline"]
+reason = "the clock ECO adds buffers to clock nets over their transition limit"
 
 [[goal]]
 figure = "cells_moved"
-max = 0
-
-[[goal]]
-figure = "cells_added"
 max = 0
 
 [[goal]]
@@ -58,5 +58,5 @@ figure = "cells_removed"
 max = 0
 
 [[goal]]
-figure = "nets_rerouted"
-max = 0
+figure = "cells_added"
+max = 8

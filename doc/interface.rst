@@ -374,7 +374,10 @@ all of its component records of that frame. Its fields are listed below.
 The records field lets a receiver check that every component record of a frame
 arrived. It counts the component records that left the tile after its previous
 frame-end record (or after the core reset), so a frame without components reports
-0. Release 1.0 sends 0 in bits 31:16, as a reserved field.
+0. A component keeps its slot for at least two rows unless the frame ends, so a
+frame of at most 2,048 rows carries at most 16,384 component records a tile, and
+the field saturates only for a tile driven with a longer frame on its own pins.
+Release 1.0 sends 0 in bits 31:16, as a reserved field.
 
 5.3 Order
 ---------

@@ -610,6 +610,13 @@ record is never selected in the cycle after a component record is selected, sinc
 it waits until no slot is closed, so the two never meet in one update. The top's
 record FIFOs already store all 64 bits, so only the tile changes.
 
+Within the settings that the interface allows, the count stays far below its
+limit. A component keeps its slot for at least two rows unless the frame end
+closes it, so each of the 16 slots sends at most one record every two rows, and a
+frame of at most 2,048 rows carries at most 16,384 component records. Only a tile
+driven on its own pins with a longer frame reaches the saturation, which the
+tile's own bench does with a frame of 8,200 rows.
+
 Release 1.0 is frozen. The RTL change, the reference model and the bench changes
 are patches in ``eco/``, which make applies to a copy of the sources under
 ``build/eco1/src``. The layout change is an ECO on release 1.0's final tile
@@ -631,22 +638,25 @@ The stage runs in this order on the routed tile of release 1.0:
 3. The changed registers take their new inputs, and the gates that no longer
    drive anything are removed. The new flops become scan flops of the same drive,
    as every flop of the layout is.
-4. Each new flop joins one clock leaf of the tree: the leaf of a flop within
-   20 um whose clock arrival is closest to the mean over the emitter's flops.
+4. The new flops join clock leaves of the tree whose flops within 20 um of them
+   see a clock arrival within 10 ps of the mean over the emitter's flops, each
+   flop the nearest such leaf with fewer sinks than the tree's cluster size of 32.
    The new flops are stitched into the chain of the nearest chain flop, ahead of
    it, in a path order.
 5. Each new cell takes the nearest run of fillers and decaps that holds it, in
    order of its connections to cells already placed. No cell of release 1.0
    moves. The rest of each gap is filled again.
-6. The new cells change threshold voltage where setup needs it, which keeps their
-   footprints, and hold is repaired on the new nets only. Cells and nets of
-   release 1.0 keep their sizes.
+6. Hold is repaired on the new nets, where the patch's cells stand before they
+   find room, and after it the new cells change threshold voltage where setup
+   needs it, which keeps their footprints. Cells and nets of release 1.0 keep
+   their sizes.
 7. The nets whose pins changed lose their wires and are routed again by an
    incremental global route and a detailed route. Extraction, the flow's gate,
    the views and the GDS follow as for any final database.
 
 The abstract of the tile must come out identical to release 1.0's, since the
-pins and the outline are frozen.
+pins and the outline are frozen. The clock ECO of section 11.4 follows on the
+patched tile before its final stage.
 
 11.3 ECO targets
 ----------------
@@ -656,3 +666,43 @@ moves, and no cell is removed but the gates that the patch leaves dead, which ar
 listed by name. The resynthesized cones of the patch hold 88 gates and 16 flops
 (104 cells). A quarter more is allowed for timing repair, so at most 130 cells are
 added. Fillers and decaps are not counted, as sign-off counts cells.
+
+The top's own ECO (section 11.4) adds at most eight cells, moves none and
+removes none. Its ports, pins, outline, logic and the places of its cells are
+those of release 1.0.
+
+11.4 Clock ECO
+--------------
+
+Release 1.1 is signed off with the clock transition limits of section 6.3, which
+release 1.0 did not set. On release 1.0's layouts four clock nets break them at
+SS: the first split of the top's H-tree (``clock_trunk_8_net``, 110 um each way
+unbuffered, 77.6 ps at ``clock_pair_0/A`` and ``clock_pair_1/A``), the net from the
+``pclk`` pin through the channel to the spine (127 um driven by the outside
+driver of the SDC, 89.5 ps at ``clkbuf_0_pclk/A``), and in every tile the gated
+clocks of class FIFO entries 0 and 4 (65.4 and 67.2 ps at their far leaf
+buffers). These are sign-off's extracted figures of run 012.
+
+The clock ECO stage runs on the patched tile and on the top's final database. It
+times both corners on the flow's extraction and mends every clock pin over its
+limit less a margin of 2 ps, which covers the difference between the flow's
+extraction and sign-off's (up to 1.3 ps on these nets). In order of preference:
+
+1. A cell that drives such a net takes its SLVT twin where that alone mends the
+   net, which keeps its footprint and place (the clock gate of entry 0).
+2. A net whose loads lie within 100 um of one another is a local branch. One
+   buffer at the middle of its loads takes them all, so that the branch keeps its
+   balance and its driver sees a short wire (entry 4's gated clock).
+3. A longer net gets a buffer like its driver halfway to each group of pins over
+   the limit (both branches of ``clock_trunk_8_net``, which stay balanced).
+4. A port's net gets a buffer beside the pin. The ``pclk`` pin lies in a channel
+   without rows, so the stage makes one row of 22 sites there between the tile
+   halos, where both of its rails cross a strap of their own net. The row gets M1
+   and M2 followpin rails and copies of the grid's via stacks up to the M5 straps,
+   and is closed by taps as the tap script does.
+
+A branch that now arrives later may break hold, mostly on the scan paths between
+neighbours. Each end that misses the hold margin on the extracted wires gets a
+small buffer in front of its pin, in the nearest run of fillers, and the stage
+routes again, for at most three rounds. Every new cell finds room in runs of
+fillers and decaps, as in section 11.2, and no cell of release 1.0 moves.

@@ -193,12 +193,13 @@ previous frame-end record. None of them is a project test yet.
        runs the final stage again on release 1.0's routed top into the ECO's
        folder, after the top's GDS was drawn from the copy.
      - high
-     - The sub-make is run with ``-o $(ECO1_TOP)/final/hmt_top.odb`` so that the
-       copy is never remade, and ``eco1`` fails if any folder of an ordinary
-       layout stage of either level appears under ``build/eco1``.
-     - ``make eco1`` from an empty ``build/eco1`` followed by the frozen check of
-       both ECO sign-off configurations, and a dry run of ``make eco1`` after it
-       that lists no layout stage
+     - The ECO's rules build its own databases first and pass its last stage to
+       the level's rules as the routed database, so that these find everything
+       up to date; ``-o`` was tried and left an older GDS and views in place
+       after the ECO stage changed (run 013). ``make eco1`` fails if any folder
+       of an ordinary layout stage of either level appears under ``build/eco1``.
+     - ``make eco1`` from an empty ``build/eco1`` (run 013, and run 014 from a
+       clean clone), followed by the frozen check of both ECO configurations
    * - E2
      - The reference model and the testbench were not patched. Section 11.1 says
        their changes are patches in ``eco/``, but only ``eco1_rtl.patch`` is
@@ -208,16 +209,14 @@ previous frame-end record. None of them is a project test yet.
        1,928, where tile 7 sends ``f0000000000a0000`` for frame 0 (10 records)
        and ``f000000000000000`` is expected. The same test passes on release 1.0.
      - high
-     - Patches of the model and the bench join the RTL patch. The model puts the
-       number of component records of the tile and frame, saturated at 65,535, in
-       bits 31:16, and ``decode_record`` reads it as ``records``. The cases'
-       ``expected.hex`` are written again in the copy. The bench's own frame-end
-       records take the count of the components that it expects for the tile and
-       frame, and ``take_record`` checks the field against the component records
-       taken since the tile's previous frame-end record.
-     - every ``test=NAME`` of the bench on the patched copy. With the check above,
-       all 12 tests pass on the patched RTL (seed 1, 5,480 frame-end records,
-       counts up to 114), and ``test=frames`` fails on release 1.0.
+     - ``eco/eco1_model.patch`` and ``eco/eco1_bench.patch`` join the RTL patch.
+       The model puts the count of component records of the tile and frame,
+       saturated at 65,535, in bits 31:16, and the cases' ``expected.hex`` are
+       written again in the copy by the patched generator. Both benches compare
+       every frame-end record in full, so the field is checked everywhere.
+     - every run of both benches on the patched copy, in the bench check of both
+       ECO configurations (run 014); the directed parts fail once with
+       ``+records_fewer`` (run 013)
    * - E3
      - The 16 new flops all go into chain 0 of the tile, ahead of
        ``u_merger.u_boxes.gen_slot[4].xmax[3]``. A zero-delay shift simulation of
@@ -227,9 +226,9 @@ previous frame-end record. None of them is a project test yet.
        integration notes gives 2,775, which a test program built from the notes
        would shift.
      - medium
-     - The integration notes of release 1.1 give 2,791 flops for the even chains
-       4 s of the tiles and 2,775 for chains 4 s + 2, and scan patterns are made
-       from the ECO'd netlists. The longest chain stays the top's 6,201 flops.
+     - The integration notes of release 1.1 give the tile's chain 0 as 2,791
+       flops, and scan patterns are made from the ECO'd netlists. The longest
+       chain stays the top's 6,201 flops.
      - the scan check on the final netlists of release 1.1, against the lengths in
        ``build/eco1/hmt_tile/cts/chains.txt``
    * - E4
@@ -242,11 +241,15 @@ previous frame-end record. None of them is a project test yet.
        tree 200 ps. The gate still passes (setup 20.9 ps at SS, hold 10.7 ps at
        FF).
      - low
-     - Step 4 of section 11.2 spreads the new flops over the leaves within 20 um so
-       that no leaf holds more than 32 sinks, or the section records the larger
-       leaf and the tile's new insertion delay.
-     - the sign-off's clock and electrical items on the ECO'd tile, and the flat
-       insertion delay and skew of the block with the new tile views
+     - Step 4 of section 11.2 spreads the new flops over the leaves within 20 um
+       and 10 ps of the unit's mean arrival, below 32 sinks each (9, 4 and 3 new
+       flops on three leaves). The clock ECO of section 11.4 then puts a buffer
+       on entry 4's gated clock, and the tile's latest arrival at SS is 208.9 ps
+       on the flow's extraction (release 1.0: 204.3 ps, already above the
+       200 ps share). The budget that binds is the insertion delay over both
+       levels, 650 ps.
+     - the sign-off's clock and electrical items on the ECO'd tile, and
+       ``signoff-clock-tree`` over both levels (run 014)
    * - E5
      - Saturation at 65,535 cannot be reached through the ports. A component that
        sends a record holds its slot for at least two rows, unless the frame end
@@ -258,12 +261,12 @@ previous frame-end record. None of them is a project test yet.
        65,535 and the next frame counts from 0. With the guard removed the same
        case gives 3.
      - low
-     - None in the RTL, which follows the interface. Section 11.1 states that
-       ``FRAME_LINES`` of at most 2,048 keeps the count at or below 16,384, and the
-       saturation is covered at the emitter with a forced count.
-     - an emitter-level directed case with the count forced to 65,533, six
-       component records and the frame end (65,535), then a frame of two records
-       (2)
+     - None in the RTL, which follows the interface. Section 11.1 and the
+       interface specification state that a frame of at most 2,048 rows keeps the
+       count at or below 16,384. The tile's own bench drives the tile alone with a
+       frame of 8,200 rows, past the register's range, which the tile's pins allow.
+     - the tile bench's saturation part: 65,600 component records give 65,535,
+       and the next frame of 12 records gives 12
    * - E6
      - The ECO's cell budget is stated three ways. Section 11.3 gives 88 gates and
        16 flops (104 cells) and a quarter more, "so at most 128", but a quarter
@@ -271,8 +274,7 @@ previous frame-end record. None of them is a project test yet.
        cones of 102 cells for the same 128. The patch summary of the ECO stage
        has 88 gates and 16 flops, and 106 cells added after repair.
      - low
-     - One figure in both files, 104 cells and at most 130 added, or 128 with its
-       own derivation.
+     - Both files give 104 cells and at most 130 added.
      - the ``cells_added`` goal of ``signoff/hmt_tile_eco1.toml``
 
 The RTL patch holds in the other limit cases that were worked through it: a

@@ -106,6 +106,16 @@ define sim_run
 	echo "$(2) seed $(3): BENCH PASS"
 endef
 
+# A bench run that must fail with a line matching PATTERN, as one shell
+# command: $(call sim_fail_run,FILES,TOP,PLUSARGS,FOLDER,PATTERN)
+# FILES is a file of source paths, one a line; the run's log is FOLDER/run.log.
+define sim_fail_run
+mkdir -p $(4) && sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(SIM_CELL_MODELS) > $(4)/cells.v && \
+	{ ! $(POPPY) sim --threads $(TOOL_THREADS) --build-threads $(TOOL_THREADS) -nospecify \
+	    -v $(4)/cells.v -f $(1) --top $(2) --seed 1 $(3) > $(4)/run.log 2>&1; } && \
+	grep -m 1 -E "$(5)" $(4)/run.log
+endef
+
 # ============================================================================
 # Versions
 # ============================================================================

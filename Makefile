@@ -83,9 +83,10 @@ bench-sim-%:
 
 # The landing check of release 1.1 in two halves that run side by side, so
 # their lines interleave.
-# The function half runs the model tests of both releases, and sign-off's
-# lock, design, bench, coverage and mutants checks of the ECO configurations
-# on the patched copy; release 1.0's RTL and bench are frozen by the lock,
+# The function half runs the model tests of both releases, the records
+# checks of both benches on their bad input, and sign-off's lock, design,
+# bench, coverage and mutants checks of the ECO configurations on the
+# patched copy; release 1.0's RTL and bench are frozen by the lock,
 # and make signoff-1.0 repeats their checks. The layout half synthesizes
 # release 1.0 and proves each netlist equal to its RTL, runs the floorplan
 # check with its failing case and the early constraint check on each placed
@@ -109,7 +110,8 @@ ci: lock
 	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
 
 ci-function: model-test
-	$(MAKE) --no-print-directory eco1-model-test eco1-function-top eco1-function-tile eco1-coverage eco1-mutants
+	$(MAKE) --no-print-directory eco1-model-test eco1-records-case eco1-function-top eco1-function-tile eco1-coverage \
+	    eco1-mutants
 
 ci-layout:
 	$(MAKE) synth

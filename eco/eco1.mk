@@ -209,3 +209,32 @@ eco1-coverage: $(ECO1_SRC)/applied
 eco1-mutants: $(ECO1_SRC)/applied
 	$(SIGNOFF) run signoff/hmt_top_eco1.toml -j $(SIGNOFF_JOBS) --only mutants \
 	    --out $(call ECO1_CHECKS,hmt_top_eco1,mutants)
+
+# ============================================================================
+# The records checks on their bad input
+# ============================================================================
+
+# Each directed part of both benches must fail on a bench that expects one
+# record fewer (+records_fewer), with the frame-end record that differs.
+ECO1_CASE_DIR := $(BUILD_DIR)/check/eco1_records
+ECO1_PERIOD   := +period_ns=0.667
+
+# $(call eco1_bench_files,DESIGN JSON,BENCH FILE): the design's files and a bench
+eco1_bench_files = $(PYTHON) -c 'import json, sys; d = json.load(open(sys.argv[1])); \
+    print("\n".join(d["files"] + sys.argv[2:]))'
+
+.PHONY: eco1-records-case
+eco1-records-case: $(ECO1_SRC)/applied
+	rm -rf $(ECO1_CASE_DIR)
+	mkdir -p $(ECO1_CASE_DIR)
+	$(call eco1_bench_files) $(ECO1_SRC)/design.json $(ECO1_SRC)/tb/hmt_tb.sv > $(ECO1_CASE_DIR)/top.f
+	$(call eco1_bench_files) $(ECO1_SRC)/designs/hmt_tile.json $(ECO1_SRC)/tb/hmt_tile_tb.sv > $(ECO1_CASE_DIR)/tile.f
+	for test in records_empty records_blocked; do \
+	    $(call sim_fail_run,$(ECO1_CASE_DIR)/top.f,hmt_tb,+test=$$test +records_fewer \
+	        +cases=$(ECO1_SRC)/tests/cases/ $(ECO1_PERIOD),$(ECO1_CASE_DIR)/$$test,^BENCH FAIL $$test: .*records) || exit 1; \
+	done
+	for test in empty_frames ready_low saturation; do \
+	    $(call sim_fail_run,$(ECO1_CASE_DIR)/tile.f,hmt_tile_tb,+seed=1 +test=$$test +records_fewer \
+	        $(ECO1_PERIOD),$(ECO1_CASE_DIR)/$$test,^BENCH FAIL hmt_tile_tb: .*records) || exit 1; \
+	done
+	echo "eco1-records-case: every directed records part fails on a bench that expects one record fewer"

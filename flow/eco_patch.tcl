@@ -359,7 +359,7 @@ $next_in disconnect
 $next_in connect $link
 
 set flops [dict get $chains $chain]
-set flops [linsert $flops $index {*}[lmap inst $order { $inst getName }]]
+set flops [linsert $flops $index {*}[lmap inst $order { string map {\\ {}} [$inst getName] }]]
 dict set chains $chain $flops
 file mkdir $out_dir/chains
 set channel [open $out_dir/chains/chains.txt w]

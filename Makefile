@@ -140,13 +140,18 @@ ci-layout:
 # HANDOFF_BUILD, so that make does not rebuild the levels first. Release
 # 1.0's hand-off takes the folders of make signoff-1.0:
 # HANDOFF_TILE_BUILD=build/hmt_tile HANDOFF_TOP_BUILD=build/hmt_top
-# HANDOFF_TILE_SIGNOFF=build/signoff/hmt_tile HANDOFF_TOP_SIGNOFF=build/signoff/hmt_top.
+# HANDOFF_TILE_SIGNOFF=build/signoff/hmt_tile HANDOFF_TOP_SIGNOFF=build/signoff/hmt_top
+# HANDOFF_LIMITS=.
 HANDOFF_DIR          ?= $(BUILD_DIR)/handoff
 HANDOFF_TILE_BUILD   ?= $(BUILD_DIR)/eco1/hmt_tile
 HANDOFF_TOP_BUILD    ?= $(BUILD_DIR)/eco1/hmt_top
 HANDOFF_TILE_SIGNOFF ?= $(BUILD_DIR)/eco1/signoff/hmt_tile
 HANDOFF_TOP_SIGNOFF  ?= $(BUILD_DIR)/eco1/signoff/hmt_top
 HANDOFF_BUILD        ?= eco1
+
+# Each level's clock transition limits join its SDCs (none for release 1.0:
+# HANDOFF_LIMITS=).
+HANDOFF_LIMITS ?= constraints/LEVEL_clock_limits.sdc
 HANDOFF_JOBS         ?= 4
 
 HANDOFF_MODES   := func shift
@@ -216,6 +221,7 @@ $(HANDOFF_DIR)/%.sdc:
 	HANDOFF_DEF=$(call handoff_build,$(call handoff_level,$*))/final/$(call handoff_level,$*).def \
 	HANDOFF_SPEF=$(HANDOFF_DIR)/$(call handoff_level,$*)_$(call handoff_corner,$*).spef \
 	HANDOFF_SDC=constraints/$(call handoff_level,$*)_$(call handoff_mode,$*).sdc HANDOFF_OUT=$@ \
+	HANDOFF_LIMITS=$(subst LEVEL,$(call handoff_level,$*),$(HANDOFF_LIMITS)) \
 	HANDOFF_MACRO_LEFS="$(call handoff_lefs,$(call handoff_level,$*))" \
 	HANDOFF_MACRO_LIBS="$(call handoff_libs,$(call handoff_level,$*),$(call handoff_corner,$*))" \
 	HANDOFF_GATE_LIBERTY=$(HANDOFF_WORK)/liberty \

@@ -2,7 +2,7 @@
 # handoff_sdc.tcl  Hand-off SDC and netlists of one level
 # ----------------------------------------------------------------------------
 # openroad -exit handoff_sdc.tcl, with HANDOFF_LEVEL, HANDOFF_MODE,
-# HANDOFF_CORNER, HANDOFF_DEF, HANDOFF_SPEF, HANDOFF_SDC, HANDOFF_OUT,
+# HANDOFF_CORNER, HANDOFF_DEF, HANDOFF_SPEF, HANDOFF_SDC, HANDOFF_LIMITS, HANDOFF_OUT,
 # HANDOFF_MACRO_LEFS, HANDOFF_MACRO_LIBS, HANDOFF_GATE_LIBERTY and
 # HANDOFF_NETLIST set, the last empty but in the session that also writes the
 # netlists.
@@ -43,6 +43,11 @@ read_spef $::env(HANDOFF_SPEF)
 # analysis holds scan, and the driving cells stay.
 set ::clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
+
+# Clock transition limits of the release, where it has them
+if {[info exists ::env(HANDOFF_LIMITS)] && $::env(HANDOFF_LIMITS) ne ""} {
+    read_sdc $::env(HANDOFF_LIMITS)
+}
 
 # ============================================================================
 # Netlists

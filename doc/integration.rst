@@ -19,12 +19,15 @@ M9 pads.
 
 The ports, registers and rules of the block are given in the interface
 specification (Calambac-HMT interface), and its structure, floorplan, clocking and
-power grid in the design specification (Calambac-HMT design specification). The
-tile's layout was built in run 007 and the top's in run 010. Both levels were
-signed off in run 012, a ``make signoff`` from a clean clone, which built them
-again to the same netlists and DEFs. ``make integration-figures`` prints the
-figures that come from the layouts and the sign-off runs, and those below are
-from run 012.
+power grid in the design specification (Calambac-HMT design specification). These
+notes describe release 1.1: release 1.0's layouts (the tile's built in run 007 and
+the top's in run 010) with the ECO of release 1.1, which adds the frame-end
+record's count to the tile and mends four clock nets of both levels (design
+specification, section 11). Both levels of release 1.1 were signed off in run
+014, a ``make signoff`` from a clean clone. ``make integration-figures`` prints
+the figures that come from the layouts and the sign-off runs (with
+``INTEG_TOP=build/eco1/hmt_top INTEG_TILE=build/eco1/hmt_tile
+SIGNOFF_RUNS=build/eco1/signoff``), and those below are from run 014.
 
 2 Hand-off
 ==========
@@ -85,7 +88,7 @@ comparator and its east edge toward the DMA. ``clk`` enters on the south edge
 south edge below the middle of the spine, and the scan ports in the channels to
 either side. The north edge has no pin.
 
-The pins of the final layout of run 012 are listed below by edge, a bus on one
+The pins of the final layout of run 014, the same as release 1.0's, are listed below by edge, a bus on one
 row. Positions are pin centres along the edge, measured from the south-west
 corner of the die, with bit 0 first and a pitch of 0.048 um. A pin on the west or
 east edge is 0.084 um by 0.024 um on M4, and one on the south edge 0.024 um by
@@ -151,7 +154,7 @@ The block routes its signals on M2 to M7 and its supply on M1, M2 and M5 to M9,
 with via stacks through M3 and M4, and its abstract obstructs every metal layer
 over the whole die. No chip-level wire can therefore cross the block, since the
 kit has no routing layer above M9.
-The layers are listed below as the final layout of run 012 uses them, with the
+The layers are listed below as the final layout of run 014 uses them, with the
 routing check of that run's sign-off, which found no signal wire above M7 and no
 supply wire above M9.
 
@@ -190,8 +193,8 @@ whole grid, but the chip connects to them only through the bumps of section 9.
 
 Each tile has all of its pins on the edge that faces the spine, which is south in
 the tile's own frame, and inside it the units are placed in three bands that the
-floorplan holds by placement regions. The figure below is the placement from which
-the tile signed off in run 012 was built, drawn by ``make images`` in the
+floorplan holds by placement regions. The figure below is release 1.0's placement,
+from which the tile of release 1.1 was built by its ECO, drawn by ``make images`` in the
 tile's own frame. Each unit's cells have a colour of their own and the middle band
 has a grey ground. The pin groups are named under the south edge as the floorplan
 names them, from the scan inputs at the west end through the pixel beats, the
@@ -270,8 +273,10 @@ tiles, and the top's own registers are matched to the tiles' registers.
 
 The port budgets of section 7 count from the mean clock arrival at the registers,
 taken midway between the early and the late arrival. The top's sign-off of run
-012 measured it as below over the top's own registers, with the tiles counted by
-their timing views.
+014 measured it as below over the top's own registers, with the tiles counted by
+their timing views. The clock ECO of release 1.1 added a buffer on each branch of
+the H-tree's first split and one beside the ``pclk`` pin, which moved these
+arrivals.
 
 .. list-table::
    :header-rows: 1
@@ -282,18 +287,18 @@ their timing views.
      - TT (ps)
      - FF (ps)
    * - ``clk``
-     - 540.9
-     - 411.4
-     - 338.3
+     - 554.8
+     - 421.2
+     - 346.0
    * - ``pclk``
-     - 100.0
-     - 73.9
-     - 59.5
+     - 98.0
+     - 76.2
+     - 63.6
 
 For balancing the block with its neighbours, the arrivals at the registers on the
 port paths and at every flop of both levels are listed below. They were measured
 by ``make integration-figures`` in flat timing sessions of both levels on the
-netlists and extraction of run 012's sign-off runs, in functional mode. A range
+netlists and extraction of run 014's sign-off runs, in functional mode. A range
 is the least and the most late arrival, which carries the 5% derate of the
 constraints. The mean is taken midway between early and late, as above.
 
@@ -311,42 +316,44 @@ constraints. The mean is taken midway between early and late, as above.
    * - pixel port
      - ``clk``
      - 163
-     - 583.3 to 587.5
-     - 547.5
-     - 365.0 to 368.8
-     - 343.7
+     - 600.0 to 604.1
+     - 563.0
+     - 375.1 to 378.9
+     - 353.0
    * - record port
      - ``clk``
      - 132
-     - 570.7 to 573.9
-     - 535.2
-     - 358.0 to 361.0
-     - 336.7
+     - 583.5 to 586.7
+     - 547.2
+     - 364.2 to 367.3
+     - 342.5
    * - APB port
      - ``pclk``
      - 78
-     - 106.0 to 108.2
-     - 100.1
-     - 62.8 to 64.4
-     - 59.5
+     - 104.5 to 106.6
+     - 98.0
+     - 67.3 to 69.0
+     - 63.6
    * - every flop
      - ``clk``
-     - 107,419
-     - 565.4 to 594.2
-     - 540.7
-     - 349.9 to 380.9
-     - 344.0
+     - 107,547
+     - 581.0 to 614.8
+     - 554.7
+     - 360.1 to 393.9
+     - 351.8
    * - every flop
      - ``pclk``
      - 85
-     - 106.0 to 108.2
-     - 100.0
-     - 62.8 to 64.4
-     - 59.5
+     - 104.5 to 106.6
+     - 98.0
+     - 67.3 to 69.0
+     - 63.6
 
 The specification's limits are 650 ps of insertion delay and 120 ps of skew over
-every flop at SS. The range of 565.4 to 594.2 ps meets them, with 28.8 ps of
-skew.
+every flop at SS. The range of 581.0 to 614.8 ps meets them, with 33.8 ps of
+skew. Release 1.1 also limits the transition at every clock pin to 65 ps on
+``clk`` and 80 ps on ``pclk`` (design specification, section 6.3); run 014
+measured at most 63.7 ps and 59.5 ps at SS over both levels.
 
 7 Port budgets
 ==============
@@ -358,7 +365,7 @@ timed with a 5% derate, early and late, on cells and nets, with 20 ps of setup a
 An input delay is the time from that edge to the data at the pin, and an output
 delay the time that the outside needs from the pin to its capturing edge. Every
 minimum delay is 0. These are the budgets of the committed constraints,
-which the sign-off of run 012 held to the specification's port limits.
+which the sign-off of run 014 held to the specification's port limits.
 
 The functional mode, with ``clk`` at 667 ps and ``pclk`` at 5 ns, is listed below.
 
@@ -496,22 +503,21 @@ power and drop report (Calambac-HMT power and IR drop, sections 3 and 5).
      - Limit
      - Run
    * - power of the block at the workload
-     - 179.5 mW (285 mA), of which the spine 13.61 mW and each tile 20.74 mW
+     - 179.9 mW (286 mA), of which the spine 13.63 mW and each tile 20.78 mW
      -
-     - 012
+     - 014
    * - static drop of the top, bumps to the tile pins and the spine's cells
-     - VDD 1.25% (7.89 mV), VSS 1.15% (7.24 mV)
+     - VDD 1.26% (7.91 mV), VSS 1.15% (7.25 mV)
      - 1.8%
-     - 012
+     - 014
    * - static drop inside a tile, from its M6 pins
      - VDD 0.48% (3.05 mV), VSS 0.31% (1.93 mV)
      - 0.6%
-     - 012
+     - 014
    * - worst drop under a tile placement at 1.25 times the workload's power
-     - VDD 2.17% (``u_tile0``, ``u_tile1``), VSS 1.82%, and VDD 2.18% with each
-       copy's own power
+     - VDD 2.18% (``u_tile1``; ``u_tile0`` 2.17%), VSS 1.82%
      - 3%
-     - 012
+     - 014
 
 10 Test
 =======
@@ -524,8 +530,9 @@ synchronizers so that scan controls the resets, and gates the scan outputs, whic
 are 0 while it is 0. In functional mode ``scan_en`` and ``test_mode`` are 0 and
 ``scan_in`` is ignored.
 
-The chains of the layouts of run 012 are listed below, as the clock-tree stage of
-each level ordered them. They hold 107,504 flops in all, and in run 012 the
+The chains of the layouts of run 014 are listed below, as the clock-tree stage of
+each level ordered them and the ECO of release 1.1 changed them: its 16 new flops
+are in the tile's chain 0. They hold 107,632 flops in all, and in run 014 the
 project's scan check shifted through every chain of the final netlists of both
 levels.
 
@@ -537,8 +544,12 @@ levels.
      - Level
      - Clock
      - Flops a chain
-   * - 4 s and 4 s + 2, the even chains 0 to 30
-     - tile s, its chains 0 and 2
+   * - 4 s, the chains 0, 4, ... 28
+     - tile s, its chain 0
+     - ``clk``
+     - 2,791
+   * - 4 s + 2, the chains 2, 6, ... 30
+     - tile s, its chain 2
      - ``clk``
      - 2,775
    * - 4 s + 1 and 4 s + 3, the odd chains 1 to 31
@@ -559,7 +570,7 @@ levels.
 
 The kit has no LVS deck and no antenna rules, and none is part of the hand-off.
 What sign-off checked in their place, and what it left out, is listed below for
-the sign-off runs of run 012. LVS and antenna checks with the process's own rules
+the sign-off runs of run 014. LVS and antenna checks with the process's own rules
 are left to the chip's sign-off.
 
 .. list-table::
@@ -573,7 +584,7 @@ are left to the chip's sign-off.
      - The GDS holds every cell, wire, via and pin of the database, and each
        cell's layout is the library's. The metal and vias were traced to every
        pin, supplies included, with no open and no short on any of the top's
-       42,935 nets. Each of the 357 ports has its label and every n-well reaches
+       42,938 nets. Each of the 357 ports has its label and every n-well reaches
        a tap. The tiles were traced to their pins in the top and checked inside
        by the tile's own run.
      - No device was extracted, so no transistor was compared with the
@@ -586,10 +597,12 @@ are left to the chip's sign-off.
    * - DRC
      - The kit has no sign-off deck, so the KLayout deck of the open flow
        scripts' ASAP7 platform (258 rules) ran on 285 of the top's 1,421
-       windows of 10 um and on 36 of the tile's 132, with no marker.
+       windows of 10 um and on 36 of the tile's 132, with no marker. The
+       top's draw did not hold the new row beside the ``pclk`` pin; the
+       router found no violation there.
      - The other windows, and the rules of the deck that stock blocks also
-       break, which are not judged (13 rules with 773,273 markers in the top,
-       11 with 28,229 in the tile).
+       break, which are not judged (13 rules with 775,728 markers in the top,
+       11 with 28,335 in the tile).
    * - power and drop
      - Static drop at the power of the workload's pixel stream, whose activity
        comes from a simulation without cell delays.

@@ -19,7 +19,12 @@ at the workload's power (design specification, section 8.1). The peak workload's
 power is the power drawn while the workload's pixel stream runs. Power and drop
 are taken at SS (0.63 V, 100 C), where 1% is 6.3 mV.
 
-Sign-off's figures below are those of run 012, the final sign-off of both levels,
+The figures of release 1.1, whose ECO adds the frame-end record's count to the
+tile and mends four clock nets (design specification, section 11), are given in
+section 6 from run 014, its ``make signoff`` from a clean clone. The ECO moves the
+tile's power by 0.2% and no drop by more than 0.02 mV, so sections 2 to 5 keep
+the figures of release 1.0, which derive them. Sign-off's figures there are
+those of run 012, the final sign-off of release 1.0,
 made by ``make signoff`` from a clean clone. The power of each tile copy was
 computed by ``make signoff-power-tiles`` from the final netlists and parasitics of
 run 011, in a run that also printed the table of section 3.2 against run 011's
@@ -759,7 +764,101 @@ the tiles beside them. Their drop is highest at the west end of the spine (5.9 m
 on VDD, 6.1 mV on VSS), where the pixel input and the clock trunk sit between the
 die's edge and the first bump column.
 
-6 Left out
+6 Release 1.1
+=============
+
+The power and drop of release 1.1 are listed below against those of release 1.0,
+at the workload's pixel stream, from the whole sign-off runs and
+``signoff-power`` and ``signoff-tile-ir`` of run 014 and run 012.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Release 1.0 (run 012)
+     - Release 1.1 (run 014)
+     - Limit
+   * - tile power
+     - 20.737 mW
+     - 20.782 mW
+     -
+   * - block power
+     - 179.50 mW
+     - 179.89 mW
+     -
+   * - the top's own logic (spine)
+     - 13.61 mW
+     - 13.63 mW
+     -
+   * - tile's own drop, VDD and VSS
+     - 3.05 mV, 1.93 mV (0.48%, 0.31%)
+     - 3.05 mV, 1.93 mV (0.48%, 0.31%)
+     - 0.6%
+   * - top's drop, VDD and VSS
+     - 7.89 mV, 7.24 mV (1.25%, 1.15%)
+     - 7.91 mV, 7.25 mV (1.26%, 1.15%)
+     - 1.8%
+   * - worst placement at 1.25 times, VDD
+     - 2.17% (``u_tile0``, ``u_tile1``)
+     - 2.18% (``u_tile1``)
+     - 3%
+   * - worst placement at 1.25 times, VSS
+     - 1.82% (``u_tile0``, ``u_tile1``)
+     - 1.82% (``u_tile0``, ``u_tile1``)
+     - 3%
+
+The tile draws 0.045 mW more with the record counter's 16 flops on the
+free-running clock, its gates and the clock ECO's three buffers added.
+The drop under each placement at 1.25 times the workload's power, as
+``signoff-tile-ir`` gives it in run 014, is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Placement
+     - VDD
+     - VSS
+     - Limit
+   * - ``u_tile0``
+     - 2.17%
+     - 1.82%
+     - 3%
+   * - ``u_tile1``
+     - 2.18%
+     - 1.82%
+     - 3%
+   * - ``u_tile2``
+     - 2.07%
+     - 1.65%
+     - 3%
+   * - ``u_tile3``
+     - 2.07%
+     - 1.65%
+     - 3%
+   * - ``u_tile4``
+     - 1.61%
+     - 1.29%
+     - 3%
+   * - ``u_tile5``
+     - 1.61%
+     - 1.28%
+     - 3%
+   * - ``u_tile6``
+     - 1.49%
+     - 1.27%
+     - 3%
+   * - ``u_tile7``
+     - 1.49%
+     - 1.25%
+     - 3%
+
+The power of each copy from its own activity (``make signoff-power-tiles``,
+section 3.1 and 5.3) was not run again for release 1.1; its tables are release
+1.0's.
+
+7 Left out
 ==========
 
 The following is not covered by the figures above.

@@ -286,7 +286,8 @@ to the tiles' registers.
 
 In the signed-off layout (run 008) the flat insertion delay at SS over every flop
 of both levels is at most 613.2 ps, and the skew is 59.5 ps. The tile's own tree
-adds 153 to 204 ps of it (run 007).
+adds 153 to 204 ps of it (run 007). In release 1.1, after its clock ECO (section
+11.4), the insertion delay is at most 614.8 ps and the skew 33.8 ps (run 014).
 
 6.3 Clock transition
 --------------------

@@ -1,13 +1,108 @@
 ..
    ----------------------------------------------------------------------------
-   release_notes.rst  Release notes of Calambac-HMT 1.0
+   release_notes.rst  Release notes of Calambac-HMT
    ----------------------------------------------------------------------------
 
 ===============================
 Calambac-HMT release notes
 ===============================
 
-1 Release 1.0
+1 Release 1.1
+=============
+
+Release 1.1 of Calambac-HMT is release 1.0 with one change of function: bits
+31:16 of each tile's frame-end record, reserved and 0 in release 1.0, carry
+``records``, the number of component records that the tile sent for that frame,
+saturating at 65,535 (interface specification, section 5.2). A receiver can
+then check that every record of a frame arrived. No port, register, other field,
+order rule or target changes. Every figure of this release comes from run 014,
+one ``make signoff`` from a clean clone of commit 0e22b8f with ``TOOL_THREADS=4``
+and ``SIGNOFF_JOBS=8``, in which both whole sign-off runs ended in SIGNOFF PASS
+and every own sign-off script passed, the clock-slew script judging the limits.
+Commit 0e22b8f is the last that changes the design, the flow, the constraints, a
+bench or a sign-off configuration; the commits after it add documents and run
+records only.
+
+1.1 Change
+----------
+
+The change is an ECO on release 1.0's routed tile. Release 1.0's RTL, bench and
+model stay as they are; the RTL, model and bench changes are patches in ``eco/``
+that make applies to a copy, and the ECO stage copies the changed logic of the
+resynthesized tile into release 1.0's final tile database (design
+specification, section 11). The release is also signed off with clock
+transition limits of 65 ps on ``clk`` and 80 ps on ``pclk`` (section 6.3), which
+four clock nets of release 1.0 broke; a clock ECO mends them at both levels
+(section 11.4). The layouts changed as listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 35 35
+
+   * - Against release 1.0
+     - Tile
+     - Top
+   * - cells added
+     - 107 (88 gates and 16 flops of the patch, 1 clock buffer, 2 hold buffers)
+     - 3 clock buffers, and 2 taps in a new row beside the ``pclk`` pin
+   * - cells removed, resized, moved
+     - 1, 1, 0
+     - 0, 0, 0
+   * - nets rerouted
+     - 207
+     - 11
+   * - worst setup at SS
+     - +29.3 ps to +27.8 ps
+     - +13.0 ps to +12.5 ps (flat +12.9 ps to +10.6 ps)
+   * - worst hold at FF
+     - +10.7 ps to +6.1 ps
+     - +10.8 ps to +10.8 ps (flat +10.7 ps to +6.0 ps)
+   * - scan chains
+     - chain 0 of 2,791 flops, 16 more
+     - unchanged
+   * - abstract
+     - identical
+     - the top's views written again against the tile's
+
+The hand-off (``make handoff``) now writes release 1.1's views: the tile's from
+the ECO'd database and the top's GDS with the ECO'd tile merged. The sign-off
+of release 1.0 is repeated by ``make signoff-1.0``.
+
+1.2 Runs
+--------
+
+The runs of this release are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Run
+     - Result
+   * - 013
+     - the ECO stages on release 1.0's databases: the patch proved equal to the
+       resynthesized netlist, no cell of release 1.0 moved, the clock nets
+       within their limits
+   * - 014
+     - ``make signoff`` of release 1.1 from a clean clone: SIGNOFF PASS at both
+       levels and every own script passing, the clock-slew script judging the
+       limits
+
+1.3 Open items
+--------------
+
+The items below are open in release 1.1. None of them is a failing check.
+
+* The count saturates only past 16,384 component records a frame, which no
+  frame of at most 2,048 rows carries, so only the tile's own bench reaches it,
+  with a longer frame on the tile's pins.
+* Sign-off's electrical check does not apply the SDC's clock-path transition
+  limits; the project's clock-slew script judges them.
+* The per-copy power tables of the power and drop report are release 1.0's.
+* The open items of release 1.0 (section 2.3) stay open, with the same two
+  surviving mutants.
+
+2 Release 1.0
 =============
 
 Release 1.0 of Calambac-HMT is the hardened classifier block ``hmt_top`` in ASAP7
@@ -19,8 +114,8 @@ every own sign-off script passed. Commit 5d3b8d4 is the last that changes the
 design, the flow, the constraints, a bench or a sign-off configuration; the
 commits after it add documents, pictures and run records only.
 
-2 Contents
-==========
+2.1 Contents
+------------
 
 The release contains the items listed below. ``make`` builds every result from
 the repository and the installed tools.
@@ -57,8 +152,8 @@ the repository and the installed tools.
        record, the integration notes, the peak-workload power and IR drop report
        and these notes
 
-3 Runs
-======
+2.2 Runs
+--------
 
 The runs that signed off this release, and those whose results it carries, are
 listed below.
@@ -81,8 +176,8 @@ listed below.
      - ``make signoff`` from a clean clone with power over the workload's pixel
        stream: SIGNOFF PASS at both levels and every own script passing
 
-4 Open items
-============
+2.3 Open items
+--------------
 
 The items below are open in release 1.0. None of them is a failing check, and
 each is given with its figure and reason in the README.

@@ -27,3 +27,6 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,n
 010,2026-12-25,hmt_top,sign-off,13.0,0.0,10.8,,0,9585,42013,distribution vectors from index 0 and its retimed entry dropped; whole run: 28 checks passed; levels failed on the tile run of run 009 (older RTL)
 011,2026-12-25,hmt_tile+hmt_top,make signoff,13.0,0.0,10.7,0,0,,349885,first make signoff from a clean clone of 3525655 (75 min): SIGNOFF PASS at both levels and every own script; power then averaged over the whole workload run
 012,2026-12-26,hmt_tile+hmt_top,make signoff,13.0,0.0,10.7,0,0,,349885,make signoff from a clean clone of 5d3b8d4 (71 min) with power over the pixel stream: SIGNOFF PASS at both levels and every own script; tile 20.74 mW and 0.48%; block 179.50 mW; top 1.25%; worst placement 2.17% at 1.25 times
+013,2026-12-26,hmt_tile,ECO stages,16.7,0.0,7.2,0,0,,,ECO stages of release 1.1 on release 1.0's databases (flow's extraction): 107 cells added to the tile; clock ECO on both levels; ECO'd netlist proved equal to the resynthesized one; abstract unchanged
+013,2026-12-26,hmt_top,ECO stages,7.4,0.0,10.9,0,0,,,clock ECO on the top (flow's extraction): 3 clock buffers and a row of 22 sites beside the pclk pin; gate PASS against the ECO'd tile's views
+014,2026-12-26,hmt_tile_eco1+hmt_top_eco1,make signoff,12.5,0.0,6.1,0,0,,350736,make signoff of release 1.1 from a clean clone of 0e22b8f (83 min): SIGNOFF PASS at both levels and every own script; clock slew judged (63.7 and 59.5 ps); flat setup 10.6 ps and hold 6.0 ps

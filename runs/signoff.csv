@@ -17,6 +17,24 @@ hmt_tile,setup_slack_ns,0.029332
 hmt_tile,synth_cells,33977
 hmt_tile,timed_endpoints,44916
 hmt_tile,wire_length_um,290390
+hmt_tile_eco1,bench_cycles,5407
+hmt_tile_eco1,bench_pixels_per_cycle,128
+hmt_tile_eco1,bench_pixels_per_cycle_bunched,128
+hmt_tile_eco1,bench_pixels_per_cycle_spread,128
+hmt_tile_eco1,bench_workload_end_ns,3045
+hmt_tile_eco1,bench_workload_start_ns,2277
+hmt_tile_eco1,cell_area_um2,7343.67
+hmt_tile_eco1,core_area_um2,11347.9
+hmt_tile_eco1,die_area_um2,11579.7
+hmt_tile_eco1,excepted_endpoints,0
+hmt_tile_eco1,exceptions,5
+hmt_tile_eco1,hold_slack_ns,0.006071
+hmt_tile_eco1,period_ns,0.667
+hmt_tile_eco1,power_mw,20.7825
+hmt_tile_eco1,setup_slack_ns,0.027753
+hmt_tile_eco1,synth_cells,33861
+hmt_tile_eco1,timed_endpoints,44980
+hmt_tile_eco1,wire_length_um,292794
 hmt_top,bench_cycles,5407
 hmt_top,bench_pixels_per_cycle,128
 hmt_top,bench_pixels_per_cycle_bunched,128
@@ -36,3 +54,22 @@ hmt_top,setup_slack_ns,0.012996
 hmt_top,synth_cells,33068
 hmt_top,timed_endpoints,76628
 hmt_top,wire_length_um,398418
+hmt_top_eco1,bench_cycles,5407
+hmt_top_eco1,bench_pixels_per_cycle,128
+hmt_top_eco1,bench_pixels_per_cycle_bunched,128
+hmt_top_eco1,bench_pixels_per_cycle_spread,128
+hmt_top_eco1,bench_workload_end_ns,3045
+hmt_top_eco1,bench_workload_start_ns,2277
+hmt_top_eco1,cell_area_um2,9586.29
+hmt_top_eco1,core_area_um2,135167
+hmt_top_eco1,die_area_um2,135991
+hmt_top_eco1,excepted_endpoints,356
+hmt_top_eco1,exceptions,17
+hmt_top_eco1,hold_slack_ns,0.010808
+hmt_top_eco1,max_delays_ns,0.667
+hmt_top_eco1,period_ns,0.667
+hmt_top_eco1,power_mw,179.893
+hmt_top_eco1,setup_slack_ns,0.012507
+hmt_top_eco1,synth_cells,33068
+hmt_top_eco1,timed_endpoints,76628
+hmt_top_eco1,wire_length_um,398422

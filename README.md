@@ -5,41 +5,109 @@ processor. It takes the thresholded difference image of the die-to-database
 comparator, 128 binary pixels a cycle at 1.5 GHz, matches 11 programmable 7 x 7
 hit-or-miss templates at every pixel, joins the hits of each of four defect
 classes into 8-connected components, and sends one 64-bit record for each
-component on an AXI4-Stream output. An APB register block on its own 200 MHz
-clock holds the templates and settings. The block is built in ASAP7 as eight
+component on an AXI4-Stream output, with a frame-end record of each tile that
+counts its component records. An APB register block on its own 200 MHz clock
+holds the templates and settings. The block is built in ASAP7 as eight
 identical hardened tiles (`hmt_tile`, one 256-pixel stripe each) in two rows
 and a top (`hmt_top`) whose logic sits in the spine between the rows, with no
-macros: 349,885 placed cells in a die of 480.60 um by 282.96 um.
+macros: 350,736 placed cells in a die of 480.60 um by 282.96 um.
 
-![Routed top: eight tiles in two rows, the spine between them (drawn from the layout of run 008)](doc/images/hmt_top.png)
+![Routed top of release 1.1: eight tiles in two rows, the spine between them (run 014)](doc/images/hmt_top.png)
 
 ## Targets and results
 
 Each target of the requirements is listed below against the measured result
-and the run that measured it. Run 012 is one `make signoff` from a clean clone
-(section "Release 1.0"); the runs are recorded in `runs/`, and the main
-sign-off figures of each level in `runs/signoff.csv`. Timing, power and drop are
-at SS (0.63 V, 100 C), hold also at FF. Power is taken over the workload's pixel
-stream.
+and the run that measured it. Run 014 is one `make signoff` of release 1.1 from
+a clean clone (section "Release 1.1"); the runs are recorded in `runs/`, and
+the main sign-off figures of each configuration in `runs/signoff.csv`. Timing,
+power and drop are at SS (0.63 V, 100 C), hold also at FF. Power is taken over
+the workload's pixel stream.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput, peak workload | 128 pixels a cycle | 128 | 012, bench `test=workload` |
-| Throughput at the run-rate limit | 128 pixels a cycle | 128 with bunched and with spread runs | 012, bench `test=run_limit` |
-| Period, setup at SS | 667 ps | tile +29.3 ps; top +13.0 ps (tile by its view); flat over both levels +12.9 ps | 012 |
-| Hold at FF | 0 | tile +10.7 ps; top +10.8 ps; flat +10.7 ps | 012 |
-| Setup and hold uncertainty | 20 ps, 8 ps | in the SDC of both levels, passed by sign-off's sdc check | 012 |
-| Input and output delays | pixels 270 ps, records 330 ps, APB 2.2 ns | in the SDC, passed by sign-off's sdc check | 012 |
-| Clock insertion delay, every flop of both levels | at most 650 ps | 594.2 ps | 012, `signoff-clock-tree` |
-| Clock skew across both levels | at most 120 ps | 28.8 ps | 012, `signoff-clock-tree` |
-| SLVT share | at most 32% of cells | 1.1% (tile 1.1%, top 1.0%) | 012, `signoff-vt-share` |
-| Tile utilization at RTL freeze | 62% | 62.0% placed (7,033 um2); 65.0% routed | 004; 012 |
-| Plain channels between tiles | at most 12 um | 10.01 to 10.06 um | 012, `signoff-floorplan` |
-| Static IR drop at 1.25 x workload power, every tile placement | at most 3% per rail | worst 2.17% (`u_tile0` and `u_tile1`, VDD); VSS 1.82% | 012, `signoff-tile-ir` |
-| Tile's own drop at workload power (its share) | at most 0.6% | VDD 0.48%, VSS 0.31% (20.74 mW) | 012 |
-| Top's drop at workload power (its share) | at most 1.8% | VDD 1.25%, VSS 1.15% | 012 |
-| Peak-workload power | reported | 20.74 mW a tile by sign-off (copies 20.55 to 20.84 mW from their own activity); 179.50 mW for the block, 13.61 mW of it in the spine | 012; copies by `signoff-power-tiles` on run 011's netlists, which are identical |
-| Sign-off | SIGNOFF PASS at both levels | tile and top SIGNOFF PASS, every own script PASS | 012, `make signoff` |
+| Throughput, peak workload | 128 pixels a cycle | 128 | 014, bench `test=workload` |
+| Throughput at the run-rate limit | 128 pixels a cycle | 128 with bunched and with spread runs | 014, bench `test=run_limit` |
+| Period, setup at SS | 667 ps | tile +27.8 ps; top +12.5 ps (tile by its view); flat over both levels +10.6 ps | 014 |
+| Hold at FF | 0 | tile +6.1 ps; top +10.8 ps; flat +6.0 ps | 014 |
+| Setup and hold uncertainty | 20 ps, 8 ps | in the SDC of both levels, passed by sign-off's sdc check | 014 |
+| Input and output delays | pixels 270 ps, records 330 ps, APB 2.2 ns | in the SDC, passed by sign-off's sdc check | 014 |
+| Clock insertion delay, every flop of both levels | at most 650 ps | 614.8 ps | 014, `signoff-clock-tree` |
+| Clock skew across both levels | at most 120 ps | 33.8 ps | 014, `signoff-clock-tree` |
+| Clock transition (design specification, section 6.3) | `clk` 65 ps, `pclk` 80 ps | 63.7 ps, 59.5 ps | 014, `signoff-clock-slew` |
+| SLVT share | at most 32% of cells | 1.1% (tile 1.1%, top 1.0%) | 014, `signoff-vt-share` |
+| Tile utilization at RTL freeze | 62% | 62.0% placed (7,033 um2); 65.1% routed after the ECO | 004; 014 |
+| Plain channels between tiles | at most 12 um | 10.01 to 10.06 um | 014, `signoff-floorplan` |
+| Static IR drop at 1.25 x workload power, every tile placement | at most 3% per rail | worst 2.18% (`u_tile1`, VDD); VSS 1.82% | 014, `signoff-tile-ir` |
+| Tile's own drop at workload power (its share) | at most 0.6% | VDD 0.48%, VSS 0.31% (20.78 mW) | 014 |
+| Top's drop at workload power (its share) | at most 1.8% | VDD 1.26%, VSS 1.15% | 014 |
+| Peak-workload power | reported | 20.78 mW a tile; 179.89 mW for the block, 13.63 mW of it in the spine | 014 |
+| ECO of release 1.1 | no cell of release 1.0 moved; cells added within the patch's bound | tile: 107 added (at most 130), 1 removed, 1 resized, 0 moved; top: 3 added, 0 moved | 014, `frozen` and `goals` |
+| Sign-off | SIGNOFF PASS at both levels | tile and top SIGNOFF PASS, every own script PASS | 014, `make signoff` |
+
+## Release 1.1
+
+Release 1.1 fills bits 31:16 of each tile's frame-end record, reserved and 0 in
+release 1.0, with `records`, the number of component records that the tile sent
+for that frame, saturating at 65,535 (interface specification, section 5.2). It
+is an ECO on release 1.0's routed tile: `rtl/`, `tb/` and `model/` stay those
+of release 1.0, and the RTL, model and bench changes are patches in `eco/` that
+make applies to a copy under `build/eco1/src`. The ECO stage synthesizes the
+patched tile, copies the changed logic into release 1.0's final tile database
+and routes what changed (design specification, section 11). Release 1.1 is
+also signed off with clock transition limits, which release 1.0 did not set;
+the clock ECO mends the four clock nets of release 1.0 that broke them, at both
+levels (section 11.4).
+
+The figures of release 1.1 come from run 014, one `make signoff` from a clean
+clone of commit 0e22b8f with an empty `build/`, `TOOL_THREADS=4`,
+`SIGNOFF_JOBS=8` and `SIGNOFF_RECORD=--record` (the ECO configurations had no
+recorded figures); it took 83 minutes. Commit 0e22b8f is the last that changes
+the design, the flow, the constraints, a bench or a sign-off configuration; the
+commits after it add documents and run records only. Release 1.0's final DEFs
+come out identical to run 012's. The table below lists what changed against
+release 1.0.
+
+| Against release 1.0 | Tile | Top |
+|---|---|---|
+| Cells added | 107: 88 gates and 16 flops of the patch, 1 clock buffer, 2 hold buffers | 3 clock buffers, and 2 taps in a new row beside the `pclk` pin |
+| Cells removed, resized, moved | 1 (the gate the patch leaves dead), 1 (a clock gate to SLVT), 0 | 0, 0, 0 |
+| Nets rerouted (sign-off's count) | 207 | 11 |
+| Worst setup at SS, 1.0 to 1.1 | +29.3 to +27.8 ps | +13.0 to +12.5 ps; flat +12.9 to +10.6 ps |
+| Worst hold at FF, 1.0 to 1.1 | +10.7 to +6.1 ps | +10.8 to +10.8 ps; flat +10.7 to +6.0 ps |
+| Scan chains | chain 0 of 2,791 flops (was 2,775) | unchanged |
+| Abstract (LEF) | identical to release 1.0's | |
+
+Both levels are signed off. Each whole sign-off run ended in SIGNOFF PASS,
+every own script passed on those two runs and the ECO'd layouts, and the
+clock-slew script judged the limits. The release notes are in
+`doc/release_notes.rst`. CI took 20 minutes (`.ci/run` on a clean clone of
+0e22b8f with an empty home folder), its two halves side by side.
+
+The items below are open. None of them is a failing check.
+
+- Two mutants of the top's draw survive, the same two as in release 1.0 (29 of
+  30 and 19 of 20, against 26 and 14); no zero-delay test at the top's ports
+  can show either (run 009). No mutant of the draw lies in the new logic;
+  extra draws that did were caught (run 013).
+- The count saturates only past 16,384 component records a frame, more than a
+  frame of 2,048 rows can carry, so the top's bench cannot reach it; the
+  tile's own bench does with a frame of 8,200 rows on the tile's pins.
+- Sign-off's electrical check does not apply the SDC's clock-path transition
+  limits, so `signoff-clock-slew` alone judges them.
+- A frame-end record cannot follow a component record in the next cycle, since
+  it waits until every slot has left: the nearest the benches reach is two
+  cycles apart.
+- Branch coverage of the top is 99.46%: the `test_mode` arms of the two reset
+  bypasses in `hmt_reset` are not reached by the functional bench; the scan
+  flush exercises them on the netlist.
+- The tile's routed utilization is 65.1%, against the 62% at placement that
+  RTL freeze fixed.
+- The kit has no antenna rules and no LVS deck, so sign-off traces metal and
+  vias to the cells' pins only.
+- Glitch power is left out of the workload's power, and power is taken at SS
+  only. The per-copy power tables of the power and drop report are those of
+  release 1.0 (run 011); the ECO moves the tile's power by 0.2%.
+- The other open items of release 1.0 below stay as they were.
 
 ## Release 1.0
 
@@ -47,8 +115,10 @@ The figures of release 1.0 come from run 012, one `make signoff` from a clean
 clone of commit 5d3b8d4 with an empty `build/`, `TOOL_THREADS=4`,
 `SIGNOFF_JOBS=8` and `SIGNOFF_RECORD=--record` (the power window had moved the
 recorded figures). Commit 5d3b8d4 is the last that changes the design, the
-flow, the constraints, a bench or a sign-off configuration; the commits after
-it add documents, pictures and run records only.
+flow, the constraints, a bench or a sign-off configuration of release 1.0; the
+commits after it until f624574 add documents, pictures and run records only.
+`make signoff-1.0` repeats this sign-off on the current checkout, whose
+release 1.0 databases are the same.
 
 Both levels are signed off. Each whole sign-off run ended in SIGNOFF PASS (27
 checks of the tile and 29 of the top passed; the record check had nothing to
@@ -72,7 +142,7 @@ The items below are open. None of them is a failing check.
   vias to the cells' pins only.
 - Glitch power is left out of the workload's power, which comes from a
   zero-delay simulation, and power is taken at SS only.
-- CI takes about 31 minutes (`.ci/run` on a clean clone of 5d3b8d4 with an
+- CI took about 31 minutes (`.ci/run` on a clean clone of 5d3b8d4 with an
   empty home folder), against the 30 it aims at, since the bench's counter runs
   add about 30 s to each pass of the bench in the mutants' check.
 - The per-copy power script takes about an hour, so it makes the tables of the
@@ -83,11 +153,12 @@ The items below are open. None of them is a failing check.
 
 | Folder | Content |
 |---|---|
-| `rtl/` | SystemVerilog of the tile (`rtl/tile`), the top (`rtl/top`) and the shared package and wrappers (`rtl/common`) |
+| `rtl/` | SystemVerilog of the tile (`rtl/tile`), the top (`rtl/top`) and the shared package and wrappers (`rtl/common`), as frozen at release 1.0 |
+| `eco/` | release 1.1: the patches of the RTL, the model and the benches, the make rules of its ECO stages, and the script that points the patched copy's design files at its sources |
 | `tb/` | the self-checking top-level testbench, and a tile bench for the tile's reset rule |
 | `model/`, `tests/` | the reference model, its tests, the case generator, the generated test cases and hand-written bad inputs |
-| `constraints/` | SDC of each level in the modes `func` and `shift` |
-| `flow/` | the layout flow, one Tcl script a stage, driven by `flow/flow.mk`, and the gate on each final database |
+| `constraints/` | SDC of each level in the modes `func` and `shift`, and the clock transition limits of release 1.1 |
+| `flow/` | the layout flow, one Tcl script a stage, driven by `flow/flow.mk`, the gate on each final database, and the ECO stages (`eco_patch.tcl`, `eco_clock.tcl`) |
 | `scripts/` | the own sign-off scripts (`scripts/checks.mk`), the hand-off, the floorplan check, the GDS merge and the pictures |
 | `signoff/` | sign-off configurations and the specification's locked limits |
 | `doc/` | the design and interface specifications, the review record, the integration notes, the power and drop report and the release notes |
@@ -101,24 +172,34 @@ project's sign-off, and OpenROAD, Yosys, Verilator, KLayout and Python 3 with
 pytest and NumPy, besides the four tools named in `tools/README.rst`, which
 also says which tool runs each step. Only `SIGNOFF PASS` from `signoff run`
 counts as signed off. The own scripts cover what the sign-off command does not
-judge: flat timing, insertion delay and skew over both levels, clock slew, the
-scan chains, unknown outputs after reset, the SLVT share, the channels, and the
-power and drop of each tile placement.
+judge: flat timing, insertion delay and skew over both levels, clock
+transition against the limits of release 1.1 (sign-off's electrical check does
+not apply the SDC's clock-path limits), the scan chains, unknown outputs after
+reset, the SLVT share, the channels, and the power and drop of each tile
+placement.
 
 The test command is `make ci`, which `.ci/run` calls after installing pytest and
-NumPy. It runs the model tests, the lock, design and bench checks of both
-levels, coverage and mutants, equivalence of the synthesized netlists with the
-RTL, the floorplan check, the early constraint check of each placed level, the
-flow of both levels at full size to GDS with the gate on each final database,
-equivalence of each final netlist with its synthesized one, and each own script
-on its bad input. The whole sign-off runs are not part of it.
+NumPy. It runs two halves side by side. The function half runs the model tests
+of both releases, the records checks of both benches on their bad input, and
+the lock, design, bench, coverage and mutants checks of the sign-off
+configurations of release 1.1 on the patched copy. The layout half runs
+equivalence of the synthesized netlists with the RTL, the floorplan check, the
+early constraint check of each placed level, the flow of both levels at full
+size to GDS with the gate on each final database, the ECO stages with their
+gates, equivalence of the ECO'd tile with the resynthesized patched RTL, the
+ECO'd views and the top, equivalence of each final netlist with its synthesized
+one, and each own script on its bad input. The whole sign-off runs are not part
+of it. Release 1.0's RTL and bench are frozen by the lock, and `make
+signoff-1.0` repeats their checks.
 
 | Command | Result |
 |---|---|
 | `make ci` | the landing check above |
-| `make signoff` | builds both levels to GDS and views from whatever `build/` holds, runs `signoff run signoff/hmt_tile.toml` into `build/signoff/hmt_tile` beside the top's layout stages, then `signoff run signoff/hmt_top.toml` into `build/signoff/hmt_top` with the tile's report, then every own script on those two runs; prints one line a level and a script, and fails if a run says anything but SIGNOFF PASS or a script fails. Run 012 used `TOOL_THREADS=4` (layout) and `SIGNOFF_JOBS=8` (sign-off) and took 71 minutes |
-| `make signoff-own` | the own scripts alone, on the whole runs in `build/signoff` |
-| `make handoff` | every hand-off view of both levels, read back once, in `build/handoff` (see the integration notes) |
+| `make signoff` | signs off release 1.1: builds release 1.0's levels to GDS and views from whatever `build/` holds, runs the ECO stages and the top's ECO under `build/eco1`, then `signoff run signoff/hmt_tile_eco1.toml` into `build/eco1/signoff/hmt_tile`, then `signoff run signoff/hmt_top_eco1.toml` into `build/eco1/signoff/hmt_top` with the tile's report, then every own script on those two runs and the ECO'd layouts; prints one line a configuration and a script (N/A for a script that judged nothing), and fails if a run says anything but SIGNOFF PASS or a script fails. Run 014 used `TOOL_THREADS=4` (layout) and `SIGNOFF_JOBS=8` (sign-off) and took 83 minutes |
+| `make signoff-1.0` | repeats release 1.0's sign-off (run 012): both levels' whole runs into `build/signoff` and the own scripts, with no clock transition limit |
+| `make eco1` | the ECO stages of release 1.1, their gates, the proof of the ECO'd tile, its views and the top's ECO, under `build/eco1` |
+| `make signoff-own` | the own scripts alone, on the whole runs in `build/signoff` (release 1.1's: `make signoff-own BUILD_DIR=build/eco1 SIGNOFF_RUNS=build/eco1/signoff OWN_DIR=build/eco1/ownchecks RESET_X_DESIGN=build/eco1/src/design.json`) |
+| `make handoff` | every hand-off view of release 1.1, read back once, in `build/handoff` (see the integration notes) |
 | `make signoff-power-tiles` | the power of each tile copy from its own activity and the drop under it, the tables of the power and drop report (about an hour) |
 | `make images` | the pictures in `doc/images` |
-| `make hmt_tile-gds hmt_tile-views`, `make hmt_top-gds` | one level's layout, stage by stage under `build/LEVEL` |
+| `make hmt_tile-gds hmt_tile-views`, `make hmt_top-gds` | one level's layout of release 1.0, stage by stage under `build/LEVEL` |

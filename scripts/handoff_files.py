@@ -32,13 +32,16 @@ def digest(path):
 # ============================================================================
 
 def signed_inputs(report, level, build, pattern):
-    """Inputs of the sign-off run matching pattern, with the build's file of the same name."""
+    """Inputs of the sign-off run matching pattern, with the build's file of the same name.
+    Where the run read such a file from this build itself, only those count: an
+    ECO's run also reads the layout it started from, under another folder."""
     found = []
     for key, value in report["inputs"].items():
         match = re.search(pattern, key)
         if match:
             found.append((key, value, build / match.group(0).lstrip("/")))
-    return found
+    own = [entry for entry in found if pathlib.Path(entry[0]).resolve() == entry[2].resolve()]
+    return own or found
 
 
 def check_run(level, build, signoff, tile_build=None):

@@ -21,7 +21,7 @@ and ``SIGNOFF_JOBS=8``, in which both whole sign-off runs ended in SIGNOFF PASS
 and every own sign-off script passed, the clock-slew script judging the limits.
 Commit 0e22b8f is the last that changes the design, the flow, the constraints, a
 bench or a sign-off configuration; the commits after it add documents and run
-records only.
+records, and mend the hand-off's collection script.
 
 1.1 Change
 ----------

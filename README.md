@@ -63,7 +63,9 @@ clone of commit 0e22b8f with an empty `build/`, `TOOL_THREADS=4`,
 `SIGNOFF_JOBS=8` and `SIGNOFF_RECORD=--record` (the ECO configurations had no
 recorded figures); it took 83 minutes. Commit 0e22b8f is the last that changes
 the design, the flow, the constraints, a bench or a sign-off configuration; the
-commits after it add documents and run records only. Release 1.0's final DEFs
+commits after it add documents and run records, and mend the hand-off's
+collection, which took the frozen start that an ECO's run also reads for the
+ECO'd layout. Release 1.0's final DEFs
 come out identical to run 012's. The table below lists what changed against
 release 1.0.
 

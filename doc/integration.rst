@@ -62,7 +62,8 @@ and GDS that the hand-off holds.
      - 12 files, one for each level (``hmt_top``, ``hmt_tile``), mode
        (``func``, ``shift``) and corner (``SS``, ``TT``, ``FF``), written from a
        timing session of the final layout, with the port delays as numbers and
-       the mean clock arrival at that corner resolved into them
+       the mean clock arrival at that corner resolved into them, and the
+       level's clock transition limits
    * - ``hmt_top_bumps.csv``
      - bump sites of the top: supply net, x and y of the pad centre in um from
        the die origin

@@ -117,7 +117,26 @@ The tile's hold slack at FF fell to +6.1 ps, the hold margin that the clock ECO
 gave the two scan paths into class FIFO entry 4 behind its new clock buffer
 (``eco1_hold_buffer_0`` and ``_1``).
 
-4 Not run
+4 Hand-off
+==========
+
+``make handoff`` then ran in the same clone (234 s), with the hand-off
+collection of commit e403070, which the first attempt needed: the collection
+took the tile's frozen start (release 1.0's DEF, which the ECO's run also reads)
+for the ECO'd layout and stopped (``build/eco1/hmt_tile/final/hmt_tile.def is not
+the build/hmt_tile/final/hmt_tile.def that build/eco1/signoff/hmt_tile signed
+off``). Every hand-off view read back, and each of the 24 timing sessions gave
+sign-off's worst setup and hold:
+
+.. code-block:: text
+
+   timing hmt_tile func FF      slack    setup   287.81 ps (sign-off   287.81) hold     6.07 ps (sign-off     6.07)
+   timing hmt_top func SS       slack    setup    12.51 ps (sign-off    12.51) hold    27.11 ps (sign-off    27.11)
+   supply netlist hmt_top       111219 instances, 69195 of them taps, fillers and decaps, 0 supply pins open
+   gds hmt_top                  8 placements of hmt_tile, whose cell has 663929 instances and 578694 shapes, the same as hmt_tile.gds
+   handoff-case: the read-back fails on the missing port in_vaild, the bump list on a moved bump, and the collection on another layout's sign-off run
+
+5 Not run
 =========
 
 The per-copy power of the power and drop report (``make signoff-power-tiles``)

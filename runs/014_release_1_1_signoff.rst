@@ -45,9 +45,9 @@ It took 83 minutes (4,981 s). Its summary was:
    PASS  signoff-clock-slew  (build/eco1/ownchecks/signoff/signoff-clock-slew.log)
    signoff: every level and script passed or had nothing to judge
 
-The clone had no lock folder beside it, so both whole runs found nothing to
-compare in the lock check (``there is no ../shared/lock``). With the lock
-folder put beside the clone afterwards, ``signoff run ... --only lock`` of both
+The clone had no copy of the locked files beside it, so both whole runs found
+nothing to compare in the lock check, which says N/A. With that copy put beside
+the clone afterwards, ``signoff run ... --only lock`` of both
 configurations passed (``pass files: 0 of 26 locked files are missing or
 changed``), and so did ``signoff lock``.
 

@@ -7,7 +7,11 @@
 # Clock
 # ============================================================================
 
-create_clock -name clk -period 667 [get_ports clk]
+# The core period is release 1.0's 667 ps unless a speed grade's SDC sets
+# hmt_core_period before it reads this file (Design specification, section 12).
+set clk_period [expr {[info exists ::hmt_core_period] ? $::hmt_core_period : 667}]
+
+create_clock -name clk -period $clk_period [get_ports clk]
 
 set_clock_uncertainty -setup 20 [get_clocks clk]
 set_clock_uncertainty -hold   8 [get_clocks clk]

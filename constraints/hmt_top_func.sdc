@@ -7,7 +7,11 @@
 # Clocks
 # ============================================================================
 
-create_clock -name clk  -period  667 [get_ports clk]
+# The core period is release 1.0's 667 ps unless a speed grade's SDC sets
+# hmt_core_period before it reads this file (Design specification, section 12).
+set clk_period [expr {[info exists ::hmt_core_period] ? $::hmt_core_period : 667}]
+
+create_clock -name clk  -period $clk_period [get_ports clk]
 create_clock -name pclk -period 5000 [get_ports pclk]
 
 set_clock_uncertainty -setup 20 [all_clocks]
@@ -87,7 +91,7 @@ if {[info exists ::flow_scan_free] && $::flow_scan_free} {
 # rst_n is asynchronous to clk and is sampled only by the core reset
 # synchronizer, so its path to the first stage is bounded by one core period
 # and has no hold check.
-set_max_delay 667 -ignore_clock_latency -from [get_ports rst_n]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports rst_n]
 if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
     set_false_path -hold -from [get_ports rst_n]
 } else {
@@ -120,7 +124,7 @@ if {[info exists ::flow_scan_free] && $::flow_scan_free} {
 # presetn is asynchronous to pclk and is sampled only by the APB reset
 # synchronizer, so its path to the first stage is bounded by one core period
 # and has no hold check.
-set_max_delay 667 -ignore_clock_latency -from [get_ports presetn]
+set_max_delay $clk_period -ignore_clock_latency -from [get_ports presetn]
 if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
     set_false_path -hold -from [get_ports presetn]
 } else {
@@ -136,7 +140,7 @@ if {![info exists ::flow_scan_free] || !$::flow_scan_free} {
 # clk and pclk are asynchronous. Every crossing enters a synchronizer or is
 # data held stable under a synchronized four-phase handshake, so each path is
 # bounded by one core period and has no hold check.
-set_max_delay 667 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
-set_max_delay 667 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

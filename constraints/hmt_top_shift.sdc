@@ -7,6 +7,11 @@
 # Clocks
 # ============================================================================
 
+# Crossings are bounded by the core period of function: release 1.0's 667 ps
+# unless a speed grade's SDC sets hmt_core_period before it reads this file
+# (Design specification, section 12).
+set clk_period [expr {[info exists ::hmt_core_period] ? $::hmt_core_period : 667}]
+
 create_clock -name clk  -period 10000 [get_ports clk]
 create_clock -name pclk -period 10000 [get_ports pclk]
 
@@ -86,7 +91,7 @@ set_output_delay {*}$apb -min    0 $apb_out
 # clk and pclk are asynchronous in function. Every crossing enters a
 # synchronizer or is data held stable under a synchronized four-phase
 # handshake, so each path is bounded by one core period and has no hold check.
-set_max_delay 667 -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
-set_max_delay 667 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks clk]  -to [get_clocks pclk]
+set_max_delay $clk_period -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk]  -to [get_clocks pclk]
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]

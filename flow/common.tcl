@@ -11,6 +11,12 @@ file mkdir $out_dir
 source $flow_dir/kit.tcl
 source $flow_dir/$level.cfg.tcl
 
+# A speed grade's settings of the level, in the folder that FLOW_SETTINGS
+# names, are read after the level's own and replace those that they set.
+if {[info exists ::env(FLOW_SETTINGS)] && $::env(FLOW_SETTINGS) ne ""} {
+    source [file join $::env(FLOW_SETTINGS) $level.cfg.tcl]
+}
+
 set_thread_count $::env(FLOW_THREADS)
 
 # Hooks that only the layout tool understands, kept with the tool's files
@@ -101,6 +107,35 @@ proc flow_read_extraction {name} {
 proc flow_hook {point} {
     if {[info procs ::hook_$point] ne ""} {
         ::hook_$point
+    }
+}
+
+# ============================================================================
+# Pins at given places
+# ============================================================================
+
+# Each line of the file: name, layer, centre x and y, width and height in um.
+# Every signal port must be listed.
+proc flow_place_pins {path} {
+    set channel [open $path]
+    set placed 0
+    foreach line [split [read $channel] \n] {
+        if {[string match #* $line] || [string trim $line] eq ""} {
+            continue
+        }
+        lassign $line name layer x y width height
+        place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size [list $width $height]
+        incr placed
+    }
+    close $channel
+    set ports 0
+    foreach port [get_ports *] {
+        if {[get_full_name $port] ni {VDD VSS}} {
+            incr ports
+        }
+    }
+    if {$placed != $ports} {
+        error "flow_place_pins: $path places $placed pins of $ports signal ports"
     }
 }
 

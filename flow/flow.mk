@@ -19,6 +19,10 @@ hmt_top_DESIGN   ?= design.json
 
 hmt_tile_SDC     ?= constraints/hmt_tile_func.sdc
 hmt_top_SDC      ?= constraints/hmt_top_func.sdc
+
+# Files that a level's SDC reads, which its synthesis depends on too
+hmt_tile_SDC_READS ?=
+hmt_top_SDC_READS  ?=
 hmt_tile_RESETS  := reset
 hmt_tile_ECO     := 1
 hmt_top_ECO      := 1
@@ -53,6 +57,11 @@ groute_SCRIPT             := flow/groute.tcl
 route_SCRIPT              := flow/route.tcl
 final_SCRIPT              := flow/finish.tcl
 eco_SCRIPT                := flow/eco.tcl
+eco_clock_SCRIPT          := flow/eco_clock.tcl flow/eco_channel.tcl flow/eco_common.tcl
+
+# The clock ECO's margin covers the difference between the flow's extraction
+# and sign-off's, up to 1.3 ps on the nets that it mended in release 1.1.
+CLOCK_ECO_MARGIN          := 2
 
 FLOW_COMMON := flow/common.tcl flow/kit.tcl
 
@@ -73,7 +82,7 @@ design_files = $(if $(filter %.json,$(1)),$(shell python3 -c \
 define level_rules
 $(1)_NETLIST := $(BUILD_DIR)/$(1)/synth/$(1).v
 
-$$($(1)_NETLIST): $$(call design_files,$$($(1)_DESIGN)) $$($(1)_DESIGN) $$($(1)_SDC) \
+$$($(1)_NETLIST): $$(call design_files,$$($(1)_DESIGN)) $$($(1)_DESIGN) $$($(1)_SDC) $$($(1)_SDC_READS) \
                   $$(SYNTH_SCRIPT) flow/kit.tcl $$($(1)_MACRO_LIBS)
 	$$(call synth_run,$(1))
 
@@ -111,13 +120,20 @@ $(BUILD_DIR)/$(1)/route/$(1).odb: $(BUILD_DIR)/$(1)/groute/$(1).odb $$(route_SCR
 
 # The ECO stage runs over the routed database of a level that sets LEVEL_ECO,
 # and on demand for the others; the final stage takes its result where it
-# exists.
-$(1)_ROUTED = $$(if $$($(1)_ECO),$(BUILD_DIR)/$(1)/eco/$(1).odb,$$(firstword \
-                  $$(wildcard $(BUILD_DIR)/$(1)/eco/$(1).odb) $(BUILD_DIR)/$(1)/route/$(1).odb))
+# exists. A level that sets LEVEL_CLOCK_LIMITS, a file of clock transition
+# limits, has its clock nets over them mended after the ECO stage.
+$(1)_ROUTED = $$(if $$($(1)_CLOCK_LIMITS),$(BUILD_DIR)/$(1)/eco_clock/$(1).odb,$$(if \
+                  $$($(1)_ECO),$(BUILD_DIR)/$(1)/eco/$(1).odb,$$(firstword \
+                  $$(wildcard $(BUILD_DIR)/$(1)/eco/$(1).odb) $(BUILD_DIR)/$(1)/route/$(1).odb)))
 
 $(BUILD_DIR)/$(1)/eco/$(1).odb: $(BUILD_DIR)/$(1)/route/$(1).odb $$(eco_SCRIPT) flow/$(1).cfg.tcl \
                                 $$(FLOW_COMMON) $$($(1)_SDC)
 	$$(call layout_run,$(1),eco,$$(eco_SCRIPT),$$<)
+
+$(BUILD_DIR)/$(1)/eco_clock/$(1).odb: $(BUILD_DIR)/$(1)/eco/$(1).odb $$(eco_clock_SCRIPT) flow/$(1).cfg.tcl \
+                                      $$(FLOW_COMMON) $$($(1)_SDC) $$($(1)_CLOCK_LIMITS)
+	$$(call layout_run,$(1),eco_clock,$$(firstword $$(eco_clock_SCRIPT)),$$<,ECO_PREFIX=clock_eco_ ECO_NAME=eco_clock \
+	    ECO_CLOCK_LIMITS=$$($(1)_CLOCK_LIMITS) ECO_CLOCK_MARGIN=$$(CLOCK_ECO_MARGIN))
 
 $(BUILD_DIR)/$(1)/final/$(1).odb: $$($(1)_ROUTED) $$(final_SCRIPT) flow/$(1).cfg.tcl $$(FLOW_COMMON) $$($(1)_SDC)
 	$$(call layout_run,$(1),final,$$(final_SCRIPT),$$<)

@@ -61,22 +61,27 @@ puts [format "tile outline %.3f x %.3f um, netlist cells %.1f um2, %.1f%% of the
 # ============================================================================
 
 # Every pin is on the south edge, which faces the spine. The clock pin is at
-# the middle, the groups in order from west to east.
-place_pin -pin_name $floorplan(clock_pin) -layer $floorplan(pin_layer) \
-    -location [list [expr {$width / 2}] 0] -force_to_die_boundary
+# the middle, the groups in order from west to east. A level that replaces an
+# earlier release in place takes that release's pins from pin_places.
+if {[info exists floorplan(pin_places)]} {
+    flow_place_pins $floorplan(pin_places)
+} else {
+    place_pin -pin_name $floorplan(clock_pin) -layer $floorplan(pin_layer) \
+        -location [list [expr {$width / 2}] 0] -force_to_die_boundary
 
-foreach {group patterns from to} $floorplan(pin_groups) {
-    set names {}
-    foreach pattern $patterns {
-        foreach port [get_ports $pattern] {
-            lappend names [get_full_name $port]
+    foreach {group patterns from to} $floorplan(pin_groups) {
+        set names {}
+        foreach pattern $patterns {
+            foreach port [get_ports $pattern] {
+                lappend names [get_full_name $port]
+            }
         }
+        set names [lsort -dictionary $names]
+        set_io_pin_constraint -pin_names $names -group -order \
+            -region [format "bottom:%.3f-%.3f" [expr {$from * $width}] [expr {$to * $width}]]
     }
-    set names [lsort -dictionary $names]
-    set_io_pin_constraint -pin_names $names -group -order \
-        -region [format "bottom:%.3f-%.3f" [expr {$from * $width}] [expr {$to * $width}]]
+    place_pins -hor_layers M4 -ver_layers $floorplan(pin_layer) -min_distance 2 -min_distance_in_tracks
 }
-place_pins -hor_layers M4 -ver_layers $floorplan(pin_layer) -min_distance 2 -min_distance_in_tracks
 
 # ============================================================================
 # Taps

@@ -208,8 +208,10 @@ tapcell -distance $floorplan(tap_distance) -tapcell_master $kit_tap -endcap_mast
 # Pins
 # ============================================================================
 
+# A level that replaces an earlier release in place takes that release's pins
+# from pin_places.
 set pitch 0.2
-foreach {group patterns edge where at} $floorplan(pin_groups) {
+foreach {group patterns edge where at} [expr {[info exists floorplan(pin_places)] ? {} : $floorplan(pin_groups)}] {
     set names {}
     foreach pattern $patterns {
         foreach port [get_ports $pattern] {
@@ -232,7 +234,11 @@ foreach {group patterns edge where at} $floorplan(pin_groups) {
     }
     set_io_pin_constraint -pin_names $names -group -order -region [format "%s:%.3f-%.3f" $edge $from $to]
 }
-place_pins -hor_layers [dict get $floorplan(pin_layers) left] -ver_layers [dict get $floorplan(pin_layers) bottom] \
-    -min_distance $floorplan(pin_spacing) -min_distance_in_tracks
+if {[info exists floorplan(pin_places)]} {
+    flow_place_pins $floorplan(pin_places)
+} else {
+    place_pins -hor_layers [dict get $floorplan(pin_layers) left] -ver_layers [dict get $floorplan(pin_layers) bottom] \
+        -min_distance $floorplan(pin_spacing) -min_distance_in_tracks
+}
 
 flow_save

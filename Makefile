@@ -13,6 +13,7 @@ include tools/checks.mk
 include flow/flow.mk
 include scripts/checks.mk
 include eco/eco1.mk
+include flow/g1600.mk
 
 .DEFAULT_GOAL := ci
 
@@ -81,22 +82,28 @@ bench-sim-%:
 # Continuous integration
 # ============================================================================
 
-# The landing check of release 1.1 in two halves that run side by side, so
+# The landing check of release 2.0 in two halves that run side by side, so
 # their lines interleave.
 # The function half runs the model tests of both releases, the records
-# checks of both benches on their bad input, and sign-off's lock, design,
-# bench, coverage and mutants checks of the ECO configurations on the
-# patched copy; release 1.0's RTL and bench are frozen by the lock,
-# and make signoff-1.0 repeats their checks. The layout half synthesizes
-# release 1.0 and proves each netlist equal to its RTL, runs the floorplan
-# check with its failing case and the early constraint check on each placed
-# level, runs the flow of both levels at full size to GDS, which stops at
-# the gate on each final database, then the ECO stage with its gate, the
-# proof of the ECO'd netlist against the resynthesized patched RTL, whose
-# own proof against that RTL comes first, the ECO'd views and the top's
-# copy, then the gate's failing case, equivalence of each final netlist with
-# its failing case, and each own sign-off script on its bad input. The whole
-# sign-off runs are not part of it.
+# checks of both benches on their bad input, sign-off's lock, design, bench,
+# coverage and mutants checks of the ECO configurations on the patched copy,
+# and its lock and design checks of the grade's configurations; release
+# 1.0's RTL and bench are frozen by the lock, and make signoff-1.0 repeats
+# their checks. The layout half synthesizes release 1.0 and proves each
+# netlist equal to its RTL, runs the floorplan check with its failing case
+# and the early constraint check on each placed level, runs the flow of both
+# levels at full size to GDS, which stops at the gate on each final
+# database, then the ECO stage with its gate, the proof of the ECO'd netlist
+# against the resynthesized patched RTL, whose own proof against that RTL
+# comes first, the ECO'd views and the top's copy, and checks the final DEFs
+# of releases 1.0 and 1.1 against run 014's. It then synthesizes the grade
+# and proves both levels equal to the patched RTL, runs the early constraint
+# check on the grade's placed levels, lays both out to GDS through the gate,
+# proves each final netlist equal to its synthesized one, and checks the
+# grade's abstracts and bumps against release 1.1's. Last come the gate's
+# failing case, equivalence of each final netlist with its failing case, the
+# failing cases of the DEF and drop-in checks, and each own sign-off script
+# on its bad input. The whole sign-off runs are not part of it.
 # CI has no whole sign-off run, so the flat scripts' bad cases read the flow's
 # own final netlists and extraction.
 CI_FLAT_INPUTS = FLAT_TOP_NETLIST=$(BUILD_DIR)/hmt_top/final/hmt_top.v \
@@ -111,7 +118,7 @@ ci: lock
 
 ci-function: model-test
 	$(MAKE) --no-print-directory eco1-model-test eco1-records-case eco1-function-top eco1-function-tile eco1-coverage \
-	    eco1-mutants
+	    eco1-mutants g1600-function
 
 ci-layout:
 	$(MAKE) synth
@@ -124,7 +131,11 @@ ci-layout:
 	$(MAKE) eco1-synth
 	$(MAKE) eco1-equiv
 	$(MAKE) eco1
-	$(MAKE) equiv-final equiv-final-case gate-case
+	$(MAKE) releases-unchanged releases-unchanged-case
+	$(MAKE) g1600-equiv
+	$(MAKE) g1600-early
+	$(MAKE) g1600
+	$(MAKE) equiv-final equiv-final-case gate-case g1600-dropin-case
 	$(MAKE) signoff-cases $(CI_FLAT_INPUTS)
 
 # ============================================================================

@@ -12,18 +12,19 @@ OWN_CHECKS := signoff-scan-tile signoff-scan-top signoff-reset-x signoff-flat-ti
               signoff-clock-tree signoff-vt-share signoff-floorplan signoff-power \
               signoff-tile-ir signoff-clock-slew
 
-.PHONY: signoff signoff-1.0 signoff-own signoff-summary signoff-cases $(OWN_CHECKS)
+.PHONY: signoff signoff-1.1 signoff-1.0 signoff-own signoff-summary signoff-cases releases $(OWN_CHECKS)
 
 # ============================================================================
-# Sign-off of release 1.1
+# Sign-off of release 2.0, the 1.6 GHz grade
 # ============================================================================
-# make signoff builds release 1.0's levels to GDS and views from whatever
-# build/ holds (everything, from a clean checkout), runs the ECO stage and
-# the top's copy under build/eco1, runs the whole sign-off of both ECO
-# configurations into build/eco1/signoff, the tile's first, since the top's
-# levels check and power read its report, runs every own script on those two
-# runs and the ECO'd layouts, and prints one line for each. It fails if a run
-# says anything but SIGNOFF PASS or a script fails.
+# make signoff builds releases 1.0 and 1.1 from whatever build/ holds
+# (everything, from a clean checkout) and checks their final DEFs against run
+# 014's, beside the grade's tile. The grade's tile goes through its whole
+# sign-off run while the grade's top is laid out. Then come the grade's
+# equivalence and drop-in checks, the top's whole run (reading the tile's
+# report through -D tile_report), every own script on those two runs and the
+# grade's layouts, and one line for each. It fails if a run says anything but
+# SIGNOFF PASS or a script fails.
 
 SIGNOFF_LOGS := $(OWN_DIR)/signoff
 
@@ -31,10 +32,56 @@ SIGNOFF_LOGS := $(OWN_DIR)/signoff
 # place of comparing them, after a change that moves them on purpose.
 SIGNOFF_RECORD ?=
 
+G1600_RUNS := $(BUILD_DIR)/g1600/signoff
+G1600_OWN  := $(BUILD_DIR)/g1600/ownchecks
+
+signoff:
+	rm -rf $(G1600_OWN)/signoff
+	mkdir -p $(G1600_OWN)/signoff
+	$(MAKE) --no-print-directory eco1-src
+	$(MAKE) --no-print-directory releases & releases=$$!; \
+	$(MAKE) --no-print-directory g1600-tile; built=$$?; \
+	wait $$releases || exit 1; exit $$built
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=hmt_tile_g1600 SIGNOFF_OUT=$(G1600_RUNS)/hmt_tile \
+	    SIGNOFF_LOGS=$(G1600_OWN)/signoff & tile_run=$$!; \
+	$(MAKE) --no-print-directory g1600; built=$$?; \
+	wait $$tile_run; exit $$built
+	-$(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=hmt_top_g1600 SIGNOFF_OUT=$(G1600_RUNS)/hmt_top \
+	    SIGNOFF_OPTIONS="-D tile_report=$(G1600_RUNS)/hmt_tile/report.json" \
+	    SIGNOFF_LOGS=$(G1600_OWN)/signoff
+	-$(MAKE) --no-print-directory signoff-own $(G1600_OWN_VARIABLES)
+	$(MAKE) --no-print-directory signoff-summary SIGNOFF_LEVELS="hmt_tile_g1600 hmt_top_g1600" SIGNOFF_LOGS=$(G1600_OWN)/signoff
+
+# The own scripts read the grade's folder as their build folder, the grade's
+# SDCs, which hold its clock transition limits, and the RTL of the patched
+# copy.
+G1600_OWN_VARIABLES = BUILD_DIR=$(BUILD_DIR)/g1600 SIGNOFF_RUNS=$(G1600_RUNS) OWN_DIR=$(G1600_OWN) \
+                      SIGNOFF_LOGS=$(G1600_OWN)/signoff RESET_X_DESIGN=$(BUILD_DIR)/g1600/src/design.json \
+                      FLAT_MODE_SDC=constraints/hmt_top_g1600_MODE.sdc FLAT_LIMITS= \
+                      POWER_TILES_DESIGN=$(BUILD_DIR)/g1600/src/design.json \
+                      POWER_TILES_TILE_SDC=constraints/hmt_tile_g1600_func.sdc \
+                      POWER_TILES_TOP_SDC=constraints/hmt_top_g1600_func.sdc
+
+# Releases 1.0 and 1.1, built and checked against run 014
+releases:
+	$(MAKE) --no-print-directory hmt_tile-gds hmt_tile-views hmt_top-gds hmt_top-views
+	$(MAKE) --no-print-directory eco1
+	$(MAKE) --no-print-directory releases-unchanged
+
+# ============================================================================
+# Sign-off of release 1.1
+# ============================================================================
+# make signoff-1.1 builds release 1.0's levels to GDS and views from whatever
+# build/ holds, runs the ECO stage and the top's copy under build/eco1, runs
+# the whole sign-off of both ECO configurations into build/eco1/signoff, the
+# tile's first, since the top's levels check and power read its report, runs
+# every own script on those two runs and the ECO'd layouts, and prints one
+# line for each.
+
 ECO1_RUNS := $(BUILD_DIR)/eco1/signoff
 ECO1_OWN  := $(BUILD_DIR)/eco1/ownchecks
 
-signoff:
+signoff-1.1:
 	rm -rf $(ECO1_OWN)/signoff
 	mkdir -p $(ECO1_OWN)/signoff
 	$(MAKE) --no-print-directory hmt_tile-gds hmt_tile-views hmt_top-gds hmt_top-views
@@ -170,6 +217,7 @@ FLAT_TILE_NETLIST ?= $(SIGNOFF_RUNS)/hmt_tile/layout/final.v
 FLAT_TOP_SPEF     ?= $(SIGNOFF_RUNS)/hmt_top/parasitics/CORNER.spef
 FLAT_TILE_SPEF    ?= $(SIGNOFF_RUNS)/hmt_tile/parasitics/CORNER.spef
 FLAT_SDC          ?=
+FLAT_MODE_SDC     ?=
 
 # Clock transition limits of both levels, read after the mode's SDC; make
 # signoff-1.0 reads none, as release 1.0 set none.
@@ -178,7 +226,7 @@ FLAT_LIMITS ?= constraints/hmt_tile_clock_limits.sdc constraints/hmt_top_clock_l
 flat_inputs = FLAT_TOP_NETLIST=$(FLAT_TOP_NETLIST) FLAT_TILE_NETLIST=$(FLAT_TILE_NETLIST) \
               FLAT_TOP_SPEF=$(subst CORNER,$(1),$(FLAT_TOP_SPEF)) \
               FLAT_TILE_SPEF=$(subst CORNER,$(1),$(FLAT_TILE_SPEF)) FLAT_LIMITS='$(FLAT_LIMITS)' \
-              $(if $(FLAT_SDC),FLAT_SDC='$(FLAT_SDC)')
+              $(if $(FLAT_SDC),FLAT_SDC='$(FLAT_SDC)') $(if $(FLAT_MODE_SDC),FLAT_MODE_SDC='$(FLAT_MODE_SDC)')
 
 # Each mode and corner in a session of its own, as sign-off times them
 flat_each = status=0; for mode in $(1); do for corner in $(2); do \
@@ -244,14 +292,17 @@ POWER_TILES_TILE_IR     ?= $(SIGNOFF_RUNS)/hmt_tile/ir/
 POWER_TILES_TOP_IR      ?= $(SIGNOFF_RUNS)/hmt_top/ir/
 POWER_TILES_TILE_DEF    ?= $(SIGNOFF_RUNS)/hmt_tile/layout/final.def
 POWER_TILES_TOP_DEF     ?= $(SIGNOFF_RUNS)/hmt_top/layout/final.def
+POWER_TILES_DESIGN      ?= design.json
+POWER_TILES_TILE_SDC    ?= constraints/hmt_tile_func.sdc
+POWER_TILES_TOP_SDC     ?= constraints/hmt_top_func.sdc
 
 signoff-power-tiles:
 	$(PYTHON) scripts/power_tiles.py --tile-run $(SIGNOFF_RUNS)/hmt_tile --top-run $(SIGNOFF_RUNS)/hmt_top \
 	    --tile-report $(POWER_TILES_TILE_REPORT) --top-report $(POWER_TILES_TOP_REPORT) \
 	    --tile-ir $(POWER_TILES_TILE_IR) --top-ir $(POWER_TILES_TOP_IR) \
 	    --tile-def $(POWER_TILES_TILE_DEF) --top-def $(POWER_TILES_TOP_DEF) --tile-lef $(hmt_top_MACRO_LEFS) \
-	    --tile-view $(hmt_top_MACRO_LIBS) --tile-sdc constraints/hmt_tile_func.sdc \
-	    --top-sdc constraints/hmt_top_func.sdc --work $(OWN_DIR)/power_tiles --threads $(TOOL_THREADS) \
+	    --tile-view $(hmt_top_MACRO_LIBS) --tile-sdc $(POWER_TILES_TILE_SDC) \
+	    --top-sdc $(POWER_TILES_TOP_SDC) --design $(POWER_TILES_DESIGN) --work $(OWN_DIR)/power_tiles --threads $(TOOL_THREADS) \
 	    $(if $(POWER_TILES_TABLE),--power $(POWER_TILES_TABLE))
 
 # ============================================================================

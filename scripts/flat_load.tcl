@@ -4,9 +4,9 @@
 # Sourced by the flat checks, with check set to the check's name. The
 # environment gives FLAT_MODE, FLAT_CORNER, FLAT_TOP_NETLIST,
 # FLAT_TILE_NETLIST, FLAT_TOP_SPEF and FLAT_TILE_SPEF. The session reads the
-# top's SDC of the mode and then the clock limits files that FLAT_LIMITS
-# lists (none when it is empty); FLAT_SDC, a list of files, may stand in for
-# all of them. FLAT_NO_SPEF=1 times without parasitics, which never passes.
+# top's SDC of the mode (FLAT_MODE_SDC, with MODE for the mode, names a speed
+# grade's) and then the clock limits files that FLAT_LIMITS lists (none when
+# it is empty); FLAT_SDC, a list of files, may stand in for all of them. FLAT_NO_SPEF=1 times without parasitics, which never passes.
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/kit.tcl
@@ -28,7 +28,11 @@ set corner [flat_env FLAT_CORNER]
 if {![info exists ::env(FLAT_LIMITS)]} {
     flat_fail "FLAT_LIMITS is not set"
 }
-set sdc [list $root/constraints/hmt_top_$mode.sdc]
+set mode_sdc $root/constraints/hmt_top_MODE.sdc
+if {[info exists ::env(FLAT_MODE_SDC)] && $::env(FLAT_MODE_SDC) ne ""} {
+    set mode_sdc [file normalize $::env(FLAT_MODE_SDC)]
+}
+set sdc [list [string map [list MODE $mode] $mode_sdc]]
 foreach path $::env(FLAT_LIMITS) {
     lappend sdc [file normalize $path]
 }

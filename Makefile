@@ -143,26 +143,30 @@ ci-layout:
 # ============================================================================
 
 # GDS, abstracts, timing views, netlists, parasitics, constraints and the
-# top's bumps of both levels of release 1.1 (the ECO'd tile, and the top with
-# it), each read back once by the tool that uses it, with the power and drop
-# reports of the own sign-off scripts, which read the whole sign-off runs of
-# make signoff. A copy of a level's build kept aside is handed off as it
-# stands, with the sign-off run of that layout: name its folder and empty
-# HANDOFF_BUILD, so that make does not rebuild the levels first. Release
-# 1.0's hand-off takes the folders of make signoff-1.0:
-# HANDOFF_TILE_BUILD=build/hmt_tile HANDOFF_TOP_BUILD=build/hmt_top
-# HANDOFF_TILE_SIGNOFF=build/signoff/hmt_tile HANDOFF_TOP_SIGNOFF=build/signoff/hmt_top
-# HANDOFF_LIMITS=.
+# top's bumps of both levels of release 2.0 (the 1.6 GHz grade), each read
+# back once by the tool that uses it, with the power and drop reports of the
+# own sign-off scripts, which read the whole sign-off runs of make signoff. A
+# copy of a level's build kept aside is handed off as it stands, with the
+# sign-off run of that layout: name its folder and empty HANDOFF_BUILD, so
+# that make does not rebuild the levels first. Release 1.1's hand-off takes
+# the folders of make signoff-1.1 and release 1.0's SDCs and limits:
+# HANDOFF_TILE_BUILD=build/eco1/hmt_tile HANDOFF_TOP_BUILD=build/eco1/hmt_top
+# HANDOFF_TILE_SIGNOFF=build/eco1/signoff/hmt_tile
+# HANDOFF_TOP_SIGNOFF=build/eco1/signoff/hmt_top HANDOFF_BUILD=eco1
+# HANDOFF_SDC_NAME=constraints/LEVEL_MODE.sdc
+# HANDOFF_LIMITS=constraints/LEVEL_clock_limits.sdc. Release 1.0's takes the
+# folders of make signoff-1.0 and those SDCs with HANDOFF_LIMITS= as well.
 HANDOFF_DIR          ?= $(BUILD_DIR)/handoff
-HANDOFF_TILE_BUILD   ?= $(BUILD_DIR)/eco1/hmt_tile
-HANDOFF_TOP_BUILD    ?= $(BUILD_DIR)/eco1/hmt_top
-HANDOFF_TILE_SIGNOFF ?= $(BUILD_DIR)/eco1/signoff/hmt_tile
-HANDOFF_TOP_SIGNOFF  ?= $(BUILD_DIR)/eco1/signoff/hmt_top
-HANDOFF_BUILD        ?= eco1
+HANDOFF_TILE_BUILD   ?= $(BUILD_DIR)/g1600/hmt_tile
+HANDOFF_TOP_BUILD    ?= $(BUILD_DIR)/g1600/hmt_top
+HANDOFF_TILE_SIGNOFF ?= $(BUILD_DIR)/g1600/signoff/hmt_tile
+HANDOFF_TOP_SIGNOFF  ?= $(BUILD_DIR)/g1600/signoff/hmt_top
+HANDOFF_BUILD        ?= g1600
 
-# Each level's clock transition limits join its SDCs (none for release 1.0:
-# HANDOFF_LIMITS=).
-HANDOFF_LIMITS ?= constraints/LEVEL_clock_limits.sdc
+# Each level's SDC of a mode, and its clock transition limits, which join the
+# SDCs. The grade's SDCs hold their limits.
+HANDOFF_SDC_NAME ?= constraints/LEVEL_g1600_MODE.sdc
+HANDOFF_LIMITS   ?=
 HANDOFF_JOBS         ?= 4
 
 HANDOFF_MODES   := func shift
@@ -231,7 +235,7 @@ $(HANDOFF_DIR)/%.sdc:
 	HANDOFF_CORNER=$(call handoff_corner,$*) \
 	HANDOFF_DEF=$(call handoff_build,$(call handoff_level,$*))/final/$(call handoff_level,$*).def \
 	HANDOFF_SPEF=$(HANDOFF_DIR)/$(call handoff_level,$*)_$(call handoff_corner,$*).spef \
-	HANDOFF_SDC=constraints/$(call handoff_level,$*)_$(call handoff_mode,$*).sdc HANDOFF_OUT=$@ \
+	HANDOFF_SDC=$(subst MODE,$(call handoff_mode,$*),$(subst LEVEL,$(call handoff_level,$*),$(HANDOFF_SDC_NAME))) HANDOFF_OUT=$@ \
 	HANDOFF_LIMITS=$(subst LEVEL,$(call handoff_level,$*),$(HANDOFF_LIMITS)) \
 	HANDOFF_MACRO_LEFS="$(call handoff_lefs,$(call handoff_level,$*))" \
 	HANDOFF_MACRO_LIBS="$(call handoff_libs,$(call handoff_level,$*),$(call handoff_corner,$*))" \
@@ -309,8 +313,8 @@ handoff-case:
 IMAGE_DIR  ?= doc/images
 IMAGE_LOGS ?= $(BUILD_DIR)/images
 
-# The routed pictures show the released layouts, those of release 1.1.
-IMAGE_BUILD ?= $(BUILD_DIR)/eco1
+# The pictures show the released layouts, those of release 2.0.
+IMAGE_BUILD ?= $(BUILD_DIR)/g1600
 
 # $(call image_run,DEF,NAME,VARIABLES,GUI OPTION)
 define image_run
@@ -325,6 +329,6 @@ images:
 	$(call image_run,$(IMAGE_BUILD)/hmt_tile/final/hmt_tile.def,hmt_tile,IMAGE_WIDTH=400)
 	$(call image_run,$(IMAGE_BUILD)/hmt_top/final/hmt_top.def,hmt_top,IMAGE_WIDTH=800 IMAGE_MACRO_LEFS="$(hmt_top_MACRO_LEFS)")
 	$(call image_run,$(IMAGE_BUILD)/hmt_top/final/hmt_top.def,hmt_top_grid,IMAGE_WIDTH=1200 IMAGE_GRID=1 IMAGE_MACRO_LEFS="$(hmt_top_MACRO_LEFS)")
-	$(call image_run,$(BUILD_DIR)/hmt_tile/place/hmt_tile.def,hmt_tile_units,IMAGE_WIDTH=600 \
-	    IMAGE_BANDS=$(BUILD_DIR)/hmt_tile/place/bands.txt IMAGE_CONFIG=flow/hmt_tile.cfg.tcl,-gui)
+	$(call image_run,$(IMAGE_BUILD)/hmt_tile/place/hmt_tile.def,hmt_tile_units,IMAGE_WIDTH=600 \
+	    IMAGE_BANDS=$(IMAGE_BUILD)/hmt_tile/place/bands.txt IMAGE_CONFIG=flow/hmt_tile.cfg.tcl,-gui)
 	ls -l $(IMAGE_DIR)/*.png

@@ -707,3 +707,149 @@ neighbours. Each end that misses the hold margin on the extracted wires gets a
 small buffer in front of its pin, in the nearest run of fillers, and the stage
 routes again, for at most three rounds. Every new cell finds room in runs of
 fillers and decaps, as in section 11.2, and no cell of release 1.0 moves.
+
+12 Release 2.0: the 1.6 GHz grade
+=================================
+
+Release 2.0 is a faster speed grade of release 1.1: the same function, laid out
+afresh with a core clock of 1.6 GHz (625 ps), in the same outline, with the same
+bumps and pins, so that the processor's floorplan and package take it in place of
+release 1.1. Every other target of the requirements holds as written.
+
+12.1 Targets
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 26 44
+
+   * - Target
+     - Grade
+     - Source
+   * - ``clk`` period at SS (0.63 V, 100 C), hold also at FF
+     - 625 ps
+     - the grade's definition; 20 ps setup and 8 ps hold uncertainty and 5%
+       early and late derates on cells and nets, as in section 9
+   * - ``pix_`` input and output delay
+     - 270 ps
+     - section 9: the comparator does not get faster, so the budget stays in
+       picoseconds and the top keeps 335 ps of the cycle where it had 377 ps
+   * - ``rec_`` input and output delay
+     - 330 ps
+     - section 9: the DMA does not get faster
+   * - ``apb_`` input and output delay, ``pclk``
+     - 2.2 ns, 200 MHz
+     - section 9 and 6.1, unchanged
+   * - tile port budgets
+     - 250 ps in, 200 ps out
+     - section 9: derived in picoseconds from the boundary paths, which do not
+       change; the tile keeps 355 ps from an input pin to its register
+   * - port registers
+     - within sign-off's bound of the mean clock arrival
+     - sign-off's clocks check, as before
+   * - crossings and asynchronous inputs (``set_max_delay``)
+     - 625 ps
+     - section 9: one core period
+   * - clock transition at SS, both levels and modes
+     - ``clk`` 62 ps, ``pclk`` 80 ps
+     - section 6.3: a tenth of the period, rounded down; ``pclk`` unchanged
+   * - clock insertion and skew over both levels at SS
+     - at most 650 ps and 120 ps
+     - section 6.2, unchanged
+   * - SLVT share of all cells
+     - at most 32%
+     - the requirements
+   * - channels between tiles
+     - at most 12 um
+     - section 7, unchanged
+   * - pixels a cycle at the peak workload and at the run-rate limit
+     - 128
+     - the requirements; the function is release 1.1's
+   * - scan shift
+     - 100 MHz
+     - section 6.1, unchanged
+   * - static drop per rail at 1.25 times the grade's peak-workload power
+     - at most 3% in each of the eight tile placements and in the top
+     - section 8.1; shares at the workload's power of 0.6% in a tile and 1.8%
+       from the bumps, which the locked limits hold
+   * - die, bumps, top pins, tile outline
+     - 480.60 x 282.96 um, release 1.1's bumps and pins, tile 100.44 x 115.29 um
+     - drop-in for release 1.1
+
+The constraints of the grade are ``constraints/hmt_tile_g1600_func.sdc``,
+``hmt_tile_g1600_shift.sdc``, ``hmt_top_g1600_func.sdc`` and
+``hmt_top_g1600_shift.sdc``. Each sets the core period to 625 ps and reads
+release 1.0's SDC of its level and mode, whose clock period and crossing bounds
+follow it, and then the grade's clock transition limits
+(``constraints/hmt_*_g1600_clock_limits.sdc``). Unlike release 1.1's, the layout
+flow of the grade reads the limits too, so that the tree is built to them.
+
+12.2 Build
+----------
+
+The grade's function is release 1.1's: its sources are the patched copy under
+``build/eco1/src`` (section 11.1), and ``rtl/`` stays release 1.0's. The grade's
+design files, written by ``scripts/grade_designs.py`` into ``build/g1600/src``,
+are the copy's with ``clk`` at 625 ps and the grade's SDCs.
+
+``flow/g1600.mk`` runs the stage scripts of the flow, unchanged, under
+``build/g1600``. The grade's settings are ``flow/g1600/hmt_tile.cfg.tcl`` and
+``flow/g1600/hmt_top.cfg.tcl``, which the flow reads after each level's own
+settings and which replace what they set. Both levels are synthesized, placed,
+clocked, routed and filled, with scan chains and clock gating, the tile's views
+at SS, TT and FF feed the top, and the last violations are fixed by the flow's
+ECO stage on each routed database. The databases of releases 1.0 and 1.1 are
+not touched, and make checks their final DEFs against the checksums of run 014.
+
+The pins of both levels are release 1.1's, taken from its final DEFs into
+``flow/g1600/hmt_tile.pins`` and ``hmt_top.pins``, which the floorplans place
+exactly. The die, the tile sites and the bumps follow from the same settings as
+before. Make compares the grade's abstracts with release 1.1's (outline, every
+signal pin's layer and shape) and the top's bump list with release 1.0's, which
+release 1.1 keeps, and sign-off holds the pins, their order and the outline of
+each level against release 1.1's final DEF.
+
+The top's tree script builds release 1.0's tree, whose first H-tree split and
+``pclk`` pin net are over the grade's limits (section 6.3 and 11.4). The grade's
+top therefore runs the clock ECO script of release 1.1 on its routed database,
+with the grade's limits and the same 2 ps margin, before its final stage. It
+adds a buffer halfway along each branch of the first split, and the repeater
+row beside the ``pclk`` pin. The tile's tree meets the limit as built.
+
+12.3 Closure
+------------
+
+At 625 ps release 1.1's layouts miss setup by about 14 ps in the tile, 30 ps at
+the top (``pix_valid`` to ``u_pixel_input.pad_beat``, a port path) and 31 ps in
+flat timing. The grade closes by physical means:
+
+- Synthesis at 625 ps, with the kit's SLVT cells beside its LVT cells, so that
+  the mapper takes SLVT where slack needs it (4.1% of the tile's cells at
+  synthesis, against 1.1% in release 1.1), and the layout's timing repair sizes
+  and swaps threshold voltage in the same way.
+- Timing repair past zero at placement (10 ps at both levels), since routed
+  slack read up to 25 ps below the placed estimate in release 1.0.
+- The pixel input's registers near the west pins and the record port's slots
+  and skid near the east pins, as in release 1.0's floorplan (section 7).
+- The same trees and tree budgets (section 6.2), built to the grade's clock
+  transition limits.
+
+12.4 Power and drop
+-------------------
+
+The grid is release 1.1's at both levels. Dynamic power grows with the clock,
+by 1.067 at the same activity, and SLVT cells leak more at SS, 100 C, so the
+grade's workload power and its drop are taken again from its own sign-off runs:
+each tile copy's power from its own activity, the block's and the spine's, and
+each placement's drop at 1 and 1.25 times, against release 1.1's figures.
+
+12.5 Sign-off
+-------------
+
+The grade is signed off by ``signoff/hmt_tile_g1600.toml`` and
+``hmt_top_g1600.toml``, which include the locked limits of each level and read
+the grade's SDCs. A goal bounds the clock period of ``clk`` at 0.625 ns at both
+levels and the longest ``set_max_delay`` at 0.625 ns at the top, so that a
+slower SDC cannot pass as the grade. The own scripts run on the grade's sign-off
+runs and layouts with the grade's SDCs, whose clock transition limits the
+clock-slew script judges.

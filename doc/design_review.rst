@@ -293,3 +293,170 @@ tile, it passes ``test=frames``, ``stall``, ``reset_core``, ``disable``, ``hold`
 ``random``, ``shapes`` and ``run_limit`` with the same check, and its four chains
 shift with the lengths given in E3. The ``make eco1`` run found its abstract equal
 to release 1.0's.
+
+5 Release 2.0 review
+====================
+
+The plan of the 1.6 GHz grade (design specification, section 12) was read with
+its make file, settings, SDCs and sign-off configurations, against a clean build
+of releases 1.0 and 1.1 and the grade's first tile layout under ``build/g1600``.
+The timing figures come from the flat timing and clock-slew scripts and from
+timing sessions of one level, all run outside the repository on that build's
+release 1.1 sign-off runs and release 1.0 final top, read with the grade's SDCs.
+The power and drop figures are release 1.1's sign-off figures scaled by the kit's
+Liberty leakage at SS, 100 C, and are estimates. A fault is listed only with a
+failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - G1
+     - The grade's top is built by the flow's stages alone, and the clock ECO of
+       section 11.4 is not one of them. The top's tree script places its buffers
+       by distance and reads no limit, so it builds release 1.0's tree again. On
+       release 1.0's final top at SS, with the flow's extraction and
+       ``hmt_top_g1600_func.sdc``, ``clock_pair_0/A`` and ``clock_pair_1/A`` read
+       73.8 and 74.6 ps against 62 ps, ``clkbuf_0_pclk/A`` 88.6 ps against 80 ps,
+       and the gated clocks of ``u_record_fifo2`` entries 20 and 30 read 62.0 to
+       62.5 ps. Run 013 found that a buffer where rows exist leaves ``pclk`` at
+       86.3 ps. Release 1.1's own layouts also fail the clock-slew script with
+       the grade's SDCs, with 63.7 ps at ``clkbuf_leaf_0_u_class_fifo__03070_/A``
+       in all eight tiles. The grade's tile, whose tree is built to the limit,
+       reads at most 57.5 ps after routing (``clkbuf_3_1__f_clk/A``, tile alone).
+     - high
+     - The grade's top runs the clock ECO stage with the grade's limits file on
+       its routed database before the final stage. Otherwise the tree script
+       must put a buffer halfway along each first branch of the H-tree and the
+       floorplan must make the row beside the ``pclk`` pin. Either way the record
+       FIFOs' gated clocks are held 2 ps below the limit, as in the clock ECO.
+     - ``signoff-clock-slew`` with the grade's SDCs on the grade's sign-off runs,
+       both modes, SS and FF
+   * - G2
+     - Flat timing of release 1.1 with the grade's SDCs misses setup at SS at
+       five top port ends: ``rec_tready`` to
+       ``u_record_merge.g_column[3].g_port.two_full`` by 31.4 ps, ``pix_valid`` to
+       ``u_pixel_input.pad_beat[2]`` by 28.9 ps, ``pix_sof`` to
+       ``trailing_due[2]`` by 28.0 ps, ``pix_data[7]`` to ``pixels_q[7]`` by
+       19.7 ps and ``rec_tready`` to ``read_slot`` by 18.8 ps. Section 12.3 names
+       only the pixel end. The capture clocks arrive at 510.0 and 523.6 ps
+       (early, derated) against 595.6 ps at the reference pin (late, derated), so
+       the derates on the top's tree of about 555 ps cost every top port about
+       56 ps at any period. Eight of the ten cells of the pixel path are SLVT
+       already. The two LVT cells left (OR2x2 29.3 ps, AO32x1 39.9 ps) would
+       gain about 14 ps as SLVT, taking the 21% that SLVT saves on an SDFHx1's
+       clock-to-output at SS (60.2 against 47.3 ps). Hold buffers add 44.9 ps to
+       the pixel path and 63.3 ps to the record path at SS, and 19.6 and 28.0 ps
+       at FF, where these ends hold by 47.7 and 26.8 ps.
+     - high
+     - Section 12.3 names both ends and closes each by its own numbers. At
+       ``pad_beat[2]`` the two hold buffers are removed, which leaves 28.1 ps of
+       hold at FF and about 16 ps of setup at SS. At ``two_full`` one of the two
+       hold buffers is removed (about 12.8 ps of hold left at FF), and the
+       AO32x1, the AND2x2 and the input BUFx2 (118 ps at SS) take SLVT. Hold at
+       the top's port ends is repaired against the extracted FF figure, so that
+       no buffer is kept that setup at SS cannot afford.
+     - sign-off setup slack at SS of the grade's top, and
+       ``signoff-flat-timing`` with the grade's SDCs
+   * - G3
+     - The locked limits bound ``set_max_delay`` at 0.667 ns (``max_delay_ns``),
+       and the grade's configurations bound only ``period_clk_ns``. A grade SDC
+       whose crossings and asynchronous inputs kept 667 ps would pass sign-off.
+       Release 1.1's top reports ``max_delays_ns`` 0.667.
+     - medium
+     - ``signoff/hmt_top_g1600.toml`` gets a goal of ``max_delays_ns`` at most
+       0.625.
+     - the goals check of the grade's top
+   * - G4
+     - The grade's netlist of each level depends only on
+       ``constraints/LEVEL_g1600_func.sdc``, which takes the clock, port
+       budgets, derates and uncertainty from ``constraints/LEVEL_func.sdc`` and
+       the limit from the grade's limits file. With the grade's variables,
+       ``make -n -W constraints/hmt_tile_func.sdc`` redoes the tile's repair
+       stage but not its synthesis, and so does a newer
+       ``hmt_tile_g1600_clock_limits.sdc``. A changed budget would reach the
+       layout on a netlist mapped for the old one.
+     - medium
+     - The synthesis rule of the flow also depends on a list of SDCs that a
+       level's own SDC reads, which the grade sets to the SDCs of its common
+       files.
+     - ``make -n -W constraints/hmt_tile_func.sdc`` with the grade's variables
+       lists the tile's synthesis
+   * - G5
+     - ``make signoff-power-tiles`` passes no design file, so the per-copy power
+       script simulates ``design.json``, with release 1.0's bench and ``clk`` at
+       0.667 ns. The grade's own-script variables set only its SDCs for it. On
+       the grade's netlists the workload would run at 1/1.067 of the grade's
+       rate, and so would the dynamic power, and release 1.0's bench expects
+       frame-end records without the ``records`` field that the grade's tile
+       fills. Section 12.4 takes each copy's power from this target. This is
+       found by reading, and the target was not run.
+     - medium
+     - The target takes the design file from a variable, set to
+       ``build/g1600/src/design.json`` with the grade's other variables.
+     - ``make signoff-power-tiles`` on the grade, whose pixel stream must span
+       720 ns (1,152 cycles of 0.625 ns, as the grade's bench printed)
+
+The limits below were worked through as well, and none gave a failing case. The
+grade's tile figures are those of its ECO stage on the flow's extraction, tile
+alone.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 57 25
+
+   * - Limit
+     - Case worked
+     - Covered by
+   * - SLVT leakage, power and drop
+     - At SS, 100 C the kit's SLVT cells leak 6.35 to 6.43 times their LVT
+       twins (INVx1 4.83 and 30.70 nW, SDFHx1 25.34 and 161.62 nW, BUFx12f 77.35
+       and 492.58 nW). The grade's tile has 3,297 SLVT cells of 38,545 (8.6%),
+       146 of them among its 183 clock gates. Scaled from release 1.1's 20.78 mW
+       (0.69 mW leakage), the tile draws about 22.3 mW with the dynamic part
+       times 1.067 and 0.87 mW leakage. Its own drop on VDD is then about 0.52%
+       (share 0.6%), and the worst placement (``u_tile1``) about 2.34% at 1.25
+       times (limit 3%). At the 32% cap the figures are 1.67 mW, 23.1 mW, 0.54%
+       and 2.42%. The tile's share is reached at about 25.7 mW.
+     - the power and drop of the grade's sign-off runs, ``signoff-tile-ir``, and
+       ``make signoff-power-tiles`` after G5
+   * - Hold at FF with SLVT
+     - An SLVT SDFHx1 launches 4.4 ps earlier at FF (clock-to-output 26.2
+       against 30.6 ps at 1.5 fF and 20 ps clock slew). Release 1.1's flat hold
+       at FF is 6.0 ps, on a class FIFO scan path with an LVT launch. The
+       grade's tile has 255 SLVT flops and holds by 10.3 ps at FF, with 1,537
+       hold buffers against release 1.1's 1,461.
+     - sign-off hold at FF of both levels, and ``signoff-flat-timing`` at FF
+   * - The merger's two cycles
+     - Neither level's SDC has a multicycle path or a false path within
+       ``clk``. The only exceptions are the bounded crossings and asynchronous
+       inputs. Each of the merger's two cycles is a register stage timed in one
+       period (run 002), so nothing rests on 2 x 667 ps and nothing changes at
+       1,250 ps. The grade's tile meets setup by 38.8 ps at SS.
+     - sign-off's exceptions check and setup at SS of the grade's tile
+   * - Scan shift and the mode change
+     - Shift stays at 100 MHz, and only its crossing bound moves to 625 ps. The
+       worst shift path of release 1.1 is such a crossing (APB write data), with
+       490.8 ps of slack at 667 ps. ``scan_en`` and ``test_mode`` are constants
+       of each mode, so the change of mode is timed in neither, as in release
+       1.1.
+     - sign-off slack in shift mode of the grade's top, and
+       ``signoff-scan-tile`` and ``signoff-scan-top``
+   * - Tile utilization
+     - The grade's tile holds 7,386 um2 of cells (65%) against release 1.1's
+       7,344 um2. The template array's band is filled to 37.9% against 37.7%,
+       and the south band to 87.1% against 87.6%.
+     - ``signoff-floorplan`` on the grade's final tile
+   * - SDC reading
+     - Sign-off's early run on the grade's tile after the clock tree passed its
+       sdc, constrained and exceptions checks, and synthesis read ``clk`` at
+       625 ps.
+     - the grade's early sign-off runs of both levels
+
+The top's own power was not scaled, since the grade's top is not yet built, and
+a workload hotter than the requirement's in the west tiles was not simulated.

@@ -35,6 +35,24 @@ hmt_tile_eco1,setup_slack_ns,0.027753
 hmt_tile_eco1,synth_cells,33861
 hmt_tile_eco1,timed_endpoints,44980
 hmt_tile_eco1,wire_length_um,292794
+hmt_tile_g1600,bench_cycles,5682
+hmt_tile_g1600,bench_pixels_per_cycle,128
+hmt_tile_g1600,bench_pixels_per_cycle_bunched,128
+hmt_tile_g1600,bench_pixels_per_cycle_spread,128
+hmt_tile_g1600,bench_workload_end_ns,2992
+hmt_tile_g1600,bench_workload_start_ns,2272
+hmt_tile_g1600,cell_area_um2,7342.49
+hmt_tile_g1600,core_area_um2,11347.9
+hmt_tile_g1600,die_area_um2,11579.7
+hmt_tile_g1600,excepted_endpoints,0
+hmt_tile_g1600,exceptions,5
+hmt_tile_g1600,hold_slack_ns,0.010011
+hmt_tile_g1600,period_ns,0.625
+hmt_tile_g1600,power_mw,22.1739
+hmt_tile_g1600,setup_slack_ns,0.044682
+hmt_tile_g1600,synth_cells,34025
+hmt_tile_g1600,timed_endpoints,44980
+hmt_tile_g1600,wire_length_um,284727
 hmt_top,bench_cycles,5407
 hmt_top,bench_pixels_per_cycle,128
 hmt_top,bench_pixels_per_cycle_bunched,128
@@ -73,3 +91,22 @@ hmt_top_eco1,setup_slack_ns,0.012507
 hmt_top_eco1,synth_cells,33068
 hmt_top_eco1,timed_endpoints,76628
 hmt_top_eco1,wire_length_um,398422
+hmt_top_g1600,bench_cycles,5682
+hmt_top_g1600,bench_pixels_per_cycle,128
+hmt_top_g1600,bench_pixels_per_cycle_bunched,128
+hmt_top_g1600,bench_pixels_per_cycle_spread,128
+hmt_top_g1600,bench_workload_end_ns,2992
+hmt_top_g1600,bench_workload_start_ns,2272
+hmt_top_g1600,cell_area_um2,9596.21
+hmt_top_g1600,core_area_um2,135167
+hmt_top_g1600,die_area_um2,135991
+hmt_top_g1600,excepted_endpoints,356
+hmt_top_g1600,exceptions,17
+hmt_top_g1600,hold_slack_ns,0.009767
+hmt_top_g1600,max_delays_ns,0.625
+hmt_top_g1600,period_ns,0.625
+hmt_top_g1600,power_mw,192.022
+hmt_top_g1600,setup_slack_ns,0.013923
+hmt_top_g1600,synth_cells,33106
+hmt_top_g1600,timed_endpoints,76628
+hmt_top_g1600,wire_length_um,400821

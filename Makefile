@@ -313,7 +313,8 @@ handoff-case:
 IMAGE_DIR  ?= doc/images
 IMAGE_LOGS ?= $(BUILD_DIR)/images
 
-# The pictures show the released layouts, those of release 2.0.
+# The routed pictures show the released layouts, those of release 2.0; the
+# unit picture, which the integration notes explain, release 1.0's placement.
 IMAGE_BUILD ?= $(BUILD_DIR)/g1600
 
 # $(call image_run,DEF,NAME,VARIABLES,GUI OPTION)
@@ -329,6 +330,6 @@ images:
 	$(call image_run,$(IMAGE_BUILD)/hmt_tile/final/hmt_tile.def,hmt_tile,IMAGE_WIDTH=400)
 	$(call image_run,$(IMAGE_BUILD)/hmt_top/final/hmt_top.def,hmt_top,IMAGE_WIDTH=800 IMAGE_MACRO_LEFS="$(hmt_top_MACRO_LEFS)")
 	$(call image_run,$(IMAGE_BUILD)/hmt_top/final/hmt_top.def,hmt_top_grid,IMAGE_WIDTH=1200 IMAGE_GRID=1 IMAGE_MACRO_LEFS="$(hmt_top_MACRO_LEFS)")
-	$(call image_run,$(IMAGE_BUILD)/hmt_tile/place/hmt_tile.def,hmt_tile_units,IMAGE_WIDTH=600 \
-	    IMAGE_BANDS=$(IMAGE_BUILD)/hmt_tile/place/bands.txt IMAGE_CONFIG=flow/hmt_tile.cfg.tcl,-gui)
+	$(call image_run,$(BUILD_DIR)/hmt_tile/place/hmt_tile.def,hmt_tile_units,IMAGE_WIDTH=600 \
+	    IMAGE_BANDS=$(BUILD_DIR)/hmt_tile/place/bands.txt IMAGE_CONFIG=flow/hmt_tile.cfg.tcl,-gui)
 	ls -l $(IMAGE_DIR)/*.png

@@ -191,12 +191,15 @@ def logic(function, names):
 # Workload with the final netlists of both levels
 # ============================================================================
 
+# The workload's run may carry more plusargs, such as the cases folder of a
+# patched copy.
 def bench_of(design):
     spec = json.loads(need(design).read_text())
     bench = spec.get("bench", {})
-    if "+test=workload" not in bench.get("plusargs", []):
-        fail(f"the bench of {design} has no +test=workload")
-    return bench["top"], bench["files"], spec["clocks"][0]["period_ns"]
+    runs = [run.split() for run in bench.get("plusargs", []) if "+test=workload" in run.split()]
+    if len(runs) != 1:
+        fail(f"the bench of {design} has {len(runs)} runs with +test=workload")
+    return bench["top"], bench["files"], spec["clocks"][0]["period_ns"], runs[0]
 
 
 def run(command, log, cwd=None):
@@ -215,7 +218,7 @@ def figure(text, name, log):
 # The workload runs once whole and once again up to the end of its pixel
 # stream, sampling only the stream there.
 def simulate(work, design, flats, threads):
-    top, files, period = bench_of(design)
+    top, files, period, plusargs = bench_of(design)
     sim = work / "sim"
     sim.mkdir(parents=True, exist_ok=True)
     here = Path(__file__)
@@ -234,7 +237,7 @@ def simulate(work, design, flats, threads):
         if status or not binary.is_file():
             fail(f"the simulator build ended with {status}, see {sim / 'build.log'}")
 
-    bench = [str(binary), "+verilator+seed+1", "+test=workload", f"+period_ns={period}"]
+    bench = [str(binary), "+verilator+seed+1", *plusargs, f"+period_ns={period}"]
     status, text = run(bench + [f"+power_counts={work / 'run.counts'}"], sim / "run.log")
     if status or not re.search(r"^BENCH PASS$", text, re.M):
         fail(f"the workload did not pass ({status}), see {sim / 'run.log'}")

@@ -336,7 +336,9 @@ failing case.
        floorplan must make the row beside the ``pclk`` pin. Either way the record
        FIFOs' gated clocks are held 2 ps below the limit, as in the clock ECO.
      - ``signoff-clock-slew`` with the grade's SDCs on the grade's sign-off runs,
-       both modes, SS and FF
+       both modes, SS and FF. Mended as the first fix says: the flow runs the
+       clock ECO script on a level that names clock limits, and run 016 reads
+       57.7 ps on ``clk`` and 58.1 ps on ``pclk``.
    * - G2
      - Flat timing of release 1.1 with the grade's SDCs misses setup at SS at
        five top port ends: ``rec_tready`` to
@@ -362,7 +364,9 @@ failing case.
        the top's port ends is repaired against the extracted FF figure, so that
        no buffer is kept that setup at SS cannot afford.
      - sign-off setup slack at SS of the grade's top, and
-       ``signoff-flat-timing`` with the grade's SDCs
+       ``signoff-flat-timing`` with the grade's SDCs. The grade's own top, laid
+       out afresh at 625 ps, met setup without these edits: +13.9 ps at the top
+       and +16.1 ps flat in run 016, so none of them was made.
    * - G3
      - The locked limits bound ``set_max_delay`` at 0.667 ns (``max_delay_ns``),
        and the grade's configurations bound only ``period_clk_ns``. A grade SDC
@@ -371,7 +375,8 @@ failing case.
      - medium
      - ``signoff/hmt_top_g1600.toml`` gets a goal of ``max_delays_ns`` at most
        0.625.
-     - the goals check of the grade's top
+     - the goals check of the grade's top; the goal is set, and run 016's top
+       reports ``max_delays_ns`` 0.625
    * - G4
      - The grade's netlist of each level depends only on
        ``constraints/LEVEL_g1600_func.sdc``, which takes the clock, port
@@ -386,7 +391,8 @@ failing case.
        level's own SDC reads, which the grade sets to the SDCs of its common
        files.
      - ``make -n -W constraints/hmt_tile_func.sdc`` with the grade's variables
-       lists the tile's synthesis
+       lists the tile's synthesis; mended by ``LEVEL_SDC_READS`` in the flow's
+       synthesis rule, which the grade sets
    * - G5
      - ``make signoff-power-tiles`` passes no design file, so the per-copy power
        script simulates ``design.json``, with release 1.0's bench and ``clk`` at
@@ -400,7 +406,11 @@ failing case.
      - The target takes the design file from a variable, set to
        ``build/g1600/src/design.json`` with the grade's other variables.
      - ``make signoff-power-tiles`` on the grade, whose pixel stream must span
-       720 ns (1,152 cycles of 0.625 ns, as the grade's bench printed)
+       720 ns (1,152 cycles of 0.625 ns, as the grade's bench printed); mended
+       by ``POWER_TILES_DESIGN``, and the script then also takes the workload
+       run's other plusargs (the patched copy's cases folder). On the grade's
+       runs of run 015 the stream spanned 720 ns and the copies drew 21.976 to
+       22.280 mW.
 
 The limits below were worked through as well, and none gave a failing case. The
 grade's tile figures are those of its ECO stage on the flow's extraction, tile

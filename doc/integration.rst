@@ -29,6 +29,11 @@ the figures that come from the layouts and the sign-off runs (with
 ``INTEG_TOP=build/eco1/hmt_top INTEG_TILE=build/eco1/hmt_tile
 SIGNOFF_RUNS=build/eco1/signoff``), and those below are from run 014.
 
+Release 2.0, the 1.6 GHz grade, replaces release 1.1 in place: the die, the
+bumps, the top's pins and the tile's outline and pins are the same, and every
+section below holds for it but for the figures that section 12 gives again.
+``make handoff`` writes the grade's views.
+
 2 Hand-off
 ==========
 
@@ -608,3 +613,147 @@ are left to the chip's sign-off.
      - Static drop at the power of the workload's pixel stream, whose activity
        comes from a simulation without cell delays.
      - Dynamic drop, current density and glitch power.
+
+12 Release 2.0
+==============
+
+Release 2.0 runs ``clk`` at up to 1.6 GHz (625 ps) with release 1.1's function,
+pins, port budgets in picoseconds, bumps and outline (design specification,
+section 12). Both levels were laid out afresh and signed off in run 016, a
+``make signoff`` from a clean clone, and ``make integration-figures`` gave the
+figures below on its layouts and sign-off runs (with ``INTEG_TOP=build/g1600/hmt_top
+INTEG_TILE=build/g1600/hmt_tile SIGNOFF_RUNS=build/g1600/signoff
+FLAT_MODE_SDC=constraints/hmt_top_g1600_MODE.sdc FLAT_LIMITS=``).
+
+The hand-off's SDCs of the grade are written from ``constraints/*_g1600_*.sdc``
+with ``clk`` at 625 ps, the crossings and asynchronous inputs bounded at
+625 ps, and the grade's clock transition limits of 62 ps on ``clk`` and 80 ps on
+``pclk``. The mean clock arrivals over the top's own registers, from which the
+port budgets count, are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Clock
+     - SS (ps)
+     - TT (ps)
+     - FF (ps)
+   * - ``clk``
+     - 556.2
+     - 422.7
+     - 347.5
+   * - ``pclk``
+     - 96.4
+     - 74.8
+     - 62.5
+
+The arrivals at the registers on the port paths and at every flop of both
+levels, in flat timing sessions of both levels on the netlists and extraction
+of the sign-off runs, are listed below, as in section 6.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 9 11 16 10 16 10
+
+   * - Registers
+     - Clock
+     - Count
+     - SS range (ps)
+     - SS mean
+     - FF range (ps)
+     - FF mean
+   * - pixel port
+     - ``clk``
+     - 163
+     - 585.3 to 588.2
+     - 547.8
+     - 366.5 to 368.8
+     - 343.9
+   * - record port
+     - ``clk``
+     - 132
+     - 584.0 to 586.2
+     - 547.5
+     - 364.3 to 367.0
+     - 342.7
+   * - APB port
+     - ``pclk``
+     - 78
+     - 103.5 to 104.8
+     - 96.4
+     - 66.2 to 67.9
+     - 62.5
+   * - every flop
+     - ``clk``
+     - 107,547
+     - 575.9 to 613.7
+     - 555.0
+     - 356.8 to 394.6
+     - 353.6
+   * - every flop
+     - ``pclk``
+     - 85
+     - 103.5 to 104.8
+     - 96.4
+     - 66.2 to 67.9
+     - 62.5
+
+The grade's supply figures at the peak workload, at SS, are listed below. The
+bumps are release 1.0's 45 sites. Each tile copy's own power and the drop
+under it are in the power and drop report (section 7).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 26 12 16
+
+   * - Figure
+     - Value
+     - Limit
+     - Run
+   * - power of the block at the workload
+     - 192.0 mW (305 mA), of which the spine 14.63 mW and each tile 22.17 mW
+     -
+     - 016
+   * - static drop of the top, bumps to the tile pins and the spine's cells
+     - VDD 1.34% (8.43 mV), VSS 1.23% (7.75 mV)
+     - 1.8%
+     - 016
+   * - static drop inside a tile, from its M6 pins
+     - VDD 0.50% (3.15 mV), VSS 0.33% (2.11 mV)
+     - 0.6%
+     - 016
+   * - worst drop under a tile placement at 1.25 times the workload's power
+     - VDD 2.30% (``u_tile0`` and ``u_tile1``), VSS 1.95%
+     - 3%
+     - 016
+
+The grade's chains are listed below, as its clock-tree stages ordered them.
+They hold 107,632 flops, and the longest chain, and so a scan load, is 6,201
+shift cycles as before.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 36 12 22
+
+   * - Chains (``scan_in`` and ``scan_out`` bits)
+     - Level
+     - Clock
+     - Flops a chain
+   * - 4 s and 4 s + 2, the even chains 0 to 30
+     - tile s, its chains 0 and 2
+     - ``clk``
+     - 2,779
+   * - 4 s + 1 and 4 s + 3, the odd chains 1 to 31
+     - tile s, its chains 1 and 3
+     - ``clk``
+     - 2,780
+   * - 32 to 34
+     - top
+     - ``clk``
+     - 6,201
+   * - 35
+     - top
+     - ``pclk``
+     - 85
+

@@ -858,7 +858,198 @@ The power of each copy from its own activity (``make signoff-power-tiles``,
 section 3.1 and 5.3) was not run again for release 1.1; its tables are release
 1.0's.
 
-7 Left out
+7 Release 2.0
+=============
+
+Release 2.0, the 1.6 GHz grade, keeps release 1.1's grid at both levels and its
+bumps. Its power and drop at the workload's pixel stream are listed below
+against release 1.1's, from the whole sign-off runs and ``signoff-power`` and
+``signoff-tile-ir`` of run 016 and run 014.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Release 1.1 (run 014)
+     - Release 2.0 (run 016)
+     - Limit
+   * - tile power
+     - 20.782 mW
+     - 22.174 mW
+     -
+   * - tile leakage
+     - 0.688 mW
+     - 0.865 mW
+     -
+   * - block power
+     - 179.89 mW
+     - 192.02 mW
+     -
+   * - the top's own logic (spine)
+     - 13.63 mW
+     - 14.63 mW
+     -
+   * - tile's own drop, VDD and VSS
+     - 3.05 mV, 1.93 mV (0.48%, 0.31%)
+     - 3.15 mV, 2.11 mV (0.50%, 0.33%)
+     - 0.6%
+   * - top's drop, VDD and VSS
+     - 7.91 mV, 7.25 mV (1.26%, 1.15%)
+     - 8.43 mV, 7.75 mV (1.34%, 1.23%)
+     - 1.8%
+   * - worst placement at 1.25 times, VDD
+     - 2.18% (``u_tile1``)
+     - 2.30% (``u_tile0``, ``u_tile1``)
+     - 3%
+   * - worst placement at 1.25 times, VSS
+     - 1.82% (``u_tile0``, ``u_tile1``)
+     - 1.95% (``u_tile0``, ``u_tile1``)
+     - 3%
+
+The tile draws 6.7% more, as the clock's ratio of 1.067 gives for the dynamic
+part at the same activity per cycle, and its leakage rises by 0.18 mW with
+3,297 SLVT cells (8.6%) against 435. The worst placement keeps 0.70 points of
+margin to the 3% limit at 1.25 times, against 0.82 points in release 1.1, and
+the top's and the tile's shares keep 0.46 and 0.10 points.
+
+The power of each tile copy from its own activity was taken again on the
+grade's sign-off runs of run 015 (``make signoff-power-tiles`` with the grade's
+variables, 71 minutes), whose layouts and sign-off figures are run 016's. The
+pixel stream spans 720 ns, 1,152 cycles of 625 ps. The copies draw 21.976 to
+22.280 mW, and the block 192.13 mW, 0.1% over sign-off's figure, which counts
+every copy at the tile run's 22.174 mW. The drop under each placement, scaled
+as in section 5.3, is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 8 12 12 14 14
+
+   * - Placement
+     - Power (mW)
+     - Net
+     - Top (mV)
+     - Tile (mV)
+     - Workload (%)
+     - 1.25 times (%)
+   * - ``u_tile0``
+     - 22.164
+     - VDD
+     - 8.46
+     - 3.15
+     - 1.84
+     - 2.30
+   * - ``u_tile0``
+     - 22.164
+     - VSS
+     - 7.78
+     - 2.11
+     - 1.57
+     - 1.96
+   * - ``u_tile1``
+     - 22.141
+     - VDD
+     - 8.47
+     - 3.14
+     - 1.84
+     - 2.30
+   * - ``u_tile1``
+     - 22.141
+     - VSS
+     - 7.76
+     - 2.10
+     - 1.57
+     - 1.96
+   * - ``u_tile2``
+     - 22.264
+     - VDD
+     - 7.88
+     - 3.16
+     - 1.75
+     - 2.19
+   * - ``u_tile2``
+     - 22.264
+     - VSS
+     - 6.86
+     - 2.12
+     - 1.42
+     - 1.78
+   * - ``u_tile3``
+     - 22.233
+     - VDD
+     - 7.91
+     - 3.16
+     - 1.76
+     - 2.19
+   * - ``u_tile3``
+     - 22.233
+     - VSS
+     - 6.86
+     - 2.11
+     - 1.42
+     - 1.78
+   * - ``u_tile4``
+     - 22.280
+     - VDD
+     - 5.41
+     - 3.16
+     - 1.36
+     - 1.70
+   * - ``u_tile4``
+     - 22.280
+     - VSS
+     - 4.90
+     - 2.12
+     - 1.11
+     - 1.39
+   * - ``u_tile5``
+     - 22.131
+     - VDD
+     - 5.41
+     - 3.14
+     - 1.36
+     - 1.70
+   * - ``u_tile5``
+     - 22.131
+     - VSS
+     - 4.82
+     - 2.10
+     - 1.10
+     - 1.37
+   * - ``u_tile6``
+     - 22.243
+     - VDD
+     - 4.75
+     - 3.16
+     - 1.25
+     - 1.57
+   * - ``u_tile6``
+     - 22.243
+     - VSS
+     - 4.77
+     - 2.11
+     - 1.09
+     - 1.37
+   * - ``u_tile7``
+     - 21.976
+     - VDD
+     - 4.75
+     - 3.12
+     - 1.25
+     - 1.56
+   * - ``u_tile7``
+     - 21.976
+     - VSS
+     - 4.71
+     - 2.09
+     - 1.08
+     - 1.35
+
+The worst placements are the west column, ``u_tile0`` and ``u_tile1``, at 2.30%
+on VDD and 1.96% on VSS at 1.25 times, as in release 1.1. A hotter workload
+confined to the west tiles was not simulated.
+
+8 Left out
 ==========
 
 The following is not covered by the figures above.

@@ -7,7 +7,99 @@
 Calambac-HMT release notes
 ===============================
 
-1 Release 1.1
+1 Release 2.0
+=============
+
+Release 2.0 of Calambac-HMT is a speed grade of release 1.1: the same function,
+laid out afresh with the core clock ``clk`` at 1.6 GHz (625 ps), in the same
+outline, with the same bumps and pins, so that it takes release 1.1's place in
+the processor's floorplan and package. Every other target is unchanged, port
+budgets included in picoseconds. Every figure of this release comes from run
+016, one ``make signoff`` from a clean clone of commit 422fca7 with
+``TOOL_THREADS=4`` and ``SIGNOFF_JOBS=8``, in which both whole sign-off runs of
+the grade ended in SIGNOFF PASS, every own sign-off script passed at the
+grade's limits, and the rebuilt databases of releases 1.0 and 1.1 came out
+identical to run 014's.
+
+1.1 Change
+----------
+
+Both levels were synthesized at 625 ps from release 1.1's patched sources and
+laid out by the flow's stage scripts with the grade's SDCs and settings (design
+specification, section 12). The pins are release 1.1's, placed exactly, and the
+grade's top runs release 1.1's clock ECO script as a stage to hold its clock
+transitions to the grade's limits of 62 ps on ``clk`` and 80 ps on ``pclk``. The
+grid is unchanged. The grade against release 1.1 is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 1.1 (run 014)
+     - Release 2.0 (run 016)
+   * - period of ``clk``
+     - 667 ps
+     - 625 ps
+   * - worst setup at SS: tile, top, flat
+     - +27.8, +12.5, +10.6 ps
+     - +44.7, +13.9, +16.1 ps
+   * - worst hold at FF: tile, top, flat
+     - +6.1, +10.8, +6.0 ps
+     - +10.0, +9.8, +9.8 ps
+   * - SLVT share of the block
+     - 1.1%
+     - 7.8% (tile 8.6%, top 2.0%)
+   * - insertion delay, skew (every flop, SS)
+     - 614.8 ps, 33.8 ps
+     - 613.7 ps, 37.8 ps
+   * - worst clock transition at SS, ``clk`` and ``pclk``
+     - 63.7 ps, 59.5 ps
+     - 57.7 ps, 58.1 ps
+   * - tile power, block power
+     - 20.78 mW, 179.89 mW
+     - 22.17 mW, 192.02 mW
+   * - worst placement drop at 1.25 times, VDD and VSS
+     - 2.18%, 1.82%
+     - 2.30%, 1.95%
+
+The hand-off (``make handoff``) now writes the grade's views, with SDCs at
+625 ps. ``make signoff-1.1`` and ``make signoff-1.0`` repeat the sign-off of the
+earlier releases.
+
+1.2 Runs
+--------
+
+The runs of this release are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Run
+     - Result
+   * - 015
+     - the grade's first layouts in the working tree: release 1.1's pins taken
+       exactly, the clock ECO stage on the top, and a whole sign-off that
+       recorded the grade's figures
+   * - 016
+     - ``make signoff`` of release 2.0 from a clean clone: SIGNOFF PASS at both
+       levels of the grade, every own script passing, releases 1.0 and 1.1
+       unchanged
+
+1.3 Open items
+--------------
+
+The items below are open in release 2.0. None of them is a failing check.
+
+* The grade's top needs the clock ECO stage after routing, since its tree
+  script does not read the clock transition limits.
+* Sign-off's electrical check does not apply the SDC's clock-path transition
+  limits; the project's clock-slew script judges them.
+* The open items of release 1.1 (section 2.3) stay open, with the same two
+  surviving mutants.
+
+2 Release 1.1
 =============
 
 Release 1.1 of Calambac-HMT is release 1.0 with one change of function: bits
@@ -23,7 +115,7 @@ Commit 0e22b8f is the last that changes the design, the flow, the constraints, a
 bench or a sign-off configuration; the commits after it add documents and run
 records, and mend the hand-off's collection script.
 
-1.1 Change
+2.1 Change
 ----------
 
 The change is an ECO on release 1.0's routed tile. Release 1.0's RTL, bench and
@@ -68,7 +160,7 @@ The hand-off (``make handoff``) now writes release 1.1's views: the tile's from
 the ECO'd database and the top's GDS with the ECO'd tile merged. The sign-off
 of release 1.0 is repeated by ``make signoff-1.0``.
 
-1.2 Runs
+2.2 Runs
 --------
 
 The runs of this release are listed below.
@@ -88,7 +180,7 @@ The runs of this release are listed below.
        levels and every own script passing, the clock-slew script judging the
        limits
 
-1.3 Open items
+2.3 Open items
 --------------
 
 The items below are open in release 1.1. None of them is a failing check.
@@ -99,10 +191,10 @@ The items below are open in release 1.1. None of them is a failing check.
 * Sign-off's electrical check does not apply the SDC's clock-path transition
   limits; the project's clock-slew script judges them.
 * The per-copy power tables of the power and drop report are release 1.0's.
-* The open items of release 1.0 (section 2.3) stay open, with the same two
+* The open items of release 1.0 (section 3.3) stay open, with the same two
   surviving mutants.
 
-2 Release 1.0
+3 Release 1.0
 =============
 
 Release 1.0 of Calambac-HMT is the hardened classifier block ``hmt_top`` in ASAP7
@@ -114,7 +206,7 @@ every own sign-off script passed. Commit 5d3b8d4 is the last that changes the
 design, the flow, the constraints, a bench or a sign-off configuration; the
 commits after it add documents, pictures and run records only.
 
-2.1 Contents
+3.1 Contents
 ------------
 
 The release contains the items listed below. ``make`` builds every result from
@@ -152,7 +244,7 @@ the repository and the installed tools.
        record, the integration notes, the peak-workload power and IR drop report
        and these notes
 
-2.2 Runs
+3.2 Runs
 --------
 
 The runs that signed off this release, and those whose results it carries, are
@@ -176,7 +268,7 @@ listed below.
      - ``make signoff`` from a clean clone with power over the workload's pixel
        stream: SIGNOFF PASS at both levels and every own script passing
 
-2.3 Open items
+3.3 Open items
 --------------
 
 The items below are open in release 1.0. None of them is a failing check, and

@@ -825,14 +825,18 @@ flat timing. The grade closes by physical means:
 
 - Synthesis at 625 ps, with the kit's SLVT cells beside its LVT cells, so that
   the mapper takes SLVT where slack needs it (4.1% of the tile's cells at
-  synthesis, against 1.1% in release 1.1), and the layout's timing repair sizes
-  and swaps threshold voltage in the same way.
+  synthesis, against 1.5% for release 1.1's patched tile at 667 ps), and the
+  layout's timing repair sizes and swaps threshold voltage in the same way.
 - Timing repair past zero at placement (10 ps at both levels), since routed
   slack read up to 25 ps below the placed estimate in release 1.0.
 - The pixel input's registers near the west pins and the record port's slots
   and skid near the east pins, as in release 1.0's floorplan (section 7).
-- The same trees and tree budgets (section 6.2), built to the grade's clock
-  transition limits.
+- The same trees and tree budgets (section 6.2), with the clock ECO stage of
+  section 12.2 on the top.
+
+The grade closed by these means alone, with no RTL change: in run 016 the
+tile meets setup at SS by 44.7 ps, the top by 13.9 ps and flat timing over
+both levels by 16.1 ps, with 7.8% of the block's cells SLVT.
 
 12.4 Power and drop
 -------------------
@@ -841,7 +845,10 @@ The grid is release 1.1's at both levels. Dynamic power grows with the clock,
 by 1.067 at the same activity, and SLVT cells leak more at SS, 100 C, so the
 grade's workload power and its drop are taken again from its own sign-off runs:
 each tile copy's power from its own activity, the block's and the spine's, and
-each placement's drop at 1 and 1.25 times, against release 1.1's figures.
+each placement's drop at 1 and 1.25 times, against release 1.1's figures. In
+run 016 a tile draws 22.17 mW (20.78 mW in release 1.1) and the block
+192.02 mW, and the worst placement drops 2.30% on VDD at 1.25 times
+(the power and drop report, section 7).
 
 12.5 Sign-off
 -------------

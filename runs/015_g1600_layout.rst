@@ -92,3 +92,24 @@ mended before the whole runs: the top's configuration bounds the crossings'
 ``set_max_delay`` at 0.625 ns, the synthesis of each level depends on the
 SDCs that the grade's SDC reads, and the per-copy power script takes the
 grade's design file.
+
+5 Sign-off
+==========
+
+``make signoff`` then ran in the working tree on these layouts, with the
+grade's configurations new, so it recorded their figures
+(``SIGNOFF_RECORD=--record``); ``runs/signoff.csv`` was committed from it. Its
+summary:
+
+.. code-block:: text
+
+   PASS  hmt_tile_g1600  SIGNOFF PASS hmt_tile_g1600: 28 passed; not applicable: macros, antenna, rebuilt, levels, faults, record
+   PASS  hmt_top_g1600  SIGNOFF PASS hmt_top_g1600: 30 passed; not applicable: antenna, rebuilt, faults, record
+   PASS  signoff-scan-tile ... PASS  signoff-clock-slew (every own script)
+   signoff: every level and script passed or had nothing to judge
+
+The rebuilt final DEFs of releases 1.0 and 1.1 passed the check against run
+014's checksums. ``make signoff-power-tiles`` ran afterwards on these two
+sign-off runs (71 minutes), once its script took the workload run's other
+plusargs; its tables are in the power and drop report, section 7. A clean
+clone then repeated the whole sign-off as run 016, with the same final DEFs.

@@ -31,3 +31,4 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,n
 013,2026-12-26,hmt_top,ECO stages,7.4,0.0,10.9,0,0,,,clock ECO on the top (flow's extraction): 3 clock buffers and a row of 22 sites beside the pclk pin; gate PASS against the ECO'd tile's views
 014,2026-12-26,hmt_tile_eco1+hmt_top_eco1,make signoff,12.5,0.0,6.1,0,0,,350736,make signoff of release 1.1 from a clean clone of 0e22b8f (83 min): SIGNOFF PASS at both levels and every own script; clock slew judged (63.7 and 59.5 ps); flat setup 10.6 ps and hold 6.0 ps
 015,2026-12-26,hmt_tile_g1600+hmt_top_g1600,make signoff (working tree),13.9,0.0,9.8,0,0,,349576,first layouts of the 1.6 GHz grade: pins taken from release 1.1, clock ECO stage on the top; make signoff with --record: SIGNOFF PASS at both levels and every own script; flat setup 16.1 ps and hold 9.8 ps
+016,2026-12-26,hmt_tile_g1600+hmt_top_g1600,make signoff,13.9,0.0,9.8,0,0,,349576,make signoff of release 2.0 from a clean clone of 422fca7 (83 min): SIGNOFF PASS at both grade levels with lock and record judged; every own script; releases 1.0 and 1.1 DEFs unchanged; flat setup 16.1 ps and hold 9.8 ps

@@ -2,47 +2,112 @@
 
 Calambac-HMT is the hit-or-miss defect classifier of a reticle inspection
 processor. It takes the thresholded difference image of the die-to-database
-comparator, 128 binary pixels a cycle at 1.5 GHz, matches 11 programmable 7 x 7
-hit-or-miss templates at every pixel, joins the hits of each of four defect
-classes into 8-connected components, and sends one 64-bit record for each
-component on an AXI4-Stream output, with a frame-end record of each tile that
-counts its component records. An APB register block on its own 200 MHz clock
-holds the templates and settings. The block is built in ASAP7 as eight
-identical hardened tiles (`hmt_tile`, one 256-pixel stripe each) in two rows
-and a top (`hmt_top`) whose logic sits in the spine between the rows, with no
-macros: 350,736 placed cells in a die of 480.60 um by 282.96 um.
+comparator, 128 binary pixels a cycle at 1.6 GHz (release 2.0; 1.5 GHz in
+releases 1.0 and 1.1), matches 11 programmable 7 x 7 hit-or-miss templates at
+every pixel, joins the hits of each of four defect classes into 8-connected
+components, and sends one 64-bit record for each component on an AXI4-Stream
+output, with a frame-end record of each tile that counts its component
+records. An APB register block on its own 200 MHz clock holds the templates and
+settings. The block is built in ASAP7 as eight identical hardened tiles
+(`hmt_tile`, one 256-pixel stripe each) in two rows and a top (`hmt_top`) whose
+logic sits in the spine between the rows, with no macros: 349,576 placed cells
+in a die of 480.60 um by 282.96 um.
 
-![Routed top of release 1.1: eight tiles in two rows, the spine between them (run 014)](doc/images/hmt_top.png)
+![Routed top of release 2.0: eight tiles in two rows, the spine between them (run 016)](doc/images/hmt_top.png)
 
 ## Targets and results
 
-Each target of the requirements is listed below against the measured result
-and the run that measured it. Run 014 is one `make signoff` of release 1.1 from
-a clean clone (section "Release 1.1"); the runs are recorded in `runs/`, and
-the main sign-off figures of each configuration in `runs/signoff.csv`. Timing,
-power and drop are at SS (0.63 V, 100 C), hold also at FF. Power is taken over
-the workload's pixel stream.
+Each target of the requirements is listed below against the measured result of
+release 2.0, the 1.6 GHz grade, and the run that measured it. Run 016 is one
+`make signoff` of release 2.0 from a clean clone (section "Release 2.0"); the
+runs are recorded in `runs/`, and the main sign-off figures of each
+configuration in `runs/signoff.csv`. Timing, power and drop are at SS (0.63 V,
+100 C), hold also at FF. Power is taken over the workload's pixel stream.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput, peak workload | 128 pixels a cycle | 128 | 014, bench `test=workload` |
-| Throughput at the run-rate limit | 128 pixels a cycle | 128 with bunched and with spread runs | 014, bench `test=run_limit` |
-| Period, setup at SS | 667 ps | tile +27.8 ps; top +12.5 ps (tile by its view); flat over both levels +10.6 ps | 014 |
-| Hold at FF | 0 | tile +6.1 ps; top +10.8 ps; flat +6.0 ps | 014 |
-| Setup and hold uncertainty | 20 ps, 8 ps | in the SDC of both levels, passed by sign-off's sdc check | 014 |
-| Input and output delays | pixels 270 ps, records 330 ps, APB 2.2 ns | in the SDC, passed by sign-off's sdc check | 014 |
-| Clock insertion delay, every flop of both levels | at most 650 ps | 614.8 ps | 014, `signoff-clock-tree` |
-| Clock skew across both levels | at most 120 ps | 33.8 ps | 014, `signoff-clock-tree` |
-| Clock transition (design specification, section 6.3) | `clk` 65 ps, `pclk` 80 ps | 63.7 ps, 59.5 ps | 014, `signoff-clock-slew` |
-| SLVT share | at most 32% of cells | 1.1% (tile 1.1%, top 1.0%) | 014, `signoff-vt-share` |
-| Tile utilization at RTL freeze | 62% | 62.0% placed (7,033 um2); 65.1% routed after the ECO | 004; 014 |
-| Plain channels between tiles | at most 12 um | 10.01 to 10.06 um | 014, `signoff-floorplan` |
-| Static IR drop at 1.25 x workload power, every tile placement | at most 3% per rail | worst 2.18% (`u_tile1`, VDD); VSS 1.82% | 014, `signoff-tile-ir` |
-| Tile's own drop at workload power (its share) | at most 0.6% | VDD 0.48%, VSS 0.31% (20.78 mW) | 014 |
-| Top's drop at workload power (its share) | at most 1.8% | VDD 1.26%, VSS 1.15% | 014 |
-| Peak-workload power | reported | 20.78 mW a tile; 179.89 mW for the block, 13.63 mW of it in the spine | 014 |
-| ECO of release 1.1 | no cell of release 1.0 moved; cells added within the patch's bound | tile: 107 added (at most 130), 1 removed, 1 resized, 0 moved; top: 3 added, 0 moved | 014, `frozen` and `goals` |
-| Sign-off | SIGNOFF PASS at both levels | tile and top SIGNOFF PASS, every own script PASS | 014, `make signoff` |
+| Throughput, peak workload | 128 pixels a cycle | 128 | 016, bench `test=workload` |
+| Throughput at the run-rate limit | 128 pixels a cycle | 128 with bunched and with spread runs | 016, bench `test=run_limit` |
+| Period, setup at SS | 625 ps (the grade; 667 ps in releases 1.0 and 1.1) | tile +44.7 ps; top +13.9 ps (tile by its view); flat over both levels +16.1 ps | 016 |
+| Hold at FF | 0 | tile +10.0 ps; top +9.8 ps; flat +9.8 ps | 016 |
+| Setup and hold uncertainty | 20 ps, 8 ps | in the SDC of both levels, passed by sign-off's sdc check | 016 |
+| Input and output delays | pixels 270 ps, records 330 ps, APB 2.2 ns | in the SDC, passed by sign-off's sdc check | 016 |
+| Crossings and asynchronous inputs | bounded within one core period | `set_max_delay` 625 ps, bounded at 0.625 ns by a goal of the top's configuration | 016 |
+| Clock insertion delay, every flop of both levels | at most 650 ps | 613.7 ps | 016, `signoff-clock-tree` |
+| Clock skew across both levels | at most 120 ps | 37.8 ps | 016, `signoff-clock-tree` |
+| Clock transition (design specification, sections 6.3 and 12.1) | `clk` 62 ps, `pclk` 80 ps | 57.7 ps, 58.1 ps | 016, `signoff-clock-slew` |
+| SLVT share | at most 32% of cells | 7.8% (tile 8.6%, top 2.0%) | 016, `signoff-vt-share` |
+| Tile utilization at RTL freeze | 62% | 62.0% placed (7,033 um2) at RTL freeze; the grade's tile 64.7% routed | 004; 016 |
+| Plain channels between tiles | at most 12 um | 10.01 to 10.06 um | 016, `signoff-floorplan` |
+| Static IR drop at 1.25 x workload power, every tile placement | at most 3% per rail | worst 2.30% (`u_tile0` and `u_tile1`, VDD); VSS 1.95% | 016, `signoff-tile-ir` |
+| Tile's own drop at workload power (its share) | at most 0.6% | VDD 0.50%, VSS 0.33% (22.17 mW) | 016 |
+| Top's drop at workload power (its share) | at most 1.8% | VDD 1.34%, VSS 1.23% | 016 |
+| Peak-workload power | reported | 22.17 mW a tile; 192.02 mW for the block, 14.63 mW of it in the spine | 016 |
+| Drop-in for release 1.1 | same die, bumps, top pins and tile outline | the abstracts' outlines and every signal pin, and the 45 bumps, equal to release 1.1's; sign-off's frozen check of pins, pin order and outline against release 1.1's DEFs | 016, `g1600-dropin`, `frozen` |
+| Releases 1.0 and 1.1 | databases unchanged | final DEFs of both levels of both releases identical to run 014's | 016, `releases-unchanged` |
+| Sign-off | SIGNOFF PASS at both levels | tile and top SIGNOFF PASS, every own script PASS | 016, `make signoff` |
+
+## Release 2.0
+
+Release 2.0 is a 1.6 GHz speed grade of release 1.1: the same function, laid
+out afresh with `clk` at 625 ps, in the same outline, with the same bumps and
+pins, so that the processor's floorplan and package take it in place of release
+1.1 (design specification, section 12). Its sources are release 1.1's patched
+copy under `build/eco1/src`; `rtl/` stays release 1.0's. `flow/g1600.mk` runs
+the flow's stage scripts under `build/g1600` with the grade's SDCs
+(`constraints/*_g1600_*.sdc`, which set the period and read release 1.0's) and
+settings (`flow/g1600/`), which take release 1.1's pins and repair setup past
+zero at placement. The grade's top runs release 1.1's clock ECO script as a
+stage before its final stage, which mends the H-tree's first split and the
+`pclk` pin net against the grade's limits. Synthesis at the grade's period
+takes SLVT where slack needs it, which closed both levels without an RTL
+change. The grid is release 1.1's at both levels: at the grade's power it
+keeps 0.70 points of margin to the 3% limit under the worst placement.
+
+![Routed tile of release 2.0 in its own frame, the spine to the south (run 016)](doc/images/hmt_tile.png)
+
+The figures of release 2.0 come from run 016, one `make signoff` from a clean
+clone of commit 422fca7 with an empty `build/`, `TOOL_THREADS=4` and
+`SIGNOFF_JOBS=8`, which compared its figures with those that run 015 recorded.
+The table below lists the grade against release 1.1 (run 014).
+
+| Figure | Release 1.1 (run 014) | Release 2.0 (run 016) |
+|---|---|---|
+| Period of `clk` | 667 ps | 625 ps |
+| Worst setup at SS: tile, top, flat | +27.8, +12.5, +10.6 ps | +44.7, +13.9, +16.1 ps |
+| Worst hold at FF: tile, top, flat | +6.1, +10.8, +6.0 ps | +10.0, +9.8, +9.8 ps |
+| SLVT share: tile, top, block | 1.1%, 1.0%, 1.1% | 8.6%, 2.0%, 7.8% |
+| Placed cells: tile, top, block | 38,590, 42,016, 350,736 | 38,545, 41,216, 349,576 |
+| Cell area: tile, top | 7,343.7 um2, 9,586.3 um2 | 7,342.5 um2, 9,596.2 um2 |
+| Clock insertion, skew (every flop, SS) | 614.8 ps, 33.8 ps | 613.7 ps, 37.8 ps |
+| Worst clock transition at SS: `clk`, `pclk` | 63.7, 59.5 ps (limits 65, 80) | 57.7, 58.1 ps (limits 62, 80) |
+| Power: tile, block, spine | 20.78, 179.89, 13.63 mW | 22.17, 192.02, 14.63 mW |
+| Leakage of a tile at SS | 0.69 mW | 0.86 mW |
+| Drop: tile's own VDD, VSS | 0.48%, 0.31% | 0.50%, 0.33% |
+| Drop: top's VDD, VSS | 1.26%, 1.15% | 1.34%, 1.23% |
+| Worst placement at 1.25 times: VDD, VSS | 2.18% (`u_tile1`), 1.82% | 2.30% (`u_tile0`, `u_tile1`), 1.95% |
+
+Both levels are signed off. Each whole sign-off run ended in SIGNOFF PASS,
+every own script passed on those two runs and the grade's layouts, and the
+rebuilt databases of releases 1.0 and 1.1 were identical to run 014's. The
+release notes are in `doc/release_notes.rst`, the grade's power and drop in the
+power and drop report (section 7) and its integration figures in the
+integration notes (section 12). CI took 34 minutes (`.ci/run` on a clean clone
+of bbcb982 with an empty home folder, while a whole sign-off run shared the
+machine), its two halves side by side.
+
+The items below are open. None of them is a failing check.
+
+- The grade's top runs a clock ECO stage after routing, because its tree
+  script builds release 1.0's tree, whose first H-tree split and `pclk` pin net
+  are over the grade's limits; the tree script itself does not read the
+  limits.
+- Sign-off's electrical check does not apply the SDC's clock-path transition
+  limits, so `signoff-clock-slew` alone judges them.
+- The tile's routed utilization is 64.7% by the floorplan script (65.1% by
+  sign-off), against the 62% at placement that RTL freeze fixed.
+- The open items of release 1.1 below stay as they were, among them the two
+  surviving mutants of the top's draw and the top's branch coverage of 99.46%.
 
 ## Release 1.1
 
@@ -159,8 +224,8 @@ The items below are open. None of them is a failing check.
 | `eco/` | release 1.1: the patches of the RTL, the model and the benches, the make rules of its ECO stages, and the script that points the patched copy's design files at its sources |
 | `tb/` | the self-checking top-level testbench, and a tile bench for the tile's reset rule |
 | `model/`, `tests/` | the reference model, its tests, the case generator, the generated test cases and hand-written bad inputs |
-| `constraints/` | SDC of each level in the modes `func` and `shift`, and the clock transition limits of release 1.1 |
-| `flow/` | the layout flow, one Tcl script a stage, driven by `flow/flow.mk`, the gate on each final database, and the ECO stages (`eco_patch.tcl`, `eco_clock.tcl`) |
+| `constraints/` | SDC of each level in the modes `func` and `shift`, the clock transition limits of release 1.1, and the SDCs and limits of the 1.6 GHz grade (`*_g1600_*`) |
+| `flow/` | the layout flow, one Tcl script a stage, driven by `flow/flow.mk`, the gate on each final database, the ECO stages (`eco_patch.tcl`, `eco_clock.tcl`), and release 2.0's make file (`flow/g1600.mk`) with the grade's settings and pin places (`flow/g1600/`) |
 | `scripts/` | the own sign-off scripts (`scripts/checks.mk`), the hand-off, the floorplan check, the GDS merge and the pictures |
 | `signoff/` | sign-off configurations and the specification's locked limits |
 | `doc/` | the design and interface specifications, the review record, the integration notes, the power and drop report and the release notes |
@@ -182,26 +247,33 @@ placement.
 
 The test command is `make ci`, which `.ci/run` calls after installing pytest and
 NumPy. It runs two halves side by side. The function half runs the model tests
-of both releases, the records checks of both benches on their bad input, and
-the lock, design, bench, coverage and mutants checks of the sign-off
-configurations of release 1.1 on the patched copy. The layout half runs
-equivalence of the synthesized netlists with the RTL, the floorplan check, the
-early constraint check of each placed level, the flow of both levels at full
-size to GDS with the gate on each final database, the ECO stages with their
-gates, equivalence of the ECO'd tile with the resynthesized patched RTL, the
-ECO'd views and the top, equivalence of each final netlist with its synthesized
-one, and each own script on its bad input. The whole sign-off runs are not part
-of it. Release 1.0's RTL and bench are frozen by the lock, and `make
-signoff-1.0` repeats their checks.
+of both releases, the records checks of both benches on their bad input, the
+lock, design, bench, coverage and mutants checks of the sign-off configurations
+of release 1.1 on the patched copy, and the lock and design checks of release
+2.0's. The layout half runs equivalence of the synthesized netlists with the
+RTL, the floorplan check, the early constraint check of each placed level, the
+flow of both levels at full size to GDS with the gate on each final database,
+the ECO stages with their gates, equivalence of the ECO'd tile with the
+resynthesized patched RTL, the ECO'd views and the top, and the check of
+releases 1.0 and 1.1's final DEFs against run 014's. It then synthesizes the
+1.6 GHz grade and proves it equal to the patched RTL, runs the early
+constraint checks of its placed levels, lays both levels out to GDS through
+their gates, proves each final netlist equal to its synthesized one and checks
+the grade's abstracts and bumps against release 1.1's. Last come equivalence
+of each final netlist with its failing case, and each own script and check on
+its bad input. The whole sign-off runs are not part of it. Release 1.0's RTL
+and bench are frozen by the lock, and `make signoff-1.0` repeats their checks.
 
 | Command | Result |
 |---|---|
 | `make ci` | the landing check above |
-| `make signoff` | signs off release 1.1: builds release 1.0's levels to GDS and views from whatever `build/` holds, runs the ECO stages and the top's ECO under `build/eco1`, then `signoff run signoff/hmt_tile_eco1.toml` into `build/eco1/signoff/hmt_tile`, then `signoff run signoff/hmt_top_eco1.toml` into `build/eco1/signoff/hmt_top` with the tile's report, then every own script on those two runs and the ECO'd layouts; prints one line a configuration and a script (N/A for a script that judged nothing), and fails if a run says anything but SIGNOFF PASS or a script fails. Run 014 used `TOOL_THREADS=4` (layout) and `SIGNOFF_JOBS=8` (sign-off) and took 83 minutes |
+| `make signoff` | signs off release 2.0: builds releases 1.0 and 1.1 from whatever `build/` holds and checks their final DEFs against run 014's (`runs/014_final_defs.sha256`), beside the grade's tile under `build/g1600`; runs `signoff run signoff/hmt_tile_g1600.toml` into `build/g1600/signoff/hmt_tile` while the grade's top is laid out, proves both grade netlists equal to their synthesized ones and checks the grade's abstracts and bumps against release 1.1's; then `signoff run signoff/hmt_top_g1600.toml` into `build/g1600/signoff/hmt_top` with the tile's report, then every own script on those two runs and the grade's layouts; prints one line a configuration and a script (N/A for a script that judged nothing), and fails if a run says anything but SIGNOFF PASS or a script fails |
+| `make signoff-1.1` | repeats release 1.1's sign-off (run 014): the ECO stages under `build/eco1`, both ECO configurations' whole runs into `build/eco1/signoff`, and the own scripts |
 | `make signoff-1.0` | repeats release 1.0's sign-off (run 012): both levels' whole runs into `build/signoff` and the own scripts, with no clock transition limit |
+| `make g1600` | release 2.0's layouts: both levels of the grade to GDS and views through their gates, equivalence of each final netlist, and the drop-in check, under `build/g1600` (`make g1600-TARGET` runs a target of `flow/flow.mk` for the grade, such as `g1600-hmt_tile-place`) |
 | `make eco1` | the ECO stages of release 1.1, their gates, the proof of the ECO'd tile, its views and the top's ECO, under `build/eco1` |
-| `make signoff-own` | the own scripts alone, on the whole runs in `build/signoff` (release 1.1's: `make signoff-own BUILD_DIR=build/eco1 SIGNOFF_RUNS=build/eco1/signoff OWN_DIR=build/eco1/ownchecks RESET_X_DESIGN=build/eco1/src/design.json`) |
-| `make handoff` | every hand-off view of release 1.1, read back once, in `build/handoff` (see the integration notes) |
-| `make signoff-power-tiles` | the power of each tile copy from its own activity and the drop under it, the tables of the power and drop report (about an hour) |
+| `make signoff-own` | the own scripts alone, on the whole runs in `build/signoff` (release 1.1's and release 2.0's take the variables `ECO1_OWN_VARIABLES` and `G1600_OWN_VARIABLES` of `scripts/checks.mk`) |
+| `make handoff` | every hand-off view of release 2.0, read back once, in `build/handoff` (see the integration notes; the Makefile gives the variables for release 1.1's) |
+| `make signoff-power-tiles` | the power of each tile copy from its own activity and the drop under it, the tables of the power and drop report (about an hour; with `G1600_OWN_VARIABLES` for the grade) |
 | `make images` | the pictures in `doc/images` |
 | `make hmt_tile-gds hmt_tile-views`, `make hmt_top-gds` | one level's layout of release 1.0, stage by stage under `build/LEVEL` |

@@ -122,7 +122,7 @@ eight copies draw 20.55 mW to 20.84 mW over the stream, within 0.9% of sign-off'
 ==========
 
 ``make handoff`` was run on this run's layouts and whole runs (5 minutes, four
-sessions at a time). Every view was read back: each of the 24 timing sessions
+sessions at a time). Every view was read back: each of the 12 timing sessions
 (two levels, two modes, three corners) reproduced sign-off's worst setup and hold
 slack with no unlinked cell, no SDC warning and no loaded net without
 parasitics, and the read-back's failing case failed as it must. A few of its

@@ -125,7 +125,7 @@ collection of commit e403070, which the first attempt needed: the collection
 took the tile's frozen start (release 1.0's DEF, which the ECO's run also reads)
 for the ECO'd layout and stopped (``build/eco1/hmt_tile/final/hmt_tile.def is not
 the build/hmt_tile/final/hmt_tile.def that build/eco1/signoff/hmt_tile signed
-off``). Every hand-off view read back, and each of the 24 timing sessions gave
+off``). Every hand-off view read back, and each of the 12 timing sessions gave
 sign-off's worst setup and hold:
 
 .. code-block:: text

@@ -120,7 +120,18 @@ The figures of release 1.1 are run 014's.
 4 Hand-off
 ==========
 
-``make handoff`` then ran in the same clone (section 5 gives its result).
+``make handoff`` then ran in the same clone (329 s) and wrote the grade's
+views, with SDCs at 625 ps that carry the grade's clock transition limits.
+Every view read back, and each of the 12 timing sessions (two levels, two
+modes, three corners) gave sign-off's worst setup and hold:
+
+.. code-block:: text
+
+   timing hmt_tile func FF      slack    setup   239.30 ps (sign-off   239.30) hold    10.01 ps (sign-off    10.01)
+   timing hmt_top func SS       slack    setup    13.92 ps (sign-off    13.92) hold    25.65 ps (sign-off    25.65)
+   supply netlist hmt_top       110081 instances, 68857 of them taps, fillers and decaps, 0 supply pins open, supply nets VDD, VSS
+   gds hmt_top                  8 placements of hmt_tile, whose cell has 658548 instances and 572916 shapes, the same as hmt_tile.gds
+   handoff-case: the read-back fails on the missing port in_vaild, the bump list on a moved bump, and the collection on another layout's sign-off run
 
 5 Not run
 =========

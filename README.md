@@ -68,8 +68,12 @@ keeps 0.70 points of margin to the 3% limit under the worst placement.
 
 The figures of release 2.0 come from run 016, one `make signoff` from a clean
 clone of commit 422fca7 with an empty `build/`, `TOOL_THREADS=4` and
-`SIGNOFF_JOBS=8`, which compared its figures with those that run 015 recorded.
-The table below lists the grade against release 1.1 (run 014).
+`SIGNOFF_JOBS=8`, which compared its figures with those that run 015 recorded;
+it took 83 minutes. Commit 422fca7 is the last that changes the design, the
+flow, the constraints or a sign-off configuration; the commits after it add
+documents, run records and pictures, and mend the per-copy power script and the
+picture target, which `make signoff` does not run. The table below lists the
+grade against release 1.1 (run 014).
 
 | Figure | Release 1.1 (run 014) | Release 2.0 (run 016) |
 |---|---|---|

@@ -96,9 +96,8 @@ every own script passed on those two runs and the grade's layouts, and the
 rebuilt databases of releases 1.0 and 1.1 were identical to run 014's. The
 release notes are in `doc/release_notes.rst`, the grade's power and drop in the
 power and drop report (section 7) and its integration figures in the
-integration notes (section 12). CI took 34 minutes (`.ci/run` on a clean clone
-of bbcb982 with an empty home folder, while a whole sign-off run shared the
-machine), its two halves side by side.
+integration notes (section 12). CI took 29 minutes (`.ci/run` on a clean clone
+of 4c96b24 with an empty home folder), its two halves side by side.
 
 The items below are open. None of them is a failing check.
 

@@ -14,6 +14,7 @@ include flow/flow.mk
 include scripts/checks.mk
 include eco/eco1.mk
 include flow/g1600.mk
+include flow/spare.mk
 
 .DEFAULT_GOAL := ci
 

@@ -17,6 +17,11 @@ global_placement -timing_driven -keep_resize_below_overflow 0 -density $place(de
 
 source $flow_dir/scan_stitch.tcl
 
+# Spare cells join after the chains are stitched, so that they stay off them.
+if {[info exists spare(clusters)]} {
+    source $flow_dir/spares.tcl
+}
+
 # The placer holds every region as a fence, which would leave repair and
 # clock buffers no rows, so the regions are lifted once they have shaped the
 # placement. The tile's bands stay on file for the floorplan check.

@@ -60,14 +60,15 @@ proc reaches_gate {net name {inverted 0}} {
     return 0
 }
 
-# Buffers and inverters that drive nothing once the old links are gone
+# Buffers and inverters that drive nothing once the old links are gone,
+# spare cells aside
 proc remove_idle_buffers {block} {
     set removed 0
     set again 1
     while {$again} {
         set again 0
         foreach inst [$block getInsts] {
-            if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]]} {
+            if {![regexp {^(BUF|HB|INV)} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
                 continue
             }
             set net [[$inst findITerm Y] getNet]

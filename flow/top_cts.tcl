@@ -201,10 +201,44 @@ for {set column 0} {$column < 4} {incr column} {
     }
 }
 
-# Other clocks (pclk) get a tree of their own from their port.
+# ============================================================================
+# Clock transition limits
+# ============================================================================
+
+# Where the settings name the clock limits, the tree is built to meet them
+# less a margin for the routed wires. A port's wire is the SDC driver's, so
+# a clock whose port lies in a channel without rows, as pclk's does, gets a
+# repeater beside the pin in a row of its own.
+set limits [dict create]
+if {[info exists cts(clock_limits)]} {
+    source $flow_dir/eco_common.tcl
+    source $flow_dir/eco_channel.tcl
+    set channel [open $cts(clock_limits)]
+    foreach line [split [read $channel] \n] {
+        if {[regexp {^\s*set_max_transition\s+(\S+)\s+-clock_path\s+\[get_clocks\s+(\S+)\]\s*$} $line -> value clock]} {
+            dict set limits $clock $value
+        } elseif {[regexp {^\s*set_max_transition} $line]} {
+            error "top_cts: unread limit: $line"
+        }
+    }
+    close $channel
+    if {![dict size $limits]} {
+        error "top_cts: no clock transition limit in $cts(clock_limits)"
+    }
+    foreach port $cts(other_clocks) {
+        set buffer [channel_repeater $port [lindex $cts(buffers) end] clock_${port}_]
+        puts "top_cts: [$buffer getName] beside the pin of $port"
+    }
+}
+
+# Other clocks (pclk) get a tree of their own from their port, or from the
+# repeater beside it.
 set other_nets {}
 foreach port $cts(other_clocks) {
     set other [[$block findBTerm $port] getNet]
+    if {[dict size $limits]} {
+        set other [[[$block findInst clock_${port}_repeater] findITerm Y] getNet]
+    }
     lappend other_nets [$other getName]
     foreach iterm [$other getITerms] {
         set inst [$iterm getInst]
@@ -242,6 +276,94 @@ set_wire_rc -clock -layer $cts(wire_layer)
 set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
+
+# Pins still over their limit less the margin take a buffer like their
+# driver halfway from it, one for each group of loads within 15 um, until
+# none is over or three rounds are spent.
+proc limit_misses {} {
+    global limits cts
+    set misses [dict create]
+    foreach pin [get_pins -of_objects [sta::find_all_clk_nets]] {
+        if {[get_property $pin direction] ne "input"} {
+            continue
+        }
+        set slew [get_property $pin slew_max]
+        foreach clock [get_property $pin clocks] {
+            set name [get_name $clock]
+            if {[dict exists $limits $name] && $slew > [dict get $limits $name] - $cts(limit_margin)} {
+                dict lappend misses [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+            }
+        }
+    }
+    return $misses
+}
+
+set repeaters 0
+for {set round 1} {[dict size $limits] && $round <= 3} {incr round} {
+    set misses [limit_misses]
+    if {![dict size $misses]} {
+        break
+    }
+    dict for {net_name pins} $misses {
+        set net [$block findNet $net_name]
+        set driver ""
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                set driver [$iterm getInst]
+            }
+        }
+        if {$driver eq ""} {
+            error "top_cts: $net_name is over its clock's limit and has no cell driving it"
+        }
+        lassign [box_centre [$driver getBBox]] driver_x driver_y
+        set groups {}
+        foreach pin_name $pins {
+            set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin_name]]]]
+            set iterm [$inst findITerm [get_property [get_pins $pin_name] lib_pin_name]]
+            lassign [box_centre [$inst getBBox]] x y
+            set placed 0
+            for {set index 0} {$index < [llength $groups]} {incr index} {
+                lassign [lindex $groups $index 0] first fx fy
+                if {abs($fx - $x) + abs($fy - $y) <= 15} {
+                    lset groups $index [concat [lindex $groups $index] [list [list $iterm $x $y]]]
+                    set placed 1
+                    break
+                }
+            }
+            if {!$placed} {
+                lappend groups [list [list $iterm $x $y]]
+            }
+        }
+        foreach group $groups {
+            set xs [lmap load $group { lindex $load 1 }]
+            set ys [lmap load $group { lindex $load 2 }]
+            set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs] + $driver_x) / 2}]
+            set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys] + $driver_y) / 2}]
+            set output [clock_buffer clock_limit_$repeaters [[$driver getMaster] getName] $x $y $net]
+            foreach load $group {
+                [lindex $load 0] disconnect
+                [lindex $load 0] connect $output
+            }
+            puts [format "top_cts: round %d, clock_limit_%d halfway from %s to %d pins of %s" $round $repeaters \
+                [$driver getName] [llength $group] $net_name]
+            incr repeaters
+        }
+    }
+    detailed_placement
+    foreach inst [$block getInsts] {
+        if {[string match clock_limit_* [$inst getName]]} {
+            $inst setPlacementStatus FIRM
+        }
+    }
+    estimate_parasitics -placement
+}
+if {[dict size $limits]} {
+    set misses [limit_misses]
+    puts "top_cts: $repeaters buffers for the clock limits, [dict size $misses] nets still over them"
+    if {[dict size $misses]} {
+        error "top_cts: clock pins over their limit less $cts(limit_margin) ps: [dict values $misses]"
+    }
+}
 
 # ============================================================================
 # Delay matched to the tiles' registers

@@ -63,7 +63,7 @@ foreach centre $spare(clusters) {
     }
     foreach kind {flops gates} offset [list [expr {-$row_h}] 0] {
         set tie [odb::dbInst_create $block $tie_master spare_${index}_tie_$kind]
-        set tie_net [odb::dbNet_create $block spare_${index}_tie_$kind]
+        set tie_net [odb::dbNet_create $block spare_${index}_tie_${kind}_low]
         [$tie findITerm $tie_pin] connect $tie_net
         set members [concat [list [list "" $tie]] [dict get $runs $kind]]
         set placed {}

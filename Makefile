@@ -15,6 +15,7 @@ include scripts/checks.mk
 include eco/eco1.mk
 include flow/g1600.mk
 include flow/spare.mk
+include eco/eco2.mk
 
 .DEFAULT_GOAL := ci
 

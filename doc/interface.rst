@@ -286,6 +286,9 @@ is dropped, and counted in the tile's dropped-run count, when:
   not held), or
 * it joins no component and all 16 component slots hold open components.
 
+A run that meets both conditions counts under the first. The frame-end record
+tells the two causes apart (section 5.2).
+
 When a run joins several components they become one, and the slots of the
 components it absorbs are free at once for later runs. A component of the previous
 row that no run of the current row has joined yet keeps its slot until the current
@@ -358,7 +361,11 @@ all of its component records of that frame. Its fields are listed below.
    * - 59
      - overflow
      - 1 if the tile dropped a run in this frame
-   * - 58:48
+   * - 58
+     - full
+     - 1 if the tile dropped a run in this frame because all 16 component slots
+       held open components (section 4.5, second condition)
+   * - 57:48
      - reserved
      - 0
    * - 47:32
@@ -378,6 +385,11 @@ frame-end record (or after the core reset), so a frame without components report
 frame of at most 2,048 rows carries at most 16,384 component records a tile, and
 the field saturates only for a tile driven with a longer frame on its own pins.
 Release 1.0 sends 0 in bits 31:16, as a reserved field.
+
+The overflow and full bits give the cause of a frame's drops. A frame whose only
+drops came from the 32-run limit sends overflow 1 and full 0, one with drops of
+both causes sends 1 in both, and full is never 1 without overflow. Release 2.0 and
+earlier send 0 in bit 58, as a reserved bit.
 
 5.3 Order
 ---------

@@ -860,3 +860,48 @@ levels and the longest ``set_max_delay`` at 0.625 ns at the top, so that a
 slower SDC cannot pass as the grade. The own scripts run on the grade's sign-off
 runs and layouts with the grade's SDCs, whose clock transition limits the
 clock-slew script judges.
+
+13 Release 2.1
+==============
+
+13.1 Change
+-----------
+
+Release 2.1 fills bit 58 of the frame-end record with the full flag (Interface
+specification, section 5.2), which tells drops for want of a component slot from
+drops at the 32-run limit of a row. Only the tile changes. The top's record FIFOs
+store bits 59:58 of every record and its merge moves whole records, so bit 58
+reaches ``rec_tdata`` as the tile sends it.
+
+The merger decides a drop in the match cycle of a run and applies it in the
+update cycle that follows at once (``decide_drop``, then ``drop_now``). The cause
+is the row limit where ``table_full`` is set and full slots otherwise. A new
+register in ``hmt_merger``, ``frame_full``, is set by a drop in a cycle where
+``table_full`` is 0. The update cycle reads ``table_full`` again rather than keep
+it from the match cycle in a register. It can be set only for a run of the row
+under way, and for such a run neither the held run nor the row table changes
+between the two cycles. In ``hmt_record_emitter`` the tag register of a frame-end
+record takes ``{|frame_dropped, frame_full}`` in place of ``{|frame_dropped, 0}``.
+For a component record the register's bit 0 holds bit 0 of the class, as before,
+so the change is one input of its multiplexer.
+
+The flag follows the frame's drop count, ``frame_dropped``, cycle for cycle. Both
+are cleared on the edge that ends the cycle in which the emitter selects the
+frame-end record (``frame_end_leaving``), and the clear takes precedence over a
+drop in that cycle. The record's tag and body are loaded on the same edge. A
+frame-end record therefore covers every drop whose update cycle comes before the
+cycle that selects it, and a drop in that cycle would count in no frame's record,
+only in ``DROPPED``. No drop can fall there. The merger holds ``run_ready`` low
+from the match cycle of the frame-end token until the record is selected, so the
+frame's last drop comes at least three cycles before the selection and the next
+frame's first drop at least three cycles after it. Two assertions in the merger
+check, in simulation, that no drop meets the selection and that ``table_full``
+is the same in a drop's match and update cycles.
+
+The change adds one register to the tile (11,119 registers after synthesis at
+625 ps, against 11,118 in release 2.0), and every register of release 2.0 keeps
+its name. Release 2.0 is frozen. The RTL change, the reference model with its
+cases and the bench changes are patches in ``eco/``, which make applies to a copy
+of release 1.1's patched sources under ``build/eco2/src``. The change is made on
+release 2.0's laid-out base by metal only, from spare cells placed in that base,
+as the following sections describe.

@@ -16,6 +16,7 @@ include eco/eco1.mk
 include flow/g1600.mk
 include flow/spare.mk
 include eco/eco2.mk
+include eco/eco2_cases.mk
 
 .DEFAULT_GOAL := ci
 

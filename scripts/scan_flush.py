@@ -138,6 +138,7 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--seed", type=int, default=1)
     parser.add_argument("--simulate", help="simulator command, run in the work folder with the files appended")
+    parser.add_argument("--spares", help="name prefix of the level's spare flops, which stay off the chains")
     args = parser.parse_args()
 
     for netlist in args.netlist:
@@ -168,6 +169,21 @@ def main():
         missing = [flop for flop in flops if flop not in names]
         if missing:
             fail(f"{len(missing)} flops of chain {chain} are no scan flops of the netlists, such as {missing[0]}")
+
+    # Every scan flop of the level's own netlist is on a chain, but its spare
+    # flops, whose inputs and clock are tied low until a metal change uses
+    # them; those are listed by name.
+    own = {name.lstrip("\\") for name in re.findall(r"^\s*SDF\w+\s+(\S+)\s*\(", Path(args.netlist[0]).read_text(), re.M)}
+    chained = {flop for flops in chains.values() for flop in flops}
+    outside = sorted(own - chained)
+    spares = [name for name in outside if args.spares and name.startswith(args.spares)]
+    others = [name for name in outside if name not in spares]
+    if others:
+        fail(f"{len(others)} scan flops of {args.top} are on no chain, such as {others[0]}")
+    for name in spares:
+        print(f"note: {name} is a spare flop, outside the chains (inputs and clock tied low)")
+    if spares:
+        print(f"note: {len(spares)} spare flops of {args.top} outside the chains")
 
     netlists = [str(Path(netlist).resolve()) for netlist in args.netlist]
     if args.stuck:

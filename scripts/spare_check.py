@@ -76,6 +76,8 @@ def main():
     parser.add_argument("--flops", type=int, default=2)
     parser.add_argument("--gates", type=int, default=10)
     parser.add_argument("--kinds", type=int, default=6)
+    parser.add_argument("--leave-out", nargs="*", default=[],
+                        help="cells in channels without rows, where no cluster can stand")
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
@@ -84,6 +86,7 @@ def main():
 
     # Logic cells of the level, blocks and physical cells aside
     logic = []
+    left_out = []
     clusters = {}
     standard_area = 0.0
     spare_area = 0.0
@@ -95,6 +98,8 @@ def main():
         if spare:
             clusters.setdefault(int(spare[1]), []).append((name, master, x, y))
             spare_area += area
+        elif name in args.leave_out:
+            left_out.append(name)
         else:
             logic.append((name, x, y))
     if not clusters:
@@ -133,10 +138,15 @@ def main():
             for dy in (-1, 0, 1):
                 for cx, cy in bins.get((key[0] + dx, key[1] + dy), []):
                     nearest = min(nearest, math.hypot(cx - x, cy - y))
+        if nearest == math.inf:
+            nearest = min(math.hypot(cx - x, cy - y) for cx, cy in centres.values())
         if nearest > worst[0]:
             worst = (nearest, name)
         if nearest > args.radius:
             far.append(name)
+    missing = sorted(set(args.leave_out) - set(left_out))
+    if missing:
+        failures.append(f"{len(missing)} cells to leave out are not in the layout, such as {missing[0]}")
     if far:
         failures.append(f"{len(far)} cells lie farther than {args.radius:g} um from every cluster's centre,"
                         f" such as {far[0]}")
@@ -148,7 +158,7 @@ def main():
 
     summary = (f"{args.level}: {len(clusters)} clusters, spare area {spare_area:.1f} um2 = {share:.2f}% of"
                f" {standard_area:.1f} um2; {len(logic)} logic cells, farthest {worst[0]:.1f} um from a centre"
-               f" ({worst[1]})")
+               f" ({worst[1]})" + (f"; left out: {' '.join(left_out)}" if left_out else ""))
     Path(args.report).write_text("\n".join([summary, ""] + lines + [""] + [f"FAIL {text}" for text in failures]) + "\n")
     for text in failures:
         print(f"FAIL spare_check: {args.level}: {text}")

@@ -31,8 +31,9 @@ def macro_sizes(paths):
     return sizes
 
 
-def logic_cells(def_path, sizes):
-    """Centres in um of the placed standard cells that carry logic."""
+def logic_cells(def_path, sizes, leave_out):
+    """Centres in um of the placed standard cells that carry logic, but
+    those left out by name"""
     text = Path(def_path).read_text()
     units = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text)[1])
     section = re.search(r"^COMPONENTS \d+ ;(.*?)^END COMPONENTS", text, re.S | re.M)
@@ -45,7 +46,7 @@ def logic_cells(def_path, sizes):
         if not match:
             continue
         name, master, x, y, orient = match.groups()
-        if PHYSICAL.match(master) or name.startswith("spare_"):
+        if PHYSICAL.match(master) or name.startswith("spare_") or name in leave_out:
             continue
         if master not in sizes:
             fail(f"no size of {master}")
@@ -64,9 +65,10 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--radius", type=float, required=True, help="planned reach of a cluster in um")
     parser.add_argument("--bin", type=float, default=2.0)
+    parser.add_argument("--leave-out", nargs="*", default=[], help="cells in channels without rows")
     args = parser.parse_args()
 
-    cells = logic_cells(args.def_path, macro_sizes(args.lef))
+    cells = logic_cells(args.def_path, macro_sizes(args.lef), set(args.leave_out))
     if not cells:
         fail("no logic cells")
 

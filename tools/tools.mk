@@ -26,6 +26,15 @@ define synth_run
 endef
 
 # ============================================================================
+# An ECO's logic onto spare kinds: $(call eco_map_run,LOGIC,KINDS,OUT)
+# ============================================================================
+
+define eco_map_run
+	$(GATESYN) tools/eco_map.tcl logic $(1) kinds "$(2)" out $(3) threads 1 > $(3).log 2>&1 \
+	    || { tail -20 $(3).log; exit 1; }
+endef
+
+# ============================================================================
 # Layout stage: $(call layout_run,LEVEL,STAGE,SCRIPT,INPUT[,VARIABLES,LOG_SUFFIX,BUILD])
 # ============================================================================
 
@@ -59,16 +68,19 @@ endef
 
 # ============================================================================
 # Equivalence of a layout's netlist with the synthesized one:
-# $(call equiv_final_run,LEVEL,CLOCKS,MACRO_LIBS,FREE_PORTS,NETLIST,FOLDER)
+# $(call equiv_final_run,LEVEL,CLOCKS,MACRO_LIBS,FREE_PORTS,NETLIST,FOLDER[,RENAMES])
 # ============================================================================
 
 # FREE_PORTS are outputs that the layout drives and synthesis leaves to a
 # block's pins (the scan outputs through the top), taken off both copies.
+# RENAMES, a file of "OLD NEW" lines, names the layout's spare flops by the
+# registers that they hold after a metal-only ECO.
 define equiv_final_run
 	rm -rf $(6)
 	mkdir -p $(6)/in
 	$(PYTHON) tools/strip_ports.py $(BUILD_DIR)/$(1)/synth/$(1).v $(6)/in/synth.v $(4)
 	$(PYTHON) tools/strip_ports.py $(5) $(6)/in/final.v $(4)
+	$(if $(7),$(PYTHON) tools/rename_cells.py $(6)/in/final.v $(7))
 	tclsh tools/eqcheck_job.tcl $(1) "$(2)" $(6) "$(3)" final
 	cd $$(realpath $(6)) && $(EQCHECK) --config job.yaml > equiv.log 2>&1 \
 	    || { tail -3 equiv.log; exit 1; }

@@ -25,6 +25,13 @@ proc net_shape {net} {
 # ============================================================================
 
 flow_read_extraction eco_before
+
+# Where the settings ask, the SDC is read again on the extracted wires, as
+# the gate and sign-off read it, so that the port budgets count from the
+# routed registers' mean arrival rather than the tree stage's estimate.
+if {[info exists repair(sdc_on_extraction)] && $repair(sdc_on_extraction)} {
+    flow_read_constraints
+}
 flow_report eco_before
 
 set shapes [dict create]

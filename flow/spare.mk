@@ -10,7 +10,7 @@ SPARE_SETTINGS := flow/spare
 SPARE_TILE     := $(SPARE_DIR)/hmt_tile
 SPARE_TOP      := $(SPARE_DIR)/hmt_top
 
-SPARE_COMMON := $(G1600_COMMON) $(wildcard $(SPARE_SETTINGS)/*.cfg.tcl) flow/eco_channel.tcl
+SPARE_COMMON := $(G1600_COMMON) $(wildcard $(SPARE_SETTINGS)/*.cfg.tcl) flow/spares.tcl flow/eco_common.tcl flow/eco_channel.tcl
 
 # The base's top builds its tree within the clock limits, so it takes no
 # clock ECO stage after routing.
@@ -21,8 +21,16 @@ SPARE_MAKE = $(MAKE) --no-print-directory BUILD_DIR=$(SPARE_DIR) \
              $(foreach level,hmt_tile hmt_top,$(level)_SDC_READS="constraints/$(level)_func.sdc constraints/$(level)_g1600_clock_limits.sdc") \
              FLOW_SETTINGS=$(SPARE_SETTINGS) FLOW_COMMON="$(SPARE_COMMON)"
 
-.PHONY: spare-tile spare-top
-spare-tile: $(G1600_SRC)/design.json
+# Design files for sign-off: the grade's, with the base's settings
+$(SPARE_DIR)/src/design.json: $(ECO1_SRC)/applied scripts/grade_designs.py $(wildcard constraints/*_g1600_*.sdc) \
+                              $(wildcard $(SPARE_SETTINGS)/*.cfg.tcl)
+	$(PYTHON) scripts/grade_designs.py $(ECO1_SRC) $(SPARE_DIR)/src $(G1600_PERIOD) g1600 $(SPARE_SETTINGS) \
+	    design.json designs/hmt_tile.json
+
+.PHONY: spare-tile spare-top spare-src
+spare-src: $(SPARE_DIR)/src/design.json
+
+spare-tile: $(G1600_SRC)/design.json $(SPARE_DIR)/src/design.json
 	$(SPARE_MAKE) hmt_tile-gds hmt_tile-views
 
 spare-top: spare-tile

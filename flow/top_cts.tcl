@@ -277,9 +277,11 @@ set_propagated_clock [all_clocks]
 detailed_placement
 estimate_parasitics -placement
 
-# Pins still over their limit less the margin take a buffer like their
-# driver halfway from it, one for each group of loads within 15 um, until
-# none is over or three rounds are spent.
+# Pins still over their limit less the margin take a buffer halfway from
+# their driver, one for each group of loads within 15 um, until none is over
+# or three rounds are spent. A branch of the H-tree is mended with its
+# mirror, so that the tiles' pins stay balanced. The buffers are of the
+# tree's kind, never a copy of a clock gate or an inverter.
 proc limit_misses {} {
     global limits cts
     set misses [dict create]
@@ -291,21 +293,48 @@ proc limit_misses {} {
         foreach clock [get_property $pin clocks] {
             set name [get_name $clock]
             if {[dict exists $limits $name] && $slew > [dict get $limits $name] - $cts(limit_margin)} {
-                dict lappend misses [get_full_name [get_nets -of_objects $pin]] [get_full_name $pin]
+                dict lappend misses [sta::sta_to_db_net [get_nets -of_objects $pin]] [sta::sta_to_db_pin $pin]
             }
         }
     }
     return $misses
 }
 
+# The H-tree's nets whose loads are its own buffers: a miss on one of its
+# loads is mended on every load of the net, which are mirrors.
+proc tree_level {net} {
+    foreach iterm [$net getITerms] {
+        if {[$iterm isInputSignal] && ![string match clock_* [[$iterm getInst] getName]]} {
+            return 0
+        }
+    }
+    return 1
+}
+
 set repeaters 0
+set limit_buffer [lindex $cts(buffers) end]
 for {set round 1} {[dict size $limits] && $round <= 3} {incr round} {
     set misses [limit_misses]
     if {![dict size $misses]} {
         break
     }
-    dict for {net_name pins} $misses {
-        set net [$block findNet $net_name]
+    # A miss below a pair or column buffer of the H-tree is mended below all
+    # of that level's buffers.
+    dict for {net iterms} $misses {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] && [regexp {^clock_(pair|column)_\d+$} [[$iterm getInst] getName] -> kind]} {
+                foreach inst [$block getInsts] {
+                    if {[regexp "^clock_${kind}_\\d+\$" [$inst getName]]} {
+                        set mirror [[$inst findITerm Y] getNet]
+                        if {![dict exists $misses $mirror]} {
+                            dict set misses $mirror {}
+                        }
+                    }
+                }
+            }
+        }
+    }
+    dict for {net iterms} $misses {
         set driver ""
         foreach iterm [$net getITerms] {
             if {[$iterm isOutputSignal]} {
@@ -313,14 +342,15 @@ for {set round 1} {[dict size $limits] && $round <= 3} {incr round} {
             }
         }
         if {$driver eq ""} {
-            error "top_cts: $net_name is over its clock's limit and has no cell driving it"
+            error "top_cts: [$net getName] is over its clock's limit and has no cell driving it"
+        }
+        if {[tree_level $net]} {
+            set iterms [lmap iterm [$net getITerms] { expr {[$iterm isInputSignal] ? $iterm : [continue]} }]
         }
         lassign [box_centre [$driver getBBox]] driver_x driver_y
         set groups {}
-        foreach pin_name $pins {
-            set inst [$block findInst [get_full_name [get_cells -of_objects [get_pins $pin_name]]]]
-            set iterm [$inst findITerm [get_property [get_pins $pin_name] lib_pin_name]]
-            lassign [box_centre [$inst getBBox]] x y
+        foreach iterm [lsort -unique $iterms] {
+            lassign [box_centre [[$iterm getInst] getBBox]] x y
             set placed 0
             for {set index 0} {$index < [llength $groups]} {incr index} {
                 lassign [lindex $groups $index 0] first fx fy
@@ -339,13 +369,13 @@ for {set round 1} {[dict size $limits] && $round <= 3} {incr round} {
             set ys [lmap load $group { lindex $load 2 }]
             set x [expr {([tcl::mathop::+ {*}$xs] / [llength $xs] + $driver_x) / 2}]
             set y [expr {([tcl::mathop::+ {*}$ys] / [llength $ys] + $driver_y) / 2}]
-            set output [clock_buffer clock_limit_$repeaters [[$driver getMaster] getName] $x $y $net]
+            set output [clock_buffer clock_limit_$repeaters $limit_buffer $x $y $net]
             foreach load $group {
                 [lindex $load 0] disconnect
                 [lindex $load 0] connect $output
             }
             puts [format "top_cts: round %d, clock_limit_%d halfway from %s to %d pins of %s" $round $repeaters \
-                [$driver getName] [llength $group] $net_name]
+                [$driver getName] [llength $group] [$net getName]]
             incr repeaters
         }
     }
@@ -361,7 +391,7 @@ if {[dict size $limits]} {
     set misses [limit_misses]
     puts "top_cts: $repeaters buffers for the clock limits, [dict size $misses] nets still over them"
     if {[dict size $misses]} {
-        error "top_cts: clock pins over their limit less $cts(limit_margin) ps: [dict values $misses]"
+        error "top_cts: clock pins over their limit less $cts(limit_margin) ps on [join [lmap net [dict keys $misses] { $net getName }] {, }]"
     }
 }
 
@@ -458,6 +488,16 @@ for {set round 1} {$round <= $cts(match_rounds)} {incr round} {
 }
 close $report
 
+# The tiles' clock pins stay balanced, whatever the limits added.
+if {[dict size $limits]} {
+    set pins [tile_pin_arrival]
+    set spread [expr {[tcl::mathfunc::max {*}$pins] - [tcl::mathfunc::min {*}$pins]}]
+    puts [format "top_cts: tile clock pins within %.1f ps of one another" $spread]
+    if {$spread > $cts(pin_spread)} {
+        error [format "top_cts: the tile clock pins spread %.1f ps, over %.1f ps" $spread $cts(pin_spread)]
+    }
+}
+
 # ============================================================================
 # Repair
 # ============================================================================
@@ -472,6 +512,13 @@ detailed_placement
 check_placement -verbose
 
 estimate_parasitics -placement
+if {[dict size $limits]} {
+    set misses [limit_misses]
+    if {[dict size $misses]} {
+        error "top_cts: after repair, clock pins over their limit less $cts(limit_margin) ps on\
+            [join [lmap net [dict keys $misses] { $net getName }] {, }]"
+    }
+}
 flow_report cts
 flow_report_clock cts
 

@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 include = ["signoff/hmt_tile.limits.toml", "signoff/hmt_tile.common.toml"]
-design  = "build/g1600/src/designs/hmt_tile.json"
+design  = "build/spare/src/designs/hmt_tile.json"
 
 # Release 2.0, the 1.6 GHz grade, laid out afresh with spare cells by
 # flow/spare.mk (Design specification, section 13.2)

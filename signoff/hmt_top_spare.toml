@@ -3,7 +3,7 @@
 # ----------------------------------------------------------------------------
 
 include = ["signoff/hmt_top.limits.toml", "signoff/hmt_top.common.toml"]
-design  = "build/g1600/src/design.json"
+design  = "build/spare/src/design.json"
 
 # Release 2.0, the 1.6 GHz grade, laid out afresh with spare cells by
 # flow/spare.mk, with the base's tiles (Design specification, section 13.2)

@@ -16,6 +16,19 @@ source [file join [file dirname [info script]] .. g1600 hmt_top.cfg.tcl]
 set cts(clock_limits)  constraints/hmt_top_g1600_clock_limits.sdc
 set cts(limit_margin)  8
 
+# The buffers that the limits add must leave the tiles' clock pins within
+# this spread of one another, in ps.
+set cts(pin_spread)    2.0
+
+# ============================================================================
+# Repair
+# ============================================================================
+
+# The ECO stage times the routed top against port budgets taken from its
+# extracted clock tree, which put the output paths of the record ports up to
+# 9 ps later than the tree stage's estimate in the base's first layout.
+set repair(sdc_on_extraction) 1
+
 # ============================================================================
 # Spare cells
 # ============================================================================

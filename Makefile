@@ -17,6 +17,7 @@ include flow/g1600.mk
 include flow/spare.mk
 include eco/eco2.mk
 include eco/eco2_cases.mk
+include eco/eco2_metal.mk
 
 .DEFAULT_GOAL := ci
 

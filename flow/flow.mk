@@ -151,7 +151,7 @@ $(1)-equiv: $$($(1)_NETLIST)
 # The layout's netlist against the synthesized one, which equiv proves against
 # the RTL
 $(1)-equiv-final: $(BUILD_DIR)/$(1)/final/$(1).odb $$($(1)_NETLIST)
-	$$(call equiv_final_run,$(1),$$($(1)_CLOCKS),$$($(1)_MACRO_LIBS),$$($(1)_EQUIV_FREE),$(BUILD_DIR)/$(1)/final/$(1).v,$(BUILD_DIR)/$(1)/equiv_final)
+	$$(call equiv_final_run,$(1),$$($(1)_CLOCKS),$$($(1)_MACRO_LIBS),$$($(1)_EQUIV_FREE),$(BUILD_DIR)/$(1)/final/$(1).v,$(BUILD_DIR)/$(1)/equiv_final,$$($(1)_EQUIV_RENAMES))
 
 $(foreach stage,$(LAYOUT_STAGES),$(1)-$(stage): $(BUILD_DIR)/$(1)/$(stage)/$(1).odb
 )

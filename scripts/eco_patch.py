@@ -6,6 +6,7 @@
 import argparse
 import gzip
 import hashlib
+import json
 import re
 import sys
 from pathlib import Path
@@ -16,6 +17,7 @@ OUTPUTS = {"Y", "QN", "Q", "CON", "SN", "GCLK", "H", "L"}
 LEANS = [(1, 0), (4, 0), (4, 1), (2, 0), (2, 1), (3, 0), (3, 1)]
 ROUNDS = len(LEANS) + 1
 CONSTANTS = {"1'b0": "0", "1'h0": "0", "1'b1": "1", "1'h1": "1"}
+FUNCTION_TEXT = {}
 
 
 def fail(text):
@@ -144,6 +146,7 @@ def cell_functions(paths):
                 match = re.match(r"\s*function\s*:\s*\"(.*)\"\s*;", line)
                 if match and cell and pin:
                     functions.setdefault(cell, {})[pin] = python_function(match[1])
+                    FUNCTION_TEXT.setdefault(cell, {})[pin] = match[1]
     return functions
 
 
@@ -256,6 +259,8 @@ def main():
     parser.add_argument("--summary", required=True)
     parser.add_argument("--liberty", nargs="+", required=True, help="the kit's Liberty, for the cells' functions")
     parser.add_argument("--patterns", type=int, default=1024)
+    parser.add_argument("--spares", help="name prefix of spare cells, which are no part of the function")
+    parser.add_argument("--logic", help="also write the patch's gates as a Verilog module, with a JSON key of its ports")
     args = parser.parse_args()
 
     old = final = Netlist(args.final, args.top)
@@ -296,7 +301,8 @@ def main():
         if name in final.cells:
             fail(f"new register {name} is already in the layout")
     removed = sorted(name for name, (master, _) in old.cells.items()
-                     if sequential(master) and name not in new.cells)
+                     if sequential(master) and name not in new.cells
+                     and not (args.spares and name.startswith(args.spares)))
     if removed:
         fail(f"{len(removed)} registers of the frozen design are gone, such as {removed[0]}")
 
@@ -412,6 +418,8 @@ def main():
         lines.append(f"    {{{tcl_word(name)} {pin} {tcl_ref(ref)}}}")
     lines.append("}")
     Path(args.out).write_text("\n".join(lines) + "\n")
+    if args.logic:
+        write_logic(args.logic, gates, flops, rewired)
 
     summary = [f"registers with changed inputs: {len(changed)}",
                *[f"  {name}/{pin}" for name, pin in changed],
@@ -421,6 +429,61 @@ def main():
                *[f"  {function(master):10s} {name}" for name, (master, _) in sorted(gates.items())]]
     Path(args.summary).write_text("\n".join(summary) + "\n")
     print(f"eco_patch: {len(changed)} changed register inputs, {len(added)} new registers, {len(gates)} gates to copy")
+
+
+def write_logic(path, gates, flops, rewired):
+    """The patch's gates as one combinational module. Its inputs are the
+    layout's pins and ports and the new registers' outputs that the gates
+    read; its outputs are the changed registers' new inputs and the new
+    registers' inputs. The key file names each port's reference."""
+    inputs = {}
+    outputs = []
+    wires = set()
+
+    def operand(ref):
+        if ref[0] == "constant":
+            return "1'b" + ref[1]
+        if ref[0] == "new" and ref[1] in produced:
+            wires.add(ref[1])
+            return ref[1]
+        key = json.dumps(ref)
+        if key not in inputs:
+            inputs[key] = f"in_{len(inputs)}"
+        return inputs[key]
+
+    produced = {pins[pin][1] for _, (master, pins) in gates.items() for pin in pins if pin in OUTPUTS}
+    statements = []
+    for name, (master, pins) in sorted(gates.items()):
+        for pin, ref in sorted(pins.items()):
+            if pin not in OUTPUTS:
+                continue
+            text = FUNCTION_TEXT.get(master, {}).get(pin)
+            if text is None:
+                fail(f"no function of {master}/{pin}")
+            expression = re.sub(r"\b([A-Za-z_]\w*)\b",
+                                lambda m: operand(pins[m[1]]) if m[1] in pins else fail(f"{master}: pin {m[1]}"),
+                                text.replace("!", "~").replace("*", "&").replace("+", "|"))
+            statements.append(f"  assign {ref[1]} = {expression};")
+    for name, pin, ref in rewired:
+        outputs.append((f"out_{len(outputs)}", ["rewired", name, pin], operand(ref)))
+    for name, master, inputs_of, outputs_of, sharing in flops:
+        for pin, ref in sorted(inputs_of.items()):
+            outputs.append((f"out_{len(outputs)}", ["flop", name, pin], operand(ref)))
+    ports = [*inputs.values(), *[port for port, _, _ in outputs]]
+    text = [f"module eco_logic ({', '.join(ports)});",
+            *[f"  input {port};" for port in inputs.values()],
+            *[f"  output {port};" for port, _, _ in outputs],
+            *[f"  wire {wire};" for wire in sorted(wires)],
+            *statements,
+            *[f"  assign {port} = {value};" for port, _, value in outputs],
+            "endmodule"]
+    Path(path).write_text("\n".join(text) + "\n")
+    key = {"inputs": {port: json.loads(ref) for ref, port in inputs.items()},
+           "outputs": {port: target for port, target, _ in outputs},
+           "flops": {name: {"master": master, "sharing": sharing,
+                            "outputs": {pin: net for pin, net in outputs_of.items()}}
+                     for name, master, inputs_of, outputs_of, sharing in flops}}
+    Path(path).with_suffix(".json").write_text(json.dumps(key, indent=1) + "\n")
 
 
 def tcl_word(text):

@@ -123,6 +123,7 @@ ci: lock
 ci-function: model-test
 	$(MAKE) --no-print-directory eco1-model-test eco1-records-case eco1-function-top eco1-function-tile eco1-coverage \
 	    eco1-mutants g1600-function
+	$(MAKE) --no-print-directory eco2-model-test eco2-full-case eco2-function-tile eco2-function-top spare-function
 
 ci-layout:
 	$(MAKE) synth
@@ -140,6 +141,11 @@ ci-layout:
 	$(MAKE) g1600-early
 	$(MAKE) g1600
 	$(MAKE) equiv-final equiv-final-case gate-case g1600-dropin-case
+	$(MAKE) spare spare-equiv-final
+	$(MAKE) eco2-synth
+	$(MAKE) eco2-equiv
+	$(MAKE) eco2-frozen
+	$(MAKE) spares-case eco2-spares-case
 	$(MAKE) signoff-cases $(CI_FLAT_INPUTS)
 
 # ============================================================================
@@ -147,12 +153,17 @@ ci-layout:
 # ============================================================================
 
 # GDS, abstracts, timing views, netlists, parasitics, constraints and the
-# top's bumps of both levels of release 2.0 (the 1.6 GHz grade), each read
+# top's bumps of both levels of release 2.1 (the metal-only ECO on the spare
+# base of the 1.6 GHz grade), each read
 # back once by the tool that uses it, with the power and drop reports of the
 # own sign-off scripts, which read the whole sign-off runs of make signoff. A
 # copy of a level's build kept aside is handed off as it stands, with the
 # sign-off run of that layout: name its folder and empty HANDOFF_BUILD, so
-# that make does not rebuild the levels first. Release 1.1's hand-off takes
+# that make does not rebuild the levels first. Release 2.0's hand-off takes
+# HANDOFF_TILE_BUILD=build/g1600/hmt_tile HANDOFF_TOP_BUILD=build/g1600/hmt_top
+# HANDOFF_TILE_SIGNOFF=build/g1600/signoff/hmt_tile
+# HANDOFF_TOP_SIGNOFF=build/g1600/signoff/hmt_top HANDOFF_BUILD=g1600, the
+# folders of make signoff-2.0. Release 1.1's hand-off takes
 # the folders of make signoff-1.1 and release 1.0's SDCs and limits:
 # HANDOFF_TILE_BUILD=build/eco1/hmt_tile HANDOFF_TOP_BUILD=build/eco1/hmt_top
 # HANDOFF_TILE_SIGNOFF=build/eco1/signoff/hmt_tile
@@ -161,11 +172,11 @@ ci-layout:
 # HANDOFF_LIMITS=constraints/LEVEL_clock_limits.sdc. Release 1.0's takes the
 # folders of make signoff-1.0 and those SDCs with HANDOFF_LIMITS= as well.
 HANDOFF_DIR          ?= $(BUILD_DIR)/handoff
-HANDOFF_TILE_BUILD   ?= $(BUILD_DIR)/g1600/hmt_tile
-HANDOFF_TOP_BUILD    ?= $(BUILD_DIR)/g1600/hmt_top
-HANDOFF_TILE_SIGNOFF ?= $(BUILD_DIR)/g1600/signoff/hmt_tile
-HANDOFF_TOP_SIGNOFF  ?= $(BUILD_DIR)/g1600/signoff/hmt_top
-HANDOFF_BUILD        ?= g1600
+HANDOFF_TILE_BUILD   ?= $(BUILD_DIR)/eco2/hmt_tile
+HANDOFF_TOP_BUILD    ?= $(BUILD_DIR)/eco2/hmt_top
+HANDOFF_TILE_SIGNOFF ?= $(BUILD_DIR)/eco2/signoff/hmt_tile
+HANDOFF_TOP_SIGNOFF  ?= $(BUILD_DIR)/eco2/signoff/hmt_top
+HANDOFF_BUILD        ?= eco2
 
 # Each level's SDC of a mode, and its clock transition limits, which join the
 # SDCs. The grade's SDCs hold their limits.
@@ -317,9 +328,11 @@ handoff-case:
 IMAGE_DIR  ?= doc/images
 IMAGE_LOGS ?= $(BUILD_DIR)/images
 
-# The routed pictures show the released layouts, those of release 2.0; the
+# The routed pictures show the released layouts, those of release 2.1; the
 # unit picture, which the integration notes explain, release 1.0's placement.
-IMAGE_BUILD ?= $(BUILD_DIR)/g1600
+# The spare picture marks the changed tile's clusters and the spares that its
+# metal-only ECO used.
+IMAGE_BUILD ?= $(BUILD_DIR)/eco2
 
 # $(call image_run,DEF,NAME,VARIABLES,GUI OPTION)
 define image_run
@@ -336,4 +349,6 @@ images:
 	$(call image_run,$(IMAGE_BUILD)/hmt_top/final/hmt_top.def,hmt_top_grid,IMAGE_WIDTH=1200 IMAGE_GRID=1 IMAGE_MACRO_LEFS="$(hmt_top_MACRO_LEFS)")
 	$(call image_run,$(BUILD_DIR)/hmt_tile/place/hmt_tile.def,hmt_tile_units,IMAGE_WIDTH=600 \
 	    IMAGE_BANDS=$(BUILD_DIR)/hmt_tile/place/bands.txt IMAGE_CONFIG=flow/hmt_tile.cfg.tcl,-gui)
+	$(call image_run,$(IMAGE_BUILD)/hmt_tile/final/hmt_tile.def,hmt_tile_spares,IMAGE_WIDTH=600 \
+	    IMAGE_SPARES=$(IMAGE_BUILD)/hmt_tile/eco_metal/patch.txt,-gui)
 	ls -l $(IMAGE_DIR)/*.png

@@ -68,18 +68,18 @@ eco2-model-test: $(ECO2_SRC)/applied
 	cd $(ECO2_SRC) && $(PYTHON) model/gen_cases.py --check > /dev/null
 	cd $(ECO2_SRC) && $(PYTHON) -m pytest -q -p no:cacheprovider tests/test_model.py
 
-eco2-function-tile: $(ECO2_SRC)/applied
+eco2-function-tile: $(ECO2_DIR)/grade/design.json
 	$(SIGNOFF) run signoff/hmt_tile_eco2.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
 	    --out $(call ECO1_CHECKS,hmt_tile_eco2,lock$(comma)design$(comma)bench)
 
-eco2-function-top: $(ECO2_SRC)/applied
+eco2-function-top: $(ECO2_DIR)/grade/design.json
 	$(SIGNOFF) run signoff/hmt_top_eco2.toml -j $(SIGNOFF_JOBS) --only lock,design,bench \
 	    --out $(call ECO1_CHECKS,hmt_top_eco2,lock$(comma)design$(comma)bench)
 
-eco2-coverage: $(ECO2_SRC)/applied
+eco2-coverage: $(ECO2_DIR)/grade/design.json
 	$(SIGNOFF) run signoff/hmt_top_eco2.toml -j $(SIGNOFF_JOBS) --only coverage \
 	    --out $(call ECO1_CHECKS,hmt_top_eco2,coverage)
 
-eco2-mutants: $(ECO2_SRC)/applied
+eco2-mutants: $(ECO2_DIR)/grade/design.json
 	$(SIGNOFF) run signoff/hmt_top_eco2.toml -j $(SIGNOFF_JOBS) --only mutants \
 	    --out $(call ECO1_CHECKS,hmt_top_eco2,mutants)

@@ -168,3 +168,19 @@ eco2-spares-case: $(ECO2_PATCH)/mapped.v
 	    --prefix eco2_ --out $(ECO2_CASE_DIR)/reach.tcl --summary $(ECO2_CASE_DIR)/reach.txt > $(ECO2_CASE_DIR)/reach.log
 	grep '^FAIL eco_spares: no spare .* within 1 um of' $(ECO2_CASE_DIR)/reach.log
 	echo "eco2-spares-case: the binding fails on a kind that no cluster holds and on spares out of reach"
+
+# ============================================================================
+# Early checks of release 2.1's configurations
+# ============================================================================
+
+# Sign-off's frozen check and the goals of both ECO configurations, with the
+# placement and slack groups that measure the die and the period, and the
+# lock and design checks, each run in its own folder.
+ECO2_EARLY := frozen,placement,slack,goals
+
+.PHONY: eco2-frozen
+eco2-frozen: eco2
+	$(SIGNOFF) run signoff/hmt_tile_eco2.toml -j $(SIGNOFF_JOBS) --only $(ECO2_EARLY) \
+	    --out $(call ECO1_CHECKS,hmt_tile_eco2,frozen)
+	$(SIGNOFF) run signoff/hmt_top_eco2.toml -j $(SIGNOFF_JOBS) --only $(ECO2_EARLY) \
+	    --out $(call ECO1_CHECKS,hmt_top_eco2,frozen)

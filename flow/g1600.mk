@@ -128,6 +128,18 @@ releases-unchanged-case: $(BUILD_DIR)/hmt_tile/final/hmt_tile.def
 	echo "releases-unchanged-case: the check fails on the tile's final DEF with one character changed"
 
 # ============================================================================
+# Release 2.0 unchanged
+# ============================================================================
+
+# The grade's final DEFs at both levels must be those of run 016, a clean
+# rebuild whose sign-off passed (runs/016_grade_defs.sha256).
+GRADE_SUMS := runs/016_grade_defs.sha256
+
+.PHONY: grade-unchanged
+grade-unchanged:
+	sha256sum --check --strict $(GRADE_SUMS)
+
+# ============================================================================
 # The whole grade
 # ============================================================================
 

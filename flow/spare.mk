@@ -40,3 +40,19 @@ spare-top: spare-tile
 # make spare-hmt_tile-place.
 spare-%: $(G1600_SRC)/design.json
 	$(SPARE_MAKE) $*
+
+# ============================================================================
+# Equivalence and early checks of the base
+# ============================================================================
+
+# Each final netlist against its synthesized one, and sign-off's lock and
+# design checks of both configurations, each run in its own folder
+.PHONY: spare-equiv-final spare-function
+spare-equiv-final: spare-top
+	$(SPARE_MAKE) hmt_tile-equiv-final hmt_top-equiv-final
+
+spare-function: $(SPARE_DIR)/src/design.json
+	$(SIGNOFF) run signoff/hmt_tile_spare.toml -j $(SIGNOFF_JOBS) --only lock,design \
+	    --out $(call G1600_CHECKS,hmt_tile_spare,lock-design)
+	$(SIGNOFF) run signoff/hmt_top_spare.toml -j $(SIGNOFF_JOBS) --only lock,design \
+	    --out $(call G1600_CHECKS,hmt_top_spare,lock-design)

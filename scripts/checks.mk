@@ -15,16 +15,16 @@ OWN_CHECKS := signoff-scan-tile signoff-scan-top signoff-reset-x signoff-flat-ti
 .PHONY: signoff signoff-1.1 signoff-1.0 signoff-own signoff-summary signoff-cases releases $(OWN_CHECKS)
 
 # ============================================================================
-# Sign-off of release 2.0, the 1.6 GHz grade
+# Sign-off of release 2.1: the spare-cell base and the metal-only ECO
 # ============================================================================
-# make signoff builds releases 1.0 and 1.1 from whatever build/ holds
-# (everything, from a clean checkout) and checks their final DEFs against run
-# 014's, beside the grade's tile. The grade's tile goes through its whole
-# sign-off run while the grade's top is laid out. Then come the grade's
-# equivalence and drop-in checks, the top's whole run (reading the tile's
-# report through -D tile_report), every own script on those two runs and the
-# grade's layouts, and one line for each. It fails if a run says anything but
-# SIGNOFF PASS or a script fails.
+# make signoff builds releases 1.0, 1.1 and 2.0 from whatever build/ holds
+# (everything, from a clean checkout) and checks their final DEFs against
+# committed checksums, beside the base's tile. The base's tile goes through
+# its whole sign-off run while the base's top and the ECO are laid out; then
+# the base's top and the ECO'd tile run side by side, then the ECO's top.
+# Every own script runs on each configuration's runs and layouts, and one
+# line is printed for each. It fails if a run says anything but SIGNOFF PASS
+# or a script fails.
 
 SIGNOFF_LOGS := $(OWN_DIR)/signoff
 
@@ -32,10 +32,83 @@ SIGNOFF_LOGS := $(OWN_DIR)/signoff
 # place of comparing them, after a change that moves them on purpose.
 SIGNOFF_RECORD ?=
 
+SPARE_RUNS := $(BUILD_DIR)/spare/signoff
+SPARE_OWN  := $(BUILD_DIR)/spare/ownchecks
+ECO2_RUNS  := $(BUILD_DIR)/eco2/signoff
+ECO2_OWN   := $(BUILD_DIR)/eco2/ownchecks
+
+# Release 2.1 adds the spare check to the own scripts.
+OWN_CHECKS_21 := $(OWN_CHECKS) signoff-spares
+
+signoff:
+	rm -rf $(SPARE_OWN)/signoff $(ECO2_OWN)/signoff
+	mkdir -p $(SPARE_OWN)/signoff $(ECO2_OWN)/signoff
+	$(MAKE) --no-print-directory eco1-src
+	$(MAKE) --no-print-directory g1600-src spare-src
+	$(MAKE) --no-print-directory releases-2.0 & releases=$$!; \
+	$(MAKE) --no-print-directory spare-tile; built=$$?; \
+	wait $$releases || exit 1; exit $$built
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=hmt_tile_spare SIGNOFF_OUT=$(SPARE_RUNS)/hmt_tile \
+	    SIGNOFF_LOGS=$(SPARE_OWN)/signoff & tile_run=$$!; \
+	$(MAKE) --no-print-directory spare-top && $(MAKE) --no-print-directory eco2; built=$$?; \
+	wait $$tile_run; exit $$built
+	-$(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=hmt_top_spare SIGNOFF_OUT=$(SPARE_RUNS)/hmt_top \
+	    SIGNOFF_OPTIONS="-D tile_report=$(SPARE_RUNS)/hmt_tile/report.json" \
+	    SIGNOFF_LOGS=$(SPARE_OWN)/signoff & top_run=$$!; \
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=hmt_tile_eco2 SIGNOFF_OUT=$(ECO2_RUNS)/hmt_tile \
+	    SIGNOFF_LOGS=$(ECO2_OWN)/signoff; wait $$top_run
+	-$(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=hmt_top_eco2 SIGNOFF_OUT=$(ECO2_RUNS)/hmt_top \
+	    SIGNOFF_OPTIONS="-D tile_report=$(ECO2_RUNS)/hmt_tile/report.json" \
+	    SIGNOFF_LOGS=$(ECO2_OWN)/signoff
+	-$(MAKE) --no-print-directory signoff-own $(SPARE_OWN_VARIABLES)
+	-$(MAKE) --no-print-directory signoff-own $(ECO2_OWN_VARIABLES)
+	$(MAKE) --no-print-directory signoff-summary SIGNOFF_LEVELS="hmt_tile_spare hmt_top_spare" \
+	    SIGNOFF_LOGS=$(SPARE_OWN)/signoff OWN_CHECKS="$(OWN_CHECKS_21)"; base=$$?; \
+	$(MAKE) --no-print-directory signoff-summary SIGNOFF_LEVELS="hmt_tile_eco2 hmt_top_eco2" \
+	    SIGNOFF_LOGS=$(ECO2_OWN)/signoff OWN_CHECKS="$(OWN_CHECKS_21)" || exit 1; exit $$base
+
+# The own scripts read each configuration's folder as their build folder,
+# the grade's SDCs, which hold its clock transition limits, and the RTL of
+# its copy of the sources.
+SPARE_OWN_VARIABLES = BUILD_DIR=$(BUILD_DIR)/spare SIGNOFF_RUNS=$(SPARE_RUNS) OWN_DIR=$(SPARE_OWN) \
+                      SIGNOFF_LOGS=$(SPARE_OWN)/signoff RESET_X_DESIGN=$(BUILD_DIR)/spare/src/design.json \
+                      FLAT_MODE_SDC=constraints/hmt_top_g1600_MODE.sdc FLAT_LIMITS= \
+                      POWER_TILES_DESIGN=$(BUILD_DIR)/spare/src/design.json \
+                      POWER_TILES_TILE_SDC=constraints/hmt_tile_g1600_func.sdc \
+                      POWER_TILES_TOP_SDC=constraints/hmt_top_g1600_func.sdc OWN_CHECKS="$(OWN_CHECKS_21)" \
+                      SCAN_SPARES=spare_
+ECO2_OWN_VARIABLES  = BUILD_DIR=$(BUILD_DIR)/eco2 SIGNOFF_RUNS=$(ECO2_RUNS) OWN_DIR=$(ECO2_OWN) \
+                      SIGNOFF_LOGS=$(ECO2_OWN)/signoff RESET_X_DESIGN=$(BUILD_DIR)/eco2/grade/design.json \
+                      FLAT_MODE_SDC=constraints/hmt_top_g1600_MODE.sdc FLAT_LIMITS= \
+                      POWER_TILES_DESIGN=$(BUILD_DIR)/eco2/grade/design.json \
+                      POWER_TILES_TILE_SDC=constraints/hmt_tile_g1600_func.sdc \
+                      POWER_TILES_TOP_SDC=constraints/hmt_top_g1600_func.sdc OWN_CHECKS="$(OWN_CHECKS_21)" \
+                      SCAN_SPARES=spare_
+
+# Releases 1.0, 1.1 and 2.0, built and checked against their checksums
+.PHONY: releases-2.0 signoff-2.0
+releases-2.0:
+	$(MAKE) --no-print-directory releases & releases=$$!; \
+	$(MAKE) --no-print-directory g1600-top; built=$$?; \
+	wait $$releases || exit 1; exit $$built
+	$(MAKE) --no-print-directory g1600
+	$(MAKE) --no-print-directory grade-unchanged
+
+# ============================================================================
+# Sign-off of release 2.0, the 1.6 GHz grade
+# ============================================================================
+# make signoff-2.0 builds releases 1.0 and 1.1 from whatever build/ holds
+# and checks their final DEFs against run 014's, beside the grade's tile.
+# The grade's tile goes through its whole sign-off run while the grade's
+# top is laid out. Then come the grade's equivalence and drop-in checks, the
+# top's whole run (reading the tile's report through -D tile_report), every
+# own script on those two runs and the grade's layouts, and one line for
+# each.
+
 G1600_RUNS := $(BUILD_DIR)/g1600/signoff
 G1600_OWN  := $(BUILD_DIR)/g1600/ownchecks
 
-signoff:
+signoff-2.0:
 	rm -rf $(G1600_OWN)/signoff
 	mkdir -p $(G1600_OWN)/signoff
 	$(MAKE) --no-print-directory eco1-src
@@ -186,16 +259,20 @@ scan_chains = $(patsubst %/chains.txt,%,$(firstword \
 
 SCAN_STUCK ?=
 
+# Release 2.1's spare flops stay off the chains until a metal change uses
+# them (Design specification, section 13.2).
+SCAN_SPARES ?=
+
 signoff-scan-tile: $(call scan_netlist,hmt_tile)
 	$(PYTHON) scripts/scan_flush.py --top hmt_tile --netlist $< --chains $(call scan_chains,hmt_tile) \
 	    --hold reset=0 --work $(OWN_DIR)/scan/hmt_tile --simulate "$(SCAN_SIMULATE)" \
-	    $(if $(SCAN_STUCK),--stuck $(SCAN_STUCK))
+	    $(if $(SCAN_STUCK),--stuck $(SCAN_STUCK)) $(if $(SCAN_SPARES),--spares $(SCAN_SPARES))
 
 signoff-scan-top: $(call scan_netlist,hmt_top) $(call scan_netlist,hmt_tile)
 	$(PYTHON) scripts/scan_flush.py --top hmt_top --netlist $< --netlist $(word 2,$^) \
 	    --chains $(call scan_chains,hmt_top) --block-chains $(call scan_chains,hmt_tile) --passed 0-31 \
 	    --clocks clk pclk --hold rst_n=1 presetn=1 --work $(OWN_DIR)/scan/hmt_top --simulate "$(SCAN_SIMULATE)" \
-	    $(if $(SCAN_STUCK),--stuck $(SCAN_STUCK))
+	    $(if $(SCAN_STUCK),--stuck $(SCAN_STUCK)) $(if $(SCAN_SPARES),--spares $(SCAN_SPARES))
 
 # ============================================================================
 # Known outputs of the RTL top after reset
@@ -246,6 +323,45 @@ signoff-clock-tree:
 
 signoff-clock-slew:
 	@$(call flat_each,$(or $(FLAT_MODES),func shift),$(or $(FLAT_CORNERS),SS FF),scripts/clock_slew.tcl)
+
+# ============================================================================
+# Spare clusters of release 2.1
+# ============================================================================
+
+# Each level's final DEF: the clusters' contents, every logic cell within
+# 20 um of a cluster's centre, and the spares' share of the standard-cell
+# area. The pclk repeater stands in a channel without rows, where no cluster
+# can stand (Design specification, section 13.2).
+SPARE_TILE_DEF  ?= $(BUILD_DIR)/hmt_tile/final/hmt_tile.def
+SPARE_TOP_DEF   ?= $(BUILD_DIR)/hmt_top/final/hmt_top.def
+SPARE_LEAVE_OUT := clock_pclk_repeater
+
+.PHONY: signoff-spares spares-case
+signoff-spares:
+	mkdir -p $(OWN_DIR)/spares
+	$(PYTHON) scripts/spare_check.py --def $(SPARE_TILE_DEF) --lef $(KIT_CELL_LEFS) --level hmt_tile \
+	    --flop $(ECO2_FLOP) --report $(OWN_DIR)/spares/hmt_tile.txt
+	$(PYTHON) scripts/spare_check.py --def $(SPARE_TOP_DEF) --lef $(KIT_CELL_LEFS) $(BUILD_DIR)/hmt_tile/views/hmt_tile.lef \
+	    --level hmt_top --flop $(ECO2_FLOP) --leave-out $(SPARE_LEAVE_OUT) --report $(OWN_DIR)/spares/hmt_top.txt
+
+# The check must fail on the base's top with its first cluster taken out,
+# and the scan flush on the base's tile without its spare flops named.
+SPARES_CASE_DIR := $(BUILD_DIR)/check/spares
+
+spares-case: $(BUILD_DIR)/spare/hmt_top/final/hmt_top.def
+	rm -rf $(SPARES_CASE_DIR)
+	mkdir -p $(SPARES_CASE_DIR)
+	count=$$(awk '/^COMPONENTS/, /^END COMPONENTS/' $< | grep -c '^    - spare_0_'); \
+	awk -v count=$$count '/^COMPONENTS [0-9]+ ;$$/ { $$2 -= count; cells = 1 } /^END COMPONENTS/ { cells = 0 } \
+	    !(cells && /^    - spare_0_/) { print }' $< > $(SPARES_CASE_DIR)/hmt_top.def
+	! $(MAKE) --no-print-directory signoff-spares BUILD_DIR=$(SPARE_DIR) OWN_DIR=$(SPARES_CASE_DIR) \
+	    SPARE_TOP_DEF=$(SPARES_CASE_DIR)/hmt_top.def > $(SPARES_CASE_DIR)/check.log 2>&1
+	grep -m1 '^FAIL spare_check: hmt_top: [0-9]* cells lie farther than 20 um' $(SPARES_CASE_DIR)/check.log
+	echo "spares-case: the check fails on the base's top with its first cluster taken out"
+	! $(MAKE) --no-print-directory signoff-scan-tile BUILD_DIR=$(SPARE_DIR) OWN_DIR=$(SPARES_CASE_DIR) \
+	    > $(SPARES_CASE_DIR)/scan.log 2>&1
+	grep -m1 '^FAIL scan_flush: [0-9]* scan flops of hmt_tile are on no chain, such as spare_' $(SPARES_CASE_DIR)/scan.log
+	echo "spares-case: the scan flush fails on the base's tile where its spare flops are not named as such"
 
 # ============================================================================
 # Cells, floorplan, power and drop of the final layouts

@@ -11,6 +11,7 @@
 # a legend. IMAGE_CONFIG may name the level's settings, whose pin groups are
 # then labelled. This needs openroad -gui -exit, since OpenROAD highlights
 # instances only with its GUI up, and -exit ends the GUI on an error too.
+# IMAGE_SPARES draws a level's spare clusters in the same way.
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 source $root/flow/kit.tcl
@@ -46,7 +47,8 @@ if {[info exists ::env(IMAGE_GRID)] && $::env(IMAGE_GRID)} {
     }
 }
 
-if {$bands eq ""} {
+set spares [expr {[info exists ::env(IMAGE_SPARES)] ? $::env(IMAGE_SPARES) : ""}]
+if {$bands eq "" && $spares eq ""} {
     save_image -width $width {*}$hidden $::env(IMAGE_OUT)
     exit
 }
@@ -61,7 +63,7 @@ proc image_fail {text} {
 }
 
 if {![gui::enabled]} {
-    image_fail "IMAGE_BANDS needs openroad -gui, since highlights are refused without it"
+    image_fail "IMAGE_BANDS and IMAGE_SPARES need openroad -gui, since highlights are refused without it"
 }
 
 set block [ord::get_db_block]
@@ -73,6 +75,68 @@ set die_h [expr {[$die yMax] / double($dbu)}]
 # The highlight groups' own colours, in group order, as OpenROAD fills
 # them. The legend repeats them.
 set colours {#00ff00 #ffff00 #00ffff #ff00ff #ff0000 #008000 #800080 #0000ff}
+
+# ============================================================================
+# Spare clusters
+# ============================================================================
+
+# IMAGE_SPARES names a file of the cells that a metal-only ECO used ("used
+# NAME" lines of its patch.txt), or is 1 for none. Spare cells are drawn in
+# green, used ones in red, and each cluster is numbered at its centre.
+if {$spares ne ""} {
+    # Cells alone, without wires, so that the clusters show
+    set hidden {}
+    foreach layer {M1 V1 M2 V2 M3 V3 M4 V4 M5 V5 M6 V6 M7 V7 M8 V8 M9} {
+        lappend hidden -display_option [list Layers/$layer false]
+    }
+    set used {}
+    if {$spares ne "1"} {
+        if {![file isfile $spares]} {
+            image_fail "no $spares"
+        }
+        set channel [open $spares]
+        while {[gets $channel line] >= 0} {
+            if {[lindex $line 0] eq "used"} {
+                lappend used [lindex $line 1]
+            }
+        }
+        close $channel
+    }
+    set centres [dict create]
+    set counts [dict create spare 0 used 0]
+    foreach inst [$block getInsts] {
+        set name [$inst getName]
+        if {![regexp {^spare_(\d+)_} $name -> cluster]} {
+            continue
+        }
+        set kind [expr {$name in $used ? "used" : "spare"}]
+        gui::highlight_inst $name [expr {$kind eq "used" ? 4 : 0}]
+        dict incr counts $kind
+        set box [$inst getBBox]
+        dict lappend centres $cluster [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+            [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    }
+    if {![dict size $centres] || [dict get $counts used] != [llength $used]} {
+        image_fail "[dict size $centres] clusters and [dict get $counts used] of [llength $used] used cells found"
+    }
+    dict for {cluster points} $centres {
+        set x [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 0 }]] / [llength $points]}]
+        set y [expr {[tcl::mathop::+ {*}[lmap point $points { lindex $point 1 }]] / [llength $points]}]
+        gui::add_label $x [expr {$y + 1.5}] $cluster "bottom center" "#ffffff" 9 ""
+    }
+    set legend_x [expr {$die_w + 6.0}]
+    set line_y   [expr {$die_h - 4.0}]
+    foreach {kind colour label} {spare #00ff00 "spare cells" used #ff0000 "used by the ECO"} {
+        gui::add_label $legend_x $line_y "\u25a0" "left center" $colour 11 ""
+        gui::add_label [expr {$legend_x + 4.0}] $line_y $label "left center" "#ffffff" 11 ""
+        puts [format "%-16s %s %6d cells" $label $colour [dict get $counts $kind]]
+        set line_y [expr {$line_y - 5.0}]
+    }
+    puts "[dict size $centres] clusters"
+    save_image -width $width -area [list -4.0 -4.0 [expr {$die_w + 48.0}] [expr {$die_h + 4.0}]] \
+        {*}$hidden $::env(IMAGE_OUT)
+    exit
+}
 
 if {![file isfile $bands]} {
     image_fail "no $bands"

@@ -470,3 +470,120 @@ alone.
 
 The top's own power was not scaled, since the grade's top is not yet built, and
 a workload hotter than the requirement's in the west tiles was not simulated.
+
+6 Release 2.1 review
+====================
+
+The plan of release 2.1 (design specification, sections 13.2 to 13.5) was read
+with the spare step, the base's settings and make file, the tree script's limit
+loop, the ECO stage, the binding script and the sign-off configurations, against
+the first layouts of the base under ``build/spare`` and the first metal-only run
+under ``build/eco2``. The figures come from timing sessions of one level,
+sign-off runs limited to single groups (``--only``) and DEF comparisons, all
+outside the repository, with 4 threads at most. A fault is listed only with a
+failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The top's gate of the change ran the level's rules under ``build/eco2``
+       with the copied top as input. Make found the copy to be a target of those
+       rules and laid the tile and the top out afresh there: the tile's final
+       DEF held 71,187 components against the metal result's 71,975, and the
+       chain lists were overwritten, so the scan flush failed on
+       ``u_merger.frame_full``.
+     - high
+     - The top's gate reads the base's own final database, which no rule under
+       ``build/eco2`` makes, and the tile's sub-make always names the metal
+       stage as the routed database.
+     - ``make eco2`` in run 017: the tile's final DEF holds the base's cells and
+       the frozen check counts 0 cells added
+   * - S2
+     - The first configuration froze M6 in the tile, but the rerouted nets take
+       every signal layer: the frozen check failed with 5 changes on M6 (new
+       VIA56 and M6 wires).
+     - medium
+     - Routing the patch below M6 was tried and made the router route 2,980 nets
+       with M6 wires again (DRT-9675). The change therefore takes the tile's M1
+       to M6 and V1 to V5, and the configuration freezes V6 to M9, which hold
+       no signal wire in the tile. Open: the frozen layers guard little in the
+       tile, whose wires all lie on M1 to M6.
+     - frozen check of ``hmt_tile_eco2`` in run 017: V6 to M9 with 0 changes
+   * - S3
+     - The scan splice took the nearest chain flop whatever its clock leaf. Its
+       neighbours sat on a gated leaf at 103.7 ps at FF and the spare on a leaf
+       at 125.0 ps, and the new shift link had 8.7 ps of hold slack with no
+       buffer possible. A spare on a leaf 9 ps later would fail.
+     - medium
+     - The splice goes between chain flops on the spare's own clock leaf where
+       there are such, and the stage's patch report says where it went.
+     - ``patch.txt`` of run 017: both neighbours on the spare's leaf
+   * - S4
+     - The limit loop buffered only the branch that missed. With the margin at
+       -6.1 ps only ``clock_pair_0`` took a buffer, the tiles' clock pins spread
+       17.7 ps against 0.5 ps, and the stage passed. Nothing rechecked the limits
+       after repair.
+     - high
+     - A miss below a pair or column buffer of the H-tree is mended below all of
+       that level's buffers, the stage fails if the tiles' clock pins spread more
+       than 2 ps, and the limits are checked again after repair.
+     - the base top's tree stage in run 017: tile pins within 0.5 ps
+   * - S5
+     - The limit buffer copied its driver's master. Where the driver is a clock
+       gate, the stage would stop on a missing pin A; an inverter would invert
+       its group's clock.
+     - medium
+     - Every limit buffer is the tree's buffer (``BUFx12f``).
+     - reading of the loop; no such miss in the base
+   * - S6
+     - The tile's grid ignores where the logic is. One cluster serves no logic
+       cell and five serve 0.9 to 1.6% each, while only clusters 1 and 2 lie
+       within 20 um of the merger's patch. A first form of the change needed 33
+       spare gates, 15 of them NOR2, and bound them over 40 um.
+     - low
+     - Not changed: the 20 um rule and the area share are met, and the change as
+       made binds within cluster 2. The RTL change was shaped to read the drop's
+       cause again in the update cycle, which made the patch four gates and one
+       flop. Open for a next base: clusters weighted by logic density.
+     - ``make signoff-spares`` on the base
+   * - S7
+     - The binding picks spares by distance alone and times nothing before
+       routing. The 33-gate form of the patch left about 250 ps for some six x1
+       stages on ``decide_drop``'s path; it routed at -221.9 ps.
+     - medium
+     - Not changed: the gate and sign-off time the routed patch, and the change
+       as made keeps the tile's worst setup at +28.6 ps. Open: a timing check of
+       the bound patch before routing.
+     - the tile's gate in run 017
+   * - S8
+     - Every level's placement depended on ``flow/spares.tcl``, so an edit of it
+       reran releases 1.0 to 2.0 from placement, and ``eco_common.tcl``, which
+       the base's tree script reads, was in no dependency list.
+     - low
+     - Both are dependencies of the base's stages only.
+     - ``make -n`` on release 1.0's placement after an edit of spares.tcl
+   * - S9
+     - The first top plan was made on the grade's placed top, which lacks the
+       output buffers that repair puts at the east edge: 69 cells lay up to
+       41.6 um from a cluster, and the pclk repeater 128 um.
+     - high
+     - The plan comes from the grade's final top and leaves the repeater out,
+       which the check leaves out by name.
+     - ``make signoff-spares`` on the base: farthest cell 16.6 um
+
+The review found sound: releases 1.0, 1.1 and 2.0 unchanged by the new scripts
+(their final DEFs rebuilt equal); floating spare outputs and tied inputs pass
+sign-off's structure and electrical checks, and the spare flops' tied clock pins
+count as no unclocked register; the layout's equivalence job passes on the base,
+with the spare flops dropped as unobservable; the scan flush passes on chains of
+even and odd length; cluster cells end within 4.3 um of their planned centre; the
+leaf that the used spare flop joined moved its sinks by 0.2 to 1.0 ps at FF; the
+spares leak 4.6 uW of the tile's 909 uW at SS and never switch; the base top's
+routed clock pins read 53.9 ps (``clk``) and 57.4 ps (``pclk``) against 62 and 80.

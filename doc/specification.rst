@@ -900,8 +900,182 @@ is the same in a drop's match and update cycles.
 
 The change adds one register to the tile (11,119 registers after synthesis at
 625 ps, against 11,118 in release 2.0), and every register of release 2.0 keeps
-its name. Release 2.0 is frozen. The RTL change, the reference model with its
-cases and the bench changes are patches in ``eco/``, which make applies to a copy
-of release 1.1's patched sources under ``build/eco2/src``. The change is made on
-release 2.0's laid-out base by metal only, from spare cells placed in that base,
-as the following sections describe.
+its name. The RTL change, the reference model with its cases and the bench
+changes are patches in ``eco/``, which make applies to a copy of release 1.1's
+patched sources under ``build/eco2/src``; ``rtl/`` and release 1.1's patches stay
+as they are. The change is made by metal only on a base that holds spare cells:
+release 2.0 laid out again with spare clusters at both levels (section 13.2).
+Releases 1.0, 1.1 and 2.0 are unchanged.
+
+13.2 Spare cells
+----------------
+
+The base is release 2.0's function, constraints and settings laid out afresh with
+spare clusters at both levels, so that a later change of function can be made on
+the metal masks alone. Every cluster holds the cells below, all LVT, the design's
+own threshold flavor, and all named ``spare_N_KIND_M`` after their cluster N.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 28 10 62
+
+   * - Cell
+     - Count
+     - Use
+   * - ``SDFHx1_ASAP7_75t_L``
+     - 2
+     - a register, as the layout's own scan flop (only ``QN``, like every flop
+       of the layout)
+   * - ``INVx1``, ``NAND2x1``, ``NOR2x1``
+     - 2 each
+     - any function, and the bulk of a small change
+   * - ``AOI21x1``, ``OAI21x1``, ``AO22x1``
+     - 1 each
+     - an enable or a two-way multiplexer in one cell
+   * - ``XOR2x1``, ``XNOR2x1``
+     - 1 each
+     - a counter bit or a compare
+   * - ``BUFx2``
+     - 1
+     - a repeater, or the only delay cell for a hold path
+   * - ``TIELOx1``
+     - 2
+     - ties every input of the flops and of the gates low
+
+A cluster thus holds twelve gates of nine kinds and two flops, 1.87 um2 with its
+ties 1.96 um2. The clusters are placed so that every logic cell of a level lies
+within 20 um of a cluster's centre, and the spares make 0.5 to 2% of each level's
+standard-cell area, taps, fill and decap not counted.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 68
+
+   * - Level
+     - Clusters
+     - Placement
+   * - tile
+     - 25
+     - a 5 by 5 grid of 20.1 by 23.1 um over the die, which holds logic from edge
+       to edge (template array, line buffer, merger and output side), so that
+       every cell lies within 15.3 um of a centre before legalization
+   * - top
+     - 62
+     - the fewest centres, picked greedily by ``scripts/spare_plan.py`` from
+       release 2.0's final top at a radius of 16 um: along the spine, at the
+       pixel input (west), the record merge and output skid (east) and the APB
+       block (south)
+
+The pclk repeater of the top (section 13.3) stands in the channel between two tile
+columns, in a row of its own beside the pin, where no cluster can stand; it is the
+one cell that the 20 um rule leaves out, by name.
+
+The spares go in by ``flow/spares.tcl``, a step of the placement stage that runs
+where the level's settings hold a plan (``spare(kinds)``, ``spare(clusters)``,
+``spare(tie)`` in ``flow/spare/*.cfg.tcl``). It runs after global placement and
+scan stitching and before the stage's repair and legalization. Each cluster's
+flops start on the row below its centre and its gates on the row above, each run
+of cells behind a tie cell of its own, so that both tie nets stay under the
+fanout limit of 24. Every input is tied low, the clock pins of the flops too, and
+every output is left open. The spare cells and their tie nets are dont_touch, so
+that repair, the tree, fill and every later stage leave them; the tree stage's
+sweep of idle buffers passes dont_touch cells. The spare flops are off the tree,
+since their clock pins are tied, and off the scan chains, since they join after
+stitching. The scan-flush script lists them by name as outside the chains
+(``--spares spare_``) and fails on any other flop that is on no chain.
+
+``scripts/spare_check.py`` judges each level's final DEF: every cluster holds at
+least two flops of the layout's flop type and at least ten gates of at least six
+kinds, every logic cell lies within 20 um of a cluster's centre (the mean of its
+cells), and the spare area lies between 0.5% and 2%. It must fail on the base's
+top with its first cluster taken out (``make spares-case``).
+
+13.3 Base
+---------
+
+``flow/spare.mk`` runs the flow's stage scripts on both levels under
+``build/spare`` with the grade's SDCs and the settings in ``flow/spare``, which read
+the grade's settings first. The base's top builds its tree within the grade's
+clock transition limits at the tree stage itself, so it takes no clock ECO after
+routing: the settings name the limits file (``cts(clock_limits)``) and a margin
+for the routed wires (``cts(limit_margin)``, 8 ps), and the tree script then
+
+* gives ``pclk``, whose pin lies in a channel without rows, a repeater beside the
+  pin in a row of its own, ahead of its tree,
+* after the tree, buffers every pin still over its limit less the margin halfway
+  from its driver, a whole level of the H-tree at once so that its branches stay
+  alike, with the tree's own buffer, for up to three rounds,
+* fails if a pin stays over, if the tiles' clock pins spread more than 2 ps, or if
+  a pin is over again after repair.
+
+The base's top also reads its SDC again on the extracted wires in the ECO stage
+(``repair(sdc_on_extraction)``), as the gate and sign-off read it: its record
+ports' output paths came 9 ps later there than the tree stage's port budgets
+said. Releases 1.0, 1.1 and 2.0 set none of these settings and keep their trees.
+
+13.4 Metal-only ECO
+-------------------
+
+The change is made on the base's final tile database by ``eco/eco2_metal.mk``, in
+this order:
+
+1. The patched tile is synthesized with the grade's constraints.
+2. ``scripts/eco_patch.py`` finds the registers whose inputs changed, the new
+   registers and the gates of the new netlist between them and the nets that the
+   layout already has, as in release 1.1 (section 11.2), and writes those gates as
+   one combinational module. Spare cells are no part of the function.
+3. Synthesis maps the module onto the spare kinds alone.
+4. ``scripts/eco_spares.py`` binds each new register to the nearest free spare
+   flop of the mean of the layout's pins that the patch reads, and each gate to
+   the nearest free spare of its kind from the mean of its connections, within
+   40 um. It fails with a plain message where the patch needs a kind that no
+   cluster holds or where no spare of a kind lies within reach
+   (``make eco2-spares-case``).
+5. ``flow/eco_metal.tcl`` applies the binding. A used spare's pins leave its tie
+   net for the patch's nets, and each changed register pin is moved to its new
+   net; the gates that drove the old input stay, idle, since no cell may be
+   removed. A used spare flop's clock joins the nearest leaf net of the registers
+   that share its clock in the resynthesized netlist, among the leaves whose flops
+   within 20 um see the unit's mean arrival within 10 ps and that have fewer
+   sinks than the tree's cluster size; its scan enable is that leaf flop's. It
+   is spliced into the chain by metal between chain flops on its own clock leaf
+   where there are such, and the chain lists are written again, so that the
+   scan-flush script counts it on its chain. The nets whose pins changed lose
+   their wires and are routed again by an incremental global route and a
+   detailed route. The stage fails if a cell was added, removed, moved or
+   resized, or a filler added.
+6. The level's own final stage, gate, GDS and views follow, and the final netlist
+   is proved equal to the resynthesized one, with each used spare flop named as
+   the register that it holds.
+
+The top keeps the base's netlist and layout; its GDS is drawn with the changed
+tile, and its gate and views read the changed tile's views. The tile's abstract
+must equal the base's, and so must the top's.
+
+The next metal-only change of the tile is a new set of patches in ``eco/`` and
+the same rules with another build folder. A change of the top needs the same
+rules with the top's level and its chain files (chains 32 to 35); the stage
+script and the binding take either level.
+
+13.5 Sign-off
+-------------
+
+The base is signed off by ``signoff/hmt_tile_spare.toml`` and
+``signoff/hmt_top_spare.toml``, with the grade's goals (``period_clk_ns`` at most
+0.625 at both levels, ``max_delays_ns`` at most 0.625 at the top) and [frozen]
+ports, pins, pin order and outline against release 1.1's final DEFs, as release
+2.0 is.
+
+The change is signed off by ``signoff/hmt_tile_eco2.toml`` and
+``signoff/hmt_top_eco2.toml``. Both freeze the base's final DEFs: the base layers
+(every cell, fill, decap, tap and tie in its place with its master), ports, pins,
+pin order and outline, and at the top the netlist and every layer. The goals
+``cells_added``, ``cells_removed``, ``cells_moved`` and ``cells_resized`` are at
+most 0 at both levels, beside the grade's period goals. The tile's rerouted nets
+take its routing layers M1 to M6 and the cuts V1 to V5, so the layers frozen in
+the tile are V6 to M9. Routing the patch below M6 was tried: the router then
+routed again every net of the tile with wires on M6 (2,980 nets), so the change
+takes the tile's M1 to M6 masks and their cuts. The tile's ``files.synth`` is the
+resynthesized patched netlist, so that equivalence proves the spares' function.
+Every own script runs on both configurations with the grade's limits, and the
+spare check on both levels.

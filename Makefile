@@ -145,7 +145,7 @@ ci-layout:
 	$(MAKE) eco2-synth
 	$(MAKE) eco2-equiv
 	$(MAKE) eco2-frozen
-	$(MAKE) spares-case eco2-spares-case
+	$(MAKE) spares-case eco2-spares-case eco2-top-unchanged-case
 	$(MAKE) signoff-cases $(CI_FLAT_INPUTS)
 
 # ============================================================================

@@ -131,9 +131,28 @@ eco2-top-gate: $(ECO2_TOP)/final/hmt_top.def $(ECO2_TILE)/views/done
 	    hmt_top_GATE_INPUT=$(SPARE_TOP)/final/hmt_top.odb hmt_top_GATE_DRC=$(SPARE_TOP)/eco/eco.drc.rpt
 
 eco2-top: $(ECO2_TOP)/final/hmt_top.gds $(ECO2_TOP)/views/hmt_top.lef \
-          $(foreach corner,SS TT FF,$(ECO2_TOP)/views/hmt_top_$(corner).lib) eco2-top-gate
+          $(foreach corner,SS TT FF,$(ECO2_TOP)/views/hmt_top_$(corner).lib) eco2-top-gate eco2-top-unchanged
 	cmp $(ECO2_TOP)/views/hmt_top.lef $(SPARE_TOP)/views/hmt_top.lef
 	echo "eco2: the top's abstract equals the base's"
+
+# Sign-off's frozen check refuses a final DEF equal to its start, which the
+# unchanged top is (signoff/pending), so make compares the two byte by byte:
+# every cell, wire, pin and the outline of the top are the base's. The check
+# must fail on a copy with one character changed.
+ECO2_TOP_CASE := $(BUILD_DIR)/check/eco2_top
+
+.PHONY: eco2-top-unchanged eco2-top-unchanged-case
+eco2-top-unchanged: $(ECO2_TOP)/final/hmt_top.def
+	cmp $(ECO2_TOP)/final/hmt_top.def $(SPARE_TOP)/final/hmt_top.def
+	echo "eco2-top-unchanged: the top's final DEF equals the base's"
+
+eco2-top-unchanged-case: $(ECO2_TOP)/final/hmt_top.def
+	rm -rf $(ECO2_TOP_CASE)
+	mkdir -p $(ECO2_TOP_CASE)/hmt_top/final
+	sed '0,/^DESIGN hmt_top/s//DESIGN hmt_tpo/' $< > $(ECO2_TOP_CASE)/hmt_top/final/hmt_top.def
+	! $(MAKE) --no-print-directory eco2-top-unchanged ECO2_TOP=$(ECO2_TOP_CASE)/hmt_top > $(ECO2_TOP_CASE)/check.log 2>&1
+	grep -q 'differ' $(ECO2_TOP_CASE)/check.log
+	echo "eco2-top-unchanged-case: the comparison fails on the top's DEF with one character changed"
 
 # ============================================================================
 # Everything release 2.1 lays out
@@ -173,14 +192,15 @@ eco2-spares-case: $(ECO2_PATCH)/mapped.v
 # Early checks of release 2.1's configurations
 # ============================================================================
 
-# Sign-off's frozen check and the goals of both ECO configurations, with the
-# placement and slack groups that measure the die and the period, and the
-# lock and design checks, each run in its own folder.
-ECO2_EARLY := frozen,placement,slack,goals
-
+# Sign-off's frozen check and the goals of the tile's ECO configuration,
+# with the placement and slack groups that measure the die and the period,
+# and the top's frozen check, which stays open on the pending list (the top
+# is unchanged; its goals need the bench of the whole run), each run in its
+# own folder.
 .PHONY: eco2-frozen
 eco2-frozen: eco2
-	$(SIGNOFF) run signoff/hmt_tile_eco2.toml -j $(SIGNOFF_JOBS) --only $(ECO2_EARLY) \
-	    --out $(call ECO1_CHECKS,hmt_tile_eco2,frozen)
-	$(SIGNOFF) run signoff/hmt_top_eco2.toml -j $(SIGNOFF_JOBS) --only $(ECO2_EARLY) \
+	$(SIGNOFF) run signoff/hmt_tile_eco2.toml -j $(SIGNOFF_JOBS) --only frozen,placement,slack,goals \
+	    --out $(call ECO1_CHECKS,hmt_tile_eco2,frozen) | tee $(ECO2_DIR)/frozen_tile.log
+	tail -1 $(ECO2_DIR)/frozen_tile.log | grep -q '^SIGNOFF PARTIAL '
+	$(SIGNOFF) run signoff/hmt_top_eco2.toml -j $(SIGNOFF_JOBS) --only frozen \
 	    --out $(call ECO1_CHECKS,hmt_top_eco2,frozen)

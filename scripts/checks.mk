@@ -214,14 +214,16 @@ signoff-own:
 	done; exit $$status
 
 # One line a level and a script; a missing log counts as a failure. A script
-# that passed without judging anything, all its lines N/A, says N/A.
+# that passed without judging anything, all its lines N/A, says N/A. A run
+# whose failures are all pending says OPEN, which is not signed off either.
 SIGNOFF_LEVELS ?= hmt_tile hmt_top
 
 signoff-summary:
 	@status=0; \
 	for level in $(SIGNOFF_LEVELS); do \
 	    verdict=$$(tail -1 $(SIGNOFF_LOGS)/$$level.log 2>/dev/null); \
-	    case "$$verdict" in "SIGNOFF PASS "*) result=PASS;; *) result=FAIL; status=1;; esac; \
+	    case "$$verdict" in "SIGNOFF PASS "*) result=PASS;; "SIGNOFF OPEN "*) result=OPEN; status=1;; \
+	        *) result=FAIL; status=1;; esac; \
 	    echo "$$result  $$level  $${verdict:-no sign-off run}"; \
 	done; \
 	for check in $(OWN_CHECKS); do \

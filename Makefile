@@ -123,7 +123,8 @@ ci: lock
 ci-function: model-test
 	$(MAKE) --no-print-directory eco1-model-test eco1-records-case eco1-function-top eco1-function-tile eco1-coverage \
 	    eco1-mutants g1600-function
-	$(MAKE) --no-print-directory eco2-model-test eco2-full-case eco2-function-tile eco2-function-top spare-function
+	$(MAKE) --no-print-directory eco2-model-test eco2-full-case eco2-mutants-case eco2-function-tile eco2-function-top \
+	    spare-function
 
 ci-layout:
 	$(MAKE) synth

@@ -89,10 +89,18 @@ def main():
     cells, aliases = read_mapped(args.mapped)
     placed = placed_cells(args.def_path, macro_sizes(args.lef))
 
-    # Free spares by master
+    # Free spares by master: a spare whose output drives a net is in use
+    # since an earlier change of the same layout.
+    driving = set()
+    nets = re.search(r"^NETS \d+ ;(.*?)^END NETS", Path(args.def_path).read_text(), re.S | re.M)
+    if not nets:
+        fail(f"no nets in {args.def_path}")
+    for inst, pin in re.findall(r"\(\s*(\S+)\s+(\S+)\s*\)", nets[1]):
+        if pin in OUTPUTS:
+            driving.add(inst.replace("\\", ""))
     free = {}
     for name, (master, x, y) in placed.items():
-        if SPARE.match(name) and not master.startswith("TIE"):
+        if SPARE.match(name) and not master.startswith("TIE") and name not in driving:
             free.setdefault(master, []).append((name, x, y))
 
     def take(master, x, y, what):

@@ -757,3 +757,120 @@ shift cycles as before.
      - ``pclk``
      - 85
 
+
+13 Release 2.1
+==============
+
+Release 2.1 sets bit 58 of the frame-end record, ``full`` (interface
+specification, section 5.2), and keeps release 2.0's period, pins, port budgets
+in picoseconds, bumps and outline. Its layouts are release 2.0 laid out again with
+spare cells (the base, design specification, section 13.2) and the change made on
+the base's tile by metal only (section 13.4). The tile's abstract and the top's
+are release 2.0's in outline and pins, and equal to the base's.
+
+13.1 Spare clusters
+-------------------
+
+Every cluster holds two ``SDFHx1`` flops, two each of ``INVx1``, ``NAND2x1`` and
+``NOR2x1``, one each of ``AOI21x1``, ``OAI21x1``, ``AO22x1``, ``XOR2x1``,
+``XNOR2x1`` and ``BUFx2``, all LVT, and two ``TIELOx1`` that tie every input low.
+Cells are named ``spare_N_KIND_M``; outputs are open and the flops are on no
+clock tree and no scan chain. The tile's 25 clusters, numbered from the
+south-west corner and centred (in um, in the tile's frame) as below, lie on a
+5 by 5 grid.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 16 17 17 17 17
+
+   * - y (um)
+     - x 9.6
+     - x 29.6
+     - x 49.7
+     - x 69.8
+     - x 89.9
+   * - 103.8
+     - 20
+     - 21
+     - 22
+     - 23
+     - 24
+   * - 80.8
+     - 15
+     - 16
+     - 17
+     - 18
+     - 19
+   * - 57.9
+     - 10
+     - 11
+     - 12
+     - 13
+     - 14
+   * - 34.7
+     - 5
+     - 6
+     - 7
+     - 8
+     - 9
+   * - 11.8
+     - 0
+     - 1
+     - 2
+     - 3
+     - 4
+
+The top's 62 clusters lie along the spine (58, from x 10 to 466 um) and in the
+west margin beside the pixel input (4); their centres are listed in
+``flow/spare/hmt_top.cfg.tcl``, and ``doc/images/hmt_tile_spares.png`` marks the
+tile's. Release 2.1's change used five spares of tile cluster 2, next to the
+merger and the record emitter, and none at the top:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 20 50
+
+   * - Spare
+     - Kind
+     - Holds
+   * - ``spare_2_sdfhx1_1``
+     - ``SDFHx1``
+     - the register ``u_merger.frame_full``, on the clock leaf of its unit
+       and on the tile's scan chain 0
+   * - ``spare_2_aoi21x1_0``, ``spare_2_nand2x1_0``, ``spare_2_invx1_1``
+     - ``AOI21x1``, ``NAND2x1``, ``INVx1``
+     - the flag's next state
+   * - ``spare_2_oai21x1_0``
+     - ``OAI21x1``
+     - the new input of the tag register ``record_tag[0]``
+
+Every other spare is left: 24 full clusters and the rest of cluster 2 in the tile
+(one flop and seven gates), and all 62 clusters at the top.
+
+13.2 Scan
+---------
+
+The used spare flop joins the tile's chain 0, which now holds 2,780 flops; chains
+1 to 3 are unchanged. The top's chains through tile chain 0 (chains 4 s of tile
+s) therefore hold 2,780 flops each, like the odd chains, and the top's own chains
+32 to 35 are unchanged. The flops of every other spare stay off the chains.
+
+13.3 The next metal-only change
+-------------------------------
+
+A next change of the tile is made on release 2.1's final tile database in the same
+way (design specification, section 13.4):
+
+1. Its RTL, model and bench changes are written as patches applied after
+   release 2.1's, and the patched tile is synthesized at 625 ps.
+2. The rules of ``eco/eco2_metal.mk`` are copied under a new folder name, with the
+   start database, DEF and chain files taken from release 2.1's tile.
+3. The binding takes only the spares whose outputs drive no net, so the five
+   used ones are passed over; it fails with a plain message if a kind runs out
+   within reach (40 um), in which case the change needs new base layers.
+4. The stage, the final stage, the gate, the equivalence of the final netlist
+   with the resynthesized one and the sign-off configurations follow as for
+   release 2.1, with [frozen] against release 2.1's final DEFs.
+
+A change of the top's own logic takes the same rules with the top's level, its
+final database and its chain files (chains 32 to 35).

@@ -511,7 +511,7 @@ failing case.
        VIA56 and M6 wires).
      - medium
      - Routing the patch below M6 was tried and made the router route 2,980 nets
-       with M6 wires again (DRT-9675). The change therefore takes the tile's M1
+       with M6 wires again. The change therefore takes the tile's M1
        to M6 and V1 to V5, and the configuration freezes V6 to M9, which hold
        no signal wire in the tile. Open: the frozen layers guard little in the
        tile, whose wires all lie on M1 to M6.

@@ -86,12 +86,15 @@ bench-sim-%:
 # Continuous integration
 # ============================================================================
 
-# The landing check of release 2.0 in two halves that run side by side, so
+# The landing check of release 2.1 in two halves that run side by side, so
 # their lines interleave.
-# The function half runs the model tests of both releases, the records
+# The function half runs the model tests of the releases, the records
 # checks of both benches on their bad input, sign-off's lock, design, bench,
-# coverage and mutants checks of the ECO configurations on the patched copy,
-# and its lock and design checks of the grade's configurations; release
+# coverage and mutants checks of release 1.1's ECO configurations on the
+# patched copy, and its lock and design checks of the grade's
+# configurations; then release 2.1's model tests, its benches' failing case
+# and directed mutants, the lock, design and bench checks of its ECO
+# configurations and the lock and design checks of its base's. Release
 # 1.0's RTL and bench are frozen by the lock, and make signoff-1.0 repeats
 # their checks. The layout half synthesizes release 1.0 and proves each
 # netlist equal to its RTL, runs the floorplan check with its failing case
@@ -104,10 +107,14 @@ bench-sim-%:
 # and proves both levels equal to the patched RTL, runs the early constraint
 # check on the grade's placed levels, lays both out to GDS through the gate,
 # proves each final netlist equal to its synthesized one, and checks the
-# grade's abstracts and bumps against release 1.1's. Last come the gate's
-# failing case, equivalence of each final netlist with its failing case, the
-# failing cases of the DEF and drop-in checks, and each own sign-off script
-# on its bad input. The whole sign-off runs are not part of it.
+# grade's abstracts and bumps against release 1.1's. It lays release 2.1's
+# base out to GDS through the gates with each final netlist's proof, proves
+# the patched tile equal to its RTL, makes the metal-only ECO at both levels
+# with its gates and proof, and runs sign-off's early checks of the ECO's
+# configurations. Last come the gate's failing case, equivalence of each
+# final netlist with its failing case, the failing cases of the DEF, drop-in,
+# spare, binding and top comparison checks, and each own sign-off script on
+# its bad input. The whole sign-off runs are not part of it.
 # CI has no whole sign-off run, so the flat scripts' bad cases read the flow's
 # own final netlists and extraction.
 CI_FLAT_INPUTS = FLAT_TOP_NETLIST=$(BUILD_DIR)/hmt_top/final/hmt_top.v \

@@ -2,12 +2,12 @@
 
 Calambac-HMT is the hit-or-miss defect classifier of a reticle inspection
 processor. It takes the thresholded difference image of the die-to-database
-comparator, 128 binary pixels a cycle at 1.6 GHz (release 2.0; 1.5 GHz in
-releases 1.0 and 1.1), matches 11 programmable 7 x 7 hit-or-miss templates at
+comparator, 128 binary pixels a cycle at 1.6 GHz (releases 2.0 and 2.1; 1.5 GHz
+in releases 1.0 and 1.1), matches 11 programmable 7 x 7 hit-or-miss templates at
 every pixel, joins the hits of each of four defect classes into 8-connected
 components, and sends one 64-bit record for each component on an AXI4-Stream
 output, with a frame-end record of each tile that counts its component
-records. An APB register block on its own 200 MHz clock holds the templates and
+records and tells its dropped runs by cause. An APB register block on its own 200 MHz clock holds the templates and
 settings. The block is built in ASAP7 as eight identical hardened tiles
 (`hmt_tile`, one 256-pixel stripe each) in two rows and a top (`hmt_top`) whose
 logic sits in the spine between the rows, with no macros: 349,576 placed cells
@@ -224,11 +224,11 @@ The items below are open. None of them is a failing check.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog of the tile (`rtl/tile`), the top (`rtl/top`) and the shared package and wrappers (`rtl/common`), as frozen at release 1.0 |
-| `eco/` | release 1.1: the patches of the RTL, the model and the benches, the make rules of its ECO stages, and the script that points the patched copy's design files at its sources |
+| `eco/` | releases 1.1 and 2.1: the patches of the RTL, the model and the benches, the make rules of their ECO stages (`eco1.mk`; `eco2.mk`, `eco2_cases.mk` and the metal-only stage's `eco2_metal.mk`), and the script that points a patched copy's design files at its sources |
 | `tb/` | the self-checking top-level testbench, and a tile bench for the tile's reset rule |
 | `model/`, `tests/` | the reference model, its tests, the case generator, the generated test cases and hand-written bad inputs |
 | `constraints/` | SDC of each level in the modes `func` and `shift`, the clock transition limits of release 1.1, and the SDCs and limits of the 1.6 GHz grade (`*_g1600_*`) |
-| `flow/` | the layout flow, one Tcl script a stage, driven by `flow/flow.mk`, the gate on each final database, the ECO stages (`eco_patch.tcl`, `eco_clock.tcl`), and release 2.0's make file (`flow/g1600.mk`) with the grade's settings and pin places (`flow/g1600/`) |
+| `flow/` | the layout flow, one Tcl script a stage, driven by `flow/flow.mk`, the gate on each final database, the spare step of the placement stage (`spares.tcl`), the ECO stages (`eco_patch.tcl`, `eco_clock.tcl`, the metal-only `eco_metal.tcl`), release 2.0's make file (`flow/g1600.mk`) with the grade's settings and pin places (`flow/g1600/`), and the spare-cell base's (`flow/spare.mk`, `flow/spare/`) |
 | `scripts/` | the own sign-off scripts (`scripts/checks.mk`), the hand-off, the floorplan check, the GDS merge and the pictures |
 | `signoff/` | sign-off configurations and the specification's locked limits |
 | `doc/` | the design and interface specifications, the review record, the integration notes, the power and drop report and the release notes |
@@ -250,10 +250,12 @@ placement.
 
 The test command is `make ci`, which `.ci/run` calls after installing pytest and
 NumPy. It runs two halves side by side. The function half runs the model tests
-of both releases, the records checks of both benches on their bad input, the
+of the releases, the records checks of both benches on their bad input, the
 lock, design, bench, coverage and mutants checks of the sign-off configurations
 of release 1.1 on the patched copy, and the lock and design checks of release
-2.0's. The layout half runs equivalence of the synthesized netlists with the
+2.0's; then release 2.1's model tests, its benches' failing case and directed
+mutants, the lock, design and bench checks of its ECO configurations, and the
+lock and design checks of its base's. The layout half runs equivalence of the synthesized netlists with the
 RTL, the floorplan check, the early constraint check of each placed level, the
 flow of both levels at full size to GDS with the gate on each final database,
 the ECO stages with their gates, equivalence of the ECO'd tile with the
@@ -262,21 +264,30 @@ releases 1.0 and 1.1's final DEFs against run 014's. It then synthesizes the
 1.6 GHz grade and proves it equal to the patched RTL, runs the early
 constraint checks of its placed levels, lays both levels out to GDS through
 their gates, proves each final netlist equal to its synthesized one and checks
-the grade's abstracts and bumps against release 1.1's. Last come equivalence
-of each final netlist with its failing case, and each own script and check on
-its bad input. The whole sign-off runs are not part of it. Release 1.0's RTL
+the grade's abstracts and bumps against release 1.1's. It lays release 2.1's
+base out at both levels through the gates and proves each final netlist equal
+to its synthesized one, synthesizes the patched tile and proves it equal to its
+RTL, makes the metal-only ECO at both levels through the gates with the proof
+of the changed tile against the resynthesized one, and runs sign-off's frozen,
+placement, slack and goals groups of the ECO's tile and the frozen check of its
+top. Last come equivalence of each final netlist with its failing case, and
+each own script and check on its bad input, those of release 2.1 (the spare
+check, the scan flush without the spares named, the binding, and the top's DEF
+comparison) included. The whole sign-off runs are not part of it. Release 1.0's RTL
 and bench are frozen by the lock, and `make signoff-1.0` repeats their checks.
 
 | Command | Result |
 |---|---|
 | `make ci` | the landing check above |
-| `make signoff` | signs off release 2.0: builds releases 1.0 and 1.1 from whatever `build/` holds and checks their final DEFs against run 014's (`runs/014_final_defs.sha256`), beside the grade's tile under `build/g1600`; runs `signoff run signoff/hmt_tile_g1600.toml` into `build/g1600/signoff/hmt_tile` while the grade's top is laid out, proves both grade netlists equal to their synthesized ones and checks the grade's abstracts and bumps against release 1.1's; then `signoff run signoff/hmt_top_g1600.toml` into `build/g1600/signoff/hmt_top` with the tile's report, then every own script on those two runs and the grade's layouts; prints one line a configuration and a script (N/A for a script that judged nothing), and fails if a run says anything but SIGNOFF PASS or a script fails |
+| `make signoff` | signs off release 2.1: builds releases 1.0, 1.1 and 2.0 from whatever `build/` holds and checks their final DEFs against run 014's (`runs/014_final_defs.sha256`) and run 016's (`runs/016_grade_defs.sha256`), beside the spare-cell base's tile under `build/spare`; runs `signoff run signoff/hmt_tile_spare.toml` into `build/spare/signoff/hmt_tile` while the base's top and the metal-only ECO are laid out; then `hmt_top_spare` and `hmt_tile_eco2` side by side, then `hmt_top_eco2`, each with its own `--out`; then every own script on each configuration's runs and layouts, the spare check included; prints one line a configuration and a script (OPEN for a run whose failures are all pending, N/A for a script that judged nothing), and fails unless every run says SIGNOFF PASS and every script passes |
+| `make signoff-2.0` | repeats release 2.0's sign-off (run 016): the grade's layouts under `build/g1600`, both whole runs into `build/g1600/signoff`, and the own scripts |
 | `make signoff-1.1` | repeats release 1.1's sign-off (run 014): the ECO stages under `build/eco1`, both ECO configurations' whole runs into `build/eco1/signoff`, and the own scripts |
 | `make signoff-1.0` | repeats release 1.0's sign-off (run 012): both levels' whole runs into `build/signoff` and the own scripts, with no clock transition limit |
+| `make spare`, `make eco2` | release 2.1's layouts: the base's levels to GDS and views through their gates under `build/spare` (`make spare-TARGET` runs a target of `flow/flow.mk` for the base); the metal-only ECO of the tile with its gate, equivalence and views, and the top with the changed tile, under `build/eco2` |
 | `make g1600` | release 2.0's layouts: both levels of the grade to GDS and views through their gates, equivalence of each final netlist, and the drop-in check, under `build/g1600` (`make g1600-TARGET` runs a target of `flow/flow.mk` for the grade, such as `g1600-hmt_tile-place`) |
 | `make eco1` | the ECO stages of release 1.1, their gates, the proof of the ECO'd tile, its views and the top's ECO, under `build/eco1` |
-| `make signoff-own` | the own scripts alone, on the whole runs in `build/signoff` (release 1.1's and release 2.0's take the variables `ECO1_OWN_VARIABLES` and `G1600_OWN_VARIABLES` of `scripts/checks.mk`) |
-| `make handoff` | every hand-off view of release 2.0, read back once, in `build/handoff` (see the integration notes; the Makefile gives the variables for release 1.1's) |
+| `make signoff-own` | the own scripts alone, on the whole runs in `build/signoff` (later releases take the variables `ECO1_OWN_VARIABLES`, `G1600_OWN_VARIABLES`, `SPARE_OWN_VARIABLES` and `ECO2_OWN_VARIABLES` of `scripts/checks.mk`) |
+| `make handoff` | every hand-off view of release 2.1, read back once, in `build/handoff` (see the integration notes; the Makefile gives the variables for releases 2.0 and 1.1) |
 | `make signoff-power-tiles` | the power of each tile copy from its own activity and the drop under it, the tables of the power and drop report (about an hour; with `G1600_OWN_VARIABLES` for the grade) |
 | `make images` | the pictures in `doc/images` |
 | `make hmt_tile-gds hmt_tile-views`, `make hmt_top-gds` | one level's layout of release 1.0, stage by stage under `build/LEVEL` |

@@ -49,8 +49,21 @@ def check_run(level, build, signoff, tile_build=None):
     if not path.is_file():
         fail(f"collect {level}: no sign-off report {path}")
     report = json.loads(path.read_text())
-    if report.get("verdict") != "PASS":
-        fail(f"collect {level}: the sign-off run {signoff} says {report.get('verdict')}")
+    verdict = report.get("verdict")
+    # An OPEN run is handed off only where every item left open is a limit of
+    # the sign-off command itself ('tool:' rows of signoff/pending), and the
+    # items are named.
+    if verdict == "OPEN":
+        held = [(name, item) for name, check in report.get("checks", {}).items()
+                for item in check.get("items", []) if item.get("status") not in ("pass", "n/a", "na")]
+        others = [name for name, item in held if not str(item.get("pending", "")).startswith("tool:")]
+        if others or not held:
+            fail(f"collect {level}: the sign-off run {signoff} says OPEN, with {others[0] if others else 'nothing'}"
+                 f" open that is no limit of the sign-off command")
+        for name, item in held:
+            print(f"note: collect {level}: {name}/{item.get('name')} open: {item['pending']}")
+    elif verdict != "PASS":
+        fail(f"collect {level}: the sign-off run {signoff} says {verdict}")
 
     # The run must have judged this layout and, at the top, these tile views.
     pairs = signed_inputs(report, level, build, rf"final/{level}\.(def|gds)$")
@@ -64,7 +77,7 @@ def check_run(level, build, signoff, tile_build=None):
             fail(f"collect {level}: no {local}")
         if digest(local) != value:
             fail(f"collect {level}: {local} is not the {key} that {signoff} signed off")
-    print(f"collect {level}: {signoff} says PASS on {len(pairs)} files of this build")
+    print(f"collect {level}: {signoff} says {verdict} on {len(pairs)} files of this build")
 
 
 def collect(args):

@@ -1049,7 +1049,66 @@ The worst placements are the west column, ``u_tile0`` and ``u_tile1``, at 2.30%
 on VDD and 1.96% on VSS at 1.25 times, as in release 1.1. A hotter workload
 confined to the west tiles was not simulated.
 
-8 Left out
+8 Release 2.1
+=============
+
+Release 2.1 keeps release 1.1's grid at both levels and its bumps. Its layouts
+hold 4,192 spare cells (400 in each tile, 992 at the top), whose inputs are tied
+low and which never switch, and its change adds one register and four gates on
+spares to the tile. Its power and drop at the workload's pixel stream are listed
+below against release 2.0's, from the whole sign-off runs and ``signoff-power``
+and ``signoff-tile-ir`` of run 018 and run 016.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Release 2.0 (run 016)
+     - Release 2.1 (run 018)
+     - Limit
+   * - tile power
+     - 22.174 mW
+     - 22.240 mW
+     -
+   * - tile leakage
+     - 0.865 mW
+     - 0.817 mW
+     -
+   * - block power
+     - 192.02 mW
+     - 192.48 mW
+     -
+   * - the top's own logic (spine)
+     - 14.63 mW
+     - 14.57 mW
+     -
+   * - tile's own drop, VDD and VSS
+     - 3.15 mV, 2.11 mV (0.50%, 0.33%)
+     - 3.31 mV, 2.24 mV (0.53%, 0.36%)
+     - 0.6%
+   * - top's drop, VDD and VSS
+     - 8.43 mV, 7.75 mV (1.34%, 1.23%)
+     - 8.46 mV, 7.74 mV (1.34%, 1.23%)
+     - 1.8%
+   * - worst placement at 1.25 times, VDD
+     - 2.30% (``u_tile0``, ``u_tile1``)
+     - 2.34% (``u_tile1``)
+     - 3%
+   * - worst placement at 1.25 times, VSS
+     - 1.95% (``u_tile0``, ``u_tile1``)
+     - 1.98% (``u_tile0``, ``u_tile1``)
+     - 3%
+
+The spares leak about 4.6 uW of a tile's leakage (the kit's Liberty at SS), and the tile leaks less than
+release 2.0's, since its layout's repair took fewer SLVT cells (2,574 against
+3,297). The tile's own drop rises by 0.16 mV on VDD with its new placement. The
+worst placement
+keeps 0.66 points of margin to the 3% limit at 1.25 times. The per-copy power
+tables of section 7 were not taken again; the change moves the tile's power by
+2.9 uW (0.01%) against the base's.
+
+9 Left out
 ==========
 
 The following is not covered by the figures above.

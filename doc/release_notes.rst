@@ -7,7 +7,108 @@
 Calambac-HMT release notes
 ===============================
 
-1 Release 2.0
+1 Release 2.1
+=============
+
+Release 2.1 of Calambac-HMT tells a frame's dropped runs by cause: bit 58 of
+the frame-end record, reserved before, is ``full``, 1 if the tile dropped a run
+in the frame because all 16 component slots held open components. The layouts
+hold spare cells at both levels, so that this change and the next can be made
+on the metal masks alone, and this change was made so. Every target of release
+2.0 holds: 625 ps, drop-in for release 1.1, and the drop limits. Every figure of
+this release comes from run 018, one ``make signoff`` from a clean clone of
+commit 5919e7d with ``TOOL_THREADS=4``, ``SIGNOFF_JOBS=8`` and
+``SIGNOFF_RECORD=--record``.
+
+1.1 Change
+----------
+
+The base is release 2.0 laid out again with 25 spare clusters in the tile and
+62 at the top, each of two scan flops and twelve LVT gates of nine kinds, inputs
+tied low and outputs open; every logic cell lies within 20 um of a cluster's
+centre, and the spares take 0.69% of the tile's and 1.30% of the top's
+standard-cell area. The base's top builds its tree within the clock transition
+limits itself. The change was made on the base's final tile by metal only: four
+spare gates and one spare flop of cluster 2 hold the new logic, the flop joins
+its unit's clock leaf and the tile's scan chain 0, and 16 nets were routed
+again; no cell was added, removed, moved or resized. The top keeps the base's
+layout. The change takes the tile's M1 to M6 and V1 to V5 masks; the base layers
+and V6 to M9 are unchanged. Release 2.1 against release 2.0 is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.0 (run 016)
+     - Release 2.1 (run 018)
+   * - worst setup at SS: tile, top, flat
+     - +44.7, +13.9, +16.1 ps
+     - +35.3, +10.2, +10.3 ps
+   * - worst hold at FF: tile, top, flat
+     - +10.0, +9.8, +9.8 ps
+     - +9.6, +9.6, +9.6 ps
+   * - SLVT share of the block
+     - 7.8%
+     - 6.2% (tile 6.6%, top 2.9%)
+   * - placed cells of the block, spares among them
+     - 349,576
+     - 352,749, 4,192
+   * - insertion delay, skew (every flop, SS)
+     - 613.7 ps, 37.8 ps
+     - 622.3 ps, 60.6 ps
+   * - worst clock transition at SS, ``clk`` and ``pclk``
+     - 57.7 ps, 58.1 ps
+     - 58.6 ps, 56.8 ps
+   * - tile power, block power
+     - 22.17 mW, 192.02 mW
+     - 22.24 mW, 192.48 mW
+   * - worst placement drop at 1.25 times, VDD and VSS
+     - 2.30%, 1.95%
+     - 2.34%, 1.98%
+
+The base's top reads ``pclk`` through a repeater beside its pin, which adds
+about 26 ps to the mean ``pclk`` arrival from which the APB port budgets count
+(design review, section 6).
+``make signoff-2.0``, ``make signoff-1.1`` and ``make signoff-1.0`` repeat the
+sign-off of the earlier releases, and ``make signoff`` checks their final DEFs
+against their checksums.
+
+1.2 Runs
+--------
+
+The runs of this release are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Run
+     - Result
+   * - 017
+     - the first base and metal-only ECO in the working tree, and whole
+       sign-off runs of both tile configurations (SIGNOFF PASS)
+   * - 018
+     - ``make signoff`` of release 2.1 from a clean clone: SIGNOFF PASS at both levels of the base and at the ECO's tile, SIGNOFF OPEN at the ECO's top (its frozen check, pending as a limit of the sign-off command), every own script passing on both configurations, releases 1.0, 1.1 and 2.0 unchanged; the base top's run, ended by the out-of-memory killer, was run again in the same clone
+
+1.3 Open items
+--------------
+
+The items below are open in release 2.1.
+
+* The top's frozen check cannot run on the unchanged top ("frozen.start is the
+  final layout itself"). It and the cell-count goals that it measures are
+  pending with 'tool:' reasons, and a byte comparison of the top's DEF with the
+  base's stands in, so the top's run is SIGNOFF OPEN.
+* The tile's frozen layers, V6 to M9, hold no signal wire in the tile, since the
+  patch's nets take every routing layer.
+* The binding of spares times nothing before routing, and the tile's clusters
+  sit on a grid rather than by logic density.
+* The per-copy power tables are release 2.0's.
+* Release 2.0's open items (section 2.3) stay, but for the top's clock ECO
+  stage, which the base does not need.
+
+2 Release 2.0
 =============
 
 Release 2.0 of Calambac-HMT is a speed grade of release 1.1: the same function,
@@ -21,7 +122,7 @@ the grade ended in SIGNOFF PASS, every own sign-off script passed at the
 grade's limits, and the rebuilt databases of releases 1.0 and 1.1 came out
 identical to run 014's.
 
-1.1 Change
+2.1 Change
 ----------
 
 Both levels were synthesized at 625 ps from release 1.1's patched sources and
@@ -67,7 +168,7 @@ The hand-off (``make handoff``) now writes the grade's views, with SDCs at
 625 ps. ``make signoff-1.1`` and ``make signoff-1.0`` repeat the sign-off of the
 earlier releases.
 
-1.2 Runs
+2.2 Runs
 --------
 
 The runs of this release are listed below.
@@ -87,7 +188,7 @@ The runs of this release are listed below.
        levels of the grade, every own script passing, releases 1.0 and 1.1
        unchanged
 
-1.3 Open items
+2.3 Open items
 --------------
 
 The items below are open in release 2.0. None of them is a failing check.
@@ -96,10 +197,10 @@ The items below are open in release 2.0. None of them is a failing check.
   script does not read the clock transition limits.
 * Sign-off's electrical check does not apply the SDC's clock-path transition
   limits; the project's clock-slew script judges them.
-* The open items of release 1.1 (section 2.3) stay open, with the same two
+* The open items of release 1.1 (section 3.3) stay open, with the same two
   surviving mutants.
 
-2 Release 1.1
+3 Release 1.1
 =============
 
 Release 1.1 of Calambac-HMT is release 1.0 with one change of function: bits
@@ -115,7 +216,7 @@ Commit 0e22b8f is the last that changes the design, the flow, the constraints, a
 bench or a sign-off configuration; the commits after it add documents and run
 records, and mend the hand-off's collection script.
 
-2.1 Change
+3.1 Change
 ----------
 
 The change is an ECO on release 1.0's routed tile. Release 1.0's RTL, bench and
@@ -160,7 +261,7 @@ The hand-off (``make handoff``) now writes release 1.1's views: the tile's from
 the ECO'd database and the top's GDS with the ECO'd tile merged. The sign-off
 of release 1.0 is repeated by ``make signoff-1.0``.
 
-2.2 Runs
+3.2 Runs
 --------
 
 The runs of this release are listed below.
@@ -180,7 +281,7 @@ The runs of this release are listed below.
        levels and every own script passing, the clock-slew script judging the
        limits
 
-2.3 Open items
+3.3 Open items
 --------------
 
 The items below are open in release 1.1. None of them is a failing check.
@@ -191,10 +292,10 @@ The items below are open in release 1.1. None of them is a failing check.
 * Sign-off's electrical check does not apply the SDC's clock-path transition
   limits; the project's clock-slew script judges them.
 * The per-copy power tables of the power and drop report are release 1.0's.
-* The open items of release 1.0 (section 3.3) stay open, with the same two
+* The open items of release 1.0 (section 4.3) stay open, with the same two
   surviving mutants.
 
-3 Release 1.0
+4 Release 1.0
 =============
 
 Release 1.0 of Calambac-HMT is the hardened classifier block ``hmt_top`` in ASAP7
@@ -206,7 +307,7 @@ every own sign-off script passed. Commit 5d3b8d4 is the last that changes the
 design, the flow, the constraints, a bench or a sign-off configuration; the
 commits after it add documents, pictures and run records only.
 
-3.1 Contents
+4.1 Contents
 ------------
 
 The release contains the items listed below. ``make`` builds every result from
@@ -244,7 +345,7 @@ the repository and the installed tools.
        record, the integration notes, the peak-workload power and IR drop report
        and these notes
 
-3.2 Runs
+4.2 Runs
 --------
 
 The runs that signed off this release, and those whose results it carries, are
@@ -268,7 +369,7 @@ listed below.
      - ``make signoff`` from a clean clone with power over the workload's pixel
        stream: SIGNOFF PASS at both levels and every own script passing
 
-3.3 Open items
+4.3 Open items
 --------------
 
 The items below are open in release 1.0. None of them is a failing check, and

@@ -106,8 +106,10 @@ top as its input (review finding S1); the gate now reads the base's own database
        cells added, removed, moved and resized 0, equivalence with the
        resynthesized tile, mutants 30 of 30
    * - ``hmt_top_eco2``
-     - see run 018
-     - frozen stops with "frozen.start is the final layout itself", since the
+     - not judged
+     - a rebuild of the copied sources in the working tree during the run
+       removed a file that its gate-level simulation read, so the run is not
+       counted; frozen stops with "frozen.start is the final layout itself", since the
        top is the base's layout unchanged; the item and the cell-count goals
        are pending with 'tool:' reasons and ``eco2-top-unchanged`` compares the
        DEFs in their place

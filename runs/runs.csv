@@ -32,3 +32,5 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,n
 014,2026-12-26,hmt_tile_eco1+hmt_top_eco1,make signoff,12.5,0.0,6.1,0,0,,350736,make signoff of release 1.1 from a clean clone of 0e22b8f (83 min): SIGNOFF PASS at both levels and every own script; clock slew judged (63.7 and 59.5 ps); flat setup 10.6 ps and hold 6.0 ps
 015,2026-12-26,hmt_tile_g1600+hmt_top_g1600,make signoff (working tree),13.9,0.0,9.8,0,0,,349576,first layouts of the 1.6 GHz grade: pins taken from release 1.1, clock ECO stage on the top; make signoff with --record: SIGNOFF PASS at both levels and every own script; flat setup 16.1 ps and hold 9.8 ps
 016,2026-12-26,hmt_tile_g1600+hmt_top_g1600,make signoff,13.9,0.0,9.8,0,0,,349576,make signoff of release 2.0 from a clean clone of 422fca7 (83 min): SIGNOFF PASS at both grade levels with lock and record judged; every own script; releases 1.0 and 1.1 DEFs unchanged; flat setup 16.1 ps and hold 9.8 ps
+017,2026-12-26,hmt_tile_spare+hmt_top_spare+hmt_tile_eco2+hmt_top_eco2,whole sign-off runs (working tree),10.2,0.0,9.6,0,0,,352749,first spare-cell base and metal-only ECO: base tile and ECO tile SIGNOFF PASS; base top FAIL on levels (tile GDS rebuilt after its run); ECO top's run broken by a rebuild of its sources
+018,2026-12-26,hmt_tile_spare+hmt_top_spare+hmt_tile_eco2+hmt_top_eco2,make signoff,10.2,0.0,9.6,0,0,,352749,make signoff of release 2.1 from a clean clone of 5919e7d (122 min; base top run again after the out-of-memory killer ended it): base SIGNOFF PASS at both levels; ECO tile PASS; ECO top OPEN (frozen pending as a tool limit); every own script; releases 1.0 to 2.0 unchanged; flat setup 10.3 ps and hold 9.6 ps

@@ -35,6 +35,24 @@ hmt_tile_eco1,setup_slack_ns,0.027753
 hmt_tile_eco1,synth_cells,33861
 hmt_tile_eco1,timed_endpoints,44980
 hmt_tile_eco1,wire_length_um,292794
+hmt_tile_eco2,bench_cycles,5682
+hmt_tile_eco2,bench_pixels_per_cycle,128
+hmt_tile_eco2,bench_pixels_per_cycle_bunched,128
+hmt_tile_eco2,bench_pixels_per_cycle_spread,128
+hmt_tile_eco2,bench_workload_end_ns,2992
+hmt_tile_eco2,bench_workload_start_ns,2272
+hmt_tile_eco2,cell_area_um2,7383.94
+hmt_tile_eco2,core_area_um2,11347.9
+hmt_tile_eco2,die_area_um2,11579.7
+hmt_tile_eco2,excepted_endpoints,0
+hmt_tile_eco2,exceptions,5
+hmt_tile_eco2,hold_slack_ns,0.009622
+hmt_tile_eco2,period_ns,0.625
+hmt_tile_eco2,power_mw,22.2396
+hmt_tile_eco2,setup_slack_ns,0.035311
+hmt_tile_eco2,synth_cells,33846
+hmt_tile_eco2,timed_endpoints,44984
+hmt_tile_eco2,wire_length_um,285527
 hmt_tile_g1600,bench_cycles,5682
 hmt_tile_g1600,bench_pixels_per_cycle,128
 hmt_tile_g1600,bench_pixels_per_cycle_bunched,128
@@ -53,6 +71,24 @@ hmt_tile_g1600,setup_slack_ns,0.044682
 hmt_tile_g1600,synth_cells,34025
 hmt_tile_g1600,timed_endpoints,44980
 hmt_tile_g1600,wire_length_um,284727
+hmt_tile_spare,bench_cycles,5682
+hmt_tile_spare,bench_pixels_per_cycle,128
+hmt_tile_spare,bench_pixels_per_cycle_bunched,128
+hmt_tile_spare,bench_pixels_per_cycle_spread,128
+hmt_tile_spare,bench_workload_end_ns,2992
+hmt_tile_spare,bench_workload_start_ns,2272
+hmt_tile_spare,cell_area_um2,7383.94
+hmt_tile_spare,core_area_um2,11347.9
+hmt_tile_spare,die_area_um2,11579.7
+hmt_tile_spare,excepted_endpoints,0
+hmt_tile_spare,exceptions,5
+hmt_tile_spare,hold_slack_ns,0.009622
+hmt_tile_spare,period_ns,0.625
+hmt_tile_spare,power_mw,22.2367
+hmt_tile_spare,setup_slack_ns,0.035311
+hmt_tile_spare,synth_cells,34025
+hmt_tile_spare,timed_endpoints,44980
+hmt_tile_spare,wire_length_um,285378
 hmt_top,bench_cycles,5407
 hmt_top,bench_pixels_per_cycle,128
 hmt_top,bench_pixels_per_cycle_bunched,128
@@ -91,6 +127,25 @@ hmt_top_eco1,setup_slack_ns,0.012507
 hmt_top_eco1,synth_cells,33068
 hmt_top_eco1,timed_endpoints,76628
 hmt_top_eco1,wire_length_um,398422
+hmt_top_eco2,bench_cycles,5682
+hmt_top_eco2,bench_pixels_per_cycle,128
+hmt_top_eco2,bench_pixels_per_cycle_bunched,128
+hmt_top_eco2,bench_pixels_per_cycle_spread,128
+hmt_top_eco2,bench_workload_end_ns,2992
+hmt_top_eco2,bench_workload_start_ns,2272
+hmt_top_eco2,cell_area_um2,9723.29
+hmt_top_eco2,core_area_um2,135167
+hmt_top_eco2,die_area_um2,135991
+hmt_top_eco2,excepted_endpoints,356
+hmt_top_eco2,exceptions,17
+hmt_top_eco2,hold_slack_ns,0.009615
+hmt_top_eco2,max_delays_ns,0.625
+hmt_top_eco2,period_ns,0.625
+hmt_top_eco2,power_mw,192.484
+hmt_top_eco2,setup_slack_ns,0.010184
+hmt_top_eco2,synth_cells,32879
+hmt_top_eco2,timed_endpoints,76628
+hmt_top_eco2,wire_length_um,397825
 hmt_top_g1600,bench_cycles,5682
 hmt_top_g1600,bench_pixels_per_cycle,128
 hmt_top_g1600,bench_pixels_per_cycle_bunched,128
@@ -110,3 +165,22 @@ hmt_top_g1600,setup_slack_ns,0.013923
 hmt_top_g1600,synth_cells,33106
 hmt_top_g1600,timed_endpoints,76628
 hmt_top_g1600,wire_length_um,400821
+hmt_top_spare,bench_cycles,5682
+hmt_top_spare,bench_pixels_per_cycle,128
+hmt_top_spare,bench_pixels_per_cycle_bunched,128
+hmt_top_spare,bench_pixels_per_cycle_spread,128
+hmt_top_spare,bench_workload_end_ns,2992
+hmt_top_spare,bench_workload_start_ns,2272
+hmt_top_spare,cell_area_um2,9723.29
+hmt_top_spare,core_area_um2,135167
+hmt_top_spare,die_area_um2,135991
+hmt_top_spare,excepted_endpoints,356
+hmt_top_spare,exceptions,17
+hmt_top_spare,hold_slack_ns,0.009615
+hmt_top_spare,max_delays_ns,0.625
+hmt_top_spare,period_ns,0.625
+hmt_top_spare,power_mw,192.461
+hmt_top_spare,setup_slack_ns,0.010184
+hmt_top_spare,synth_cells,32879
+hmt_top_spare,timed_endpoints,76628
+hmt_top_spare,wire_length_um,397825

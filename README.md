@@ -10,42 +10,121 @@ output, with a frame-end record of each tile that counts its component
 records and tells its dropped runs by cause. An APB register block on its own 200 MHz clock holds the templates and
 settings. The block is built in ASAP7 as eight identical hardened tiles
 (`hmt_tile`, one 256-pixel stripe each) in two rows and a top (`hmt_top`) whose
-logic sits in the spine between the rows, with no macros: 349,576 placed cells
-in a die of 480.60 um by 282.96 um.
+logic sits in the spine between the rows, with no macros: 352,749 placed cells,
+4,192 of them spare cells for changes by metal, in a die of 480.60 um by
+282.96 um.
 
-![Routed top of release 2.0: eight tiles in two rows, the spine between them (run 016)](doc/images/hmt_top.png)
+![Routed top of release 2.1: eight tiles in two rows, the spine between them (layout of run 018)](doc/images/hmt_top.png)
 
 ## Targets and results
 
 Each target of the requirements is listed below against the measured result of
-release 2.0, the 1.6 GHz grade, and the run that measured it. Run 016 is one
-`make signoff` of release 2.0 from a clean clone (section "Release 2.0"); the
-runs are recorded in `runs/`, and the main sign-off figures of each
-configuration in `runs/signoff.csv`. Timing, power and drop are at SS (0.63 V,
+release 2.1, the metal-only change on the spare-cell base of the 1.6 GHz grade,
+and the run that measured it. Run 018 is one `make signoff` of release 2.1 from
+a clean clone (section "Release 2.1"); the runs are recorded in `runs/`, and the
+main sign-off figures of each configuration in `runs/signoff.csv`. Timing, power and drop are at SS (0.63 V,
 100 C), hold also at FF. Power is taken over the workload's pixel stream.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput, peak workload | 128 pixels a cycle | 128 | 016, bench `test=workload` |
-| Throughput at the run-rate limit | 128 pixels a cycle | 128 with bunched and with spread runs | 016, bench `test=run_limit` |
-| Period, setup at SS | 625 ps (the grade; 667 ps in releases 1.0 and 1.1) | tile +44.7 ps; top +13.9 ps (tile by its view); flat over both levels +16.1 ps | 016 |
-| Hold at FF | 0 | tile +10.0 ps; top +9.8 ps; flat +9.8 ps | 016 |
-| Setup and hold uncertainty | 20 ps, 8 ps | in the SDC of both levels, passed by sign-off's sdc check | 016 |
-| Input and output delays | pixels 270 ps, records 330 ps, APB 2.2 ns | in the SDC, passed by sign-off's sdc check | 016 |
-| Crossings and asynchronous inputs | bounded within one core period | `set_max_delay` 625 ps, bounded at 0.625 ns by a goal of the top's configuration | 016 |
-| Clock insertion delay, every flop of both levels | at most 650 ps | 613.7 ps | 016, `signoff-clock-tree` |
-| Clock skew across both levels | at most 120 ps | 37.8 ps | 016, `signoff-clock-tree` |
-| Clock transition (design specification, sections 6.3 and 12.1) | `clk` 62 ps, `pclk` 80 ps | 57.7 ps, 58.1 ps | 016, `signoff-clock-slew` |
-| SLVT share | at most 32% of cells | 7.8% (tile 8.6%, top 2.0%) | 016, `signoff-vt-share` |
-| Tile utilization at RTL freeze | 62% | 62.0% placed (7,033 um2) at RTL freeze; the grade's tile 64.7% routed | 004; 016 |
-| Plain channels between tiles | at most 12 um | 10.01 to 10.06 um | 016, `signoff-floorplan` |
-| Static IR drop at 1.25 x workload power, every tile placement | at most 3% per rail | worst 2.30% (`u_tile0` and `u_tile1`, VDD); VSS 1.95% | 016, `signoff-tile-ir` |
-| Tile's own drop at workload power (its share) | at most 0.6% | VDD 0.50%, VSS 0.33% (22.17 mW) | 016 |
-| Top's drop at workload power (its share) | at most 1.8% | VDD 1.34%, VSS 1.23% | 016 |
-| Peak-workload power | reported | 22.17 mW a tile; 192.02 mW for the block, 14.63 mW of it in the spine | 016 |
-| Drop-in for release 1.1 | same die, bumps, top pins and tile outline | the abstracts' outlines and every signal pin, and the 45 bumps, equal to release 1.1's; sign-off's frozen check of pins, pin order and outline against release 1.1's DEFs | 016, `g1600-dropin`, `frozen` |
-| Releases 1.0 and 1.1 | databases unchanged | final DEFs of both levels of both releases identical to run 014's | 016, `releases-unchanged` |
-| Sign-off | SIGNOFF PASS at both levels | tile and top SIGNOFF PASS, every own script PASS | 016, `make signoff` |
+| Throughput, peak workload | 128 pixels a cycle | 128 | 018, bench `test=workload` |
+| Throughput at the run-rate limit | 128 pixels a cycle | 128 with bunched and with spread runs | 018, bench `test=run_limit` |
+| Period, setup at SS | 625 ps (the grade; 667 ps in releases 1.0 and 1.1) | tile +35.3 ps; top +10.2 ps (tile by its view); flat over both levels +10.3 ps | 018 |
+| Hold at FF | 0 | tile +9.6 ps; top +9.6 ps; flat +9.6 ps | 018 |
+| Setup and hold uncertainty | 20 ps, 8 ps | in the SDC of both levels, passed by sign-off's sdc check | 018 |
+| Input and output delays | pixels 270 ps, records 330 ps, APB 2.2 ns | in the SDC, passed by sign-off's sdc check | 018 |
+| Crossings and asynchronous inputs | bounded within one core period | `set_max_delay` 625 ps, bounded at 0.625 ns by a goal of the top's configuration | 018 |
+| Clock insertion delay, every flop of both levels | at most 650 ps | 622.3 ps | 018, `signoff-clock-tree` |
+| Clock skew across both levels | at most 120 ps | 60.6 ps | 018, `signoff-clock-tree` |
+| Clock transition (design specification, sections 6.3 and 12.1) | `clk` 62 ps, `pclk` 80 ps | 58.6 ps, 56.8 ps | 018, `signoff-clock-slew` |
+| SLVT share | at most 32% of cells | 6.2% (tile 6.6%, top 2.9%) | 018, `signoff-vt-share` |
+| Tile utilization at RTL freeze | 62% | 62.0% placed (7,033 um2) at RTL freeze; release 2.1's tile 65.1% routed, spares included | 004; 018 |
+| Plain channels between tiles | at most 12 um | 10.01 to 10.06 um | 018, `signoff-floorplan` |
+| Static IR drop at 1.25 x workload power, every tile placement | at most 3% per rail | worst 2.34% (`u_tile1`, VDD); VSS 1.98% | 018, `signoff-tile-ir` |
+| Tile's own drop at workload power (its share) | at most 0.6% | VDD 0.53%, VSS 0.36% (22.24 mW) | 018 |
+| Top's drop at workload power (its share) | at most 1.8% | VDD 1.34%, VSS 1.23% | 018 |
+| Peak-workload power | reported | 22.24 mW a tile; 192.48 mW for the block, 14.57 mW of it in the spine | 018 |
+| Drop-in for release 1.1 | same die, bumps, top pins and tile outline | the base's frozen check of pins, pin order and outline against release 1.1's DEFs; the ECO's abstracts equal to the base's | 018, `frozen` |
+| Releases 1.0, 1.1 and 2.0 | databases unchanged | final DEFs of both levels of the three releases identical to run 014's and run 016's | 018, `releases-unchanged`, `grade-unchanged` |
+| Spare cells (release 2.1) | clusters within 20 um of every logic cell, 0.5% to 2% of the area | tile 25 clusters, 0.69%, farthest cell 15.3 um; top 62, 1.30%, 16.6 um (the `pclk` repeater in its channel left out) | 018, `signoff-spares` |
+| Metal-only change (release 2.1) | no cell added, removed, moved or resized | tile 0, 0, 0, 0 with base layers unchanged; top DEF equal to the base's | 018, `frozen`, `eco2-top-unchanged` |
+| Sign-off | SIGNOFF PASS at both levels | base tile and top PASS; ECO tile PASS, ECO top OPEN (frozen cannot run on the unchanged top, 'tool:' row); every own script PASS | 018, `make signoff` |
+
+## Release 2.1
+
+Release 2.1 makes release 2.0 metal-fixable and proves it with a change of
+function made by metal alone. Bit 58 of the frame-end record, reserved until
+now, becomes `full`: 1 if the tile dropped a run in the frame because all 16
+component slots held open components (interface specification, section 5.2;
+design specification, section 13.1). The layouts are release 2.0 laid out again
+with spare cells at both levels (the base, `flow/spare.mk` under `build/spare`):
+25 clusters in the tile and 62 at the top, each two scan flops and twelve LVT
+gates of nine kinds with their tie cells, every logic cell within 20 um of a
+cluster's centre (section 13.2). The base's top builds its tree within the
+grade's clock transition limits at the tree stage and takes no clock ECO. The
+change is a metal-only ECO on the base's final tile (`eco/eco2_metal.mk` under
+`build/eco2`): the patched tile is resynthesized, the changed logic is mapped
+onto the spare kinds and bound to four spare gates and one spare flop of
+cluster 2, and the nets whose pins changed, 16, are routed again; no cell is
+added, removed, moved or resized (section 13.4). The top keeps the base's
+layout and takes the changed tile's GDS and views. The RTL, model and bench
+changes are patches in `eco/` applied to a copy under `build/eco2/src`; `rtl/`,
+the locked benches and release 1.1's patches stay as they are.
+
+![Release 2.1's tile with its 25 spare clusters numbered, and in red the five spares that the change used (run 017, whose layouts run 018 rebuilt equal)](doc/images/hmt_tile_spares.png)
+
+The figures of release 2.1 come from run 018, one `make signoff` from a clean
+clone of commit 5919e7d with an empty `build/`, `TOOL_THREADS=4`,
+`SIGNOFF_JOBS=8` and `SIGNOFF_RECORD=--record` (the configurations of release
+2.1 had no recorded figures that could be compared: run 017's top power was
+wrong), with a copy of the locked files beside it. It took 122 minutes. CI ran on the same machine for part of that time, and the kernel's out-of-memory killer ended the whole run of the base's top; that run was started again in the same clone on the same layouts (53 minutes) and ended in SIGNOFF PASS, and the base's own scripts were run again after it. Commit 5919e7d is the last that changes the design, the flow, the constraints or a sign-off configuration; the commits after it add documents and run records, restore the generated `tests/cases/README.rst`, let the hand-off collect a run whose open items are all 'tool:' rows, and make the spare binding pass over spares already in use, which binds the same spares on the base. The table
+below lists the base and the ECO against release 2.0 (run 016).
+
+| Figure | Release 2.0 (run 016) | Base (run 018) | ECO, release 2.1 (run 018) |
+|---|---|---|---|
+| Worst setup at SS: tile, top, flat | +44.7, +13.9, +16.1 ps | +35.3, +10.2, +10.0 ps | +35.3, +10.2, +10.3 ps |
+| Worst hold at FF: tile, top, flat | +10.0, +9.8, +9.8 ps | +9.6, +9.6, +9.6 ps | +9.6, +9.6, +9.6 ps |
+| SLVT share: tile, top, block | 8.6%, 2.0%, 7.8% | 6.6%, 2.9%, 6.2% | 6.6%, 2.9%, 6.2% |
+| Placed cells: tile, top, block | 38,545, 41,216, 349,576 | 38,753, 42,725, 352,749 | the same |
+| Spare cells: tile, top, block | none | 400, 992, 4,192 | the same, 5 of the tile's used |
+| Cell area: tile, top | 7,342.5, 9,596.2 um2 | 7,383.9, 9,723.3 um2 (spares 51.0 and 126.6 um2, 0.69% and 1.30%) | the same |
+| Tile utilization (floorplan script, sign-off) | 64.7%, 65.1% | 65.1%, 65.4% | the same |
+| Clock insertion, skew (every flop, SS) | 613.7 ps, 37.8 ps | 622.3 ps, 60.6 ps | 622.3 ps, 60.6 ps |
+| Worst clock transition at SS: `clk`, `pclk` | 57.7, 58.1 ps (limits 62, 80) | 58.6, 56.8 ps (limits 62, 80) | 58.6, 56.8 ps (limits 62, 80) |
+| Power: tile, block | 22.17, 192.02 mW | 22.24, 192.46 mW | 22.24, 192.48 mW |
+| Drop: tile's own VDD, VSS | 0.50%, 0.33% | 0.53%, 0.36% | 0.53%, 0.36% |
+| Drop: top's VDD, VSS | 1.34%, 1.23% | 1.34%, 1.23% | 1.34%, 1.23% |
+| Worst placement at 1.25 times: VDD, VSS | 2.30%, 1.95% | 2.34% (`u_tile1`), 1.98% | 2.34% (`u_tile1`), 1.98% |
+| Cells added, removed, moved, resized against the base | | | tile 0, 0, 0, 0; top unchanged (its DEF equals the base's) |
+| Nets rerouted against the base | | | tile 16, top 0 |
+
+The change takes the tile's metal masks M1 to M6 and cut masks V1 to V5, whose
+wires the 16 rerouted nets take; the base layers (every cell, fill, decap, tap
+and tie in its place) and V6 to M9 are unchanged, as sign-off's frozen check
+shows. The top's masks do not change beyond the tiles'. Releases 1.0, 1.1 and
+2.0 are unchanged: their final DEFs rebuilt in run 018 equal run 014's and run
+016's checksums.
+
+The base is signed off: both whole runs ended in SIGNOFF PASS and every own script passed, the spare check included. The ECO's tile is signed off: SIGNOFF PASS, with sign-off's equivalence of the final netlist with the resynthesized tile, its frozen check and its goals, and every own script passed on the ECO's layouts and runs. The ECO's top ended in SIGNOFF OPEN: all 28 checks that ran passed but frozen, which the sign-off command cannot run on an unchanged top (below). The release notes are in `doc/release_notes.rst` (section 1), the spare plan and the ECO stage in the design specification (section 13), the spare clusters and the next metal-only change in the integration notes (section 13), and the power and drop in the power and drop report (section 8). `make handoff` in the same clone wrote and read back every view of release 2.1, and all 12 timing sessions equalled sign-off. CI took 43 minutes (`.ci/run` on a clean clone of d3243ab with an empty home folder), its two halves side by side.
+
+The items below are open.
+
+- The top's frozen check of release 2.1 cannot run: sign-off stops with
+  "frozen.start is the final layout itself", since the top's final DEF is the
+  base's, unchanged by design. The check and its cell-count goals stand in
+  `signoff/pending` with 'tool:' reasons, and `eco2-top-unchanged` compares
+  the two DEFs byte by byte in their place (its failing case is in CI). The
+  top's whole run is therefore SIGNOFF OPEN, not PASS.
+- The tile's frozen layers are V6 to M9, which hold no signal wire in the tile:
+  the patch's nets take every routing layer of the tile, and routing them below
+  M6 made the router route all 2,980 nets with M6 wires again.
+- The binding picks spares by distance and times nothing before routing; the
+  gate and sign-off judge the routed patch. The tile's clusters sit on a grid
+  rather than by logic density (design review, section 6, S6 and S7).
+- The per-copy power tables of the power and drop report are release 2.0's
+  (run 015); the change moves the tile's power by 0.01%.
+- The open items of release 2.0 below stay, but for the top's clock ECO stage,
+  which the base no longer needs.
 
 ## Release 2.0
 

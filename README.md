@@ -328,7 +328,9 @@ reset, the SLVT share, the channels, and the power and drop of each tile
 placement.
 
 The test command is `make ci`, which `.ci/run` calls after installing pytest and
-NumPy. It runs two halves side by side. The function half runs the model tests
+NumPy. `.ci/run` first stops with a FAIL line where the build's disk has less
+than 25 GB free (`CI_DISK_GB` sets the figure), since an earlier run of b6ef83d
+ran out of room at its 32nd minute with other builds on the same disk. It runs two halves side by side. The function half runs the model tests
 of the releases, the records checks of both benches on their bad input, the
 lock, design, bench, coverage and mutants checks of the sign-off configurations
 of release 1.1 on the patched copy, and the lock and design checks of release

@@ -1104,9 +1104,152 @@ The spares leak about 4.6 uW of a tile's leakage (the kit's Liberty at SS), and 
 release 2.0's, since its layout's repair took fewer SLVT cells (2,574 against
 3,297). The tile's own drop rises by 0.16 mV on VDD with its new placement. The
 worst placement
-keeps 0.66 points of margin to the 3% limit at 1.25 times. The per-copy power
-tables of section 7 were not taken again; the change moves the tile's power by
-2.9 uW (0.01%) against the base's.
+keeps 0.66 points of margin to the 3% limit at 1.25 times. The change moves the
+tile's power by 2.9 uW (0.01%) against the base's.
+
+The power of each tile copy from its own activity was taken again on release
+2.1's layouts in run 019: ``make signoff-power-tiles`` with the ECO's build
+folder, sign-off runs and design files (``BUILD_DIR=build/eco2``,
+``SIGNOFF_RUNS=build/eco2/signoff`` and the grade's SDCs, as
+``ECO2_OWN_VARIABLES`` give them), on the whole sign-off runs of
+``hmt_tile_eco2`` and ``hmt_top_eco2`` of run 019, whose setup, hold, power
+and cell area equal run 018's to the printed digits (sign-off's record check
+passed on both). It took 94 minutes with
+``TOOL_THREADS=8``. The pixel stream spans 720 ns, 1,152 cycles of 625 ps. The
+copies draw 22.037 to 22.342 mW, and the block 192.56 mW, 0.04% over sign-off's
+figure, which counts every copy at the tile run's 22.240 mW; the top's own logic
+draws 14.63 mW against sign-off's 14.57 mW. The drop under each placement,
+scaled as in section 5.3 (the top's share by 1.005), is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 12 8 12 12 14 14
+
+   * - Placement
+     - Power (mW)
+     - Net
+     - Top (mV)
+     - Tile (mV)
+     - Workload (%)
+     - 1.25 times (%)
+   * - ``u_tile0``
+     - 22.225
+     - VDD
+     - 8.49
+     - 3.31
+     - 1.87
+     - 2.34
+   * - ``u_tile0``
+     - 22.225
+     - VSS
+     - 7.78
+     - 2.24
+     - 1.59
+     - 1.99
+   * - ``u_tile1``
+     - 22.205
+     - VDD
+     - 8.50
+     - 3.30
+     - 1.87
+     - 2.34
+   * - ``u_tile1``
+     - 22.205
+     - VSS
+     - 7.77
+     - 2.24
+     - 1.59
+     - 1.99
+   * - ``u_tile2``
+     - 22.327
+     - VDD
+     - 7.92
+     - 3.32
+     - 1.78
+     - 2.23
+   * - ``u_tile2``
+     - 22.327
+     - VSS
+     - 6.88
+     - 2.25
+     - 1.45
+     - 1.81
+   * - ``u_tile3``
+     - 22.297
+     - VDD
+     - 7.96
+     - 3.32
+     - 1.79
+     - 2.24
+   * - ``u_tile3``
+     - 22.297
+     - VSS
+     - 6.89
+     - 2.25
+     - 1.45
+     - 1.81
+   * - ``u_tile4``
+     - 22.342
+     - VDD
+     - 5.43
+     - 3.32
+     - 1.39
+     - 1.74
+   * - ``u_tile4``
+     - 22.342
+     - VSS
+     - 4.91
+     - 2.25
+     - 1.14
+     - 1.42
+   * - ``u_tile5``
+     - 22.193
+     - VDD
+     - 5.44
+     - 3.30
+     - 1.39
+     - 1.73
+   * - ``u_tile5``
+     - 22.193
+     - VSS
+     - 4.83
+     - 2.24
+     - 1.12
+     - 1.40
+   * - ``u_tile6``
+     - 22.304
+     - VDD
+     - 4.77
+     - 3.32
+     - 1.28
+     - 1.60
+   * - ``u_tile6``
+     - 22.304
+     - VSS
+     - 4.78
+     - 2.25
+     - 1.12
+     - 1.39
+   * - ``u_tile7``
+     - 22.037
+     - VDD
+     - 4.77
+     - 3.28
+     - 1.28
+     - 1.60
+   * - ``u_tile7``
+     - 22.037
+     - VSS
+     - 4.72
+     - 2.22
+     - 1.10
+     - 1.38
+
+The worst placements are again the west column, ``u_tile0`` and ``u_tile1``, at
+2.34% on VDD and 1.99% on VSS at 1.25 times, 0.04 points above release 2.0's
+per-copy figures (2.30% and 1.96%), with 0.66 points of margin to the 3%
+limit. Each copy's own drop stays within its 0.6% (at most 0.53%) and the top's
+share within its 1.8% (at most 1.35%).
 
 9 Left out
 ==========

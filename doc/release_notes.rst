@@ -90,6 +90,12 @@ The runs of this release are listed below.
        sign-off runs of both tile configurations (SIGNOFF PASS)
    * - 018
      - ``make signoff`` of release 2.1 from a clean clone: SIGNOFF PASS at both levels of the base and at the ECO's tile, SIGNOFF OPEN at the ECO's top (its frozen check, pending as a limit of the sign-off command), every own script passing on both configurations, releases 1.0, 1.1 and 2.0 unchanged; the base top's run, ended by the out-of-memory killer, was run again in the same clone
+   * - 019
+     - whole sign-off runs of the ECO's tile and top on the layouts of this
+       machine's build folder, made by the flow of run 018's commit (SIGNOFF
+       PASS and OPEN, the same figures, the record check passing), the top's frozen check tried again, and the power of each tile
+       copy from its own activity: 22.037 to 22.342 mW, worst placement 2.34%
+       on VDD and 1.99% on VSS at 1.25 times (power and drop report, section 8)
 
 1.3 Open items
 --------------
@@ -99,12 +105,13 @@ The items below are open in release 2.1.
 * The top's frozen check cannot run on the unchanged top ("frozen.start is the
   final layout itself"). It and the cell-count goals that it measures are
   pending with 'tool:' reasons, and a byte comparison of the top's DEF with the
-  base's stands in, so the top's run is SIGNOFF OPEN.
+  base's stands in, so the top's run is SIGNOFF OPEN. Run 019 tried it again
+  with the same stop; with the base's final database as the start instead, the
+  check stops on that database's newer schema.
 * The tile's frozen layers, V6 to M9, hold no signal wire in the tile, since the
   patch's nets take every routing layer.
 * The binding of spares times nothing before routing, and the tile's clusters
   sit on a grid rather than by logic density.
-* The per-copy power tables are release 2.0's.
 * Release 2.0's open items (section 2.3) stay, but for the top's clock ECO
   stage, which the base does not need.
 

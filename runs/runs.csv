@@ -34,3 +34,4 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,n
 016,2026-12-26,hmt_tile_g1600+hmt_top_g1600,make signoff,13.9,0.0,9.8,0,0,,349576,make signoff of release 2.0 from a clean clone of 422fca7 (83 min): SIGNOFF PASS at both grade levels with lock and record judged; every own script; releases 1.0 and 1.1 DEFs unchanged; flat setup 16.1 ps and hold 9.8 ps
 017,2026-12-26,hmt_tile_spare+hmt_top_spare+hmt_tile_eco2+hmt_top_eco2,whole sign-off runs (working tree),10.2,0.0,9.6,0,0,,352749,first spare-cell base and metal-only ECO: base tile and ECO tile SIGNOFF PASS; base top FAIL on levels (tile GDS rebuilt after its run); ECO top's run broken by a rebuild of its sources
 018,2026-12-26,hmt_tile_spare+hmt_top_spare+hmt_tile_eco2+hmt_top_eco2,make signoff,10.2,0.0,9.6,0,0,,352749,make signoff of release 2.1 from a clean clone of 5919e7d (122 min; base top run again after the out-of-memory killer ended it): base SIGNOFF PASS at both levels; ECO tile PASS; ECO top OPEN (frozen pending as a tool limit); every own script; releases 1.0 to 2.0 unchanged; flat setup 10.3 ps and hold 9.6 ps
+019,2026-12-27,hmt_tile_eco2+hmt_top_eco2,whole sign-off runs and make signoff-power-tiles (build folder of run 018's flow),10.2,0.0,9.6,0,0,,352749,ECO tile SIGNOFF PASS and top OPEN again with the same figures and the record check passing; top frozen tried again (same tool stop; .odb start stops on schema 0.139 > 0.129); each copy's power 22.037 to 22.342 mW; block 192.56 mW; worst placement 2.34% VDD and 1.99% VSS at 1.25 times

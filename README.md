@@ -40,7 +40,7 @@ main sign-off figures of each configuration in `runs/signoff.csv`. Timing, power
 | SLVT share | at most 32% of cells | 6.2% (tile 6.6%, top 2.9%) | 018, `signoff-vt-share` |
 | Tile utilization at RTL freeze | 62% | 62.0% placed (7,033 um2) at RTL freeze; release 2.1's tile 65.1% routed, spares included | 004; 018 |
 | Plain channels between tiles | at most 12 um | 10.01 to 10.06 um | 018, `signoff-floorplan` |
-| Static IR drop at 1.25 x workload power, every tile placement | at most 3% per rail | worst 2.34% (`u_tile1`, VDD); VSS 1.98% | 018, `signoff-tile-ir` |
+| Static IR drop at 1.25 x workload power, every tile placement | at most 3% per rail | worst 2.34% (`u_tile1`, VDD); VSS 1.98%; with each copy's own power 2.34% (`u_tile0`, `u_tile1`) and 1.99% | 018, `signoff-tile-ir`; 019, `signoff-power-tiles` |
 | Tile's own drop at workload power (its share) | at most 0.6% | VDD 0.53%, VSS 0.36% (22.24 mW) | 018 |
 | Top's drop at workload power (its share) | at most 1.8% | VDD 1.34%, VSS 1.23% | 018 |
 | Peak-workload power | reported | 22.24 mW a tile; 192.48 mW for the block, 14.57 mW of it in the spine | 018 |
@@ -105,7 +105,9 @@ shows. The top's masks do not change beyond the tiles'. Releases 1.0, 1.1 and
 2.0 are unchanged: their final DEFs rebuilt in run 018 equal run 014's and run
 016's checksums.
 
-The base is signed off: both whole runs ended in SIGNOFF PASS and every own script passed, the spare check included. The ECO's tile is signed off: SIGNOFF PASS, with sign-off's equivalence of the final netlist with the resynthesized tile, its frozen check and its goals, and every own script passed on the ECO's layouts and runs. The ECO's top ended in SIGNOFF OPEN: all 28 checks that ran passed but frozen, which the sign-off command cannot run on an unchanged top (below). The release notes are in `doc/release_notes.rst` (section 1), the spare plan and the ECO stage in the design specification (section 13), the spare clusters and the next metal-only change in the integration notes (section 13), and the power and drop in the power and drop report (section 8). `make handoff` in the same clone wrote and read back every view of release 2.1, and all 12 timing sessions equalled sign-off. CI took 43 minutes (`.ci/run` on a clean clone of d3243ab with an empty home folder), its two halves side by side.
+The base is signed off: both whole runs ended in SIGNOFF PASS and every own script passed, the spare check included. The ECO's tile is signed off: SIGNOFF PASS, with sign-off's equivalence of the final netlist with the resynthesized tile, its frozen check and its goals, and every own script passed on the ECO's layouts and runs. The ECO's top ended in SIGNOFF OPEN: all 28 checks that ran passed but frozen, which the sign-off command cannot run on an unchanged top (below). The release notes are in `doc/release_notes.rst` (section 1), the spare plan and the ECO stage in the design specification (section 13), the spare clusters and the next metal-only change in the integration notes (section 13), and the power and drop in the power and drop report (section 8). `make handoff` in the same clone wrote and read back every view of release 2.1, and all 12 timing sessions equalled sign-off. CI took 43 minutes (`.ci/run` on a clean clone of d3243ab with an empty home folder), its two halves side by side, and 47 minutes on 824730a.
+
+Run 019 ran the ECO's two whole sign-off runs again in this machine's build folder (SIGNOFF PASS and OPEN as in run 018, with the same setup, hold, power and cell area and sign-off's record check passing), tried the top's frozen check again (below), and took each tile copy's power from its own activity (`make signoff-power-tiles` with the ECO's build folder and runs, 94 minutes): the copies draw 22.037 to 22.342 mW and the block 192.56 mW, and the worst placement drops 2.34% on VDD (`u_tile0`, `u_tile1`) and 1.99% on VSS at 1.25 times the power (power and drop report, section 8).
 
 The items below are open.
 
@@ -114,15 +116,16 @@ The items below are open.
   base's, unchanged by design. The check and its cell-count goals stand in
   `signoff/pending` with 'tool:' reasons, and `eco2-top-unchanged` compares
   the two DEFs byte by byte in their place (its failing case is in CI). The
-  top's whole run is therefore SIGNOFF OPEN, not PASS.
+  top's whole run is therefore SIGNOFF OPEN, not PASS. Run 019 tried the check
+  again: the same stop, and with the base's final database (`.odb`) as the
+  start, a stop on that database's schema revision (0.139, newer than the
+  0.129 that the command reads).
 - The tile's frozen layers are V6 to M9, which hold no signal wire in the tile:
   the patch's nets take every routing layer of the tile, and routing them below
   M6 made the router route all 2,980 nets with M6 wires again.
 - The binding picks spares by distance and times nothing before routing; the
   gate and sign-off judge the routed patch. The tile's clusters sit on a grid
   rather than by logic density (design review, section 6, S6 and S7).
-- The per-copy power tables of the power and drop report are release 2.0's
-  (run 015); the change moves the tile's power by 0.01%.
 - The open items of release 2.0 below stay, but for the top's clock ECO stage,
   which the base no longer needs.
 

@@ -77,7 +77,7 @@ The figures of release 2.1 come from run 018, one `make signoff` from a clean
 clone of commit 5919e7d with an empty `build/`, `TOOL_THREADS=4`,
 `SIGNOFF_JOBS=8` and `SIGNOFF_RECORD=--record` (the configurations of release
 2.1 had no recorded figures that could be compared: run 017's top power was
-wrong), with a copy of the locked files beside it. It took 122 minutes. CI ran on the same machine for part of that time, and the kernel's out-of-memory killer ended the whole run of the base's top; that run was started again in the same clone on the same layouts (53 minutes) and ended in SIGNOFF PASS, and the base's own scripts were run again after it. Commit 5919e7d is the last that changes the design, the flow, the constraints or a sign-off configuration; the commits after it add documents and run records, restore the generated `tests/cases/README.rst`, let the hand-off collect a run whose open items are all 'tool:' rows, and make the spare binding pass over spares already in use, which binds the same spares on the base. The table
+wrong), with a copy of the locked files beside it. It took 122 minutes. CI ran on the same machine for part of that time, and the kernel's out-of-memory killer ended the whole run of the base's top; that run was started again in the same clone on the same layouts (53 minutes) and ended in SIGNOFF PASS, and the base's own scripts were run again after it. Commit 5919e7d is the last that changes the design, the flow, the constraints or a sign-off configuration; the commits after it add documents and run records, restore the generated `tests/cases/README.rst`, let the hand-off collect a run whose open items are all 'tool:' rows, and make the spare binding pass over spares already in use, which binds the same spares on the base; later ones add CI's disk check, the retried frozen row's reason in `signoff/pending`, and run 019. The table
 below lists the base and the ECO against release 2.0 (run 016).
 
 | Figure | Release 2.0 (run 016) | Base (run 018) | ECO, release 2.1 (run 018) |

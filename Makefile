@@ -113,8 +113,8 @@ bench-sim-%:
 # with its gates and proof, and runs sign-off's early checks of the ECO's
 # configurations. Last come the gate's failing case, equivalence of each
 # final netlist with its failing case, the failing cases of the DEF, drop-in,
-# spare, binding and top comparison checks, and each own sign-off script on
-# its bad input. The whole sign-off runs are not part of it.
+# spare, binding, bound-patch timing and top comparison checks, and each own
+# sign-off script on its bad input. The whole sign-off runs are not part of it.
 # CI has no whole sign-off run, so the flat scripts' bad cases read the flow's
 # own final netlists and extraction.
 CI_FLAT_INPUTS = FLAT_TOP_NETLIST=$(BUILD_DIR)/hmt_top/final/hmt_top.v \
@@ -153,7 +153,7 @@ ci-layout:
 	$(MAKE) eco2-synth
 	$(MAKE) eco2-equiv
 	$(MAKE) eco2-frozen
-	$(MAKE) spares-case eco2-spares-case eco2-top-unchanged-case
+	$(MAKE) spares-case eco2-spares-case eco2-bound-timing-case eco2-top-unchanged-case
 	$(MAKE) signoff-cases $(CI_FLAT_INPUTS)
 
 # ============================================================================

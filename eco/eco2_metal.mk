@@ -188,6 +188,27 @@ eco2-spares-case: $(ECO2_PATCH)/mapped.v
 	grep '^FAIL eco_spares: no spare .* within 1 um of' $(ECO2_CASE_DIR)/reach.log
 	echo "eco2-spares-case: the binding fails on a kind that no cluster holds and on spares out of reach"
 
+# The metal stage must stop before routing, with a plain message, where the
+# bound patch misses timing: here every gate of the patch is bound in the
+# cluster at the die's far corner, 130 um from the logic that it serves.
+ECO2_TIMING_CASE := $(BUILD_DIR)/check/eco2_bound_timing
+
+.PHONY: eco2-bound-timing-case eco2-bound-timing-run
+eco2-bound-timing-case: $(ECO2_PATCH)/binding.tcl $(SPARE_TILE)/final/hmt_tile.odb
+	rm -rf $(ECO2_TIMING_CASE)
+	mkdir -p $(ECO2_TIMING_CASE)/patch
+	sed -E '/^    \{spare_[0-9]+_[a-z0-9]+_[0-9]+ [A-Z]/{/ SDF/!s/^    \{spare_[0-9]+_/    {spare_24_/}' $< \
+	    > $(ECO2_TIMING_CASE)/patch/binding.tcl
+	grep -q '^    {spare_24_' $(ECO2_TIMING_CASE)/patch/binding.tcl
+	! $(MAKE) --no-print-directory eco2-bound-timing-run > $(ECO2_TIMING_CASE)/check.log 2>&1
+	grep 'the bound patch misses setup before routing' $(ECO2_TIMING_CASE)/check.log
+	echo "eco2-bound-timing-case: the metal stage stops before routing on a patch bound 130 um away"
+
+eco2-bound-timing-run: hmt_tile_SDC = $(call G1600_SDC,hmt_tile,func)
+eco2-bound-timing-run:
+	$(call layout_run,hmt_tile,eco_metal,flow/eco_metal.tcl,$(SPARE_TILE)/final/hmt_tile.odb,FLOW_SETTINGS=$(SPARE_SETTINGS) \
+	    ECO_BINDING=$(ECO2_TIMING_CASE)/patch/binding.tcl ECO_CHAINS=$(SPARE_TILE)/cts ECO_NAME=eco_metal,,$(ECO2_TIMING_CASE))
+
 # ============================================================================
 # Early checks of release 2.1's configurations
 # ============================================================================

@@ -275,6 +275,46 @@ dict for {number names} $chains {
 close $channel
 
 # ============================================================================
+# Timing of the bound patch
+# ============================================================================
+
+# The binding picks spares by distance alone, so the patch is timed before
+# any wire changes: the start's extraction for the nets that kept their
+# pins, placement estimates for the others. A used spare on a path that
+# misses setup or hold stops the stage here, since routing would not mend
+# it; the worst such path is written beside the log.
+array set worst_slack {setup INF hold INF}
+array set worst_pin {setup "" hold ""}
+foreach pin [get_pins -of_objects [get_cells $used]] {
+    foreach {check property} {setup slack_max hold slack_min} {
+        set slack [get_property $pin $property]
+        if {$slack ne "INF" && ($worst_slack($check) eq "INF" || $slack < $worst_slack($check))} {
+            set worst_slack($check) $slack
+            set worst_pin($check) [get_full_name $pin]
+        }
+    }
+}
+
+set bound_timing {}
+foreach {check delay} {setup max hold min} {
+    if {$worst_slack($check) eq "INF"} {
+        error "$stage: no $check path runs through the used spares"
+    }
+    lappend bound_timing [format "%s before routing: %+.1f ps at %s" $check $worst_slack($check) $worst_pin($check)]
+    puts "$stage: [lindex $bound_timing end]"
+    if {$worst_slack($check) < 0} {
+        with_output_to_variable text {
+            report_checks -path_delay $delay -through [get_pins $worst_pin($check)] -digits 1
+        }
+        set channel [open $out_dir/$stage.bound_$check.txt w]
+        puts -nonewline $channel $text
+        close $channel
+        error [format "%s: the bound patch misses %s before routing by %.1f ps at %s (%s)" $stage $check \
+            [expr {-$worst_slack($check)}] $worst_pin($check) $out_dir/$stage.bound_$check.txt]
+    }
+}
+
+# ============================================================================
 # Route what changed
 # ============================================================================
 
@@ -307,6 +347,9 @@ puts $channel "spare flops used: [llength $metal_flops]"
 puts $channel "registers rewired: [llength $metal_rewired]"
 puts $channel "cells added, removed, moved or resized: 0"
 puts $channel "nets rerouted: [llength $rerouted]"
+foreach line $bound_timing {
+    puts $channel $line
+}
 foreach line $spliced {
     puts $channel $line
 }

@@ -558,10 +558,12 @@ failing case.
        routing. The 33-gate form of the patch left about 250 ps for some six x1
        stages on ``decide_drop``'s path; it routed at -221.9 ps.
      - medium
-     - Not changed: the gate and sign-off time the routed patch, and the change
-       as made keeps the tile's worst setup at +28.6 ps. Open: a timing check of
-       the bound patch before routing.
-     - the tile's gate in run 017
+     - The metal stage times the used spares' pins once the patch is bound,
+       before any wire changes, and stops on negative setup or hold with the
+       worst path written beside its log. The change as made reads +77.2 ps
+       setup and +18.8 ps hold there, and its routed layout is unchanged.
+     - ``make eco2-bound-timing-case``: the patch's gates bound in the far
+       corner's cluster stop the stage at -125.7 ps; ``patch.txt`` of run 020
    * - S8
      - Every level's placement depended on ``flow/spares.tcl``, so an edit of it
        reran releases 1.0 to 2.0 from placement, and ``eco_common.tcl``, which

@@ -868,7 +868,11 @@ way (design specification, section 13.4):
 3. The binding takes only the spares whose outputs drive no net, so the five
    used ones are passed over; it fails with a plain message if a kind runs out
    within reach (40 um), in which case the change needs new base layers.
-4. The stage, the final stage, the gate, the equivalence of the final netlist
+4. The metal stage times the bound patch before it touches a wire and stops
+   where a path through a used spare misses setup or hold, with the worst path
+   beside its log. Such a patch is bound again nearer its logic, or its
+   change is reshaped, before any routing.
+5. The stage, the final stage, the gate, the equivalence of the final netlist
    with the resynthesized one and the sign-off configurations follow as for
    release 2.1, with [frozen] against release 2.1's final DEFs.
 

@@ -18,7 +18,10 @@ on the metal masks alone, and this change was made so. Every target of release
 2.0 holds: 625 ps, drop-in for release 1.1, and the drop limits. Every figure of
 this release comes from run 018, one ``make signoff`` from a clean clone of
 commit 5919e7d with ``TOOL_THREADS=4``, ``SIGNOFF_JOBS=8`` and
-``SIGNOFF_RECORD=--record``.
+``SIGNOFF_RECORD=--record``. Run 020, one ``make signoff`` from a clean clone of
+commit 436bfe9, which makes the metal stage time the bound patch before
+routing, repeated them: its record check found every figure within its bounds
+of run 018's.
 
 1.1 Change
 ----------
@@ -96,6 +99,12 @@ The runs of this release are listed below.
        PASS and OPEN, the same figures, the record check passing), the top's frozen check tried again, and the power of each tile
        copy from its own activity: 22.037 to 22.342 mW, worst placement 2.34%
        on VDD and 1.99% on VSS at 1.25 times (power and drop report, section 8)
+   * - 020
+     - ``make signoff`` of release 2.1 from a clean clone of 436bfe9, after the
+       metal stage began timing the bound patch before routing (+77.2 ps of
+       setup, +18.8 ps of hold): the same verdicts and figures as run 018, the
+       record check passing in all four runs, the layouts unchanged byte for
+       byte, and ``make handoff`` passing
 
 1.3 Open items
 --------------
@@ -110,8 +119,10 @@ The items below are open in release 2.1.
   check stops on that database's newer schema.
 * The tile's frozen layers, V6 to M9, hold no signal wire in the tile, since the
   patch's nets take every routing layer.
-* The binding of spares times nothing before routing, and the tile's clusters
-  sit on a grid rather than by logic density.
+* The binding of spares chooses by distance alone. Since run 020 the metal
+  stage stops before routing on a bound patch that misses timing, but it does
+  not bind again by itself. The tile's clusters sit on a grid rather than by
+  logic density.
 * Release 2.0's open items (section 2.3) stay, but for the top's clock ECO
   stage, which the base does not need.
 

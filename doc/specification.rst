@@ -1040,11 +1040,18 @@ this order:
    sinks than the tree's cluster size; its scan enable is that leaf flop's. It
    is spliced into the chain by metal between chain flops on its own clock leaf
    where there are such, and the chain lists are written again, so that the
-   scan-flush script counts it on its chain. The nets whose pins changed lose
-   their wires and are routed again by an incremental global route and a
-   detailed route. The stage fails if a cell was added, removed, moved or
-   resized, or a filler added.
-6. The level's own final stage, gate, GDS and views follow, and the final netlist
+   scan-flush script counts it on its chain.
+6. Before any wire changes, the stage times every pin of the used spares at SS
+   (setup) and FF (hold), with the start's extraction on the nets that kept
+   their pins and placement estimates on the others. Because the binding
+   chooses by distance alone, a negative slack stops the stage there with a
+   plain message, and the worst path is written beside the log
+   (``make eco2-bound-timing-case``, which binds the patch's gates in the far
+   corner's cluster). The figures go into the stage's ``patch.txt``.
+7. The nets whose pins changed lose their wires and are routed again by an
+   incremental global route and a detailed route. The stage fails if a cell
+   was added, removed, moved or resized, or a filler added.
+8. The level's own final stage, gate, GDS and views follow, and the final netlist
    is proved equal to the resynthesized one, with each used spare flop named as
    the register that it holds.
 

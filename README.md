@@ -21,7 +21,9 @@ logic sits in the spine between the rows, with no macros: 352,749 placed cells,
 Each target of the requirements is listed below against the measured result of
 release 2.1, the metal-only change on the spare-cell base of the 1.6 GHz grade,
 and the run that measured it. Run 018 is one `make signoff` of release 2.1 from
-a clean clone (section "Release 2.1"); the runs are recorded in `runs/`, and the
+a clean clone, and run 020 another from a clean clone of the last commit that
+changes the flow, whose record check found every sign-off figure within its
+bounds of run 018's (section "Release 2.1"); the runs are recorded in `runs/`, and the
 main sign-off figures of each configuration in `runs/signoff.csv`. Timing, power and drop are at SS (0.63 V,
 100 C), hold also at FF. Power is taken over the workload's pixel stream.
 
@@ -47,8 +49,8 @@ main sign-off figures of each configuration in `runs/signoff.csv`. Timing, power
 | Drop-in for release 1.1 | same die, bumps, top pins and tile outline | the base's frozen check of pins, pin order and outline against release 1.1's DEFs; the ECO's abstracts equal to the base's | 018, `frozen` |
 | Releases 1.0, 1.1 and 2.0 | databases unchanged | final DEFs of both levels of the three releases identical to run 014's and run 016's | 018, `releases-unchanged`, `grade-unchanged` |
 | Spare cells (release 2.1) | clusters within 20 um of every logic cell, 0.5% to 2% of the area | tile 25 clusters, 0.69%, farthest cell 15.3 um; top 62, 1.30%, 16.6 um (the `pclk` repeater in its channel left out) | 018, `signoff-spares` |
-| Metal-only change (release 2.1) | no cell added, removed, moved or resized | tile 0, 0, 0, 0 with base layers unchanged; top DEF equal to the base's | 018, `frozen`, `eco2-top-unchanged` |
-| Sign-off | SIGNOFF PASS at both levels | base tile and top PASS; ECO tile PASS, ECO top OPEN (frozen cannot run on the unchanged top, 'tool:' row); every own script PASS | 018, `make signoff` |
+| Metal-only change (release 2.1) | no cell added, removed, moved or resized | tile 0, 0, 0, 0 with base layers unchanged; top DEF equal to the base's | 018 and 020, `frozen`, `eco2-top-unchanged` |
+| Sign-off | SIGNOFF PASS at both levels | base tile and top PASS; ECO tile PASS, ECO top OPEN (frozen cannot run on the unchanged top, 'tool:' row); every own script PASS | 018 and 020, `make signoff` |
 
 ## Release 2.1
 
@@ -77,7 +79,7 @@ The figures of release 2.1 come from run 018, one `make signoff` from a clean
 clone of commit 5919e7d with an empty `build/`, `TOOL_THREADS=4`,
 `SIGNOFF_JOBS=8` and `SIGNOFF_RECORD=--record` (the configurations of release
 2.1 had no recorded figures that could be compared: run 017's top power was
-wrong), with a copy of the locked files beside it. It took 122 minutes. CI ran on the same machine for part of that time, and the kernel's out-of-memory killer ended the whole run of the base's top; that run was started again in the same clone on the same layouts (53 minutes) and ended in SIGNOFF PASS, and the base's own scripts were run again after it. Commit 5919e7d is the last that changes the design, the flow, the constraints or a sign-off configuration; the commits after it add documents and run records, restore the generated `tests/cases/README.rst`, let the hand-off collect a run whose open items are all 'tool:' rows, and make the spare binding pass over spares already in use, which binds the same spares on the base; later ones add CI's disk check, the retried frozen row's reason in `signoff/pending`, and run 019. The table
+wrong), with a copy of the locked files beside it. It took 122 minutes. CI ran on the same machine for part of that time, and the kernel's out-of-memory killer ended the whole run of the base's top; that run was started again in the same clone on the same layouts (53 minutes) and ended in SIGNOFF PASS, and the base's own scripts were run again after it. Commit 5919e7d was the last before run 018 that changed the design, the flow, the constraints or a sign-off configuration; the commits after it add documents and run records, restore the generated `tests/cases/README.rst`, let the hand-off collect a run whose open items are all 'tool:' rows, and make the spare binding pass over spares already in use, which binds the same spares on the base; later ones add CI's disk check, the retried frozen row's reason in `signoff/pending`, and run 019. Commit 436bfe9 then made the metal stage time the bound patch before routing, and run 020 signed release 2.1 off again from a clean clone of it (below). The table
 below lists the base and the ECO against release 2.0 (run 016).
 
 | Figure | Release 2.0 (run 016) | Base (run 018) | ECO, release 2.1 (run 018) |
@@ -109,6 +111,8 @@ The base is signed off: both whole runs ended in SIGNOFF PASS and every own scri
 
 Run 019 ran the ECO's two whole sign-off runs again in this machine's build folder (SIGNOFF PASS and OPEN as in run 018, with the same setup, hold, power and cell area and sign-off's record check passing), tried the top's frozen check again (below), and took each tile copy's power from its own activity (`make signoff-power-tiles` with the ECO's build folder and runs, 94 minutes): the copies draw 22.037 to 22.342 mW and the block 192.56 mW, and the worst placement drops 2.34% on VDD (`u_tile0`, `u_tile1`) and 1.99% on VSS at 1.25 times the power (power and drop report, section 8).
 
+Run 020 is one `make signoff TOOL_THREADS=4 SIGNOFF_JOBS=8` from a clean clone of commit 436bfe9, the last that changes the design, the flow, the constraints or a sign-off configuration, alone on the machine, with a copy of the locked files beside it; it took 175 minutes, and `make handoff` in the same clone passed in 8. That commit makes the metal stage time the used spares' pins once the patch is bound, before any wire changes, and stop with a plain message on negative setup or hold (design specification, section 13.4); the change reads +77.2 ps of setup and +18.8 ps of hold there, and `eco2-bound-timing-case`, with the patch's gates bound 130 um away, stops the stage at -125.7 ps. The layouts came out byte for byte as before. The base's runs and the ECO's tile ended in SIGNOFF PASS and the ECO's top in SIGNOFF OPEN as in run 018, with the lock and the record check passing in all four runs (every figure within its bounds of run 018's), every own script passing, and releases 1.0 to 2.0 unchanged. The ECO's figures read in its reports are run 018's: setup +35.3, +10.2 and flat +10.3 ps, hold +9.6 ps, insertion 622.3 ps, skew 60.6 ps, clock transition 58.6 and 56.8 ps, SLVT 6.2%, power 22.24 and 192.48 mW, drop 0.53% (tile), 1.34% (top) and 2.34% (worst placement), and the spares' 0.69% and 1.30%. The same two top mutants survive (25 and 101). The commits after 436bfe9 add documents and run records only.
+
 The items below are open.
 
 - The top's frozen check of release 2.1 cannot run: sign-off stops with
@@ -123,9 +127,10 @@ The items below are open.
 - The tile's frozen layers are V6 to M9, which hold no signal wire in the tile:
   the patch's nets take every routing layer of the tile, and routing them below
   M6 made the router route all 2,980 nets with M6 wires again.
-- The binding picks spares by distance and times nothing before routing; the
-  gate and sign-off judge the routed patch. The tile's clusters sit on a grid
-  rather than by logic density (design review, section 6, S6 and S7).
+- The binding picks spares by distance; since run 020 the metal stage stops
+  before routing on a bound patch that misses timing, but it does not bind
+  again by itself. The tile's clusters sit on a grid rather than by logic
+  density (design review, section 6, S6 and S7).
 - The open items of release 2.0 below stay, but for the top's clock ECO stage,
   which the base no longer needs.
 
@@ -356,8 +361,9 @@ of the changed tile against the resynthesized one, and runs sign-off's frozen,
 placement, slack and goals groups of the ECO's tile and the frozen check of its
 top. Last come equivalence of each final netlist with its failing case, and
 each own script and check on its bad input, those of release 2.1 (the spare
-check, the scan flush without the spares named, the binding, and the top's DEF
-comparison) included. The whole sign-off runs are not part of it. Release 1.0's RTL
+check, the scan flush without the spares named, the binding, the metal
+stage's timing stop on a patch bound far away, and the top's DEF comparison)
+included. The whole sign-off runs are not part of it. Release 1.0's RTL
 and bench are frozen by the lock, and `make signoff-1.0` repeats their checks.
 
 | Command | Result |

@@ -107,7 +107,7 @@ shows. The top's masks do not change beyond the tiles'. Releases 1.0, 1.1 and
 2.0 are unchanged: their final DEFs rebuilt in run 018 equal run 014's and run
 016's checksums.
 
-The base is signed off: both whole runs ended in SIGNOFF PASS and every own script passed, the spare check included. The ECO's tile is signed off: SIGNOFF PASS, with sign-off's equivalence of the final netlist with the resynthesized tile, its frozen check and its goals, and every own script passed on the ECO's layouts and runs. The ECO's top ended in SIGNOFF OPEN: all 28 checks that ran passed but frozen, which the sign-off command cannot run on an unchanged top (below). The release notes are in `doc/release_notes.rst` (section 1), the spare plan and the ECO stage in the design specification (section 13), the spare clusters and the next metal-only change in the integration notes (section 13), and the power and drop in the power and drop report (section 8). `make handoff` in the same clone wrote and read back every view of release 2.1, and all 12 timing sessions equalled sign-off. CI took 43 minutes (`.ci/run` on a clean clone of d3243ab with an empty home folder), its two halves side by side, and 47 minutes on 824730a.
+The base is signed off: both whole runs ended in SIGNOFF PASS and every own script passed, the spare check included. The ECO's tile is signed off: SIGNOFF PASS, with sign-off's equivalence of the final netlist with the resynthesized tile, its frozen check and its goals, and every own script passed on the ECO's layouts and runs. The ECO's top ended in SIGNOFF OPEN: all 28 checks that ran passed but frozen, which the sign-off command cannot run on an unchanged top (below). The release notes are in `doc/release_notes.rst` (section 1), the spare plan and the ECO stage in the design specification (section 13), the spare clusters and the next metal-only change in the integration notes (section 13), and the power and drop in the power and drop report (section 8). `make handoff` in the same clone wrote and read back every view of release 2.1, and all 12 timing sessions equalled sign-off. CI took 43 minutes (`.ci/run` on a clean clone of d3243ab with an empty home folder), its two halves side by side, 47 minutes on 824730a, and 54 minutes on 436bfe9, which adds the metal stage's timing case.
 
 Run 019 ran the ECO's two whole sign-off runs again in this machine's build folder (SIGNOFF PASS and OPEN as in run 018, with the same setup, hold, power and cell area and sign-off's record check passing), tried the top's frozen check again (below), and took each tile copy's power from its own activity (`make signoff-power-tiles` with the ECO's build folder and runs, 94 minutes): the copies draw 22.037 to 22.342 mW and the block 192.56 mW, and the worst placement drops 2.34% on VDD (`u_tile0`, `u_tile1`) and 1.99% on VSS at 1.25 times the power (power and drop report, section 8).
 

@@ -1251,8 +1251,228 @@ per-copy figures (2.30% and 1.96%), with 0.66 points of margin to the 3%
 limit. Each copy's own drop stays within its 0.6% (at most 0.53%) and the top's
 share within its 1.8% (at most 1.35%).
 
-9 Left out
-==========
+9 Release 2.2
+=============
+
+9.1 Where release 2.1's power goes
+----------------------------------
+
+Release 2.2 must draw at most 173.2 mW at the workload, 10% below release 2.1's
+192.48 mW. The tables below split release 2.1's power by unit, from the whole
+sign-off runs of release 2.1 in run 019 (``build/eco2/signoff``), whose figures
+equal run 018's: 22.240 mW a tile and 14.567 mW of the top's own cells.
+``make power-breakdown BREAKDOWN_RUNS=build/eco2/signoff`` reads each run's
+netlist, SS parasitics, port loads and pin activity over the pixel stream, the
+inputs of sign-off's own power, and takes each cell's power as sign-off does.
+The rows add up to sign-off's figure of each level.
+
+The columns split each unit's power as follows. The tree is every buffer and
+inverter on the way from a clock pin of a flop, clock gate or tile up to the
+clock port, and a tree cell that feeds several units is shared among them by
+the count of clock pins below it. The gates column is the integrated clock
+gates. The flop clock column is the flops' internal power with every pin but
+``CLK`` held still, which is the power drawn by clocking a flop that keeps its
+value, and the flop data column is the rest of the flops' dynamic power. Logic
+is every other cell, a repair or hold buffer counted in the unit of the cell
+that drives it. Leakage is given by threshold voltage. The tile has no RVT cell.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 8 8 8 8 8 8 8 9
+
+   * - Tile unit (mW)
+     - Tree
+     - Gates
+     - Flop clock
+     - Flop data
+     - Logic
+     - Leak LVT
+     - Leak SLVT
+     - Total
+   * - line buffer: history (1,792 flops, 7 gates)
+     - 1.111
+     - 0.144
+     - 2.662
+     - 2.295
+     - 0.051
+     - 0.048
+     - 0.003
+     - 6.313
+   * - line buffer: window register (156 flops)
+     - 0.096
+     - 0.000
+     - 0.243
+     - 0.263
+     - 1.023
+     - 0.006
+     - 0.007
+     - 1.637
+   * - line buffer: aprons and line tags
+     - 0.061
+     - 0.021
+     - 0.052
+     - 0.013
+     - 0.116
+     - 0.005
+     - 0.001
+     - 0.269
+   * - template array
+     - 0.347
+     - 0.419
+     - 0.821
+     - 0.067
+     - 6.414
+     - 0.129
+     - 0.046
+     - 8.242
+   * - class reducer
+     - 0.151
+     - 0.010
+     - 0.194
+     - 0.110
+     - 0.149
+     - 0.010
+     - 0.001
+     - 0.623
+   * - run coders (scan, queue, drain)
+     - 0.316
+     - 0.073
+     - 0.437
+     - 0.218
+     - 0.231
+     - 0.061
+     - 0.027
+     - 1.362
+   * - merger
+     - 0.923
+     - 0.119
+     - 0.965
+     - 0.000
+     - 0.001
+     - 0.170
+     - 0.128
+     - 2.306
+   * - record emitter, class FIFOs
+     - 0.189
+     - 0.059
+     - 0.064
+     - 0.326
+     - 0.112
+     - 0.122
+     - 0.022
+     - 0.895
+   * - tile ports, spares
+     - 0.201
+     - 0.000
+     - 0.253
+     - 0.024
+     - 0.082
+     - 0.027
+     - 0.007
+     - 0.592
+   * - tile
+     - 3.395
+     - 0.845
+     - 5.690
+     - 3.315
+     - 8.178
+     - 0.576
+     - 0.241
+     - 22.240
+
+The clock network (tree, gates and flop clocks) draws 9.93 mW of the tile's
+22.24 mW. The line buffer's history alone draws 6.31 mW, 28% of the tile. Its
+seven lines are a shift chain that every valid beat moves by one place, so at
+the workload all 1,792 history flops are clocked on every cycle (1.49 uW each)
+and about half of them change state, although each beat is needed in one column
+position of each line only. The template array's 6.41 mW of logic is its
+matching, 11 templates of 49 pixels at each of 16 pixels a cycle, which the
+workload's random image keeps switching. The merger holds no component at the
+workload, whose runs are all shorter than ``RUN_MIN``, so its flops keep their
+values, but 2,933 of them are clocked on every cycle behind gates that stay open
+(1.89 mW of tree and flop clocks). Leakage is 0.82 mW, 3.7% of the tile.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 8 8 8 8 8 8 8 9
+
+   * - Top unit (mW)
+     - Tree
+     - Gates
+     - Flop clock
+     - Flop data
+     - Logic
+     - Leak LVT
+     - Leak SLVT
+     - Total
+   * - pixel input, distribution (983 flops)
+     - 0.926
+     - 0.000
+     - 1.491
+     - 1.252
+     - 0.940
+     - 0.032
+     - 0.010
+     - 4.652
+   * - record FIFOs, merge (16,882 flops, 256 gates)
+     - 2.778
+     - 0.153
+     - 3.348
+     - 0.004
+     - 0.009
+     - 0.744
+     - 0.033
+     - 7.068
+   * - register block, APB bridge, configuration bus (823 flops)
+     - 0.731
+     - 0.000
+     - 1.284
+     - 0.000
+     - 0.000
+     - 0.040
+     - 0.023
+     - 2.079
+   * - clock tree to the tiles
+     - 0.087
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.015
+     - 0.001
+     - 0.103
+   * - ports, hold buffers, spares
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.000
+     - 0.577
+     - 0.038
+     - 0.050
+     - 0.665
+   * - top's own cells
+     - 4.522
+     - 0.153
+     - 6.123
+     - 1.257
+     - 1.526
+     - 0.870
+     - 0.117
+     - 14.567
+
+The top's clock network draws 10.80 mW of its 14.57 mW. Its tree (4.52 mW),
+which sign-off's clock group counts as about 4.5 mW, is the same over the whole
+run as over the pixel stream (section 3.2), because the flops that it clocks are
+not gated: the top's flops in the record FIFOs and merge that sit outside their
+entries' gates, the 823 flops of the register block and configuration bus,
+which run on ``clk``, and the pixel registers of the input and distribution,
+which take every beat. The branches to the eight tiles' clock pins are a small
+part of it (0.10 mW), since each tile pin is one load. The top's record FIFOs
+and merge hold no record for most of the stream, yet draw 7.07 mW, almost all
+of it clock.
+
+10 Left out
+===========
 
 The following is not covered by the figures above.
 

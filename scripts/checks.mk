@@ -423,6 +423,24 @@ signoff-power-tiles:
 	    --top-sdc $(POWER_TILES_TOP_SDC) --design $(POWER_TILES_DESIGN) --work $(OWN_DIR)/power_tiles --threads $(TOOL_THREADS) \
 	    $(if $(POWER_TILES_TABLE),--power $(POWER_TILES_TABLE))
 
+# Each unit's power in the whole runs, split into clock tree, clock gates,
+# flop clock pins, flop data, logic and leakage by threshold voltage (power
+# and drop report, section 9.1)
+BREAKDOWN_RUNS ?= $(SIGNOFF_RUNS)
+BREAKDOWN_DIR  ?= $(OWN_DIR)/breakdown
+
+.PHONY: power-breakdown
+power-breakdown:
+	mkdir -p $(BREAKDOWN_DIR)
+	for level in hmt_tile hmt_top; do \
+	    BREAKDOWN_RUN=$(BREAKDOWN_RUNS)/$$level BREAKDOWN_OUT=$(BREAKDOWN_DIR)/$$level.tsv \
+	        openroad -exit -no_splash -threads $(TOOL_THREADS) scripts/power_breakdown.tcl \
+	        > $(BREAKDOWN_DIR)/$$level.log 2>&1 || { tail -5 $(BREAKDOWN_DIR)/$$level.log; exit 1; }; \
+	done
+	$(PYTHON) scripts/power_breakdown.py --tile $(BREAKDOWN_DIR)/hmt_tile.tsv --top $(BREAKDOWN_DIR)/hmt_top.tsv \
+	    > $(BREAKDOWN_DIR)/breakdown.txt || { cat $(BREAKDOWN_DIR)/breakdown.txt; exit 1; }
+	cat $(BREAKDOWN_DIR)/breakdown.txt
+
 # ============================================================================
 # Bad cases: each script must fail on its own
 # ============================================================================

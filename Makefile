@@ -18,6 +18,8 @@ include flow/spare.mk
 include eco/eco2.mk
 include eco/eco2_cases.mk
 include eco/eco2_metal.mk
+include eco/lowpower.mk
+include flow/lowpower.mk
 
 .DEFAULT_GOAL := ci
 

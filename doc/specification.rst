@@ -1086,3 +1086,140 @@ takes the tile's M1 to M6 masks and their cuts. The tile's ``files.synth`` is th
 resynthesized patched netlist, so that equivalence proves the spares' function.
 Every own script runs on both configurations with the grade's limits, and the
 spare check on both levels.
+
+14 Release 2.2: the low-power grade
+===================================
+
+14.1 Targets
+------------
+
+Release 2.2 is release 2.1's function at no more than 173.2 mW of block power at
+the peak workload, 10% below release 2.1's 192.48 mW (sign-off's ``power_mw`` of
+the top over the workload's pixel stream at SS, 625 ps). Every other target of
+release 2.1 holds as written: the 625 ps period with its uncertainty and OCV, the
+port budgets, insertion and skew, the clock transition limits, the SLVT share, the
+channels, the drop of each rail at 1.25 times the new power in every tile
+placement, and the spare plan at both levels. The release is a drop-in
+replacement of release 2.1: the same die, bumps, top pins, tile outline, tile
+pins and grid.
+
+The top's sign-off counts every tile copy at the tile run's power, so the block's
+power is eight tiles and the spine. With the spine at release 2.1's 14.57 mW, a
+tile may draw (173.2 - 14.57) / 8 = 19.83 mW, and the tile's configuration holds
+it to 19.8 mW.
+
+14.2 Measures
+-------------
+
+The measures below come from the breakdown of release 2.1's power in the power
+and drop report (section 9.1). The clock network draws 9.93 mW of a tile's
+22.24 mW and 10.80 mW of the spine's 14.57 mW; leakage is 3.7% of a tile. The
+largest single part is the line buffer's history, 6.31 mW a tile, 50.5 mW of the
+block, and it is the one part where the work done is far beyond the work needed:
+every beat clocks all 1,792 history flops, and one column of 112 flops a beat
+holds all that changes in the new organisation. The measures are listed below in
+the order taken, with their estimates.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 24 22 48
+
+   * - Order
+     - Measure
+     - Estimated saving
+     - Cost, and what decides it
+   * - 1
+     - Line buffer history written one beat column a cycle and read by column
+       (section 14.3)
+     - 4.4 mW a tile, 35 mW of the block (block about 157 mW)
+     - about 1,800 cells of column select (some 250 um2, 3.4% of the tile's cell
+       area, utilization from 65.1% to about 68%), nine more clock gates, a
+       16-way select before the window register; a miter against release 2.1's
+       unit, the locked benches, mutants and coverage
+   * - 2
+     - Clock gating of the merger's registers by synthesis (inferred gates)
+     - up to 1.9 mW a tile, 15 mW of the block
+     - taken only if measure 1 falls short: it changes the netlist of every unit
+       and the equivalence proof's setting
+   * - 3
+     - Gating of the top's record FIFO and merge registers, the register block
+       and the configuration bus
+     - up to 5 mW of the spine
+     - taken only if measures 1 and 2 fall short: an RTL change of the top
+   * - not taken
+     - Vt recovery to LVT or RVT on paths with slack after routing
+     - at most 0.24 mW a tile and 0.12 mW of the spine, the whole SLVT leakage
+     - the saving is below 1.3% of the block, while each swap costs setup on a
+       path with 10 to 35 ps of slack and moves hold and clock transition
+   * - not taken
+     - Downsizing after routing
+     - not estimated beyond the logic column; the template array's logic is its
+       matching, whose drive was set by the 625 ps period
+     - each resized cell must be re-timed at both corners; no report gives a
+       reason for it while measure 1 reaches the target
+   * - kept
+     - The clock tree's structure, buffering and the synthesis settings
+     - none
+     - the tree's 3.40 mW a tile follows the flops that it clocks; with measure 1
+       the history's leaf buffers below the column gates idle 15 cycles of 16,
+       and the tree script and its settings are release 2.1's
+
+The estimate of measure 1 is derived from the history's row of the breakdown. The
+flop clock (2.66 mW) and flop data (2.30 mW) fall to a sixteenth, 0.17 and
+0.14 mW, since 112 of the 1,792 flops are clocked a beat and about half of those
+change. The tree's leaves below the column gates switch in one cycle of 16, about
+0.15 mW with the branches above the gates. Sixteen column gates clocked every
+cycle take 0.33 mW against the seven line gates' 0.14 mW. The column select
+takes about 1.0 mW, the logic power of the window register's fan-out in the
+breakdown, since its outputs switch at the rate of the image data. The history
+then draws about 1.9 mW against 6.31 mW. The estimate is judged at placement with
+the breakdown taken again (``make power-breakdown`` on the grade's runs).
+
+14.3 Line buffer
+----------------
+
+The history of release 2.2 holds the same 1,792 pixels as release 2.1's, as
+seven lines of 16 beat columns of 16 pixels. At a valid beat of column k, column
+k moves one line older: the beat that arrives enters line 1, and line a takes
+line a - 1's column k for a = 2 to 7. Each column has its own clock gate, enabled
+by the valid beat and a one-hot column register that rotates with the beat
+counter, so only one column is clocked a beat. The window is read from the flops
+before that edge: row of age a takes column k of line a (the centre pixels),
+column k + 1 of line a (the right neighbours), and the left neighbours of line
+a's column k - 1 from a register that holds the last three pixels of each row's
+centre of the previous valid beat. The aprons, the line tags, the row enables and
+the window register are those of release 2.1, and so are the unit's ports.
+
+The outputs are equal on every cycle to release 2.1's for every input from a
+reset on. Release 2.1 reads line a's column k as the beat that arrived 16 a beats
+ago, which is column k of a lines back in both organisations. After a reset in
+the middle of a line the two histories hold different pixels in the lines that
+were not written since, but the line tags, reset to padding, mask those rows
+until seven new lines have arrived, as in release 2.1.
+
+14.4 Checks of the changed unit
+-------------------------------
+
+The new line buffer is checked against release 2.1's unit by a miter, which runs
+both units on the same constrained-random streams (valid gaps, short and long
+frames, padding lines, resets in the middle of a line) for at least a million
+cycles and compares every output on every cycle, in CI (``make lowpower-miter``).
+It must fail on a mutated copy of the new unit (``make lowpower-miter-case``). The
+locked benches run on the patched RTL and on every final netlist in the whole
+sign-off runs, the throughput runs included, and sign-off's mutants and coverage
+checks run on the patched RTL.
+
+14.5 Build and sign-off
+-----------------------
+
+``eco/lowpower.mk`` applies the patch of the line buffer (``eco/lowpower_rtl.patch``)
+to a copy of release 2.1's patched sources under ``build/lowpower/src``, and
+``flow/lowpower.mk`` runs the flow's stage scripts on both levels under
+``build/lowpower`` with the grade's SDCs and the settings in ``flow/lowpower``,
+which read the spare-cell base's first. The spare step and the top's tree within
+the clock limits are therefore those of release 2.1's base.
+
+Release 2.2 is signed off by ``signoff/hmt_tile_lowpower.toml`` and
+``signoff/hmt_top_lowpower.toml``, with the grade's goals, ``power_mw`` at most
+19.8 at the tile and 173.2 at the top, and [frozen] ports, pins, pin order and
+outline against release 2.1's final DEFs.

@@ -1,0 +1,7 @@
+# ----------------------------------------------------------------------------
+# hmt_top.cfg.tcl  Top settings of the low-power grade
+# ----------------------------------------------------------------------------
+# Read after flow/hmt_top.cfg.tcl: the settings and spare plan of release 2.1's
+# base (Design specification, section 14).
+
+source [file join [file dirname [info script]] .. spare hmt_top.cfg.tcl]

@@ -88,45 +88,36 @@ bench-sim-%:
 # Continuous integration
 # ============================================================================
 
-# The landing check of release 2.1 in two halves that run side by side, so
-# their lines interleave.
-# The function half runs the model tests of the releases, the records
-# checks of both benches on their bad input, sign-off's lock, design, bench,
-# coverage and mutants checks of release 1.1's ECO configurations on the
-# patched copy, and its lock and design checks of the grade's
-# configurations; then release 2.1's model tests, its benches' failing case
-# and directed mutants, the lock, design and bench checks of its ECO
-# configurations and the lock and design checks of its base's. Release
-# 1.0's RTL and bench are frozen by the lock, and make signoff-1.0 repeats
-# their checks. The layout half synthesizes release 1.0 and proves each
-# netlist equal to its RTL, runs the floorplan check with its failing case
-# and the early constraint check on each placed level, runs the flow of both
-# levels at full size to GDS, which stops at the gate on each final
-# database, then the ECO stage with its gate, the proof of the ECO'd netlist
-# against the resynthesized patched RTL, whose own proof against that RTL
-# comes first, the ECO'd views and the top's copy, and checks the final DEFs
-# of releases 1.0 and 1.1 against run 014's. It then synthesizes the grade
-# and proves both levels equal to the patched RTL, runs the early constraint
-# check on the grade's placed levels, lays both out to GDS through the gate,
-# proves each final netlist equal to its synthesized one, and checks the
-# grade's abstracts and bumps against release 1.1's. It lays release 2.1's
-# base out to GDS through the gates with each final netlist's proof, proves
-# the patched tile equal to its RTL, makes the metal-only ECO at both levels
-# with its gates and proof, and runs sign-off's early checks of the ECO's
-# configurations. Last come the gate's failing case, equivalence of each
-# final netlist with its failing case, the failing cases of the DEF, drop-in,
-# spare, binding, bound-patch timing and top comparison checks, and each own
-# sign-off script on its bad input. The whole sign-off runs are not part of it.
-# CI has no whole sign-off run, so the flat scripts' bad cases read the flow's
-# own final netlists and extraction.
-CI_FLAT_INPUTS = FLAT_TOP_NETLIST=$(BUILD_DIR)/hmt_top/final/hmt_top.v \
-                 FLAT_TILE_NETLIST=$(BUILD_DIR)/hmt_tile/final/hmt_tile.v \
-                 FLAT_TOP_SPEF=$(BUILD_DIR)/hmt_top/final/final.spef \
-                 FLAT_TILE_SPEF=$(BUILD_DIR)/hmt_tile/final/final.spef
+# The landing check of release 2.2 in two halves that run side by side, so
+# their lines interleave. The function half runs the model tests of the
+# releases, the records checks of both benches on their bad input, sign-off's
+# lock, design, bench, coverage and mutants checks of release 1.1's ECO
+# configurations on the patched copy, and its lock and design checks of the
+# grade's configurations; then release 2.1's model tests, its benches'
+# failing case and directed mutants, the lock, design and bench checks of its
+# ECO configurations and the lock and design checks of its base's; then the
+# lock, design and bench checks of release 2.2's configurations and the miter
+# of its line buffer against release 2.1's with its failing case. The layout
+# half synthesizes release 2.2 and proves each level equal to its RTL, places
+# both levels with the early constraint check and the floorplan check with
+# its failing case, lays both out to GDS through the gate on each final
+# database, proves each final netlist equal to its synthesized one, and runs
+# the gate's, the final equivalence's and the spare check's failing cases and
+# each own sign-off script on its bad input. The layouts of the earlier
+# releases and the whole sign-off runs are not part of it: make
+# releases-unchanged rebuilds those layouts and make signoff runs the whole
+# runs. The flat scripts' bad cases read the flow's own final netlists and
+# extraction, since CI has no whole sign-off run.
+CI_OWN_INPUTS = BUILD_DIR=$(LP_DIR) OWN_DIR=$(LP_DIR)/ownchecks \
+                FLAT_MODE_SDC=constraints/hmt_top_g1600_MODE.sdc FLAT_LIMITS= \
+                FLAT_TOP_NETLIST=$(LP_TOP)/final/hmt_top.v FLAT_TILE_NETLIST=$(LP_TILE)/final/hmt_tile.v \
+                FLAT_TOP_SPEF=$(LP_TOP)/final/final.spef FLAT_TILE_SPEF=$(LP_TILE)/final/final.spef
 
 .PHONY: ci ci-function ci-layout
 ci: lock
 	$(MAKE) --no-print-directory eco1-src
+	$(MAKE) --no-print-directory eco2-src
+	$(MAKE) --no-print-directory lowpower-grade
 	$(MAKE) --no-print-directory -j 2 ci-function ci-layout
 
 ci-function: model-test
@@ -134,42 +125,32 @@ ci-function: model-test
 	    eco1-mutants g1600-function
 	$(MAKE) --no-print-directory eco2-model-test eco2-full-case eco2-mutants-case eco2-function-tile eco2-function-top \
 	    spare-function
+	$(MAKE) --no-print-directory lowpower-function lowpower-miter lowpower-miter-case
 
 ci-layout:
-	$(MAKE) synth
-	$(MAKE) equiv
-	$(MAKE) hmt_tile-place hmt_top-place
-	$(MAKE) check-floorplan check-floorplan-case
-	$(MAKE) early-tile early-top
-	$(MAKE) hmt_tile-gds hmt_tile-views
-	$(MAKE) hmt_top-gds
-	$(MAKE) eco1-synth
-	$(MAKE) eco1-equiv
-	$(MAKE) eco1
-	$(MAKE) releases-unchanged releases-unchanged-case
-	$(MAKE) g1600-equiv
-	$(MAKE) g1600-early
-	$(MAKE) g1600
-	$(MAKE) equiv-final equiv-final-case gate-case g1600-dropin-case
-	$(MAKE) spare spare-equiv-final
-	$(MAKE) eco2-synth
-	$(MAKE) eco2-equiv
-	$(MAKE) eco2-frozen
-	$(MAKE) spares-case eco2-spares-case eco2-bound-timing-case eco2-top-unchanged-case
-	$(MAKE) signoff-cases $(CI_FLAT_INPUTS)
+	$(MAKE) lowpower-equiv
+	$(MAKE) lowpower-early
+	$(LP_MAKE) check-floorplan check-floorplan-case
+	$(MAKE) lowpower
+	$(LP_MAKE) equiv-final-case gate-case
+	$(MAKE) spares-case SPARES_CASE_BUILD=$(LP_DIR)
+	$(MAKE) signoff-cases $(CI_OWN_INPUTS)
 
 # ============================================================================
 # Hand-off
 # ============================================================================
 
 # GDS, abstracts, timing views, netlists, parasitics, constraints and the
-# top's bumps of both levels of release 2.1 (the metal-only ECO on the spare
-# base of the 1.6 GHz grade), each read
+# top's bumps of both levels of release 2.2 (the low-power grade), each read
 # back once by the tool that uses it, with the power and drop reports of the
 # own sign-off scripts, which read the whole sign-off runs of make signoff. A
 # copy of a level's build kept aside is handed off as it stands, with the
 # sign-off run of that layout: name its folder and empty HANDOFF_BUILD, so
-# that make does not rebuild the levels first. Release 2.0's hand-off takes
+# that make does not rebuild the levels first. Release 2.1's hand-off takes
+# HANDOFF_TILE_BUILD=build/eco2/hmt_tile HANDOFF_TOP_BUILD=build/eco2/hmt_top
+# HANDOFF_TILE_SIGNOFF=build/eco2/signoff/hmt_tile
+# HANDOFF_TOP_SIGNOFF=build/eco2/signoff/hmt_top HANDOFF_BUILD=eco2, the
+# folders of make signoff-2.1. Release 2.0's hand-off takes
 # HANDOFF_TILE_BUILD=build/g1600/hmt_tile HANDOFF_TOP_BUILD=build/g1600/hmt_top
 # HANDOFF_TILE_SIGNOFF=build/g1600/signoff/hmt_tile
 # HANDOFF_TOP_SIGNOFF=build/g1600/signoff/hmt_top HANDOFF_BUILD=g1600, the
@@ -182,11 +163,11 @@ ci-layout:
 # HANDOFF_LIMITS=constraints/LEVEL_clock_limits.sdc. Release 1.0's takes the
 # folders of make signoff-1.0 and those SDCs with HANDOFF_LIMITS= as well.
 HANDOFF_DIR          ?= $(BUILD_DIR)/handoff
-HANDOFF_TILE_BUILD   ?= $(BUILD_DIR)/eco2/hmt_tile
-HANDOFF_TOP_BUILD    ?= $(BUILD_DIR)/eco2/hmt_top
-HANDOFF_TILE_SIGNOFF ?= $(BUILD_DIR)/eco2/signoff/hmt_tile
-HANDOFF_TOP_SIGNOFF  ?= $(BUILD_DIR)/eco2/signoff/hmt_top
-HANDOFF_BUILD        ?= eco2
+HANDOFF_TILE_BUILD   ?= $(BUILD_DIR)/lowpower/hmt_tile
+HANDOFF_TOP_BUILD    ?= $(BUILD_DIR)/lowpower/hmt_top
+HANDOFF_TILE_SIGNOFF ?= $(BUILD_DIR)/lowpower/signoff/hmt_tile
+HANDOFF_TOP_SIGNOFF  ?= $(BUILD_DIR)/lowpower/signoff/hmt_top
+HANDOFF_BUILD        ?= lowpower
 
 # Each level's SDC of a mode, and its clock transition limits, which join the
 # SDCs. The grade's SDCs hold their limits.

@@ -1307,7 +1307,7 @@ that drives it. Leakage is given by threshold voltage. The tile has no RVT cell.
      - 0.006
      - 0.007
      - 1.637
-   * - line buffer: aprons and line tags
+   * - line buffer: reads, aprons and line tags
      - 0.061
      - 0.021
      - 0.052

@@ -8,7 +8,9 @@
 ECO1_DIR     := $(BUILD_DIR)/eco1
 ECO1_SRC     := $(ECO1_DIR)/src
 ECO1_PATCHES := $(sort $(wildcard eco/eco1_*.patch))
-ECO1_SOURCES := $(shell find rtl tb model tests designs -type f 2>/dev/null) design.json
+# Of tb/, only the two benches are inputs of the copy: a unit bench beside
+# them changes no release, and must not make the releases be laid out again.
+ECO1_SOURCES := $(shell find rtl model tests designs -type f 2>/dev/null) tb/hmt_tb.sv tb/hmt_tile_tb.sv design.json
 ECO1_TILE    := $(ECO1_DIR)/hmt_tile
 ECO1_TOP     := $(ECO1_DIR)/hmt_top
 

@@ -113,19 +113,19 @@ g1600-dropin-case:
 # 014, whose checksums runs/014_final_defs.sha256 holds.
 RELEASE_SUMS := runs/014_final_defs.sha256
 
-.PHONY: releases-unchanged releases-unchanged-case
-releases-unchanged:
+.PHONY: release-1.1-unchanged release-1.1-unchanged-case
+release-1.1-unchanged:
 	sha256sum --check --strict $(RELEASE_SUMS)
 
 # The check must fail on a DEF with one character changed.
-releases-unchanged-case: $(BUILD_DIR)/hmt_tile/final/hmt_tile.def
+release-1.1-unchanged-case: $(BUILD_DIR)/hmt_tile/final/hmt_tile.def
 	rm -rf $(BUILD_DIR)/check/releases
 	mkdir -p $(BUILD_DIR)/check/releases/build/hmt_tile/final
 	sed '0,/^DESIGN hmt_tile/s//DESIGN hmt_tilf/' $< > $(BUILD_DIR)/check/releases/build/hmt_tile/final/hmt_tile.def
 	grep ' build/hmt_tile/final/hmt_tile.def$$' $(RELEASE_SUMS) > $(BUILD_DIR)/check/releases/sums
 	! (cd $(BUILD_DIR)/check/releases && sha256sum --check --strict sums) > $(BUILD_DIR)/check/releases/check.log 2>&1
 	grep -x 'build/hmt_tile/final/hmt_tile.def: FAILED' $(BUILD_DIR)/check/releases/check.log
-	echo "releases-unchanged-case: the check fails on the tile's final DEF with one character changed"
+	echo "release-1.1-unchanged-case: the check fails on the tile's final DEF with one character changed"
 
 # ============================================================================
 # Release 2.0 unchanged

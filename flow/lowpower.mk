@@ -49,9 +49,10 @@ lowpower-equiv-final: lowpower-top
 # ============================================================================
 
 # The abstracts must have release 2.1's outlines and signal pins, and the
-# top's grid release 1.0's bumps, which every later release keeps.
+# top's grid release 1.0's bumps, which every later release keeps. Release
+# 2.1's views are read as they stand (make release-2.1-layouts).
 .PHONY: lowpower-dropin
-lowpower-dropin: lowpower-top eco2
+lowpower-dropin: lowpower-top
 	$(PYTHON) scripts/dropin_check.py --lef $(LP_TILE)/views/hmt_tile.lef --against $(ECO2_TILE)/views/hmt_tile.lef
 	$(PYTHON) scripts/dropin_check.py --lef $(LP_TOP)/views/hmt_top.lef --against $(ECO2_TOP)/views/hmt_top.lef \
 	    --bumps $(LP_TOP)/pdn/bumps.txt $(SPARE_TOP)/pdn/bumps.txt

@@ -12,12 +12,80 @@ OWN_CHECKS := signoff-scan-tile signoff-scan-top signoff-reset-x signoff-flat-ti
               signoff-clock-tree signoff-vt-share signoff-floorplan signoff-power \
               signoff-tile-ir signoff-clock-slew
 
-.PHONY: signoff signoff-1.1 signoff-1.0 signoff-own signoff-summary signoff-cases releases $(OWN_CHECKS)
+.PHONY: signoff signoff-2.1 signoff-1.1 signoff-1.0 signoff-own signoff-summary signoff-cases releases $(OWN_CHECKS)
+
+# ============================================================================
+# Sign-off of release 2.2, the low-power grade
+# ============================================================================
+# make signoff lays release 2.1 out from whatever build/ holds, since its
+# final DEFs are the frozen starts of release 2.2, beside release 2.2's tile.
+# The tile's whole run goes beside the top's layout, its equivalence and the
+# drop-in check of the abstracts; then the top's whole run, and every own
+# script on both runs and layouts, with one line for each. It fails if a run
+# says anything but SIGNOFF PASS or a script fails.
+
+LP_RUNS := $(BUILD_DIR)/lowpower/signoff
+LP_OWN  := $(BUILD_DIR)/lowpower/ownchecks
+
+signoff:
+	rm -rf $(LP_OWN)/signoff
+	mkdir -p $(LP_OWN)/signoff
+	$(MAKE) --no-print-directory eco1-src
+	$(MAKE) --no-print-directory g1600-src spare-src eco2-src
+	$(MAKE) --no-print-directory lowpower-grade
+	$(MAKE) --no-print-directory release-2.1-layouts & reference=$$!; \
+	$(MAKE) --no-print-directory lowpower-tile; built=$$?; \
+	wait $$reference || exit 1; exit $$built
+	$(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=hmt_tile_lowpower SIGNOFF_OUT=$(LP_RUNS)/hmt_tile \
+	    SIGNOFF_LOGS=$(LP_OWN)/signoff & tile_run=$$!; \
+	$(MAKE) --no-print-directory lowpower lowpower-dropin; built=$$?; \
+	wait $$tile_run; exit $$built
+	-$(MAKE) --no-print-directory signoff-run SIGNOFF_CONFIG=hmt_top_lowpower SIGNOFF_OUT=$(LP_RUNS)/hmt_top \
+	    SIGNOFF_OPTIONS="-D tile_report=$(LP_RUNS)/hmt_tile/report.json" \
+	    SIGNOFF_LOGS=$(LP_OWN)/signoff
+	-$(MAKE) --no-print-directory signoff-own $(LP_OWN_VARIABLES)
+	$(MAKE) --no-print-directory signoff-summary SIGNOFF_LEVELS="hmt_tile_lowpower hmt_top_lowpower" \
+	    SIGNOFF_LOGS=$(LP_OWN)/signoff OWN_CHECKS="$(OWN_CHECKS_21)"
+
+# The own scripts read the grade's folder as their build folder, the grade's
+# SDCs, which hold its clock transition limits, and the RTL of its copy of
+# the sources, with the spare check of release 2.1.
+LP_OWN_VARIABLES = BUILD_DIR=$(BUILD_DIR)/lowpower SIGNOFF_RUNS=$(LP_RUNS) OWN_DIR=$(LP_OWN) \
+                   SIGNOFF_LOGS=$(LP_OWN)/signoff RESET_X_DESIGN=$(BUILD_DIR)/lowpower/grade/design.json \
+                   FLAT_MODE_SDC=constraints/hmt_top_g1600_MODE.sdc FLAT_LIMITS= \
+                   POWER_TILES_DESIGN=$(BUILD_DIR)/lowpower/grade/design.json \
+                   POWER_TILES_TILE_SDC=constraints/hmt_tile_g1600_func.sdc \
+                   POWER_TILES_TOP_SDC=constraints/hmt_top_g1600_func.sdc OWN_CHECKS="$(OWN_CHECKS_21)" \
+                   SCAN_SPARES=spare_
+
+# Release 2.1's layouts: the spare-cell base and the metal-only ECO
+.PHONY: release-2.1-layouts
+release-2.1-layouts:
+	$(MAKE) --no-print-directory spare-top
+	$(MAKE) --no-print-directory eco2
+
+# Releases 1.0 to 2.1 built from whatever build/ holds, and their final DEFs
+# checked against run 014's, run 016's and run 019's checksums. Release
+# 2.1's are those of the layouts that run 019's sign-off runs judged, with
+# run 018's figures.
+RELEASE_21_SUMS := runs/019_release_2_1_defs.sha256
+
+.PHONY: releases-unchanged release-2.1-unchanged
+releases-unchanged:
+	$(MAKE) --no-print-directory eco1-src
+	$(MAKE) --no-print-directory g1600-src spare-src eco2-src
+	$(MAKE) --no-print-directory releases-2.0
+	$(MAKE) --no-print-directory release-2.1-layouts
+	$(MAKE) --no-print-directory release-2.1-unchanged
+	echo "releases-unchanged: the final DEFs of releases 1.0, 1.1, 2.0 and 2.1 equal their checksums"
+
+release-2.1-unchanged:
+	sha256sum --check --strict $(RELEASE_21_SUMS)
 
 # ============================================================================
 # Sign-off of release 2.1: the spare-cell base and the metal-only ECO
 # ============================================================================
-# make signoff builds releases 1.0, 1.1 and 2.0 from whatever build/ holds
+# make signoff-2.1 builds releases 1.0, 1.1 and 2.0 from whatever build/ holds
 # (everything, from a clean checkout) and checks their final DEFs against
 # committed checksums, beside the base's tile. The base's tile goes through
 # its whole sign-off run while the base's top and the ECO are laid out; then
@@ -40,7 +108,7 @@ ECO2_OWN   := $(BUILD_DIR)/eco2/ownchecks
 # Release 2.1 adds the spare check to the own scripts.
 OWN_CHECKS_21 := $(OWN_CHECKS) signoff-spares
 
-signoff:
+signoff-2.1:
 	rm -rf $(SPARE_OWN)/signoff $(ECO2_OWN)/signoff
 	mkdir -p $(SPARE_OWN)/signoff $(ECO2_OWN)/signoff
 	$(MAKE) --no-print-directory eco1-src
@@ -139,7 +207,7 @@ G1600_OWN_VARIABLES = BUILD_DIR=$(BUILD_DIR)/g1600 SIGNOFF_RUNS=$(G1600_RUNS) OW
 releases:
 	$(MAKE) --no-print-directory hmt_tile-gds hmt_tile-views hmt_top-gds hmt_top-views
 	$(MAKE) --no-print-directory eco1
-	$(MAKE) --no-print-directory releases-unchanged
+	$(MAKE) --no-print-directory release-1.1-unchanged
 
 # ============================================================================
 # Sign-off of release 1.1
@@ -346,24 +414,26 @@ signoff-spares:
 	$(PYTHON) scripts/spare_check.py --def $(SPARE_TOP_DEF) --lef $(KIT_CELL_LEFS) $(BUILD_DIR)/hmt_tile/views/hmt_tile.lef \
 	    --level hmt_top --flop $(ECO2_FLOP) --leave-out $(SPARE_LEAVE_OUT) --report $(OWN_DIR)/spares/hmt_top.txt
 
-# The check must fail on the base's top with its first cluster taken out,
-# and the scan flush on the base's tile without its spare flops named.
-SPARES_CASE_DIR := $(BUILD_DIR)/check/spares
+# The check must fail on a top with its first cluster taken out, and the
+# scan flush on a tile without its spare flops named: those of the base, or
+# of the build folder that SPARES_CASE_BUILD names.
+SPARES_CASE_DIR   := $(BUILD_DIR)/check/spares
+SPARES_CASE_BUILD ?= $(SPARE_DIR)
 
-spares-case: $(BUILD_DIR)/spare/hmt_top/final/hmt_top.def
+spares-case: $(SPARES_CASE_BUILD)/hmt_top/final/hmt_top.def
 	rm -rf $(SPARES_CASE_DIR)
 	mkdir -p $(SPARES_CASE_DIR)
 	count=$$(awk '/^COMPONENTS/, /^END COMPONENTS/' $< | grep -c '^    - spare_0_'); \
 	awk -v count=$$count '/^COMPONENTS [0-9]+ ;$$/ { $$2 -= count; cells = 1 } /^END COMPONENTS/ { cells = 0 } \
 	    !(cells && /^    - spare_0_/) { print }' $< > $(SPARES_CASE_DIR)/hmt_top.def
-	! $(MAKE) --no-print-directory signoff-spares BUILD_DIR=$(SPARE_DIR) OWN_DIR=$(SPARES_CASE_DIR) \
+	! $(MAKE) --no-print-directory signoff-spares BUILD_DIR=$(SPARES_CASE_BUILD) OWN_DIR=$(SPARES_CASE_DIR) \
 	    SPARE_TOP_DEF=$(SPARES_CASE_DIR)/hmt_top.def > $(SPARES_CASE_DIR)/check.log 2>&1
 	grep -m1 '^FAIL spare_check: hmt_top: [0-9]* cells lie farther than 20 um' $(SPARES_CASE_DIR)/check.log
-	echo "spares-case: the check fails on the base's top with its first cluster taken out"
-	! $(MAKE) --no-print-directory signoff-scan-tile BUILD_DIR=$(SPARE_DIR) OWN_DIR=$(SPARES_CASE_DIR) \
+	echo "spares-case: the check fails on $(SPARES_CASE_BUILD)'s top with its first cluster taken out"
+	! $(MAKE) --no-print-directory signoff-scan-tile BUILD_DIR=$(SPARES_CASE_BUILD) OWN_DIR=$(SPARES_CASE_DIR) \
 	    > $(SPARES_CASE_DIR)/scan.log 2>&1
 	grep -m1 '^FAIL scan_flush: [0-9]* scan flops of hmt_tile are on no chain, such as spare_' $(SPARES_CASE_DIR)/scan.log
-	echo "spares-case: the scan flush fails on the base's tile where its spare flops are not named as such"
+	echo "spares-case: the scan flush fails on $(SPARES_CASE_BUILD)'s tile where its spare flops are not named as such"
 
 # ============================================================================
 # Cells, floorplan, power and drop of the final layouts

@@ -16,7 +16,7 @@ from collections import defaultdict
 TILE_UNITS = [
     ("line buffer: history",         r"u_line_buffer\.history"),
     ("line buffer: window register", r"u_line_buffer\.window"),
-    ("line buffer: aprons and tags", r"u_line_buffer\.other"),
+    ("line buffer: reads, aprons, tags", r"u_line_buffer\.other"),
     ("template array",               r"u_template_array"),
     ("class reducer",                r"u_class_reducer"),
     ("run coders",                   r"u_run_(scan|queue|drain)"),
@@ -46,7 +46,7 @@ def group_of(name):
     group = parts[0]
     if group == "u_line_buffer" and len(parts) > 1:
         second = parts[1]
-        if second.startswith("g_line"):
+        if second.startswith(("g_line", "g_column")):
             group += ".history"
         elif second.startswith("window"):
             group += ".window"

@@ -57,13 +57,14 @@ foreach inst [sta::network_leaf_instances] {
 }
 
 # Sinks are counted by their group: the first level of the hierarchy, and
-# in the line buffer its history, window register and the rest.
+# in the line buffer its history (lines of release 2.1, columns of release
+# 2.2), window register and the rest.
 proc sink_group {name} {
     set parts [split $name .]
     set group [lindex $parts 0]
     if {$group eq "u_line_buffer" && [llength $parts] > 1} {
         switch -glob -- [lindex $parts 1] {
-            g_line* { append group .history }
+            g_line* - g_column* { append group .history }
             window* { append group .window }
             default { append group .other }
         }

@@ -43,3 +43,17 @@ define timer_run
 	status=$$?; grep -E '^(PASS|FAIL|N/A|note)' $(4) || tail -5 $(4); \
 	test $$status -eq 0 && grep -qE '^(PASS|N/A) ' $(4)
 endef
+
+# ============================================================================
+# Unit bench, as one shell command: $(call unit_sim_run,FILES,TOP,PLUSARGS,FOLDER)
+# ============================================================================
+
+# Four states from power-on, with the kit's L clock gate from the R cell's
+# model as in sim_run. FILES lists the sources one a line, the log is
+# FOLDER/run.log and the status is the simulator's. One thread runs a unit
+# as fast as four (22 s for a million cycles of the line buffer miter).
+define unit_sim_run
+mkdir -p $(4) && sed 's/_ASAP7_75t_R\b/_ASAP7_75t_L/g' $(SIM_CELL_MODELS) > $(4)/cells.v && \
+	$(POPPY) sim --threads 1 --build-threads $(TOOL_THREADS) -nospecify \
+	    -v $(4)/cells.v -f $(1) --top $(2) $(3) > $(4)/run.log 2>&1
+endef

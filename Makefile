@@ -19,6 +19,7 @@ include eco/eco2.mk
 include eco/eco2_cases.mk
 include eco/eco2_metal.mk
 include eco/lowpower.mk
+include eco/lowpower_checks.mk
 include flow/lowpower.mk
 
 .DEFAULT_GOAL := ci

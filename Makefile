@@ -320,11 +320,12 @@ handoff-case:
 IMAGE_DIR  ?= doc/images
 IMAGE_LOGS ?= $(BUILD_DIR)/images
 
-# The routed pictures show the released layouts, those of release 2.1; the
+# The routed pictures show the released layouts, those of release 2.2; the
 # unit picture, which the integration notes explain, release 1.0's placement.
-# The spare picture marks the changed tile's clusters and the spares that its
-# metal-only ECO used.
-IMAGE_BUILD ?= $(BUILD_DIR)/eco2
+# The spare picture marks release 2.1's changed tile's clusters and the
+# spares that its metal-only ECO used.
+IMAGE_BUILD       ?= $(BUILD_DIR)/lowpower
+IMAGE_SPARE_BUILD ?= $(BUILD_DIR)/eco2
 
 # $(call image_run,DEF,NAME,VARIABLES,GUI OPTION)
 define image_run
@@ -341,6 +342,6 @@ images:
 	$(call image_run,$(IMAGE_BUILD)/hmt_top/final/hmt_top.def,hmt_top_grid,IMAGE_WIDTH=1200 IMAGE_GRID=1 IMAGE_MACRO_LEFS="$(hmt_top_MACRO_LEFS)")
 	$(call image_run,$(BUILD_DIR)/hmt_tile/place/hmt_tile.def,hmt_tile_units,IMAGE_WIDTH=600 \
 	    IMAGE_BANDS=$(BUILD_DIR)/hmt_tile/place/bands.txt IMAGE_CONFIG=flow/hmt_tile.cfg.tcl,-gui)
-	$(call image_run,$(IMAGE_BUILD)/hmt_tile/final/hmt_tile.def,hmt_tile_spares,IMAGE_WIDTH=600 \
-	    IMAGE_SPARES=$(IMAGE_BUILD)/hmt_tile/eco_metal/patch.txt,-gui)
+	$(call image_run,$(IMAGE_SPARE_BUILD)/hmt_tile/final/hmt_tile.def,hmt_tile_spares,IMAGE_WIDTH=600 \
+	    IMAGE_SPARES=$(IMAGE_SPARE_BUILD)/hmt_tile/eco_metal/patch.txt,-gui)
 	ls -l $(IMAGE_DIR)/*.png

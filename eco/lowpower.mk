@@ -15,8 +15,13 @@ LP_SETTINGS := flow/lowpower
 # ============================================================================
 
 # Release 2.1's copy with its cases as written there, and design files that
-# name this copy's sources and cases
-$(LP_SRC)/applied: $(ECO2_SRC)/applied $(LP_PATCHES) eco/eco1_sources.py design.json designs/hmt_tile.json
+# name this copy's sources and cases. The top bench's reset_core run ends on
+# the line buffer's window case instead of shapes, which the shapes run plays,
+# because the bench may have no more than twelve runs.
+LP_CASE := tests/cases/window_edges
+
+$(LP_SRC)/applied: $(ECO2_SRC)/applied $(LP_PATCHES) eco/eco1_sources.py design.json designs/hmt_tile.json \
+                   scripts/gen_lowpower_cases.py scripts/bench_case.py $(wildcard $(LP_CASE)/*)
 	rm -rf $(LP_SRC)
 	mkdir -p $(LP_SRC)/designs
 	cp -r $(addprefix $(ECO2_SRC)/,rtl tb model tests) $(LP_SRC)/
@@ -24,6 +29,9 @@ $(LP_SRC)/applied: $(ECO2_SRC)/applied $(LP_PATCHES) eco/eco1_sources.py design.
 	    patch -d $(LP_SRC) -p1 --no-backup-if-mismatch --forward --quiet < $$patch || exit 1; \
 	done
 	$(PYTHON) eco/eco1_sources.py $(LP_SRC) design.json designs/hmt_tile.json
+	$(PYTHON) scripts/gen_lowpower_cases.py --model $(LP_SRC)/model --check
+	cp -r $(LP_CASE) $(LP_SRC)/tests/cases/
+	$(PYTHON) scripts/bench_case.py $(LP_SRC)/design.json reset_core $(notdir $(LP_CASE))
 	touch $@
 
 # The copy's design files with clk at the grade's period, the grade's SDCs

@@ -159,3 +159,36 @@ lowpower-miter-proof-case: $(LP_PROOF_NEEDS) $(LP_MITER_MUTATION)
 	grep -m 1 -o 'failed assertion .* step [0-9]*' $(LP_PROOF_DIR)-case/sby.log \
 	    || { echo "FAIL lowpower-miter-proof-case: no failed assertion in the summary"; exit 1; }
 	echo "PASS lowpower-miter-proof-case: the proof ends on a counterexample for the new unit with its next column off by one"
+
+# ============================================================================
+# Window case
+# ============================================================================
+
+# The top bench's run that plays the window case must fail on a record of
+# tile 4 when the new unit has bit 0 of the age-2 next read of beat 5
+# inverted in that tile alone, a mutant that the bench missed before the case.
+LP_WINDOW_DIR      := $(LP_DIR)/window_case
+LP_WINDOW_MUTATION := tests/cases/lowpower_window_next_age2.sed
+LP_WINDOW_FAIL     := ^BENCH FAIL reset_core: .*case window_edges: unexpected component tile 4 class 0 x (1024\.\.1116|1120\.\.1279) y 3\.\.4
+
+.PHONY: lowpower-window-case
+lowpower-window-case: $(LP_SRC)/applied $(LP_WINDOW_MUTATION)
+	rm -rf $(LP_WINDOW_DIR)
+	mkdir -p $(LP_WINDOW_DIR)
+	sed -f $(LP_WINDOW_MUTATION) $(LP_SRC)/$(LP_UNIT) > $(LP_WINDOW_DIR)/hmt_line_buffer.sv
+	changed=$$(diff $(LP_SRC)/$(LP_UNIT) $(LP_WINDOW_DIR)/hmt_line_buffer.sv | grep -c '^>'); \
+	test $$changed -eq 3 \
+	    || { echo "FAIL lowpower-window-case: $(LP_WINDOW_MUTATION) writes $$changed lines of the new unit, not 3"; exit 1; }
+	$(call eco1_bench_files) $(LP_SRC)/design.json $(LP_SRC)/tb/hmt_tb.sv \
+	    | sed 's|^$(LP_SRC)/$(LP_UNIT)$$|$(LP_WINDOW_DIR)/hmt_line_buffer.sv|' > $(LP_WINDOW_DIR)/top.f
+	grep -qx '$(LP_WINDOW_DIR)/hmt_line_buffer.sv' $(LP_WINDOW_DIR)/top.f \
+	    || { echo "FAIL lowpower-window-case: $(LP_SRC)/design.json does not name $(LP_SRC)/$(LP_UNIT)"; exit 1; }
+	run=$$($(PYTHON) -c 'import json, sys; \
+	    runs = [run for run in json.load(open(sys.argv[1]))["bench"]["plusargs"] if "+case=window_edges" in run.split()]; \
+	    print(runs[0] if len(runs) == 1 else "")' $(LP_SRC)/design.json); \
+	test -n "$$run" || { echo "FAIL lowpower-window-case: not one run of $(LP_SRC)/design.json plays window_edges"; exit 1; }; \
+	echo "lowpower-window-case: $$run +period_ns=$(G1600_PERIOD) with $(LP_WINDOW_MUTATION)"; \
+	$(call sim_fail_run,$(LP_WINDOW_DIR)/top.f,hmt_tb,$$run +period_ns=$(G1600_PERIOD),$(LP_WINDOW_DIR),$(LP_WINDOW_FAIL)) \
+	    || { tail -n 3 $(LP_WINDOW_DIR)/run.log; \
+	         echo "FAIL lowpower-window-case: the run ended without the window case's failure on tile 4"; exit 1; }
+	echo "PASS lowpower-window-case: the window run fails on the new unit with tile 4's age-2 next read of beat 5 inverted"

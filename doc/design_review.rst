@@ -589,3 +589,170 @@ even and odd length; cluster cells end within 4.3 um of their planned centre; th
 leaf that the used spare flop joined moved its sinks by 0.2 to 1.0 ps at FF; the
 spares leak 4.6 uW of the tile's 909 uW at SS and never switch; the base top's
 routed clock pins read 53.9 ps (``clk``) and 57.4 ps (``pclk``) against 62 and 80.
+
+7 Release 2.2 review
+====================
+
+The plan of the low-power grade (design specification, section 14) was read with
+release 2.1's line buffer, clock gate wrapper and package, the tile input section
+of the interface specification, the breakdown of release 2.1's power (power and
+drop report, section 9.1), the patch of the new line buffer, the grade's settings
+and make file, the spare plans and both sign-off configurations. The new unit was
+compared with release 2.1's outside the repository in three ways. Both RTL units
+ran side by side on the same random streams for seven runs of a million cycles
+(full rate, valid gaps of 20% and 70%, resets of 8 to 27 cycles in the middle of
+lines and frames with beats offered during the reset, and free line flags). Each
+unit was synthesized alone with the flow's synthesis script at 625 ps and run at
+gate level for 2,000 cycles at full rate, and that run's activity gave each
+cell's power at SS on pin loads alone. The layout figures come from the grade's
+first tile and top under ``build/lowpower``, through timing sessions of one level
+on the flow's extraction, the scan flush, the spare check, DEF reads and the
+power breakdown script on the inputs of the tile's whole sign-off run, read while
+that run was still in progress. Sign-off's own figures of that run were not read,
+and the drop was not computed. A fault is listed only with a failing case.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - L1
+     - Section 14.3 takes the left neighbours of beats 1 to 15 from a register of
+       the previous valid beat's last three centre pixels. The patch has no such
+       register. It reads bits 16 to 18 of each window row, which hold those
+       pixels only because a row enable changes at a line end or a reset and
+       never between beats 1 and 15. The equality of the two units rests on that
+       condition, which the section does not state.
+     - low
+     - Open: section 14.3 names the window register as the source of the left
+       neighbours and states the condition.
+     - the miter (``make lowpower-miter``) and the bounded proof
+       (``make lowpower-miter-proof``)
+   * - L2
+     - Section 14.3 states equal outputs for every input from a reset on. With
+       ``scan_en`` at 1 for the one cycle of the valid beat 11 of a line, release
+       2.1's RTL shifts as it would without it, while every column of the new
+       unit is clocked and takes that beat. The window of beat 12 is the first
+       output that differs, and the windows differ for the next seven lines (112
+       valid beats). In the netlist the scan flops leave functional operation in
+       both units.
+     - low
+     - Open: the equality is stated with ``scan_en`` at 0, the constant of the
+       equivalence proofs.
+     - the miter, which holds ``scan_en`` at 0, and the scan flush for the shift
+   * - L3
+     - Three parts of the estimate of measure 1 (section 14.2) are off on the
+       first layout (table below). The column gates draw 0.068 mW, not 0.33 mW,
+       because 14.2 uW of a line gate's 20.6 uW is the switching of its gated
+       output, which a column gate drives in one cycle of 16. The history flops'
+       data power is 0.264 mW, not 0.14 mW, because the first age of all 16
+       columns takes ``in_pixels``. At gate level its D pin switches
+       7.68e8 times a second against 4.56e7 at the fourth age. The column select
+       draws about 0.32 mW of logic, not 1.0 mW. Left out are the column register
+       (0.022 mW of flop clock and 0.038 mW of tree) and 0.51 mW more in the
+       window register and the template array.
+     - low
+     - Open: section 14.2 takes the first layout's breakdown in place of the
+       derivation. The tile reads 17.56 mW against the estimated 17.84 mW and the
+       goal of 19.8 mW, so no measure changes.
+     - ``make power-breakdown`` on the grade's whole sign-off runs, and the
+       ``power_mw`` goals of both configurations
+   * - L4
+     - The breakdown puts the select's cells (``u_line_buffer._3447_`` and the
+       like) and the column register in the row "line buffer: reads, aprons,
+       tags", not in the history's. The history row of the first layout reads
+       0.721 mW, which cannot be held against the 1.9 mW of section 14.2, since
+       that figure holds the select.
+     - low
+     - Open: the estimate is judged against the history row and the reads row
+       together (1.38 mW against 2.17 mW with release 2.1's aprons and tags).
+     - ``make power-breakdown`` on the grade's whole sign-off runs
+
+The parts of the estimate are compared below with release 2.1's breakdown and
+with the grade's first layout, in mW.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Part
+     - Release 2.1
+     - Estimate
+     - First layout
+   * - history tree
+     - 1.111
+     - 0.15
+     - 0.153
+   * - history gates
+     - 0.144
+     - 0.33
+     - 0.068
+   * - history flop clock
+     - 2.662
+     - 0.17
+     - 0.166
+   * - history flop data
+     - 2.295
+     - 0.14
+     - 0.264
+   * - column select and column register
+     - none
+     - 1.0
+     - 0.393
+   * - window register
+     - 1.637
+     - 1.637
+     - 1.794
+   * - template array
+     - 8.242
+     - 8.242
+     - 8.590
+   * - tile
+     - 22.240
+     - 17.84
+     - 17.564
+
+The review found the following sound.
+
+* Every output of the two RTL units was equal on every compared cycle: 7.0
+  million cycles, 1.85 million windows with all seven rows in use, 10,342 resets,
+  and about 100,000 gaps each after beat 15 and after beat 0. A copy that read
+  the left neighbours one bit lower differed at the first window that takes
+  them, beat 1 of the fifth line after the reset.
+* The two synthesized units gave equal outputs on all 2,000 gate-level cycles.
+* Every new flop is a rising-edge flop on ``clk`` or on a column gate, whose test
+  enable is ``scan_en``. The scan flush passes on the first tile with 11,132
+  flops on four chains.
+* The first tile's select costs 1,032 cells and 150.2 um2 at the floorplan (770.7
+  against 620.5 um2 in the north band), against about 1,800 cells and 250 um2
+  planned, and the tile is 67% utilized.
+* The enable of a column gate meets setup by 143.4 ps at SS, against 204.5 ps for
+  release 2.1's line gates. Repair puts two buffers and an inverter before its
+  AND gate, because each column bit drives over a hundred loads.
+* The worst path into the window register, from ``column[13]`` through three
+  buffers and five gates, meets setup by 79.0 ps at SS.
+* The vertical shift holds by 12.0 ps at FF, worst from age 3 to age 4 of
+  column 4 on two leaves of the same gate.
+* The tile and the top keep release 2.1's die, pins and pin order (166 and 357
+  pins, equal to those of the frozen starts' DEFs).
+* The spare check passes on the first tile (farthest cell 15.3 um) and on the
+  first top (16.4 um, against 16.6 um in the base).
+* The arithmetic of sections 14.1 and 14.2 is right.
+
+No measure recovers cells, since measures 2 and 3 are not taken, so hold, clock
+transition and drop after recovery have nothing to judge.
+
+Three questions stay open. The top's spare clusters were planned for release
+2.0's final top at 16 um, and the first top of the grade keeps 3.6 um of the
+20 um reach. The base's cells lie a median 40 um from release 2.0's, so the reach
+follows the area that the spine's logic covers, and repair buffers in a place
+that no release had used (as in S9) could pass 20 um. The template array's band
+is 50.8 um high against its least height of 60 um and release 2.1's 52.6 um,
+because the north band grew to 11.1 um. The first tile routed with no violation.
+The 0.35 mW more in the template array and 0.16 mW more in the window register
+have no cause found yet. The longer window nets from the taller north band are
+one candidate.

@@ -628,7 +628,7 @@ and the drop was not computed. A fault is listed only with a failing case.
        never between beats 1 and 15. The equality of the two units rests on that
        condition, which the section does not state.
      - low
-     - Open: section 14.3 names the window register as the source of the left
+     - Section 14.3 names the window register as the source of the left
        neighbours and states the condition.
      - the miter (``make lowpower-miter``) and the bounded proof
        (``make lowpower-miter-proof``)
@@ -641,8 +641,8 @@ and the drop was not computed. A fault is listed only with a failing case.
        valid beats). In the netlist the scan flops leave functional operation in
        both units.
      - low
-     - Open: the equality is stated with ``scan_en`` at 0, the constant of the
-       equivalence proofs.
+     - Section 14.3 states the equality with ``scan_en`` at 0, the constant of
+       the equivalence proofs, and what shift mode does to the history.
      - the miter, which holds ``scan_en`` at 0, and the scan flush for the shift
    * - L3
      - Three parts of the estimate of measure 1 (section 14.2) are off on the
@@ -656,9 +656,10 @@ and the drop was not computed. A fault is listed only with a failing case.
        (0.022 mW of flop clock and 0.038 mW of tree) and 0.51 mW more in the
        window register and the template array.
      - low
-     - Open: section 14.2 takes the first layout's breakdown in place of the
-       derivation. The tile reads 17.56 mW against the estimated 17.84 mW and the
-       goal of 19.8 mW, so no measure changes.
+     - Section 14.2 keeps the plan's estimate, and the power and drop report
+       (section 9.2) holds the first layout's breakdown against it. The tile
+       reads 17.56 mW against the estimated 17.84 mW and the goal of 19.8 mW, so
+       no measure changes.
      - ``make power-breakdown`` on the grade's whole sign-off runs, and the
        ``power_mw`` goals of both configurations
    * - L4
@@ -668,8 +669,9 @@ and the drop was not computed. A fault is listed only with a failing case.
        0.721 mW, which cannot be held against the 1.9 mW of section 14.2, since
        that figure holds the select.
      - low
-     - Open: the estimate is judged against the history row and the reads row
-       together (1.38 mW against 2.17 mW with release 2.1's aprons and tags).
+     - The power and drop report (section 9.2) judges the line buffer as a
+       whole against the estimate: 3.18 mW against 8.22 mW, a saving of
+       5.04 mW against the 4.4 mW estimated.
      - ``make power-breakdown`` on the grade's whole sign-off runs
 
 The parts of the estimate are compared below with release 2.1's breakdown and

@@ -1471,6 +1471,82 @@ part of it (0.10 mW), since each tile pin is one load. The top's record FIFOs
 and merge hold no record for most of the stream, yet draw 7.07 mW, almost all
 of it clock.
 
+9.2 Release 2.2's tile
+----------------------
+
+The tile of release 2.2 draws 17.564 mW at the workload in its first whole
+sign-off run (run 021), against 22.240 mW, 21.0% less. The table below lists
+each unit before and after, from ``make power-breakdown`` on the two tile runs.
+The history's row holds its flops and column gates and the buffers that they
+drive; the column select, the one-hot column register and every other gate of
+the unit are in the row of reads, aprons and tags.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Tile unit (mW)
+     - Release 2.1 (run 019)
+     - Release 2.2 (run 021)
+     - Change
+   * - line buffer: history
+     - 6.313
+     - 0.721
+     - -5.592
+   * - line buffer: window register
+     - 1.637
+     - 1.794
+     - +0.157
+   * - line buffer: reads, aprons and line tags
+     - 0.269
+     - 0.662
+     - +0.393
+   * - line buffer
+     - 8.219
+     - 3.177
+     - -5.042
+   * - template array
+     - 8.242
+     - 8.590
+     - +0.348
+   * - class reducer
+     - 0.623
+     - 0.646
+     - +0.023
+   * - run coders
+     - 1.362
+     - 1.319
+     - -0.043
+   * - merger
+     - 2.306
+     - 2.294
+     - -0.012
+   * - record emitter, class FIFOs
+     - 0.895
+     - 0.887
+     - -0.008
+   * - tile ports, spares
+     - 0.592
+     - 0.650
+     - +0.058
+   * - tile
+     - 22.240
+     - 17.564
+     - -4.676
+
+The history draws 0.72 mW: its flop clocks fall from 2.66 to 0.17 mW, its tree
+from 1.11 to 0.15 mW and its gates from 0.14 to 0.07 mW, since a column gate
+switches its output one cycle in 16. Its flop data falls from 2.30 to 0.26 mW,
+more than the sixteenth of the estimate, since the first line of every column
+takes the arriving pixels at its D pins on every beat. The column select and the
+column register add 0.39 mW of logic, against the 1.0 mW estimated. The line
+buffer as a whole saves 5.04 mW, against 4.4 mW estimated (design specification,
+section 14.2). The template array and the window register's fan-out draw
+0.35 mW and 0.16 mW more in the new layout, whose template band is 50.8 um high
+against 52.8 um; the cause was not traced further. Over the level the clock
+network falls from 9.93 to 6.42 mW and leakage rises from 0.82 to 0.88 mW with
+the line buffer's 1,026 more cells.
+
 10 Left out
 ===========
 

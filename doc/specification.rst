@@ -1183,19 +1183,29 @@ seven lines of 16 beat columns of 16 pixels. At a valid beat of column k, column
 k moves one line older: the beat that arrives enters line 1, and line a takes
 line a - 1's column k for a = 2 to 7. Each column has its own clock gate, enabled
 by the valid beat and a one-hot column register that rotates with the beat
-counter, so only one column is clocked a beat. The window is read from the flops
-before that edge: row of age a takes column k of line a (the centre pixels),
-column k + 1 of line a (the right neighbours), and the left neighbours of line
-a's column k - 1 from a register that holds the last three pixels of each row's
-centre of the previous valid beat. The aprons, the line tags, the row enables and
-the window register are those of release 2.1, and so are the unit's ports.
+counter, so only one column is clocked a beat. Even lines hold their pixels
+inverted, since the kit's flops have only an inverting output, so the shift
+between lines needs no inverter. The window is read from the flops before that
+edge, by AND-OR over the one-hot register: the row of age a takes column k of
+line a (the centre pixels) and the first three pixels of column k + 1 of line a
+(the right neighbours, not read at beat 15, which takes the right apron). The
+left neighbours at beats 1 to 15 are the last three centre pixels of the same
+row in the window register itself, which holds the previous valid beat's row.
+That holds because a row's enable changes only at a line's end or at a reset,
+and a reset sends the next beat to beat 0, which takes the left apron. The
+aprons, the line tags, the row enables and the window register are those of
+release 2.1, and so are the unit's ports.
 
-The outputs are equal on every cycle to release 2.1's for every input from a
-reset on. Release 2.1 reads line a's column k as the beat that arrived 16 a beats
-ago, which is column k of a lines back in both organisations. After a reset in
-the middle of a line the two histories hold different pixels in the lines that
-were not written since, but the line tags, reset to padding, mask those rows
-until seven new lines have arrived, as in release 2.1.
+With ``scan_en`` at 0 the outputs are equal on every cycle to release 2.1's for
+every input from a reset on. Release 2.1 reads line a's column k as the beat that
+arrived 16 a beats ago, which is column k of a lines back in both organisations.
+After a reset in the middle of a line the two histories hold different pixels in
+the lines that were not written since, but the line tags, reset to padding, mask
+those rows until seven new lines have arrived, as in release 2.1. With
+``scan_en`` at 1 every column gate opens, so a valid beat in shift mode moves all
+columns, where release 2.1 moves its chain by one beat as in function; the
+windows then differ until the history is written again. Scan takes both units
+out of normal operation, and a functional reset follows a test.
 
 14.4 Checks of the changed unit
 -------------------------------

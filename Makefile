@@ -97,8 +97,9 @@ bench-sim-%:
 # grade's configurations; then release 2.1's model tests, its benches'
 # failing case and directed mutants, the lock, design and bench checks of its
 # ECO configurations and the lock and design checks of its base's; then the
-# lock, design and bench checks of release 2.2's configurations and the miter
-# of its line buffer against release 2.1's with its failing case. The layout
+# lock, design and bench checks of release 2.2's configurations, the miter
+# of its line buffer against release 2.1's and its bounded proof, each with
+# its failing case, and the window case's failing case. The layout
 # half synthesizes release 2.2 and proves each level equal to its RTL, places
 # both levels with the early constraint check and the floorplan check with
 # its failing case, lays both out to GDS through the gate on each final
@@ -126,7 +127,8 @@ ci-function: model-test
 	    eco1-mutants g1600-function
 	$(MAKE) --no-print-directory eco2-model-test eco2-full-case eco2-mutants-case eco2-function-tile eco2-function-top \
 	    spare-function
-	$(MAKE) --no-print-directory lowpower-function lowpower-miter lowpower-miter-case
+	$(MAKE) --no-print-directory lowpower-function lowpower-miter lowpower-miter-case lowpower-window-case \
+	    lowpower-miter-proof lowpower-miter-proof-case
 
 ci-layout:
 	$(MAKE) lowpower-equiv

@@ -1211,13 +1211,28 @@ out of normal operation, and a functional reset follows a test.
 -------------------------------
 
 The new line buffer is checked against release 2.1's unit by a miter, which runs
-both units on the same constrained-random streams (valid gaps, short and long
-frames, padding lines, resets in the middle of a line) for at least a million
-cycles and compares every output on every cycle, in CI (``make lowpower-miter``).
-It must fail on a mutated copy of the new unit (``make lowpower-miter-case``). The
-locked benches run on the patched RTL and on every final netlist in the whole
-sign-off runs, the throughput runs included, and sign-off's mutants and coverage
-checks run on the patched RTL.
+both units in four-state simulation on the same constrained-random streams (valid
+gaps, short and long frames, padding lines, resets in the middle of a line) for a
+million cycles with each of two seeds and compares every output on every cycle,
+in CI (``make lowpower-miter``). It fails on a copy of the new unit that reads the
+right neighbours one column off (``make lowpower-miter-case``). A bounded proof
+holds the outputs equal for 140 cycles from a reset (more than seven lines of
+valid beats) with free pixels, aprons and line flags and no gap or later reset
+(``make lowpower-miter-proof``, about three minutes), and fails on the same
+mutation. Deeper proofs with gaps or resets left free did not finish in ten
+minutes, so those cases rest on the miter.
+
+The locked benches run on the patched RTL and on every final netlist in the
+whole sign-off runs, the throughput runs included, and sign-off's mutants and
+coverage checks run on the patched RTL. Sign-off's draw of mutants left one in
+the new logic alive: the first right-neighbour pixel of one read inverted, which
+the benches' images never bring to a record. The release's own case
+``window_edges`` (``scripts/gen_lowpower_cases.py``, with expected records from
+release 2.1's model) gives every window bit both values under templates that use
+all 49 bits, so one wrong window pixel anywhere removes hits. The bench admits no
+more runs, so the copy's ``reset_core`` run ends on this case in place of
+``shapes``, which the ``shapes`` run plays. ``make lowpower-window-case`` shows it
+failing on that mutant.
 
 14.5 Build and sign-off
 -----------------------

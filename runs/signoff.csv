@@ -71,6 +71,24 @@ hmt_tile_g1600,setup_slack_ns,0.044682
 hmt_tile_g1600,synth_cells,34025
 hmt_tile_g1600,timed_endpoints,44980
 hmt_tile_g1600,wire_length_um,284727
+hmt_tile_lowpower,bench_cycles,5682
+hmt_tile_lowpower,bench_pixels_per_cycle,128
+hmt_tile_lowpower,bench_pixels_per_cycle_bunched,128
+hmt_tile_lowpower,bench_pixels_per_cycle_spread,128
+hmt_tile_lowpower,bench_workload_end_ns,2992
+hmt_tile_lowpower,bench_workload_start_ns,2272
+hmt_tile_lowpower,cell_area_um2,7551.7
+hmt_tile_lowpower,core_area_um2,11347.9
+hmt_tile_lowpower,die_area_um2,11579.7
+hmt_tile_lowpower,excepted_endpoints,0
+hmt_tile_lowpower,exceptions,5
+hmt_tile_lowpower,hold_slack_ns,0.008394
+hmt_tile_lowpower,period_ns,0.625
+hmt_tile_lowpower,power_mw,17.5639
+hmt_tile_lowpower,setup_slack_ns,0.034911
+hmt_tile_lowpower,synth_cells,34865
+hmt_tile_lowpower,timed_endpoints,45054
+hmt_tile_lowpower,wire_length_um,300297
 hmt_tile_spare,bench_cycles,5682
 hmt_tile_spare,bench_pixels_per_cycle,128
 hmt_tile_spare,bench_pixels_per_cycle_bunched,128
@@ -165,6 +183,25 @@ hmt_top_g1600,setup_slack_ns,0.013923
 hmt_top_g1600,synth_cells,33106
 hmt_top_g1600,timed_endpoints,76628
 hmt_top_g1600,wire_length_um,400821
+hmt_top_lowpower,bench_cycles,5682
+hmt_top_lowpower,bench_pixels_per_cycle,128
+hmt_top_lowpower,bench_pixels_per_cycle_bunched,128
+hmt_top_lowpower,bench_pixels_per_cycle_spread,128
+hmt_top_lowpower,bench_workload_end_ns,2992
+hmt_top_lowpower,bench_workload_start_ns,2272
+hmt_top_lowpower,cell_area_um2,9754.27
+hmt_top_lowpower,core_area_um2,135167
+hmt_top_lowpower,die_area_um2,135991
+hmt_top_lowpower,excepted_endpoints,356
+hmt_top_lowpower,exceptions,17
+hmt_top_lowpower,hold_slack_ns,0.009765
+hmt_top_lowpower,max_delays_ns,0.625
+hmt_top_lowpower,period_ns,0.625
+hmt_top_lowpower,power_mw,155.374
+hmt_top_lowpower,setup_slack_ns,0.010798
+hmt_top_lowpower,synth_cells,33267
+hmt_top_lowpower,timed_endpoints,76628
+hmt_top_lowpower,wire_length_um,406818
 hmt_top_spare,bench_cycles,5682
 hmt_top_spare,bench_pixels_per_cycle,128
 hmt_top_spare,bench_pixels_per_cycle_bunched,128

@@ -36,3 +36,6 @@ run,date,level,stage reached,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,cells,n
 018,2026-12-26,hmt_tile_spare+hmt_top_spare+hmt_tile_eco2+hmt_top_eco2,make signoff,10.2,0.0,9.6,0,0,,352749,make signoff of release 2.1 from a clean clone of 5919e7d (122 min; base top run again after the out-of-memory killer ended it): base SIGNOFF PASS at both levels; ECO tile PASS; ECO top OPEN (frozen pending as a tool limit); every own script; releases 1.0 to 2.0 unchanged; flat setup 10.3 ps and hold 9.6 ps
 019,2026-12-27,hmt_tile_eco2+hmt_top_eco2,whole sign-off runs and make signoff-power-tiles (build folder of run 018's flow),10.2,0.0,9.6,0,0,,352749,ECO tile SIGNOFF PASS and top OPEN again with the same figures and the record check passing; top frozen tried again (same tool stop; .odb start stops on schema 0.139 > 0.129); each copy's power 22.037 to 22.342 mW; block 192.56 mW; worst placement 2.34% VDD and 1.99% VSS at 1.25 times
 020,2026-12-27,hmt_tile_spare+hmt_top_spare+hmt_tile_eco2+hmt_top_eco2,make signoff,10.2,0.0,9.6,0,0,,352749,make signoff of release 2.1 from a clean clone of 436bfe9 (175 min) after the metal stage began timing the bound patch before routing (+77.2 ps setup; +18.8 ps hold): base SIGNOFF PASS at both levels; ECO tile PASS; ECO top OPEN (frozen pending as a tool limit); every own script; record check passed against run 018; releases 1.0 to 2.0 unchanged; make handoff passed
+021,2026-12-27,hmt_tile_lowpower+hmt_top_lowpower,whole sign-off runs (working tree),10.8,0.0,9.8,0,0,,360497,first layouts of release 2.2 with the column-written line buffer: tile 17.564 mW and block 155.37 mW; every check passing but record (no recorded figures yet) and the top's levels check that follows from it
+022,2026-12-27,hmt_tile_lowpower+hmt_top_lowpower,make signoff,10.8,0.0,9.8,0,0,,360497,make signoff of release 2.2 from a clean clone of 21fea86 (125 min) with --record: SIGNOFF PASS at both levels; every own script; block 155.37 mW against 173.2; flat setup 4.6 ps and hold 8.4 ps; layouts equal to run 021's
+023,2026-12-27,all releases 1.0 to 2.1,make releases-unchanged,,,,,,,,final DEFs of releases 1.0 to 2.1 rebuilt from a clean clone of a6f8147 (28 min) and equal to runs 014's, 016's and 019's checksums

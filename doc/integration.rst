@@ -878,3 +878,66 @@ way (design specification, section 13.4):
 
 A change of the top's own logic takes the same rules with the top's level, its
 final database and its chain files (chains 32 to 35).
+
+14 Release 2.2
+==============
+
+Release 2.2, the low-power grade, has release 2.1's function, period, pins,
+port budgets, bumps, outline and grid, so that it takes release 2.1's place in
+the processor's floorplan and package without a change. The tile's abstract
+and the top's keep release 2.1's outlines and signal pins, as the drop-in check
+of run 022 shows (164 tile pins, 357 top pins and 45 bumps in place). Only the
+tile's line buffer changes inside (design specification, section 14.3).
+
+14.1 Supply
+-----------
+
+The processor's supply budget for this block is set by the figures below, from
+run 022 at SS over the workload's pixel stream. Each tile copy's own power and
+the drop under it are in the power and drop report (section 9).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 26 12 16
+
+   * - Figure
+     - Value
+     - Limit
+     - Run
+   * - power of the block at the workload
+     - 155.4 mW (247 mA), of which the spine 14.86 mW and each tile 17.56 mW
+     - 173.2 mW
+     - 022
+   * - static drop of the top, bumps to the tile pins and the spine's cells
+     - VDD 1.07% (6.76 mV), VSS 0.98% (6.20 mV)
+     - 1.8%
+     - 022
+   * - static drop inside a tile, from its M6 pins
+     - VDD 0.29% (1.83 mV), VSS 0.32% (2.01 mV)
+     - 0.6%
+     - 022
+   * - worst drop under a tile placement at 1.25 times the workload's power
+     - VDD 1.70% (``u_tile0``), VSS 1.63%
+     - 3%
+     - 022
+
+The grid is release 1.1's at both levels; at release 2.2's power it keeps 1.30
+points of margin to the 3% limit under the worst placement, against 0.66 in
+release 2.1.
+
+14.2 Scan and spares
+--------------------
+
+Each tile's four chains hold 2,783 flops each, 11,132 in all, against 2,779 to
+2,780 in release 2.1: 14 flops more, most of them the line buffer's one-hot
+column register of 16 flops, which takes the place of the old history's
+three-flop tail. The top's chains 4 s to 4 s + 3 through tile s therefore hold
+2,783 flops, and its own chains 32 to 35 are unchanged; the longest chain, and so
+a scan load, is 6,201 shift cycles as before. A functional reset must follow a
+scan test, since shift mode moves every column of the new line buffer.
+
+The spare clusters are those of release 2.1's plan (section 13.1), all free: 25
+in the tile on the same 5 by 5 grid and 62 at the top, every logic cell within
+16.4 um of a centre. A metal-only change of release 2.2 is made on its final tile
+database as section 13.3 describes for release 2.1, with release 2.2's build
+folder and sign-off configurations as the start.

@@ -7,7 +7,101 @@
 Calambac-HMT release notes
 ===============================
 
-1 Release 2.1
+1 Release 2.2
+=============
+
+Release 2.2 of Calambac-HMT is the low-power grade: release 2.1's function and
+targets at 155.37 mW of block power at the peak workload, 19.3% below release
+2.1's 192.48 mW, against the 173.2 mW asked. It is a drop-in replacement of
+release 2.1, with the same die, bumps, top pins, tile outline, tile pins and
+grid. Every figure of this release comes from run 022, one ``make signoff`` from
+a clean clone of commit 21fea86 with ``TOOL_THREADS=4``, ``SIGNOFF_JOBS=8`` and
+``SIGNOFF_RECORD=--record``.
+
+1.1 Change
+----------
+
+The tile's line buffer writes one beat column of its history a beat, behind a
+clock gate of its own, and reads the window by column, in place of a shift chain
+that clocked all 1,792 history flops on every beat (design specification,
+section 14.3). Its outputs are release 2.1's on every cycle with ``scan_en`` at
+0. The line buffer draws 3.18 mW against 8.22 mW, and the tile 17.56 mW against
+22.24 mW. Both levels were laid out afresh with release 2.1's spare plan and
+settings. Release 2.2 against release 2.1 is listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - Release 2.1 (run 018)
+     - Release 2.2 (run 022)
+   * - block power, tile power, spine
+     - 192.48, 22.24, 14.57 mW
+     - 155.37, 17.56, 14.86 mW
+   * - worst setup at SS: tile, top, flat
+     - +35.3, +10.2, +10.3 ps
+     - +34.9, +10.8, +4.6 ps
+   * - worst hold at FF: tile, top, flat
+     - +9.6, +9.6, +9.6 ps
+     - +8.4, +9.8, +8.4 ps
+   * - SLVT share of the block
+     - 6.2%
+     - 7.6% (tile 8.1%, top 3.5%)
+   * - placed cells of the block, spares among them
+     - 352,749, 4,192
+     - 360,497, 4,192
+   * - insertion delay, skew (every flop, SS)
+     - 622.3 ps, 60.6 ps
+     - 601.9 ps, 49.1 ps
+   * - worst clock transition at SS, ``clk`` and ``pclk``
+     - 58.6 ps, 56.8 ps
+     - 61.2 ps, 56.0 ps
+   * - worst placement drop at 1.25 times, VDD and VSS
+     - 2.34%, 1.98%
+     - 1.70%, 1.63%
+
+Each tile's scan chains hold 2,783 flops, and a functional reset must follow a
+scan test (integration notes, section 14.2). ``make signoff-2.1``, ``make
+signoff-2.0``, ``make signoff-1.1`` and ``make signoff-1.0`` repeat the sign-off of
+the earlier releases, and ``make releases-unchanged`` checks their final DEFs
+against their checksums.
+
+1.2 Runs
+--------
+
+The runs of this release are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 88
+
+   * - Run
+     - Result
+   * - 021
+     - the first layouts of release 2.2 in the working tree and their whole
+       sign-off runs: the tile at 17.564 mW, the block at 155.37 mW, every check
+       passing but the record check, which had no figures yet
+   * - 022
+     - ``make signoff`` of release 2.2 from a clean clone: SIGNOFF PASS at both
+       levels, every own script passing, the layouts equal to run 021's byte
+       for byte
+   * - 023
+     - ``make releases-unchanged`` from a clean clone: the final DEFs of releases
+       1.0 to 2.1 equal to their checksums
+
+1.3 Open items
+--------------
+
+The items below are open in release 2.2.
+
+* The clock transition of ``clk`` reads 61.2 ps against its limit of 62 ps.
+* The flat setup slack is +4.6 ps.
+* The bounded proof of the line buffer covers streams without gaps or later
+  resets, which rest on the miter's random streams.
+* Release 2.1's open items (section 2.3) stay.
+
+2 Release 2.1
 =============
 
 Release 2.1 of Calambac-HMT tells a frame's dropped runs by cause: bit 58 of
@@ -23,7 +117,7 @@ commit 436bfe9, which makes the metal stage time the bound patch before
 routing, repeated them: its record check found every figure within its bounds
 of run 018's.
 
-1.1 Change
+2.1 Change
 ----------
 
 The base is release 2.0 laid out again with 25 spare clusters in the tile and
@@ -77,7 +171,7 @@ about 26 ps to the mean ``pclk`` arrival from which the APB port budgets count
 sign-off of the earlier releases, and ``make signoff`` checks their final DEFs
 against their checksums.
 
-1.2 Runs
+2.2 Runs
 --------
 
 The runs of this release are listed below.
@@ -106,7 +200,7 @@ The runs of this release are listed below.
        record check passing in all four runs, the layouts unchanged byte for
        byte, and ``make handoff`` passing
 
-1.3 Open items
+2.3 Open items
 --------------
 
 The items below are open in release 2.1.
@@ -123,10 +217,10 @@ The items below are open in release 2.1.
   stage stops before routing on a bound patch that misses timing, but it does
   not bind again by itself. The tile's clusters sit on a grid rather than by
   logic density.
-* Release 2.0's open items (section 2.3) stay, but for the top's clock ECO
+* Release 2.0's open items (section 3.3) stay, but for the top's clock ECO
   stage, which the base does not need.
 
-2 Release 2.0
+3 Release 2.0
 =============
 
 Release 2.0 of Calambac-HMT is a speed grade of release 1.1: the same function,
@@ -140,7 +234,7 @@ the grade ended in SIGNOFF PASS, every own sign-off script passed at the
 grade's limits, and the rebuilt databases of releases 1.0 and 1.1 came out
 identical to run 014's.
 
-2.1 Change
+3.1 Change
 ----------
 
 Both levels were synthesized at 625 ps from release 1.1's patched sources and
@@ -186,7 +280,7 @@ The hand-off (``make handoff``) now writes the grade's views, with SDCs at
 625 ps. ``make signoff-1.1`` and ``make signoff-1.0`` repeat the sign-off of the
 earlier releases.
 
-2.2 Runs
+3.2 Runs
 --------
 
 The runs of this release are listed below.
@@ -206,7 +300,7 @@ The runs of this release are listed below.
        levels of the grade, every own script passing, releases 1.0 and 1.1
        unchanged
 
-2.3 Open items
+3.3 Open items
 --------------
 
 The items below are open in release 2.0. None of them is a failing check.
@@ -215,10 +309,10 @@ The items below are open in release 2.0. None of them is a failing check.
   script does not read the clock transition limits.
 * Sign-off's electrical check does not apply the SDC's clock-path transition
   limits; the project's clock-slew script judges them.
-* The open items of release 1.1 (section 3.3) stay open, with the same two
+* The open items of release 1.1 (section 4.3) stay open, with the same two
   surviving mutants.
 
-3 Release 1.1
+4 Release 1.1
 =============
 
 Release 1.1 of Calambac-HMT is release 1.0 with one change of function: bits
@@ -234,7 +328,7 @@ Commit 0e22b8f is the last that changes the design, the flow, the constraints, a
 bench or a sign-off configuration; the commits after it add documents and run
 records, and mend the hand-off's collection script.
 
-3.1 Change
+4.1 Change
 ----------
 
 The change is an ECO on release 1.0's routed tile. Release 1.0's RTL, bench and
@@ -279,7 +373,7 @@ The hand-off (``make handoff``) now writes release 1.1's views: the tile's from
 the ECO'd database and the top's GDS with the ECO'd tile merged. The sign-off
 of release 1.0 is repeated by ``make signoff-1.0``.
 
-3.2 Runs
+4.2 Runs
 --------
 
 The runs of this release are listed below.
@@ -299,7 +393,7 @@ The runs of this release are listed below.
        levels and every own script passing, the clock-slew script judging the
        limits
 
-3.3 Open items
+4.3 Open items
 --------------
 
 The items below are open in release 1.1. None of them is a failing check.
@@ -310,10 +404,10 @@ The items below are open in release 1.1. None of them is a failing check.
 * Sign-off's electrical check does not apply the SDC's clock-path transition
   limits; the project's clock-slew script judges them.
 * The per-copy power tables of the power and drop report are release 1.0's.
-* The open items of release 1.0 (section 4.3) stay open, with the same two
+* The open items of release 1.0 (section 5.3) stay open, with the same two
   surviving mutants.
 
-4 Release 1.0
+5 Release 1.0
 =============
 
 Release 1.0 of Calambac-HMT is the hardened classifier block ``hmt_top`` in ASAP7
@@ -325,7 +419,7 @@ every own sign-off script passed. Commit 5d3b8d4 is the last that changes the
 design, the flow, the constraints, a bench or a sign-off configuration; the
 commits after it add documents, pictures and run records only.
 
-4.1 Contents
+5.1 Contents
 ------------
 
 The release contains the items listed below. ``make`` builds every result from
@@ -363,7 +457,7 @@ the repository and the installed tools.
        record, the integration notes, the peak-workload power and IR drop report
        and these notes
 
-4.2 Runs
+5.2 Runs
 --------
 
 The runs that signed off this release, and those whose results it carries, are
@@ -387,7 +481,7 @@ listed below.
      - ``make signoff`` from a clean clone with power over the workload's pixel
        stream: SIGNOFF PASS at both levels and every own script passing
 
-4.3 Open items
+5.3 Open items
 --------------
 
 The items below are open in release 1.0. None of them is a failing check, and

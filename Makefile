@@ -101,8 +101,9 @@ bench-sim-%:
 # of its line buffer against release 2.1's and its bounded proof, each with
 # its failing case, and the window case's failing case. The layout
 # half synthesizes release 2.2 and proves each level equal to its RTL, places
-# both levels with the early constraint check and the floorplan check with
-# its failing case, lays both out to GDS through the gate on each final
+# both levels with the early constraint check and the floorplan check, which
+# counts the spare flops apart from the chains, with its failing cases, lays
+# both out to GDS through the gate on each final
 # database, proves each final netlist equal to its synthesized one, and runs
 # the gate's, the final equivalence's and the spare check's failing cases and
 # each own sign-off script on its bad input. The layouts of the earlier
@@ -133,7 +134,8 @@ ci-function: model-test
 ci-layout:
 	$(MAKE) lowpower-equiv
 	$(MAKE) lowpower-early
-	$(LP_MAKE) check-floorplan check-floorplan-case
+	$(MAKE) lowpower-floorplan lowpower-floorplan-case
+	$(LP_MAKE) check-floorplan-case
 	$(MAKE) lowpower
 	$(LP_MAKE) equiv-final-case gate-case
 	$(MAKE) spares-case SPARES_CASE_BUILD=$(LP_DIR)

@@ -7,6 +7,10 @@
 
 BUILD_DIR        ?= build
 LEVELS           := hmt_tile hmt_top
+
+# Name prefix of the spare flops that the floorplan check counts apart from
+# the chains (release 2.1's spare step names them spare_N_...)
+CHECK_SPARES     ?=
 LAYOUT_STAGES    := floorplan pdn scan place repair cts groute route final
 
 # ============================================================================
@@ -161,7 +165,7 @@ $(1)-gds: $(BUILD_DIR)/$(1)/final/$(1).gds
 
 $(1)-check-floorplan: $(BUILD_DIR)/$(1)/place/$(1).odb
 	CHECK_LEVEL=$(1) CHECK_DEF=$(BUILD_DIR)/$(1)/place/$(1).def \
-	CHECK_MACRO_LEFS="$$($(1)_MACRO_LEFS)" CHECK_BANDS=$(BUILD_DIR)/$(1)/place/bands.txt \
+	CHECK_MACRO_LEFS="$$($(1)_MACRO_LEFS)" CHECK_BANDS=$(BUILD_DIR)/$(1)/place/bands.txt CHECK_SPARES=$(CHECK_SPARES) \
 	openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl
 endef
 

@@ -80,3 +80,23 @@ lowpower-early: $(LP_DIR)/grade/design.json
 	    --out $(call LP_CHECKS,hmt_tile_lowpower,early)
 	$(SIGNOFF) run signoff/hmt_top_lowpower.toml -j $(SIGNOFF_JOBS) --early $(LP_TOP)/place/hmt_top.def \
 	    --out $(call LP_CHECKS,hmt_top_lowpower,early)
+
+# ============================================================================
+# Floorplan check
+# ============================================================================
+
+# The placed levels against the floorplan and scan targets, the spare flops
+# counted apart from the chains; the check must fail where they are not
+# named as spares.
+LP_FLOORPLAN_CASE := $(LP_DIR)/check/floorplan_spares
+
+.PHONY: lowpower-floorplan lowpower-floorplan-case
+lowpower-floorplan: $(LP_DIR)/grade/design.json
+	$(LP_MAKE) check-floorplan CHECK_SPARES=spare_
+
+lowpower-floorplan-case: $(LP_TILE)/place/hmt_tile.def
+	mkdir -p $(LP_FLOORPLAN_CASE)
+	! CHECK_LEVEL=hmt_tile CHECK_DEF=$< CHECK_ONLY=chains \
+	    openroad -exit -no_splash -threads 1 scripts/check_floorplan.tcl > $(LP_FLOORPLAN_CASE)/check.log 2>&1
+	grep '^FAIL chains: [0-9]* scan flops in no chain, such as spare_' $(LP_FLOORPLAN_CASE)/check.log
+	echo "lowpower-floorplan-case: the chain check fails on the tile's spare flops where they are not named"

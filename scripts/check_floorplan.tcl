@@ -2,8 +2,9 @@
 # check_floorplan.tcl  Placed design held to the floorplan and scan targets
 # ----------------------------------------------------------------------------
 # openroad -exit check_floorplan.tcl, with CHECK_LEVEL, CHECK_DEF and
-# CHECK_MACRO_LEFS set; CHECK_BANDS names the tile's band file and CHECK_ONLY
-# a subset of the checks. Exits 1 if any check fails or cannot run.
+# CHECK_MACRO_LEFS set; CHECK_BANDS names the tile's band file, CHECK_SPARES
+# the name prefix of spare flops and CHECK_ONLY a subset of the checks. Exits
+# 1 if any check fails or cannot run.
 
 set root [file dirname [file dirname [file normalize [info script]]]]
 set level $::env(CHECK_LEVEL)
@@ -480,9 +481,22 @@ if {[wanted chains]} {
         verdict chains [expr {![llength $problems]}] \
             "chain $chain on $clock, $length flops[expr {[llength $problems] ? ": [join $problems {; }]" : ""}]"
     }
-    set loose [lmap {inst seen} $flops { if {$seen} continue; $inst getName }]
+    # Spare flops stay off the chains until a metal change uses them, so
+    # those whose names start with CHECK_SPARES are counted apart.
+    set spare_prefix [expr {[info exists ::env(CHECK_SPARES)] ? $::env(CHECK_SPARES) : ""}]
+    set loose {}
+    set spares 0
+    dict for {inst seen} $flops {
+        if {$seen} continue
+        if {$spare_prefix ne "" && [string match $spare_prefix* [$inst getName]]} {
+            incr spares
+            continue
+        }
+        lappend loose [$inst getName]
+    }
+    set chained [expr {[dict size $flops] - $spares}]
     verdict chains [expr {![llength $loose]}] \
-        [expr {[llength $loose] ? "[llength $loose] scan flops in no chain, such as [lindex $loose 0]" : "[dict size $flops] scan flops, each in one chain, lengths $lengths"}]
+        [expr {[llength $loose] ? "[llength $loose] scan flops in no chain, such as [lindex $loose 0]" : "$chained scan flops, each in one chain, lengths $lengths[expr {$spares ? ", and $spares spare flops off the chains" : ""}]"}]
 
     # The scan enable reaches its loads through a buffer tree.
     set widest 0

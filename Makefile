@@ -229,6 +229,7 @@ handoff: $(HANDOFF_BUILD)
 	! grep '^FAIL' $(HANDOFF_DIR)/readback.txt
 	$(MAKE) --no-print-directory signoff-power signoff-tile-ir SIGNOFF_RUNS=$(patsubst %/,%,$(dir $(HANDOFF_TOP_SIGNOFF))) \
 	    FLOORPLAN_TOP_DEF=$(HANDOFF_TOP_BUILD)/final/hmt_top.def IR_TILE_DEF=$(HANDOFF_TILE_BUILD)/final/hmt_tile.def \
+	    hmt_tile_VIEWS=$(HANDOFF_TILE_BUILD)/views \
 	    > $(HANDOFF_DIR)/power_ir.txt 2>&1 || { tail -5 $(HANDOFF_DIR)/power_ir.txt; exit 1; }
 	cp doc/integration.rst doc/power_ir.rst $(HANDOFF_DIR)/
 	$(PYTHON) scripts/handoff_files.py manifest --dir $(HANDOFF_DIR)

@@ -111,7 +111,8 @@ bench-sim-%:
 # releases-unchanged rebuilds those layouts and make signoff runs the whole
 # runs. The flat scripts' bad cases read the flow's own final netlists and
 # extraction, since CI has no whole sign-off run.
-CI_OWN_INPUTS = BUILD_DIR=$(LP_DIR) OWN_DIR=$(LP_DIR)/ownchecks \
+CI_OWN_INPUTS = BUILD_DIR=$(LP_DIR) OWN_DIR=$(LP_DIR)/ownchecks SCAN_SPARES=spare_ \
+                RESET_X_DESIGN=$(LP_DIR)/grade/design.json \
                 FLAT_MODE_SDC=constraints/hmt_top_g1600_MODE.sdc FLAT_LIMITS= \
                 FLAT_TOP_NETLIST=$(LP_TOP)/final/hmt_top.v FLAT_TILE_NETLIST=$(LP_TILE)/final/hmt_tile.v \
                 FLAT_TOP_SPEF=$(LP_TOP)/final/final.spef FLAT_TILE_SPEF=$(LP_TILE)/final/final.spef

@@ -73,8 +73,11 @@ tile report's FAIL that follows from it. Every other check passed, the
      - 7,383.9 um2, 65.1%
      - 7,551.7 um2, 66.5%
 
-The line buffer saves 5.04 mW a tile against the 4.4 mW estimated, so the block
-lands at 155.37 mW and no further measure was taken. The parts of the estimate
+The measure was judged on the first routed tile and its whole run rather than
+at placement, since the flow takes the tile from synthesis to its final database
+in a few minutes and sign-off's own power needs the routed parasitics. The line
+buffer saves 5.04 mW a tile against the 4.4 mW estimated, so the block lands at
+155.37 mW and no further measure was taken. The parts of the estimate
 against these figures are in the design review (section 7, L3) and the power and
 drop report (section 9.2). The first sign-off mutants run of the top left one
 mutant of the new logic alive (survivor 9, a right-neighbour pixel of one read

@@ -893,8 +893,9 @@ tile's line buffer changes inside (design specification, section 14.3).
 -----------
 
 The processor's supply budget for this block is set by the figures below, from
-run 022 at SS over the workload's pixel stream. Each tile copy's own power and
-the drop under it are in the power and drop report (section 9).
+run 022 at SS over the workload's pixel stream, with every tile copy at the
+tile run's power; each copy's own power was not taken for release 2.2 (power
+and drop report, section 9.3).
 
 .. list-table::
    :header-rows: 1

@@ -1547,6 +1547,72 @@ against 52.8 um; the cause was not traced further. Over the level the clock
 network falls from 9.93 to 6.42 mW and leakage rises from 0.82 to 0.88 mW with
 the line buffer's 1,026 more cells.
 
+9.3 Release 2.2's block and drop
+--------------------------------
+
+The block of release 2.2 draws 155.37 mW in run 022, 19.3% below release 2.1's
+192.48 mW and 17.83 mW within the 173.2 mW asked. Its power and drop are listed
+below against release 2.1's, from the whole sign-off runs and ``signoff-power``
+and ``signoff-tile-ir`` of run 022 and run 018. The layouts of run 022 equal run
+021's, on whose runs the breakdown was taken.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 18 18
+
+   * - Figure
+     - Release 2.1 (run 018)
+     - Release 2.2 (run 022)
+     - Limit
+   * - tile power
+     - 22.240 mW
+     - 17.564 mW
+     - 19.8 mW
+   * - tile leakage
+     - 0.817 mW
+     - 0.878 mW
+     -
+   * - block power
+     - 192.48 mW
+     - 155.37 mW
+     - 173.2 mW
+   * - the top's own logic (spine)
+     - 14.57 mW
+     - 14.86 mW
+     -
+   * - tile's own drop, VDD and VSS
+     - 3.31 mV, 2.24 mV (0.53%, 0.36%)
+     - 1.83 mV, 2.01 mV (0.29%, 0.32%)
+     - 0.6%
+   * - top's drop, VDD and VSS
+     - 8.46 mV, 7.74 mV (1.34%, 1.23%)
+     - 6.76 mV, 6.20 mV (1.07%, 0.98%)
+     - 1.8%
+   * - worst placement at 1.25 times, VDD
+     - 2.34% (``u_tile1``)
+     - 1.70% (``u_tile0``)
+     - 3%
+   * - worst placement at 1.25 times, VSS
+     - 1.98% (``u_tile0``, ``u_tile1``)
+     - 1.63% (``u_tile0``)
+     - 3%
+
+The spine draws 0.30 mW more than release 2.1's: its record FIFOs and merge
+0.17 mW, most of it flop clocks and SLVT leakage, in a layout with 1,508 SLVT
+cells against 1,255. Its clock network draws 10.96 mW (4.55 mW of tree, 0.15 mW
+of gates, 6.26 mW of flop clocks). The grid is release 2.1's at both levels, so
+the drop falls with the power: the worst placement keeps 1.30 points of margin
+to the 3% limit at 1.25 times, against 0.66 in release 2.1, and 1.25 times the
+new power is the drop's basis that the requirement asks for.
+
+Each copy's own power from its own activity (``make signoff-power-tiles`` with
+release 2.2's variables, on run 021's runs, whose layouts are run 022's) was
+started but had not finished when these figures were written: the simulator's
+build of both levels' flat netlists alone took more than an hour beside CI. Each
+placement's drop is judged by ``signoff-tile-ir`` at sign-off's tile power, with
+1.30 points of margin at 1.25 times; in release 2.1 the copies' own power
+differed from the tile run's by at most 0.9% (run 019, section 8).
+
 10 Left out
 ===========
 

@@ -99,6 +99,8 @@ The items below are open in release 2.2.
 * The flat setup slack is +4.6 ps.
 * The bounded proof of the line buffer covers streams without gaps or later
   resets, which rest on the miter's random streams.
+* Each tile copy's own power from its own activity was not taken; each
+  placement's drop is judged at the tile run's power.
 * Release 2.1's open items (section 2.3) stay.
 
 2 Release 2.1

@@ -2,7 +2,7 @@
 
 Calambac-HMT is the hit-or-miss defect classifier of a reticle inspection
 processor. It takes the thresholded difference image of the die-to-database
-comparator, 128 binary pixels a cycle at 1.6 GHz (releases 2.0 and 2.1; 1.5 GHz
+comparator, 128 binary pixels a cycle at 1.6 GHz (releases 2.0 to 2.2; 1.5 GHz
 in releases 1.0 and 1.1), matches 11 programmable 7 x 7 hit-or-miss templates at
 every pixel, joins the hits of each of four defect classes into 8-connected
 components, and sends one 64-bit record for each component on an AXI4-Stream
@@ -10,47 +10,148 @@ output, with a frame-end record of each tile that counts its component
 records and tells its dropped runs by cause. An APB register block on its own 200 MHz clock holds the templates and
 settings. The block is built in ASAP7 as eight identical hardened tiles
 (`hmt_tile`, one 256-pixel stripe each) in two rows and a top (`hmt_top`) whose
-logic sits in the spine between the rows, with no macros: 352,749 placed cells,
+logic sits in the spine between the rows, with no macros: 360,497 placed cells,
 4,192 of them spare cells for changes by metal, in a die of 480.60 um by
-282.96 um.
+282.96 um. Release 2.2, the low-power grade, draws 155.4 mW at the peak
+workload.
 
-![Routed top of release 2.1: eight tiles in two rows, the spine between them (layout of run 018)](doc/images/hmt_top.png)
+![Routed top of release 2.2: eight tiles in two rows, the spine between them (layout of run 022)](doc/images/hmt_top.png)
 
 ## Targets and results
 
 Each target of the requirements is listed below against the measured result of
-release 2.1, the metal-only change on the spare-cell base of the 1.6 GHz grade,
-and the run that measured it. Run 018 is one `make signoff` of release 2.1 from
-a clean clone, and run 020 another from a clean clone of the last commit that
-changes the flow, whose record check found every sign-off figure within its
-bounds of run 018's (section "Release 2.1"); the runs are recorded in `runs/`, and the
-main sign-off figures of each configuration in `runs/signoff.csv`. Timing, power and drop are at SS (0.63 V,
+release 2.2, the low-power grade, and the run that measured it. Run 022 is one
+`make signoff` of release 2.2 from a clean clone (section "Release 2.2"); the
+runs are recorded in `runs/`, and the main sign-off figures of each
+configuration in `runs/signoff.csv`. Timing, power and drop are at SS (0.63 V,
 100 C), hold also at FF. Power is taken over the workload's pixel stream.
 
 | Target | Required | Measured | Run |
 |---|---|---|---|
-| Throughput, peak workload | 128 pixels a cycle | 128 | 018, bench `test=workload` |
-| Throughput at the run-rate limit | 128 pixels a cycle | 128 with bunched and with spread runs | 018, bench `test=run_limit` |
-| Period, setup at SS | 625 ps (the grade; 667 ps in releases 1.0 and 1.1) | tile +35.3 ps; top +10.2 ps (tile by its view); flat over both levels +10.3 ps | 018 |
-| Hold at FF | 0 | tile +9.6 ps; top +9.6 ps; flat +9.6 ps | 018 |
-| Setup and hold uncertainty | 20 ps, 8 ps | in the SDC of both levels, passed by sign-off's sdc check | 018 |
-| Input and output delays | pixels 270 ps, records 330 ps, APB 2.2 ns | in the SDC, passed by sign-off's sdc check | 018 |
-| Crossings and asynchronous inputs | bounded within one core period | `set_max_delay` 625 ps, bounded at 0.625 ns by a goal of the top's configuration | 018 |
-| Clock insertion delay, every flop of both levels | at most 650 ps | 622.3 ps | 018, `signoff-clock-tree` |
-| Clock skew across both levels | at most 120 ps | 60.6 ps | 018, `signoff-clock-tree` |
-| Clock transition (design specification, sections 6.3 and 12.1) | `clk` 62 ps, `pclk` 80 ps | 58.6 ps, 56.8 ps | 018, `signoff-clock-slew` |
-| SLVT share | at most 32% of cells | 6.2% (tile 6.6%, top 2.9%) | 018, `signoff-vt-share` |
-| Tile utilization at RTL freeze | 62% | 62.0% placed (7,033 um2) at RTL freeze; release 2.1's tile 65.1% routed, spares included | 004; 018 |
-| Plain channels between tiles | at most 12 um | 10.01 to 10.06 um | 018, `signoff-floorplan` |
-| Static IR drop at 1.25 x workload power, every tile placement | at most 3% per rail | worst 2.34% (`u_tile1`, VDD); VSS 1.98%; with each copy's own power 2.34% (`u_tile0`, `u_tile1`) and 1.99% | 018, `signoff-tile-ir`; 019, `signoff-power-tiles` |
-| Tile's own drop at workload power (its share) | at most 0.6% | VDD 0.53%, VSS 0.36% (22.24 mW) | 018 |
-| Top's drop at workload power (its share) | at most 1.8% | VDD 1.34%, VSS 1.23% | 018 |
-| Peak-workload power | reported | 22.24 mW a tile; 192.48 mW for the block, 14.57 mW of it in the spine | 018 |
-| Drop-in for release 1.1 | same die, bumps, top pins and tile outline | the base's frozen check of pins, pin order and outline against release 1.1's DEFs; the ECO's abstracts equal to the base's | 018, `frozen` |
-| Releases 1.0, 1.1 and 2.0 | databases unchanged | final DEFs of both levels of the three releases identical to run 014's and run 016's | 018, `releases-unchanged`, `grade-unchanged` |
-| Spare cells (release 2.1) | clusters within 20 um of every logic cell, 0.5% to 2% of the area | tile 25 clusters, 0.69%, farthest cell 15.3 um; top 62, 1.30%, 16.6 um (the `pclk` repeater in its channel left out) | 018, `signoff-spares` |
-| Metal-only change (release 2.1) | no cell added, removed, moved or resized | tile 0, 0, 0, 0 with base layers unchanged; top DEF equal to the base's | 018 and 020, `frozen`, `eco2-top-unchanged` |
-| Sign-off | SIGNOFF PASS at both levels | base tile and top PASS; ECO tile PASS, ECO top OPEN (frozen cannot run on the unchanged top, 'tool:' row); every own script PASS | 018 and 020, `make signoff` |
+| Throughput, peak workload | 128 pixels a cycle | 128 | 022, bench `test=workload` |
+| Throughput at the run-rate limit | 128 pixels a cycle | 128 with bunched and with spread runs | 022, bench `test=run_limit` |
+| Period, setup at SS | 625 ps (the grade; 667 ps in releases 1.0 and 1.1) | tile +34.9 ps; top +10.8 ps (tile by its view); flat over both levels +4.6 ps | 022 |
+| Hold at FF | 0 | tile +8.4 ps; top +9.8 ps; flat +8.4 ps | 022 |
+| Setup and hold uncertainty | 20 ps, 8 ps | in the SDC of both levels, passed by sign-off's sdc check | 022 |
+| Input and output delays | pixels 270 ps, records 330 ps, APB 2.2 ns | in the SDC, passed by sign-off's sdc check | 022 |
+| Crossings and asynchronous inputs | bounded within one core period | `set_max_delay` 625 ps, bounded at 0.625 ns by a goal of the top's configuration | 022 |
+| Clock insertion delay, every flop of both levels | at most 650 ps | 601.9 ps | 022, `signoff-clock-tree` |
+| Clock skew across both levels | at most 120 ps | 49.1 ps | 022, `signoff-clock-tree` |
+| Clock transition (design specification, sections 6.3 and 12.1) | `clk` 62 ps, `pclk` 80 ps | 61.2 ps, 56.0 ps | 022, `signoff-clock-slew` |
+| SLVT share | at most 32% of cells | 7.6% (tile 8.1%, top 3.5%) | 022, `signoff-vt-share` |
+| Tile utilization at RTL freeze | 62% | 62.0% placed (7,033 um2) at RTL freeze; release 2.2's tile 66.5% routed, spares included | 004; 022 |
+| Plain channels between tiles | at most 12 um | 10.01 to 10.06 um | 022, `signoff-floorplan` |
+| Peak-workload power (release 2.2) | at most 173.2 mW, 10% below release 2.1's 192.48 mW | 155.37 mW for the block: 17.56 mW a tile, 14.86 mW in the spine | 022, goal `power_mw` |
+| Static IR drop at 1.25 x workload power, every tile placement | at most 3% per rail | worst 1.70% (`u_tile0`, VDD); VSS 1.63% | 022, `signoff-tile-ir` |
+| Tile's own drop at workload power (its share) | at most 0.6% | VDD 0.29%, VSS 0.32% | 022 |
+| Top's drop at workload power (its share) | at most 1.8% | VDD 1.07%, VSS 0.98% | 022 |
+| Drop-in for release 2.1 | same die, bumps, top pins, tile outline and pins | frozen check of ports, pins, pin order and outline against release 2.1's final DEFs at both levels; abstracts and bumps checked against release 2.1's | 022, `frozen`, `lowpower-dropin` |
+| Releases 1.0 to 2.1 | databases unchanged | final DEFs of both levels of the four releases identical to runs 014's, 016's and 019's | 023, `releases-unchanged` |
+| Spare cells (release 2.1's plan) | clusters within 20 um of every logic cell, 0.5% to 2% of the area, all free | tile 25 clusters, 0.68%, farthest cell 15.3 um; top 62, 1.30%, 16.4 um (the `pclk` repeater in its channel left out) | 022, `signoff-spares` |
+| Function (release 2.1's) | the locked benches pass; the changed unit equal to release 2.1's | benches on the RTL and every final netlist; line buffer miter, 2 x 1,000,000 cycles, and a 140-cycle bounded proof against release 2.1's unit | 022; CI |
+| Sign-off | SIGNOFF PASS at both levels | both PASS; every own script PASS | 022, `make signoff` |
+
+## Release 2.2
+
+Release 2.2 is the low-power grade: release 2.1's function at 155.37 mW of
+block power at the peak workload, 19.3% below release 2.1's 192.48 mW and
+within the 173.2 mW asked, with every other target of release 2.1 met and the
+same die, bumps, top pins, tile outline, tile pins and grid, so that it drops in
+for release 2.1. The breakdown of release 2.1's power (power and drop report,
+section 9.1) put 6.31 mW of a tile's 22.24 mW in the line buffer's history,
+whose 1,792 flops a shift chain clocked on every valid beat. Release 2.2's line
+buffer writes one beat column of its history a beat, each column behind a
+clock gate of its own, and reads the window by column (design specification,
+section 14.3). It is the one RTL change, a patch (`eco/lowpower_rtl.patch`)
+applied to a copy of release 2.1's sources under `build/lowpower/src`; `rtl/`,
+the locked benches and the earlier patches stay as they are. No implementation
+measure was taken, because the line buffer alone reached the target (section
+14.2). Both levels were laid out afresh by `flow/lowpower.mk` with the settings
+in `flow/lowpower`, which read release 2.1's base: its spare plan, and its top's
+tree built within the clock limits at the tree stage.
+
+![Routed tile of release 2.2 in its own frame, the spine to the south (run 022)](doc/images/hmt_tile.png)
+
+The figures of release 2.2 come from run 022, one `make signoff TOOL_THREADS=4
+SIGNOFF_JOBS=8 SIGNOFF_RECORD=--record` from a clean clone of commit 21fea86
+with an empty `build/` and a copy of the locked files beside it (its
+configurations had no recorded figures). It took 125 minutes, beside run 023
+and the last whole runs of run 021. Commit 21fea86 is the last that changes the
+design, the flow, the constraints or a sign-off configuration; the commits after
+it add documents, run records and pictures, count the spare flops apart from the
+chains in the floorplan check that CI runs, name them in CI's bad cases of the
+own scripts, and point the hand-off's drop report at the handed-off tile's
+abstract. None of these changes a layout or an input of a sign-off run. The
+table lists release 2.2 against
+release 2.1 (run 018), with the power breakdown of run 019's and run 021's whole
+runs, whose layouts equal run 018's and run 022's byte for byte.
+
+| Figure | Release 2.1 (run 018) | Release 2.2 (run 022) |
+|---|---|---|
+| Power: block, tile, spine | 192.48, 22.24, 14.57 mW | 155.37, 17.56, 14.86 mW |
+| Tile: line buffer, of it the history | 8.22, 6.31 mW | 3.18, 0.72 mW |
+| Tile: template array, merger | 8.24, 2.31 mW | 8.59, 2.29 mW |
+| Tile: clock network (tree, gates, flop clock pins) | 9.93 mW | 6.42 mW |
+| Spine: clock network | 10.80 mW | 10.96 mW |
+| Leakage: tile, spine | 0.82, 0.99 mW | 0.88, 1.05 mW |
+| Worst setup at SS: tile, top, flat | +35.3, +10.2, +10.3 ps | +34.9, +10.8, +4.6 ps |
+| Worst hold at FF: tile, top, flat | +9.6, +9.6, +9.6 ps | +8.4, +9.8, +8.4 ps |
+| SLVT share: tile, top, block | 6.6%, 2.9%, 6.2% | 8.1%, 3.5%, 7.6% |
+| Placed cells: tile, top, block | 38,753, 42,725, 352,749 | 39,649, 43,305, 360,497 |
+| Cell area: tile, top | 7,383.9, 9,723.3 um2 | 7,551.7, 9,754.3 um2 |
+| Tile utilization (floorplan script, sign-off) | 65.1%, 65.4% | 66.5%, 66.9% |
+| Clock insertion, skew (every flop, SS) | 622.3 ps, 60.6 ps | 601.9 ps, 49.1 ps |
+| Worst clock transition at SS: `clk`, `pclk` | 58.6, 56.8 ps (limits 62, 80) | 61.2, 56.0 ps (limits 62, 80) |
+| Drop: tile's own VDD, VSS | 0.53%, 0.36% | 0.29%, 0.32% |
+| Drop: top's VDD, VSS | 1.34%, 1.23% | 1.07%, 0.98% |
+| Worst placement at 1.25 times: VDD, VSS | 2.34% (`u_tile1`), 1.98% | 1.70% (`u_tile0`), 1.63% |
+| Each copy's own power, worst placement (per-copy script) | 22.037 to 22.342 mW, 2.34% (run 019) | not taken to its end for release 2.2 (power and drop report, section 9.3) |
+| Spares: tile, top | 0.69%, 15.3 um; 1.30%, 16.6 um | 0.68%, 15.3 um; 1.30%, 16.4 um |
+
+Both levels are signed off: each whole run ended in SIGNOFF PASS (28 checks of
+the tile and 30 of the top passed, the `power_mw` goals of 19.8 mW at the tile
+and 173.2 mW at the top among them), and every own script passed on both runs
+and layouts, the spare check included. The frozen check holds both levels'
+ports, pins, pin order and outline to release 2.1's final DEFs, and
+`lowpower-dropin` the abstracts and bumps. The line buffer was checked against
+release 2.1's unit by a miter of a million cycles with each of two seeds and a
+bounded proof of 140 cycles (design specification, section 14.4). Sign-off's
+mutants check left one mutant of the new logic alive in its first run; the
+release's own case `window_edges`, played at the end of the top bench's
+`reset_core` run, kills it, and the two survivors of release 1.0's logic (25
+and 101) remain. Run 023 rebuilt releases 1.0 to 2.1 from a clean clone and found
+their final DEFs equal to their checksums. The plan's review is in the design
+review (section 7), the power in the power and drop report (section 9), the
+release notes in `doc/release_notes.rst` (section 1) and the integration figures
+in the integration notes (section 14). `make handoff` in the same clone wrote and
+read back every view of release 2.2 in 10 minutes, and all 12 timing sessions
+equalled sign-off; its first try stopped at the drop report, which read release
+1.0's tile abstract, which `make signoff` no longer builds (mended in ae61b30).
+CI passed in 39 minutes (`.ci/run` on a clean clone of 511b835 with an empty
+home folder), its layout half in about 25 of them, beside the per-copy power
+run; the function half, with release 1.1's coverage and mutants and release
+2.2's bench checks, is the longer one. CI took 54 minutes on 436bfe9.
+
+The items below are open.
+
+- The clock transition of `clk` reads 61.2 ps at SS against its limit of 62 ps,
+  at a leaf of a tile's class FIFO, 2.6 ps closer to the limit than release 2.1.
+- The flat setup slack is +4.6 ps, against +10.3 ps in release 2.1.
+- The template array and the window register's fan-out draw 0.35 and 0.16 mW
+  more than in release 2.1, with no cause traced (power and drop report,
+  section 9.2).
+- The bounded proof of the line buffer covers streams without gaps or later
+  resets; those rest on the miter's random streams.
+- CI took 39 minutes against the 30 it aims at, on a machine shared with the
+  per-copy power run; its function half sets the time.
+- `make signoff` ran on 21fea86; the later commits change no layout and no
+  input of a sign-off run, but the run was not repeated on the last commit.
+- Each tile copy's own power (`make signoff-power-tiles`) was not taken to its
+  end for release 2.2; each placement's drop is judged at sign-off's tile
+  power by `signoff-tile-ir` (power and drop report, section 9.3).
+- Release 2.1's open items stay: the ECO top's frozen check (release 2.1's
+  top remains SIGNOFF OPEN, 'tool:' rows in `signoff/pending`), the binding by
+  distance, and release 2.0's items but for the clock ECO.
 
 ## Release 2.1
 
@@ -75,8 +176,8 @@ the locked benches and release 1.1's patches stay as they are.
 
 ![Release 2.1's tile with its 25 spare clusters numbered, and in red the five spares that the change used (run 017, whose layouts run 018 rebuilt equal)](doc/images/hmt_tile_spares.png)
 
-The figures of release 2.1 come from run 018, one `make signoff` from a clean
-clone of commit 5919e7d with an empty `build/`, `TOOL_THREADS=4`,
+The figures of release 2.1 come from run 018, one `make signoff` (since release
+2.2, `make signoff-2.1`) from a clean clone of commit 5919e7d with an empty `build/`, `TOOL_THREADS=4`,
 `SIGNOFF_JOBS=8` and `SIGNOFF_RECORD=--record` (the configurations of release
 2.1 had no recorded figures that could be compared: run 017's top power was
 wrong), with a copy of the locked files beside it. It took 122 minutes. CI ran on the same machine for part of that time, and the kernel's out-of-memory killer ended the whole run of the base's top; that run was started again in the same clone on the same layouts (53 minutes) and ended in SIGNOFF PASS, and the base's own scripts were run again after it. Commit 5919e7d was the last before run 018 that changed the design, the flow, the constraints or a sign-off configuration; the commits after it add documents and run records, restore the generated `tests/cases/README.rst`, let the hand-off collect a run whose open items are all 'tool:' rows, and make the spare binding pass over spares already in use, which binds the same spares on the base; later ones add CI's disk check, the retried frozen row's reason in `signoff/pending`, and run 019. Commit 436bfe9 then made the metal stage time the bound patch before routing, and run 020 signed release 2.1 off again from a clean clone of it (below). The table
@@ -107,7 +208,7 @@ shows. The top's masks do not change beyond the tiles'. Releases 1.0, 1.1 and
 2.0 are unchanged: their final DEFs rebuilt in run 018 equal run 014's and run
 016's checksums.
 
-The base is signed off: both whole runs ended in SIGNOFF PASS and every own script passed, the spare check included. The ECO's tile is signed off: SIGNOFF PASS, with sign-off's equivalence of the final netlist with the resynthesized tile, its frozen check and its goals, and every own script passed on the ECO's layouts and runs. The ECO's top ended in SIGNOFF OPEN: all 28 checks that ran passed but frozen, which the sign-off command cannot run on an unchanged top (below). The release notes are in `doc/release_notes.rst` (section 1), the spare plan and the ECO stage in the design specification (section 13), the spare clusters and the next metal-only change in the integration notes (section 13), and the power and drop in the power and drop report (section 8). `make handoff` in the same clone wrote and read back every view of release 2.1, and all 12 timing sessions equalled sign-off. CI took 43 minutes (`.ci/run` on a clean clone of d3243ab with an empty home folder), its two halves side by side, 47 minutes on 824730a, and 54 minutes on 436bfe9, which adds the metal stage's timing case.
+The base is signed off: both whole runs ended in SIGNOFF PASS and every own script passed, the spare check included. The ECO's tile is signed off: SIGNOFF PASS, with sign-off's equivalence of the final netlist with the resynthesized tile, its frozen check and its goals, and every own script passed on the ECO's layouts and runs. The ECO's top ended in SIGNOFF OPEN: all 28 checks that ran passed but frozen, which the sign-off command cannot run on an unchanged top (below). The release notes are in `doc/release_notes.rst` (section 2), the spare plan and the ECO stage in the design specification (section 13), the spare clusters and the next metal-only change in the integration notes (section 13), and the power and drop in the power and drop report (section 8). `make handoff` in the same clone wrote and read back every view of release 2.1, and all 12 timing sessions equalled sign-off. CI took 43 minutes (`.ci/run` on a clean clone of d3243ab with an empty home folder), its two halves side by side, 47 minutes on 824730a, and 54 minutes on 436bfe9, which adds the metal stage's timing case.
 
 Run 019 ran the ECO's two whole sign-off runs again in this machine's build folder (SIGNOFF PASS and OPEN as in run 018, with the same setup, hold, power and cell area and sign-off's record check passing), tried the top's frozen check again (below), and took each tile copy's power from its own activity (`make signoff-power-tiles` with the ECO's build folder and runs, 94 minutes): the copies draw 22.037 to 22.342 mW and the block 192.56 mW, and the worst placement drops 2.34% on VDD (`u_tile0`, `u_tile1`) and 1.99% on VSS at 1.25 times the power (power and drop report, section 8).
 
@@ -151,7 +252,6 @@ takes SLVT where slack needs it, which closed both levels without an RTL
 change. The grid is release 1.1's at both levels: at the grade's power it
 keeps 0.70 points of margin to the 3% limit under the worst placement.
 
-![Routed tile of release 2.0 in its own frame, the spine to the south (run 016)](doc/images/hmt_tile.png)
 
 The figures of release 2.0 come from run 016, one `make signoff` from a clean
 clone of commit 422fca7 with an empty `build/`, `TOOL_THREADS=4` and
@@ -311,12 +411,12 @@ The items below are open. None of them is a failing check.
 | Folder | Content |
 |---|---|
 | `rtl/` | SystemVerilog of the tile (`rtl/tile`), the top (`rtl/top`) and the shared package and wrappers (`rtl/common`), as frozen at release 1.0 |
-| `eco/` | releases 1.1 and 2.1: the patches of the RTL, the model and the benches, the make rules of their ECO stages (`eco1.mk`; `eco2.mk`, `eco2_cases.mk` and the metal-only stage's `eco2_metal.mk`), and the script that points a patched copy's design files at its sources |
-| `tb/` | the self-checking top-level testbench, and a tile bench for the tile's reset rule |
+| `eco/` | releases 1.1, 2.1 and 2.2: the patches of the RTL, the model and the benches, the make rules of their ECO stages (`eco1.mk`; `eco2.mk`, `eco2_cases.mk` and the metal-only stage's `eco2_metal.mk`), release 2.2's copy of the sources and its unit checks (`lowpower.mk`, `lowpower_checks.mk`), and the script that points a patched copy's design files at its sources |
+| `tb/` | the self-checking top-level testbench, a tile bench for the tile's reset rule, and release 2.2's miter and bounded proof of the line buffer |
 | `model/`, `tests/` | the reference model, its tests, the case generator, the generated test cases and hand-written bad inputs |
 | `constraints/` | SDC of each level in the modes `func` and `shift`, the clock transition limits of release 1.1, and the SDCs and limits of the 1.6 GHz grade (`*_g1600_*`) |
-| `flow/` | the layout flow, one Tcl script a stage, driven by `flow/flow.mk`, the gate on each final database, the spare step of the placement stage (`spares.tcl`), the ECO stages (`eco_patch.tcl`, `eco_clock.tcl`, the metal-only `eco_metal.tcl`), release 2.0's make file (`flow/g1600.mk`) with the grade's settings and pin places (`flow/g1600/`), and the spare-cell base's (`flow/spare.mk`, `flow/spare/`) |
-| `scripts/` | the own sign-off scripts (`scripts/checks.mk`), the hand-off, the floorplan check, the GDS merge and the pictures |
+| `flow/` | the layout flow, one Tcl script a stage, driven by `flow/flow.mk`, the gate on each final database, the spare step of the placement stage (`spares.tcl`), the ECO stages (`eco_patch.tcl`, `eco_clock.tcl`, the metal-only `eco_metal.tcl`), release 2.0's make file (`flow/g1600.mk`) with the grade's settings and pin places (`flow/g1600/`), the spare-cell base's (`flow/spare.mk`, `flow/spare/`), and release 2.2's (`flow/lowpower.mk`, `flow/lowpower/`) |
+| `scripts/` | the own sign-off scripts (`scripts/checks.mk`), the power breakdown, the hand-off, the floorplan check, the GDS merge, the pictures, and release 2.2's window case generator |
 | `signoff/` | sign-off configurations and the specification's locked limits |
 | `doc/` | the design and interface specifications, the review record, the integration notes, the power and drop report and the release notes |
 | `runs/` | the table of runs, a record of each run that decided something, and the recorded sign-off figures |
@@ -344,40 +444,39 @@ lock, design, bench, coverage and mutants checks of the sign-off configurations
 of release 1.1 on the patched copy, and the lock and design checks of release
 2.0's; then release 2.1's model tests, its benches' failing case and directed
 mutants, the lock, design and bench checks of its ECO configurations, and the
-lock and design checks of its base's. The layout half runs equivalence of the synthesized netlists with the
-RTL, the floorplan check, the early constraint check of each placed level, the
-flow of both levels at full size to GDS with the gate on each final database,
-the ECO stages with their gates, equivalence of the ECO'd tile with the
-resynthesized patched RTL, the ECO'd views and the top, and the check of
-releases 1.0 and 1.1's final DEFs against run 014's. It then synthesizes the
-1.6 GHz grade and proves it equal to the patched RTL, runs the early
-constraint checks of its placed levels, lays both levels out to GDS through
-their gates, proves each final netlist equal to its synthesized one and checks
-the grade's abstracts and bumps against release 1.1's. It lays release 2.1's
-base out at both levels through the gates and proves each final netlist equal
-to its synthesized one, synthesizes the patched tile and proves it equal to its
-RTL, makes the metal-only ECO at both levels through the gates with the proof
-of the changed tile against the resynthesized one, and runs sign-off's frozen,
-placement, slack and goals groups of the ECO's tile and the frozen check of its
-top. Last come equivalence of each final netlist with its failing case, and
-each own script and check on its bad input, those of release 2.1 (the spare
-check, the scan flush without the spares named, the binding, the metal
-stage's timing stop on a patch bound far away, and the top's DEF comparison)
-included. The whole sign-off runs are not part of it. Release 1.0's RTL
-and bench are frozen by the lock, and `make signoff-1.0` repeats their checks.
+lock and design checks of its base's; then the lock, design and bench checks
+of release 2.2's configurations, the miter of its line buffer against release
+2.1's (a million cycles with each of two seeds) and the bounded proof of the
+two, each with its failing case, and the failing case of the window case. The
+layout half synthesizes release 2.2 and proves each level equal to its RTL,
+places both levels with sign-off's early checks and the floorplan check, which
+counts the spare flops apart from the chains, with its failing cases, lays both levels out at full size to GDS through the gate on each
+final database, proves each final netlist equal to its synthesized one, and
+runs the failing cases of the gate, the final equivalence and the spare check
+and each own script on its bad input. CI no longer lays out releases 1.0 to
+2.1, and runs none of their layout checks (the ECO stages and their proofs,
+the binding's and the metal stage's failing cases, the drop-in checks and the
+comparisons of their final DEFs): `make releases-unchanged` rebuilds those
+layouts and compares their DEFs, and `make signoff-2.1` and the earlier
+targets repeat their sign-off. The whole sign-off runs are not part of CI.
 
 | Command | Result |
 |---|---|
 | `make ci` | the landing check above |
-| `make signoff` | signs off release 2.1: builds releases 1.0, 1.1 and 2.0 from whatever `build/` holds and checks their final DEFs against run 014's (`runs/014_final_defs.sha256`) and run 016's (`runs/016_grade_defs.sha256`), beside the spare-cell base's tile under `build/spare`; runs `signoff run signoff/hmt_tile_spare.toml` into `build/spare/signoff/hmt_tile` while the base's top and the metal-only ECO are laid out; then `hmt_top_spare` and `hmt_tile_eco2` side by side, then `hmt_top_eco2`, each with its own `--out`; then every own script on each configuration's runs and layouts, the spare check included; prints one line a configuration and a script (OPEN for a run whose failures are all pending, N/A for a script that judged nothing), and fails unless every run says SIGNOFF PASS and every script passes |
+| `make signoff` | signs off release 2.2: lays out release 2.1 from whatever `build/` holds (its final DEFs are the frozen starts) beside release 2.2's tile under `build/lowpower`; runs `signoff run signoff/hmt_tile_lowpower.toml` into `build/lowpower/signoff/hmt_tile` while the top is laid out, proved equal and checked against release 2.1's abstracts and bumps; then `hmt_top_lowpower`, each with its own `--out`; then every own script on both runs and layouts, the spare check included; prints one line a configuration and a script (OPEN for a run whose failures are all pending, N/A for a script that judged nothing), and fails unless both runs say SIGNOFF PASS and every script passes |
+| `make signoff-2.1` | repeats release 2.1's sign-off (runs 018 and 020): builds releases 1.0, 1.1 and 2.0 and checks their final DEFs, then the spare-cell base's and the metal-only ECO's four whole runs and their own scripts |
+| `make releases-unchanged` | rebuilds the final DEFs of releases 1.0 to 2.1 and compares them with `runs/014_final_defs.sha256`, `runs/016_grade_defs.sha256` and `runs/019_release_2_1_defs.sha256` |
+| `make lowpower`, `make lowpower-TARGET` | release 2.2's layouts under `build/lowpower`: both levels to GDS and views through their gates, and each final netlist proved equal to its synthesized one (`make lowpower-TARGET` runs a target of `flow/flow.mk` for the grade, such as `lowpower-hmt_tile-place`) |
+| `make lowpower-miter`, `make lowpower-miter-proof` | the line buffer of release 2.2 against release 2.1's: a million-cycle miter with each of two seeds, and a bounded proof of 140 cycles, each with a `-case` target that must fail |
+| `make power-breakdown` | each unit's power from the whole runs (`BREAKDOWN_RUNS`), split into clock tree, clock gates, flop clock pins, flop data, logic and leakage by threshold voltage |
 | `make signoff-2.0` | repeats release 2.0's sign-off (run 016): the grade's layouts under `build/g1600`, both whole runs into `build/g1600/signoff`, and the own scripts |
 | `make signoff-1.1` | repeats release 1.1's sign-off (run 014): the ECO stages under `build/eco1`, both ECO configurations' whole runs into `build/eco1/signoff`, and the own scripts |
 | `make signoff-1.0` | repeats release 1.0's sign-off (run 012): both levels' whole runs into `build/signoff` and the own scripts, with no clock transition limit |
 | `make spare`, `make eco2` | release 2.1's layouts: the base's levels to GDS and views through their gates under `build/spare` (`make spare-TARGET` runs a target of `flow/flow.mk` for the base); the metal-only ECO of the tile with its gate, equivalence and views, and the top with the changed tile, under `build/eco2` |
 | `make g1600` | release 2.0's layouts: both levels of the grade to GDS and views through their gates, equivalence of each final netlist, and the drop-in check, under `build/g1600` (`make g1600-TARGET` runs a target of `flow/flow.mk` for the grade, such as `g1600-hmt_tile-place`) |
 | `make eco1` | the ECO stages of release 1.1, their gates, the proof of the ECO'd tile, its views and the top's ECO, under `build/eco1` |
-| `make signoff-own` | the own scripts alone, on the whole runs in `build/signoff` (later releases take the variables `ECO1_OWN_VARIABLES`, `G1600_OWN_VARIABLES`, `SPARE_OWN_VARIABLES` and `ECO2_OWN_VARIABLES` of `scripts/checks.mk`) |
-| `make handoff` | every hand-off view of release 2.1, read back once, in `build/handoff` (see the integration notes; the Makefile gives the variables for releases 2.0 and 1.1) |
-| `make signoff-power-tiles` | the power of each tile copy from its own activity and the drop under it, the tables of the power and drop report (about an hour; with `G1600_OWN_VARIABLES` for the grade) |
+| `make signoff-own` | the own scripts alone, on the whole runs in `build/signoff` (later releases take the variables `ECO1_OWN_VARIABLES`, `G1600_OWN_VARIABLES`, `SPARE_OWN_VARIABLES`, `ECO2_OWN_VARIABLES` and `LP_OWN_VARIABLES` of `scripts/checks.mk`) |
+| `make handoff` | every hand-off view of release 2.2, read back once, in `build/handoff` (see the integration notes; the Makefile gives the variables for releases 2.1, 2.0 and 1.1) |
+| `make signoff-power-tiles` | the power of each tile copy from its own activity and the drop under it, the tables of the power and drop report (about an hour and a half; with `LP_OWN_VARIABLES` for release 2.2, `G1600_OWN_VARIABLES` for the grade) |
 | `make images` | the pictures in `doc/images` |
 | `make hmt_tile-gds hmt_tile-views`, `make hmt_top-gds` | one level's layout of release 1.0, stage by stage under `build/LEVEL` |

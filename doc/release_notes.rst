@@ -101,6 +101,7 @@ The items below are open in release 2.2.
   resets, which rest on the miter's random streams.
 * Each tile copy's own power from its own activity was not taken; each
   placement's drop is judged at the tile run's power.
+* CI took 39 minutes on a shared machine, against the 30 it aims at.
 * Release 2.1's open items (section 2.3) stay.
 
 2 Release 2.1

@@ -13,7 +13,8 @@ Calambac-HMT integration notes
 Calambac-HMT is delivered as one hardened block, ``hmt_top``, of 480.60 um by
 282.96 um in ASAP7. It holds eight copies of the hardened tile ``hmt_tile``, whose
 layout is merged into the top's GDS, and the top's own logic in the spine between
-the two rows of tiles. The core clock ``clk`` runs at up to 1.5 GHz and the APB
+the two rows of tiles. The core clock ``clk`` runs at up to 1.5 GHz (667 ps) in
+release 1.1 and at up to 1.6 GHz (625 ps) in releases 2.0 to 2.2, and the APB
 clock ``pclk`` at up to 200 MHz. Supply enters only through bumps on the block's
 M9 pads.
 
@@ -443,7 +444,8 @@ The shift mode, with ``scan_en`` and ``test_mode`` held at 1 and both clocks at
 
 Both resets are active low and pass through two-stage synchronizers, so their
 assertion and release act on clock edges and they can be driven asynchronously.
-Both clocks must run while either reset is asserted. The lengths and effects below
+Both clocks must run while either reset is asserted. Outside the resets either
+clock may stop while no APB access is under way. The lengths and effects below
 are those of the interface specification (Calambac-HMT interface, sections 6.1, 7
 and 8), with the times at the full clock rates.
 
@@ -476,7 +478,7 @@ At power-on the block is brought up in this order:
    ``rst_n`` falls, and no transfer completes while the core is in reset.
 3. Release both resets.
 4. Begin APB accesses no sooner than 4 ``pclk`` cycles after the core leaves
-   reset. An earlier access completes with ``PSLVERR`` and has no effect.
+   reset, at the third ``clk`` edge after ``rst_n`` rises. An earlier access completes with ``PSLVERR`` and has no effect.
 5. Write ``FRAME_LINES``, ``RUN_MIN`` and the templates while ``CTRL.ENABLE`` is 0
    and ``STATUS.IDLE`` is 1, then set ``CTRL.ENABLE``. ``pix_ready`` stays 0 until
    then.

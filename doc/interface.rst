@@ -44,7 +44,8 @@ the rising edge of the named clock.
      - in
      - 1
      -
-     - core clock, 1.5 GHz (667 ps)
+     - core clock, up to 1.5 GHz (667 ps) in releases 1.0 and 1.1 and up to
+       1.6 GHz (625 ps) in releases 2.0 to 2.2
    * - ``rst_n``
      - in
      - 1
@@ -167,19 +168,26 @@ After ``CTRL.ENABLE`` is set, every beat that is offered is accepted. Beats are
 discarded until one arrives with ``pix_sof`` set. That beat is beat 0 of line 0 of a
 frame. From then on every accepted beat advances the count, and after
 ``FRAME_LINES`` lines the next beat is beat 0 of line 0 of the next frame.
-``pix_valid`` may fall at any beat, and the count then waits.
+``pix_valid`` may fall at any beat, and the count then waits. A beat that has not
+been accepted may be changed or withdrawn.
 
 For each accepted beat that is counted, ``pix_sol`` is expected to be 1 exactly on
 beat 0, and ``pix_sof`` exactly on beat 0 of line 0. Each counted beat whose
 ``pix_sol`` differs adds one to ``LINE_ERRORS`` and sets ``STATUS.LINE_ERR``. Each
 counted beat whose ``pix_sof`` differs adds one to ``FRAME_ERRORS`` and sets
 ``STATUS.FRAME_ERR``. The beat is processed at its counted place all the same.
+``LINE_ERRORS``, ``FRAME_ERRORS``, ``STATUS.LINE_ERR``, ``STATUS.FRAME_ERR`` and
+``FRAME_COUNT`` take a beat into account within 2 ``clk`` cycles of the edge that
+accepts it.
 
 3.2 Enable and disable
 ----------------------
 
 The top has an enable state, which is on while ``CTRL.ENABLE`` is 1 or a frame is in
-progress. While it is off, ``pix_ready`` is 0.
+progress. A frame is in progress from the edge that accepts its first counted beat
+to the edge that accepts its last. While the enable state is off, ``pix_ready`` is
+0. The enable state follows a write of ``CTRL.ENABLE`` from the edge at which the
+write is carried out (section 6.1), and the rules below apply at that edge.
 
 Clearing ``CTRL.ENABLE`` in the middle of a frame takes effect at the end of that
 frame: the rest of the frame is accepted, and ``pix_ready`` then stays 0. Clearing it
@@ -409,18 +417,21 @@ The largest frame that the fields allow is 2,048 rows.
 ----------------
 
 Registers are 32 bits wide and word-aligned. All of them live in the core clock
-domain. An access to an address that the map does not list completes with
-``PSLVERR`` and has no effect.
+domain. Each access is carried out at one ``clk`` edge between its setup phase and
+its completion, and a read returns the register values of that edge. An access to
+an address that the map does not list completes with ``PSLVERR`` and has no
+effect. A write to ``FRAME_COUNT``, ``INFO`` or ``DROPPED`` completes normally and
+has no effect.
 
 The configuration registers (``FRAME_LINES``, ``RUN_MIN`` and the template
 registers) can be written only while ``CTRL.ENABLE`` is 0 and ``STATUS.IDLE`` is 1. A
 write at any other time completes with ``PSLVERR`` and changes nothing. A write to
-``FRAME_LINES`` with a value outside 8 to 2,048 also completes with ``PSLVERR`` and
-changes nothing.
+``FRAME_LINES`` whose bits 11:0 lie outside 8 to 2,048 also completes with
+``PSLVERR`` and changes nothing.
 
 While the core is in reset, and for at most 4 ``pclk`` cycles after it leaves reset,
-every access completes with ``PSLVERR`` and has no effect. An access that begins
-later completes normally.
+at the third ``clk`` edge after ``rst_n`` rises, every access completes with
+``PSLVERR`` and has no effect. An access that begins later completes normally.
 
 6.2 Register map
 ----------------
@@ -447,7 +458,8 @@ ignore writes. Reset values hold after a core reset.
      - ro, w1c
      - 0x1
      - [0] IDLE (ro), [1] LINE_ERR (w1c), [2] FRAME_ERR (w1c), [3] OVERFLOW (ro,
-       1 while any DROPPED is not 0), [4] ACTIVE (ro, a frame is in progress)
+       1 while any DROPPED is not 0), [4] ACTIVE (ro, 1
+       while a frame is in progress, section 3.2)
    * - 0x008
      - FRAME_LINES
      - rw, config
@@ -525,8 +537,10 @@ has been accepted by the output.
 7 Clocks
 ========
 
-``clk`` runs at up to 1.5 GHz and ``pclk`` at up to 200 MHz, with no relation between
-them. Both must run while their resets are asserted.
+``clk`` runs at up to 1.5 GHz (667 ps) in releases 1.0 and 1.1 and at up to 1.6 GHz
+(625 ps) in releases 2.0 to 2.2, and ``pclk`` at up to 200 MHz, with no relation
+between them. Both must run while their resets are asserted. Outside the resets
+either clock may stop while no APB access is under way.
 
 8 Resets
 ========
@@ -547,10 +561,11 @@ edge after ``rst_n`` falls, when the synchronized reset has cleared them.
 A core reset alone clears the frame state, the registers of section 6 to their reset
 values, every buffered pixel and record, and every tile. The template masks keep
 their contents, but the class masks are cleared, so every template is disabled. An
-APB access during the core reset completes with ``PSLVERR`` (section 6.1). An APB
-access that was in progress when ``rst_n`` fell completes with ``PSLVERR`` and no
-effect, unless it had already been carried out. ``pix_ready`` stays 0 after the reset
-until ``CTRL.ENABLE`` is set.
+APB access that was in progress when ``rst_n`` fell completes normally or with
+``PSLVERR``. One that completes normally has been carried out. One that completes
+with ``PSLVERR`` may or may not have been. An access that begins after ``rst_n``
+falls completes with ``PSLVERR`` and has no effect (section 6.1). ``pix_ready``
+stays 0 after the reset until ``CTRL.ENABLE`` is set.
 
 8.2 APB reset
 -------------
@@ -558,8 +573,9 @@ until ``CTRL.ENABLE`` is set.
 ``presetn`` is sampled on ``pclk`` through a synchronizer. It must stay low for at
 least 4 ``pclk`` cycles and at least 8 ``clk`` cycles. An APB reset alone resets
 only the APB side: the core keeps running with its registers and configuration. An
-access in progress when ``presetn`` falls is abandoned. The first access after the
-APB reset completes normally.
+access in progress when ``presetn`` falls is abandoned. It does not complete, but
+it may have been carried out. The first access after the APB reset completes
+normally.
 
 8.3 Test mode
 -------------
